@@ -1,0 +1,367 @@
+=========================
+Totnes-BPU specification
+=========================
+
+1. Design
+=========
+
+Totnes-BPU is a bias-free perceptron branch predictor for one performance
+core, built in ASAP7 for 800 MHz. A bias detector predicts the branches that
+have only gone one way, and keeps them out of the history. The other branches
+are predicted by the sign of a perceptron sum over a 64-deep recency stack of
+the last non-biased branches, each weight read from a table indexed by a hash
+of the block address, the stack entry and its position. The ports, registers
+and outcomes seen by a user are given in the interface document
+(Totnes-BPU interface). This document gives the structure that implements
+them.
+
+The design is split into a top level, the spine, and four identical hardened
+partitions, the slices, as the table below shows.
+
+=========================  ============  =====================  ===============  =====================
+Level                      Module        Instances              Planned cells    Routing layers
+=========================  ============  =====================  ===============  =====================
+top                        ``bpu``       1                      17,000 (spine)   M1 to M7, M8 and M9
+                                                                                 for supplies
+partition                  ``bpu_slice`` ``u_slice0`` to        19,000 each      M1 to M6
+                                         ``u_slice3``
+=========================  ============  =====================  ===============  =====================
+
+The spine holds the fetch and update ports, the bias detector, the recency
+stack, the bias weights, the final add and first-taken select, the per-tag
+table, the training control, the table initialization, the AHB-Lite register
+block and the clock and reset logic. Each slice holds the weight tables of
+``POSITIONS`` stack positions, their index hash, one adder tree per slot and
+the index store that training reads back.
+
+2. Sizes
+========
+
+``POSITIONS`` (package ``bpu_pkg``) sets the stack positions per slice. It is
+16, and 12 to 20 are accepted. The sizes that follow from it are given in the
+table below.
+
+=======================  ===================================  ===========
+Item                     Rule                                 At 16
+=======================  ===================================  ===========
+stack depth              4 x ``POSITIONS``                    64
+stack bits per slice     13 x ``POSITIONS``                   208
+weight macros per slice  ``POSITIONS``                        16
+index-store macros       ceil(8 x ``POSITIONS`` / 64)         2
+column depth             ceil(``POSITIONS`` / 4)              4
+column sum width         clog2(127 x depth + 1) + 1           10 bits
+partial sum width        clog2(127 x ``POSITIONS`` + 1) + 1   12 bits
+total sum width          fixed                                15 bits
+=======================  ===================================  ===========
+
+The largest total is 127 x 4 x 20 + 127 = 10,287 at 20 positions, which fits
+the 15-bit signed range of +-16,383. A partial sum reaches 127 x 20 = 2,540 at
+20 positions and needs 13 bits there.
+
+3. Pipeline
+===========
+
+3.1 Stages
+----------
+
+Stages are counted from F0, the cycle in which a block is in the fetch input
+register. The block advances one stage per cycle and is never stalled after
+it is accepted. The stages are given in the table below.
+
+=====  ==============  =====================================================================
+Stage  Place           Work
+=====  ==============  =====================================================================
+F0     spine           fetch input register, block hash, bias index, bias-detector read
+F1     spine, slice    bias-detector data; slice hash to the slices, which register the
+                       address part of each row index
+F2     spine, slice    stack entries to the slices; row index per position; weight read;
+                       index-store write by tag; bias-weight read
+F3     slice           sign by each entry's taken bit; column sums of four positions registered
+F4     slice           per-slot sum of the columns; partial sums registered at the slice pins
+F5     spine           total of four partial sums and the bias weight; bias-detector override;
+                       mask; first-taken select; prediction, per-tag entry and push registered
+F6     spine           deduplicating compare, shift, stack written
+=====  ==============  =====================================================================
+
+A block in F2 in cycle c reads the stack as written at edge c. The push of a
+block in F6 in cycle c-1 is written at that edge, so a block sees the pushes
+of every block accepted five or more cycles before it, with no slack cycle.
+The loop from the stack registers through the slices and back to the stack is
+five cycles and crosses the hierarchy twice.
+
+3.2 Hashes
+----------
+
+All hashes are XOR folds. For a block address b = ``fetch_addr[42:5]`` they are
+defined below, where {} is concatenation and rotl12(x, n) rotates a 12-bit
+value left by n places.
+
+* bias index, 8 bits: b[7:0] ^ b[15:8] ^ b[23:16] ^ b[31:24] ^ {2'b00, b[37:32]}
+* block hash, 12 bits: b[11:0] ^ b[23:12] ^ b[35:24] ^ {10'b0, b[37:36]}
+* branch hash of slot k, 12 bits: with a = {b, k[2:0]},
+  a[11:0] ^ a[23:12] ^ a[35:24] ^ {7'b0, a[40:36]}
+* slice hash of slice s: block hash ^ ``SLICE_KEY[s]``, with the keys
+  12'h000, 12'h5a3, 12'hc36 and 12'h9f1
+* fold7(x) of a 12-bit x: x[6:0] ^ {2'b00, x[11:7]}
+* address part of local position p: fold7(rotl12(slice hash, p mod 12)) ^ (37 p mod 128)
+* row index of local position p: address part ^ fold7(hash of the stack entry
+  at position s x ``POSITIONS`` + p)
+
+A stack entry's taken bit does not enter its row index.
+
+3.3 Slice ports
+---------------
+
+The slice ports are listed in the table below. Every port is on the slice's
+spine-facing edge. The slice has no strap pins, since the spine mixes the
+slice number into the slice hash.
+
+===================  ====  ============  =====  =============================================
+Port                 Dir   Width         Stage  Function
+===================  ====  ============  =====  =============================================
+``clk``              in    1                    core clock
+``rst``              in    1                    core reset, synchronous, active high
+``blk_valid``        in    1             F1     a block is in F1
+``blk_tag``          in    6             F1     its tag
+``blk_hash``         in    12            F1     the slice hash
+``stk_entry``        in    13 x P        F2     the stack entries of the slice, position 0 low
+``trn_valid``        in    1             F1     a training slot is in F1
+``trn_tag``          in    6             F1     tag of the block to train
+``trn_slot``         in    3             F1     slot to train
+``trn_taken``        in    1             F1     outcome of the branch
+``init_valid``       in    1                    write zeros to row ``init_row`` of every table
+``init_row``         in    7                    row to clear
+``psum_value``       out   8 x 12        F4     partial sum per slot, slot 0 low, registered
+``test_mode``        in    1                    test mode
+``scan_en``          in    1                    scan shift enable
+``scan_in``          in    2                    scan chain inputs
+``scan_out``         out   2                    scan chain outputs
+===================  ====  ============  =====  =============================================
+
+All inputs come from spine registers, and ``stk_entry`` straight from the stack
+registers. The slice writes the index store at the end of F2 for a valid block,
+and drives its macros' write ports from ``init_valid`` and ``init_row`` at the
+next edge.
+
+4. Training
+===========
+
+4.1 Update path
+---------------
+
+An accepted update stays one cycle in the update input register (U0), where
+the per-tag table is read and the train decision is made. The decision is
+registered at the next edge. A training lowers ``fetch_ready`` for the
+following cycle, so an empty slot enters F0 one cycle later. The training
+travels with that slot: its tag, slot and outcome reach the slices in F1, the
+index stores are read by tag at the end of F1, and in F2 the weight and
+bias-weight macros read the rows of the training in place of a block's. The
+stepped weights are registered in F3 and written at the end of F4 through the
+byte mask of the slot.
+
+Trainings are pipelined at one per cycle. A training reads a row before the
+writes of the two trainings ahead of it have landed, so each table compares the
+row and slot of its training with those of the two trainings whose write is
+pending, and takes the newer pending weight on a match. Because the pipeline
+takes one update per cycle and never waits, the update path needs no holding
+register, and ``upd_ready`` is registered as the end of reset and
+initialization.
+
+4.2 Per-tag table and index store
+---------------------------------
+
+The per-tag table in the spine holds 64 entries of a valid bit, the 8-bit bias
+index and the 8-bit perceptron and low-margin masks. An entry is written at
+the end of F5. Its valid bit is cleared at the edge that accepts a new block
+with its tag, and the clear wins over a write at the same edge. Each slice's
+index store holds, for each tag, the row index and taken bit of each of its
+positions (8 bits each, 128 bits in two 64x64 macros), written at the end of
+F2.
+
+The tag rules of the interface document keep the training of an old block
+ahead of the index-store write of the block that reuses its tag. An update
+accepted at edge u reads the index store at edge u+4. A new block with the
+same tag accepted at edge m writes it at edge m+3, and the rule m > u gives
+u+4 <= m+3, where the read at a shared edge gets the old row.
+
+4.3 Initialization
+------------------
+
+After a core reset the spine's init sequencer counts rows 0 to 127 and writes
+zeros to each row of each macro, the 64-row macros taking the low six bits of
+the row. Table initialization takes 128 cycles. ``fetch_ready`` and
+``upd_ready`` rise after the last write.
+
+5. Memories
+===========
+
+All 75 macros are ASAP7 fakeregfiles behind the wrappers ``bpu_ram_128x64``
+and ``bpu_ram_64x64``, as the table below shows. Each has a registered read
+port and a write port with a bit mask on one clock. A read and a write of one
+row at one edge return the old row. The kit ships no usable model for them, so
+the project's own models are in ``macros/``.
+
+===================================  ======================  =========  =======
+Table                                Macro                   Count      Level
+===================================  ======================  =========  =======
+weights, one per stack position      ``fakeregfile_128x64``  16 x 4     slice
+index store (16 x 8 bits by tag)     ``fakeregfile_64x64``   2 x 4      slice
+bias weights (256 rows of 8 x 8)     ``fakeregfile_128x64``  2          top
+bias detector (256 x 8 x 2 bits)     ``fakeregfile_64x64``   1          top
+===================================  ======================  =========  =======
+
+A weight row holds the eight slots' signed 8-bit weights, slot k in byte k. A
+bias-weight row is chosen by bits 6 to 0 of the bias index and the macro by
+bit 7. A bias-detector row holds four blocks: row = bias index bits 7 to 2,
+and slot k of block field f = bias index bits 1 to 0 sits at bits 16f + 2k
+and 16f + 2k + 1. Every port sees at most one access per cycle: predictions
+and trainings share a read port in different slots, and trainings and
+initialization share a write port at different times.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks are given in the table below.
+
+=========  ======  =================  ============  =============================
+Clock      Port    Functional period  Shift period  Uncertainty (setup, hold)
+=========  ======  =================  ============  =============================
+``clk``    clk     1.25 ns            10 ns         40 ps, 8 ps
+``hclk``   hclk    2.5 ns             10 ns         75 ps, 75 ps
+=========  ======  =================  ============  =============================
+
+``hclk`` is asynchronous to ``clk``. Setup is signed off at SS (0.63 V, 100 C)
+and hold at SS and FF, with 5% OCV on cells and nets and 10% on the macros,
+whose timing view is typical only.
+
+6.2 Modes
+---------
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en``
+are 1, both clocks run at 100 MHz and every register is on a chain. Chains
+never mix clocks, so no lock-up latch is needed. The top has 16 chains: two in
+each slice, seven in the spine on ``clk`` and one on ``hclk``.
+
+6.3 Resets
+----------
+
+Every register has a synchronous reset or none, because no ASAP7 scan flop has
+an asynchronous reset. ``rst_n`` passes the two-stage synchronizer wrapper
+``bpu_sync`` in the ``clk`` domain, and ``test_mode`` selects the port in place
+of its output. The slices take the registered core reset on ``rst``. ``hresetn``
+is used directly in the ``hclk`` domain with the AHB input budget. The minimum
+lengths, 16 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles for ``hresetn``,
+are derived from the worst return of the handshake to idle: three ``hclk``
+edges for a synchronizer, one for the request to fall, three ``clk`` edges for
+its synchronizer and one for the acknowledge to fall, about 14 ns in all.
+
+6.4 Clock gating
+----------------
+
+Register banks with an enable are clocked through the clock-gate wrapper
+``bpu_clock_gate``, an ASAP7 ICG cell with ``test_mode`` on its test enable.
+
+6.5 Crossings
+-------------
+
+The register handshake of the interface document crosses between ``hclk`` and
+``clk``. The request, the acknowledge and each side's reset state pass
+``bpu_sync`` wrappers. The hold registers for address, write data and read
+data have no reset and load only in the cycle before their side raises the
+request or the acknowledge, so each is stable whenever the other side reads
+it. Crossing paths are bounded with ``set_max_delay -ignore_clock_latency`` of
+one ``clk`` period, 1.25 ns.
+
+7. Timing budgets
+=================
+
+7.1 Top-level ports
+-------------------
+
+The external delays of the top level are given in the table below, against
+the named clock in ``func`` mode and counted from the mean clock arrival at the
+port registers.
+
+==============================  =====  ================  =================
+Ports                           Clock  Input delay (max)  Output delay (max)
+==============================  =====  ================  =================
+``fetch_*``                     clk    0.50 ns            0.55 ns
+``pred_*``                      clk                       0.55 ns
+``upd_*``                       clk    0.65 ns            0.65 ns
+``h*`` (AHB-Lite)               hclk   1.1 ns             1.2 ns
+other ports                     clk    0.625 ns           0.625 ns
+==============================  =====  ================  =================
+
+7.2 Slice ports
+---------------
+
+The slice's budgets come from the F2 and F4 paths. In F2 the spine spends about
+0.40 ns from the stack register's clock to the slice edge, and the slice has
+1.25 - 0.04 - 0.40 - 0.05 = 0.76 ns for two XOR levels, the row mux, up to
+75 um of wire to the farthest macro and the macro's 50 ps setup. In F4 the
+slice's output register and its wire to the edge take about 0.40 ns, leaving
+the spine 0.81 ns for the F5 add and select. The slice's budgets are given in
+the table below.
+
+==============================  ==================  ==================
+Ports                           Input delay (max)   Output delay (max)
+==============================  ==================  ==================
+``stk_*``, ``blk_*``, ``trn_*``  0.45 ns
+``init_*``, ``rst``              0.45 ns
+``psum_*``                                          0.80 ns
+==============================  ==================  ==================
+
+8. Floorplan
+============
+
+The die is 245 um wide by 310 um high, an aspect of 0.79. The slices sit in two
+columns on either side of a 48 um spine. The north pair (``u_slice0`` on the
+west in R0, ``u_slice1`` on the east in MY) and the south pair (``u_slice2`` in
+MX, ``u_slice3`` in R180) are mirrored about the spine and about a 12 um
+east-west channel. The width is 98 + 48 + 98 = 244 um and the height
+137 + 12 + 137 + 22 = 308 um, rounded up to the placement grid.
+
+A 22 um band along the north edge holds the 20 x 20 um droop-monitor keep-out
+at the north-east corner, with placement and routing blockages on M1 to M7,
+and the update-port input registers next to the spine. The AHB-Lite pins sit
+on the east edge at the channel, and their wires run west in it to the
+register block at the spine's centre. The fetch and prediction pins are on the
+south edge at the spine, and the update pins on the north edge at the spine.
+
+The slice is 98 um wide by 137 um high. In its own frame its pins are on the
+east edge, grouped toward the south end, so that the four instances present
+their pins near the die's centre. The 16 weight macros stand in four columns of
+four, 4 x 33.6 = 134.4 um high, pins toward the spine. Each column has a logic
+strip on its pin side for its row hash, sign and column sums, so 80 bits per
+column cross the slice rather than 256. The strip next to the spine edge holds
+the per-slot adds, the output registers and the two index-store macros.
+
+The spine holds, from south to north, the fetch and prediction registers, the
+bias-detector and bias-weight macros, the stack and the final add at the
+centre, the per-tag table and the AHB-Lite register block, and the update path.
+The clock enters at the south edge and runs up the spine as a trunk to the
+centre, with one branch to each slice's clock pin. Each slice's tree is built
+in its own run, and the top balances against its clock-pin latency.
+
+9. Power
+========
+
+Slices use M1 and M2 rails with M5 and M6 straps and have their supply pins on
+M6. The top adds M7 to M9 over the whole die, M8 and M9 carrying supplies only,
+and each rail is fed from M9 at its own 40 um bump grid, over the bump's
+footprint. The static IR-drop budget of 2.5% per rail is split into 0.5%
+inside a slice and 2.0% at the top, because the macros alone draw about
+2 W/mm2 over a slice, with 1.6 mW for each 128x64 and 0.8 mW for each 64x64
+macro.
+
+10. ECO
+=======
+
+After the first sign-off the aliasing fix folds each stack entry's taken bit
+into bit 6 of its row index. The taken bit already reaches every slice on
+``stk_entry``, so the pins and the outline stay. Spare gates (XOR2, XNOR2, NAND2,
+NOR2, INV, BUF) are placed beside each column's index logic from the first
+layout for that change.
