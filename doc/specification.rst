@@ -270,9 +270,9 @@ Register banks with an enable are clocked through the clock-gate wrapper
 The register handshake of the interface document crosses between ``hclk`` and
 ``clk``. The request, the acknowledge and each side's reset state pass
 ``bpu_sync`` wrappers. The hold registers for address, write data and read
-data have no reset and load only in the cycle before their side raises the
-request or the acknowledge, so each is stable whenever the other side reads
-it. Crossing paths are bounded with ``set_max_delay -ignore_clock_latency`` of
+data have no reset. Address and write data load one ``hclk`` cycle before the
+request rises, and read data loads at the ``clk`` edge where the acknowledge
+rises, so each is stable whenever the other side reads it. Crossing paths are bounded with ``set_max_delay -ignore_clock_latency`` of
 one ``clk`` period, 1.25 ns.
 
 7. Timing budgets
