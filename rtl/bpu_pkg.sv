@@ -29,6 +29,6 @@ package bpu_pkg;
   localparam int STORE_MACROS   = (STORE_BITS + 63) / 64;
 
   // Slice keys mixed into each slice's address hash
-  localparam logic [HASH_BITS-1:0] SLICE_KEY [SLICES] = '{12'h000, 12'h5a3, 12'hc36, 12'h9f1};
+  localparam logic [SLICES*HASH_BITS-1:0] SLICE_KEY = {12'h9f1, 12'hc36, 12'h5a3, 12'h000};
 
 endpackage
