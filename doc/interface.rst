@@ -193,9 +193,9 @@ State  Prediction
 =====  ==================================
 
 For a slot in state 11 the sum is the slot's bias weight plus, for each of the
-64 recency-stack entries, the entry's weight for that slot when the entry's
+80 recency-stack entries, the entry's weight for that slot when the entry's
 taken bit is 1, and minus that weight when it is 0. The sum lies between
--8,255 and +8,255.
+-10,287 and +10,287.
 
 A slot is executed when it is in ``fetch_mask`` and no earlier masked slot is
 predicted taken. The perceptron mask of a block marks its executed slots in
@@ -205,13 +205,13 @@ state 11. The low-margin mask marks the slots whose sum lies between
 4.2 Recency stack
 -----------------
 
-The stack holds 64 entries of 13 bits, a 12-bit hash and a taken bit, with
+The stack holds 80 entries of 13 bits, a 12-bit hash and a taken bit, with
 entry 0 the most recent. After a core reset every entry is 0. A block whose
 perceptron mask is not 0 pushes one entry: the hash of the address of its
 highest slot in the perceptron mask, and that slot's predicted direction.
 Before the push, the entry with the lowest position whose hash equals the new
 hash is removed, and the entries above it move down by one place. When no
-entry matches, every entry moves down and entry 63 is lost. The new entry is
+entry matches, every entry moves down and entry 79 is lost. The new entry is
 placed at position 0. Entries are compared by hash alone, so a push can change
 the taken bit of a branch already in the stack.
 
@@ -233,7 +233,7 @@ follows.
    ``upd_mispredict`` is 1 or the slot is in the low-margin mask.
 
 A training steps the slot's bias weight by +1 when ``upd_taken`` is 1 and by
--1 when it is 0. It steps each of the 64 weights that the block read for the
+-1 when it is 0. It steps each of the 80 weights that the block read for the
 slot by +1 when the entry's taken bit, as the block saw it, equals
 ``upd_taken``, and by -1 otherwise. Every step saturates at -127 and +127.
 

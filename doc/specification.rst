@@ -8,7 +8,7 @@ Totnes-BPU specification
 Totnes-BPU is a bias-free perceptron branch predictor for one performance
 core, built in ASAP7 for 800 MHz. A bias detector predicts the branches that
 have only gone one way, and keeps them out of the history. The other branches
-are predicted by the sign of a perceptron sum over a 64-deep recency stack of
+are predicted by the sign of a perceptron sum over an 80-deep recency stack of
 the last non-biased branches, each weight read from a table indexed by a hash
 of the block address, the stack entry and its position. The ports, registers
 and outcomes seen by a user are given in the interface document
@@ -37,26 +37,31 @@ the index store that training reads back.
 2. Sizes
 ========
 
-``POSITIONS`` (package ``bpu_pkg``) sets the stack positions per slice. It is
-16, and 12 to 20 are accepted. The sizes that follow from it are given in the
+``POSITIONS`` (package ``bpu_pkg``) sets the stack positions per slice. The plan
+gave 16, and 12 to 20 are accepted. The first synthesis of the slice, with the
+flow settings of ``flow/bpu_slice/config.mk``, gave 13,830 cells at 16 positions
+and 17,207 at 20. ``POSITIONS`` is therefore 20, the count nearest the 19,000
+cells estimated per slice. The sizes that follow from it are given in the
 table below.
 
 =======================  ===================================  ===========
-Item                     Rule                                 At 16
+Item                     Rule                                 At 20
 =======================  ===================================  ===========
-stack depth              4 x ``POSITIONS``                    64
-stack bits per slice     13 x ``POSITIONS``                   208
-weight macros per slice  ``POSITIONS``                        16
-index-store macros       ceil(8 x ``POSITIONS`` / 64)         2
-column depth             ceil(``POSITIONS`` / 4)              4
-column sum width         clog2(127 x depth + 1) + 1           10 bits
-partial sum width        clog2(127 x ``POSITIONS`` + 1) + 1   12 bits
+stack depth              4 x ``POSITIONS``                    80
+stack bits per slice     13 x ``POSITIONS``                   260
+weight macros per slice  ``POSITIONS``                        20
+index-store macros       ceil(8 x ``POSITIONS`` / 64)         3
+columns per slice        ceil(``POSITIONS`` / 4), four deep   5
+column sum width         clog2(127 x 4 + 1) + 1               10 bits
+partial sum width        clog2(127 x ``POSITIONS`` + 1) + 1   13 bits
 total sum width          fixed                                15 bits
+macros in all            4 x (20 + 3) + 3                     95
 =======================  ===================================  ===========
 
-The largest total is 127 x 4 x 20 + 127 = 10,287 at 20 positions, which fits
-the 15-bit signed range of +-16,383. A partial sum reaches 127 x 20 = 2,540 at
-20 positions and needs 13 bits there.
+The largest total is 127 x 80 + 127 = 10,287, which fits the 15-bit signed
+range of +-16,383. A partial sum reaches 127 x 20 = 2,540 and needs the 13 bits
+it has. At the planned 16 positions the same rules give 12-bit partial sums,
+two index-store macros and 75 macros in all.
 
 3. Pipeline
 ===========
@@ -131,7 +136,7 @@ Port                 Dir   Width         Stage  Function
 ``trn_taken``        in    1             F1     outcome of the branch
 ``init_valid``       in    1                    write zeros to row ``init_row`` of every table
 ``init_row``         in    7                    row to clear
-``psum_value``       out   8 x 12        F4     partial sum per slot, slot 0 low, registered
+``psum_value``       out   8 x 13        F4     partial sum per slot, slot 0 low, registered
 ``test_mode``        in    1                    test mode
 ``scan_en``          in    1                    scan shift enable
 ``scan_in``          in    2                    scan chain inputs
@@ -175,7 +180,7 @@ index and the 8-bit perceptron and low-margin masks. An entry is written at
 the end of F5. Its valid bit is cleared at the edge that accepts a new block
 with its tag, and the clear wins over a write at the same edge. Each slice's
 index store holds, for each tag, the row index and taken bit of each of its
-positions (8 bits each, 128 bits in two 64x64 macros), written at the end of
+positions (8 bits each, 160 bits in three 64x64 macros), written at the end of
 F2.
 
 The tag rules of the interface document keep the training of an old block
@@ -195,7 +200,7 @@ the row. Table initialization takes 128 cycles. ``fetch_ready`` and
 5. Memories
 ===========
 
-All 75 macros are ASAP7 fakeregfiles behind the wrappers ``bpu_ram_128x64``
+All 95 macros are ASAP7 fakeregfiles behind the wrappers ``bpu_ram_128x64``
 and ``bpu_ram_64x64``, as the table below shows. Each has a registered read
 port and a write port with a bit mask on one clock. A read and a write of one
 row at one edge return the old row. The kit ships no usable model for them, so
@@ -204,8 +209,8 @@ the project's own models are in ``macros/``.
 ===================================  ======================  =========  =======
 Table                                Macro                   Count      Level
 ===================================  ======================  =========  =======
-weights, one per stack position      ``fakeregfile_128x64``  16 x 4     slice
-index store (16 x 8 bits by tag)     ``fakeregfile_64x64``   2 x 4      slice
+weights, one per stack position      ``fakeregfile_128x64``  20 x 4     slice
+index store (20 x 8 bits by tag)     ``fakeregfile_64x64``   3 x 4      slice
 bias weights (256 rows of 8 x 8)     ``fakeregfile_128x64``  2          top
 bias detector (256 x 8 x 2 bits)     ``fakeregfile_64x64``   1          top
 ===================================  ======================  =========  =======

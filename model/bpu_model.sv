@@ -3,7 +3,7 @@
 // Cycle-exact behavioural model of the predictor
 // ----------------------------------------------------------------------------
 module bpu_model #(
-  parameter int POSITIONS = 16
+  parameter int POSITIONS = bpu_pkg::POSITIONS
 ) (
   input  logic        clk,
   input  logic        rst_n,

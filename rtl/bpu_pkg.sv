@@ -17,8 +17,8 @@ package bpu_pkg;
   localparam int WEIGHT_MAX     = 127;
 
   // Sum widths
-  localparam int COLUMNS        = 4;
-  localparam int COLUMN_DEPTH   = (POSITIONS + COLUMNS - 1) / COLUMNS;
+  localparam int COLUMN_DEPTH   = 4;
+  localparam int COLUMNS        = (POSITIONS + COLUMN_DEPTH - 1) / COLUMN_DEPTH;
   localparam int COLUMN_BITS    = $clog2(WEIGHT_MAX * COLUMN_DEPTH + 1) + 1;
   localparam int PSUM_BITS      = $clog2(WEIGHT_MAX * POSITIONS + 1) + 1;
   localparam int TOTAL_BITS     = 15;

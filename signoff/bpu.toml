@@ -1,0 +1,55 @@
+# ----------------------------------------------------------------------------
+# bpu.toml
+# Sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/bpu.limits.toml"
+design  = "designs/bpu.json"
+patience = 4
+
+[files]
+synth = "build/bpu/results/asap7/bpu/base/1_2_yosys.v"
+odb   = "build/bpu/results/asap7/bpu/base/6_final.odb"
+gds   = "build/bpu/results/asap7/bpu/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/bpu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/bpu.shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "bpu_slice"
+lef  = "build/bpu_slice/views/bpu_slice.lef"
+gds  = "build/bpu_slice/views/bpu_slice.gds"
+lib  = { slow = "build/bpu_slice/views/bpu_slice_slow.lib", typical = "build/bpu_slice/views/bpu_slice_typical.lib", fast = "build/bpu_slice/views/bpu_slice_fast.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the spine's chains stitched after synthesis"
+
+# ============================================================================
+# Power
+# ============================================================================
+[power]
+mode = "func"
