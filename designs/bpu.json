@@ -25,27 +25,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "hclk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "hclk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "bpu_tb",
-    "files": ["model/bpu_model.sv", "tb/bpu_tb.sv"],
+    "files": [
+      "model/bpu_model.sv",
+      "tb/bpu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=saturation",
+      "+test=training",
+      "+test=core_reset +seed=3",
+      "+test=fabric_reset +seed=4",
+      "+test=both_resets +seed=5",
+      "+test=tags",
+      "+test=stack",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=registers"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/bpu_model.sv",
-  "macros": ["fakeregfile_128x64", "fakeregfile_64x64", "bpu_slice"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "bpu_slice"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/bpu/config.mk", "sdc": ["constraints/bpu.func.sdc"]},
-  "goal": {"figure": "bench_block_rate", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/bpu/config.mk",
+    "sdc": [
+      "constraints/bpu.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_block_rate",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

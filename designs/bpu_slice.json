@@ -48,7 +48,17 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=saturation",
+      "+test=training",
+      "+test=core_reset +seed=3",
+      "+test=fabric_reset +seed=4",
+      "+test=both_resets +seed=5",
+      "+test=tags",
+      "+test=stack",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=registers"
     ]
   },
   "spec": "doc/specification.rst",

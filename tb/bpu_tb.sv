@@ -1,0 +1,2398 @@
+// ----------------------------------------------------------------------------
+// bpu_tb.sv
+// Self-checking top-level testbench of bpu
+// ----------------------------------------------------------------------------
+`timescale 1ns/1ps
+
+module bpu_tb;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+  localparam logic [11:0] ID_OFFSET         = 12'h000;
+  localparam logic [11:0] STATUS_OFFSET     = 12'h004;
+  localparam logic [11:0] THRESHOLD_OFFSET  = 12'h008;
+  localparam logic [11:0] BLOCKS_OFFSET     = 12'h00c;
+  localparam logic [11:0] TRAININGS_OFFSET  = 12'h010;
+  localparam logic [31:0] ID_VALUE          = 32'h4250_5501;
+  localparam int          DEFAULT_THRESHOLD = 137;
+
+  localparam int          DEPTH             = 64;
+  localparam int          POSITIONS         = 16;
+  localparam int          TAGS              = 64;
+  localparam int          INIT_CYCLES       = 128;
+  localparam int          PRED_LATENCY      = 6;
+  localparam int          TAG_REUSE         = 7;
+  localparam int          NEVER             = -1000;
+
+  localparam real         HCLK_PERIOD       = 2.5;
+  localparam real         SAMPLE_DELAY      = 0.05;
+  localparam int          CORE_RESET_CYCLES = 16;
+  localparam real         FABRIC_RESET_NS   = 8.0 * HCLK_PERIOD;
+
+  localparam int          BUS_OKAY          = 0;
+  localparam int          BUS_ERROR         = 1;
+  localparam int          BUS_CUT           = 2;
+  localparam int          BUS_NONE          = 3;
+
+  localparam logic [1:0]  IDLE              = 2'b00;
+  localparam logic [1:0]  BUSY              = 2'b01;
+  localparam logic [1:0]  NONSEQ            = 2'b10;
+  localparam logic [1:0]  SEQ               = 2'b11;
+
+  localparam logic [11:0] SLICE_KEY [4]     = '{12'h000, 12'h5a3, 12'hc36, 12'h9f1};
+
+  typedef logic [DEPTH-1:0][12:0] stack_t;
+
+  // ==========================================================================
+  // Run options
+  // ==========================================================================
+  string       test_name;
+  int unsigned seed;
+  real         clk_period;
+  real         hclk_phase;
+  real         watchdog_ns;
+
+  // ==========================================================================
+  // Design and reference model
+  // ==========================================================================
+  logic        clk  = 1'b0;
+  logic        hclk = 1'b0;
+  logic        rst_n;
+  logic        hresetn;
+
+  logic        fetch_valid;
+  logic        fetch_ready;
+  logic [42:0] fetch_addr;
+  logic [7:0]  fetch_mask;
+  logic [5:0]  fetch_tag;
+
+  logic        pred_valid;
+  logic [5:0]  pred_tag;
+  logic [7:0]  pred_taken;
+
+  logic        upd_valid;
+  logic        upd_ready;
+  logic [5:0]  upd_tag;
+  logic [2:0]  upd_slot;
+  logic        upd_taken;
+  logic        upd_mispredict;
+
+  logic        hsel;
+  logic [11:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [31:0] hwdata;
+  logic        hready;
+  logic        hreadyout;
+  logic        hresp;
+  logic [31:0] hrdata;
+  logic        hready_hold;
+
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  logic [15:0] scan_in   = '0;
+  logic [15:0] scan_out;
+
+  logic [13:0] threshold;
+  logic        model_fetch_ready;
+  logic        model_upd_ready;
+  logic        model_pred_valid;
+  logic [5:0]  model_pred_tag;
+  logic [7:0]  model_pred_taken;
+  logic        model_ready;
+  logic [31:0] model_blocks;
+  logic [31:0] model_trainings;
+
+  // Another slave's wait state is shown by holding hready low, and only while
+  // this slave has no data phase of its own.
+  assign hready = hreadyout & ~hready_hold;
+
+  bpu dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fetch_valid    (fetch_valid),
+    .fetch_ready    (fetch_ready),
+    .fetch_addr     (fetch_addr),
+    .fetch_mask     (fetch_mask),
+    .fetch_tag      (fetch_tag),
+    .pred_valid     (pred_valid),
+    .pred_tag       (pred_tag),
+    .pred_taken     (pred_taken),
+    .upd_valid      (upd_valid),
+    .upd_ready      (upd_ready),
+    .upd_tag        (upd_tag),
+    .upd_slot       (upd_slot),
+    .upd_taken      (upd_taken),
+    .upd_mispredict (upd_mispredict),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .hsel           (hsel),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hwrite         (hwrite),
+    .hsize          (hsize),
+    .hwdata         (hwdata),
+    .hready         (hready),
+    .hreadyout      (hreadyout),
+    .hresp          (hresp),
+    .hrdata         (hrdata),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  bpu_model u_model (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .fetch_valid    (fetch_valid),
+    .fetch_addr     (fetch_addr),
+    .fetch_mask     (fetch_mask),
+    .fetch_tag      (fetch_tag),
+    .upd_valid      (upd_valid),
+    .upd_tag        (upd_tag),
+    .upd_slot       (upd_slot),
+    .upd_taken      (upd_taken),
+    .upd_mispredict (upd_mispredict),
+    .threshold      (threshold),
+    .fetch_ready    (model_fetch_ready),
+    .upd_ready      (model_upd_ready),
+    .pred_valid     (model_pred_valid),
+    .pred_tag       (model_pred_tag),
+    .pred_taken     (model_pred_taken),
+    .ready          (model_ready),
+    .blocks         (model_blocks),
+    .trainings      (model_trainings)
+  );
+
+  // ==========================================================================
+  // Failure reporting
+  // ==========================================================================
+  int cycle       = 0;
+  int hcycle      = 0;
+  int error_count = 0;
+
+  function automatic void fail(input string reason);
+    error_count++;
+    if (error_count <= 20)
+      $display("BENCH FAIL cycle %0d (%0.3f ns): %s", cycle, $realtime, reason);
+    if (error_count == 20) begin
+      $display("BENCH FAIL run stopped after %0d failures", error_count);
+      $finish;
+    end
+  endfunction
+
+  always @(posedge clk)  cycle  <= cycle + 1;
+  always @(posedge hclk) hcycle <= hcycle + 1;
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+  // One xorshift stream per process keeps each sequence independent of the
+  // order in which the simulator runs processes at one time step.
+  localparam int RANDOM_FETCH  = 0;
+  localparam int RANDOM_UPDATE = 1;
+  localparam int RANDOM_BUS    = 2;
+  localparam int RANDOM_RUN    = 3;
+
+  logic [31:0] random_state [4];
+
+  function automatic void random_seed(input int unsigned value);
+    for (int i = 0; i < 4; i++) begin
+      random_state[i] = (value + 1) * 32'h9e37_79b9 ^ (32'h1234_5678 * (i + 1));
+      if (random_state[i] == 0)
+        random_state[i] = 32'h2545_f491;
+    end
+  endfunction
+
+  function automatic logic [31:0] random_word(input int stream);
+    logic [31:0] x;
+    x = random_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int random_range(input int stream, input int low, input int high);
+    return low + int'(random_word(stream) % (high - low + 1));
+  endfunction
+
+  function automatic bit random_chance(input int stream, input int percent);
+    return int'(random_word(stream) % 100) < percent;
+  endfunction
+
+  function automatic logic [42:0] random_address(input int stream);
+    return {random_word(stream)[10:0], random_word(stream)};
+  endfunction
+
+  function automatic real random_offset(input int stream, input real low, input real high);
+    return low + (high - low) * real'(random_word(stream) % 1000) / 1000.0;
+  endfunction
+
+  // ==========================================================================
+  // Hashes and sums
+  // ==========================================================================
+  function automatic logic [7:0] bias_index(input logic [42:0] address);
+    logic [37:0] b;
+    b = address[42:5];
+    return b[7:0] ^ b[15:8] ^ b[23:16] ^ b[31:24] ^ {2'b00, b[37:32]};
+  endfunction
+
+  function automatic logic [11:0] block_hash(input logic [42:0] address);
+    logic [37:0] b;
+    b = address[42:5];
+    return b[11:0] ^ b[23:12] ^ b[35:24] ^ {10'b0, b[37:36]};
+  endfunction
+
+  function automatic logic [11:0] branch_hash(input logic [42:0] address, input int slot);
+    logic [40:0] a;
+    a = {address[42:5], 3'(slot)};
+    return a[11:0] ^ a[23:12] ^ a[35:24] ^ {7'b0, a[40:36]};
+  endfunction
+
+  function automatic logic [6:0] fold7(input logic [11:0] x);
+    return x[6:0] ^ {2'b00, x[11:7]};
+  endfunction
+
+  function automatic logic [11:0] rotl12(input logic [11:0] x, input int places);
+    logic [23:0] doubled;
+    doubled = {x, x} << places;
+    return doubled[23:12];
+  endfunction
+
+  function automatic logic [6:0] row_index(input logic [42:0] address, input int position,
+                                           input logic [11:0] entry_hash);
+    int          slice;
+    int          local_position;
+    logic [11:0] slice_hash;
+    logic [6:0]  address_part;
+    slice          = position / POSITIONS;
+    local_position = position % POSITIONS;
+    slice_hash     = block_hash(address) ^ SLICE_KEY[slice];
+    address_part   = fold7(rotl12(slice_hash, local_position % 12)) ^ 7'((37 * local_position) % 128);
+    return address_part ^ fold7(entry_hash);
+  endfunction
+
+  // Stack entries are read as {taken, hash}. The saturation run checks this
+  // layout on its first push.
+  function automatic logic [11:0] entry_hash(input logic [12:0] entry);
+    return entry[11:0];
+  endfunction
+
+  function automatic logic entry_taken(input logic [12:0] entry);
+    return entry[12];
+  endfunction
+
+  function automatic stack_t model_stack();
+    stack_t view;
+    for (int i = 0; i < DEPTH; i++)
+      view[i] = u_model.stack_entry(i);
+    return view;
+  endfunction
+
+  function automatic stack_t push_entry(input stack_t view, input logic [12:0] entry);
+    stack_t result;
+    int     match;
+    match = DEPTH - 1;
+    for (int i = DEPTH - 1; i >= 0; i--)
+      if (entry_hash(view[i]) == entry_hash(entry))
+        match = i;
+    result[0] = entry;
+    for (int i = 1; i < DEPTH; i++)
+      result[i] = (i <= match) ? view[i-1] : view[i];
+    return result;
+  endfunction
+
+  function automatic int weight_key(input int position, input int row, input int slot);
+    return (position * 128 + row) * 8 + slot;
+  endfunction
+
+  function automatic int perceptron_sum(input logic [42:0] address, input int slot, input stack_t view);
+    int sum;
+    int weight;
+    sum = int'(u_model.bias_weight(int'(bias_index(address)), slot));
+    for (int p = 0; p < DEPTH; p++) begin
+      weight = int'(u_model.weight(p, int'(row_index(address, p, entry_hash(view[p]))), slot));
+      sum += entry_taken(view[p]) ? weight : -weight;
+    end
+    return sum;
+  endfunction
+
+  function automatic int saturate(input int value);
+    return (value > 127) ? 127 : (value < -127) ? -127 : value;
+  endfunction
+
+  function automatic int first_slot(input logic [7:0] value);
+    for (int k = 0; k < 8; k++)
+      if (value[k])
+        return k;
+    return 8;
+  endfunction
+
+  // ==========================================================================
+  // Traffic state
+  // ==========================================================================
+  typedef struct {
+    int          edge_number;
+    logic [5:0]  tag;
+    logic [7:0]  mask;
+  } flight_t;
+
+  typedef struct {
+    int          ready_cycle;
+    logic [5:0]  tag;
+    logic [2:0]  slot;
+    logic        taken;
+    logic        mispredict;
+  } outcome_t;
+
+  logic [7:0]  tag_mask       [TAGS];
+  logic [7:0]  tag_outcome    [TAGS];
+  bit          tag_auto       [TAGS];
+  int          tag_edge       [TAGS];
+  bit          tag_returned   [TAGS];
+  int          tag_pending    [TAGS];
+  logic [7:0]  tag_prediction [TAGS];
+
+  flight_t     flight[$];
+  outcome_t    outcome_queue[$];
+
+  // Side information that travels with the port values
+  bit          fetch_auto      = 1'b0;
+  logic [7:0]  fetch_outcome   = '0;
+  bit          fetch_waived    = 1'b0;
+  bit          upd_outcome     = 1'b0;
+
+  int          predictions_since_reset = 0;
+  int          blocks_accepted  = 0;
+  int          updates_accepted = 0;
+  int          lenient_until    = NEVER;
+  bit          waive_rules      = 1'b0;
+  bit          ready_history [1024];
+  bit          fetch_at_ready   = 1'b0;
+  bit          update_at_ready  = 1'b0;
+  int          earliest_reuses  = 0;
+
+  // Block-rate window
+  bit          rate_open        = 1'b0;
+  int          rate_cycles      = 0;
+  int          rate_accepted    = 0;
+  int          rate_trainings_start;
+  int          rate_trainings   = 0;
+
+  // ==========================================================================
+  // Reset control
+  // ==========================================================================
+  int  reset_fall_cycle = NEVER;
+  int  reset_rise_cycle = NEVER;
+  int  ready_cycle      = NEVER;
+  int  ready_low_count  = 0;
+  real reset_fall_time  = -1.0;
+  real reset_rise_time  = -1.0;
+  bit  checking         = 1'b0;
+  bit  hresetn_at_edge  = 1'b0;
+  bit  fabric_reset_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    hresetn_at_edge <= hresetn;
+    if (!hresetn)
+      fabric_reset_seen <= 1'b1;
+  end
+
+  task automatic flush_traffic();
+    for (int t = 0; t < TAGS; t++) begin
+      tag_edge[t]     = NEVER;
+      tag_returned[t] = 1'b1;
+      tag_pending[t]  = 0;
+      tag_mask[t]     = '0;
+    end
+    flight.delete();
+    outcome_queue.delete();
+    upd_outcome = 1'b0;
+    predictions_since_reset = 0;
+  endtask
+
+  // rst_n is dropped at a random point of a clk cycle, kept away from the
+  // rising edge so that the design and the model see it at the same edge.
+  task automatic core_reset_begin();
+    @(posedge clk);
+    #(random_offset(RANDOM_RUN, 0.1, clk_period - 0.1));
+    rst_n            = 1'b0;
+    reset_fall_cycle = cycle;
+    reset_fall_time  = $realtime;
+    threshold        = 14'(DEFAULT_THRESHOLD);
+    ready_cycle      = NEVER;
+    lenient_until    = cycle + 8;
+  endtask
+
+  task automatic core_reset_end();
+    rst_n            = 1'b1;
+    reset_rise_cycle = cycle;
+    reset_rise_time  = $realtime;
+    ready_cycle      = NEVER;
+    threshold        = 14'(DEFAULT_THRESHOLD);
+  endtask
+
+  task automatic core_reset(input real low_ns);
+    core_reset_begin();
+    fork
+      begin
+        repeat (6) @(posedge clk);
+        flush_traffic();
+      end
+    join_none
+    #(low_ns);
+    core_reset_end();
+  endtask
+
+  task automatic fabric_reset_begin();
+    hresetn = 1'b0;
+  endtask
+
+  // hresetn is released just after a rising edge of hclk, as AHB-Lite defines.
+  task automatic fabric_reset_end();
+    @(posedge hclk);
+    #(0.1);
+    hresetn = 1'b1;
+  endtask
+
+  task automatic fabric_reset(input real low_ns);
+    fabric_reset_begin();
+    #(low_ns - 0.1);
+    fabric_reset_end();
+  endtask
+
+  task automatic wait_ready();
+    int limit;
+    limit = cycle + INIT_CYCLES + 40;
+    while (!(fetch_ready && rst_n) && cycle < limit)
+      @(negedge clk);
+    if (!fetch_ready)
+      fail("fetch_ready did not rise after the core reset");
+    @(negedge clk);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_hcycles(input int count);
+    repeat (count) @(negedge hclk);
+  endtask
+
+  // ==========================================================================
+  // Core-side monitor
+  // ==========================================================================
+  int last_model_trainings = 0;
+
+  function automatic void check_equal(input string name, input logic [7:0] design_value,
+                                      input logic [7:0] model_value);
+    if (design_value !== model_value)
+      fail($sformatf("%s is 0x%0h, model 0x%0h", name, design_value, model_value));
+  endfunction
+
+  function automatic void core_monitor();
+    bit      lenient;
+    int      next_edge;
+    int      t;
+    flight_t block;
+
+    lenient   = cycle <= lenient_until;
+    next_edge = cycle + 1;
+
+    // Model comparison
+    if (checking) begin
+      if ($isunknown({fetch_ready, upd_ready, pred_valid, pred_tag, pred_taken}))
+        fail("X on a core output");
+      check_equal("fetch_ready", 8'(fetch_ready), 8'(model_fetch_ready));
+      check_equal("upd_ready",   8'(upd_ready),   8'(model_upd_ready));
+      check_equal("pred_valid",  8'(pred_valid),  8'(model_pred_valid));
+      check_equal("pred_tag",    8'(pred_tag),    8'(model_pred_tag));
+      check_equal("pred_taken",  pred_taken,      model_pred_taken);
+    end
+
+    // Reset and initialization
+    if (checking) begin
+      if (!rst_n && cycle >= reset_fall_cycle + 4 && (fetch_ready || upd_ready))
+        fail("fetch_ready or upd_ready high during the core reset");
+      if (rst_n && ready_cycle == NEVER && reset_rise_cycle != NEVER) begin
+        if (fetch_ready) begin
+          ready_cycle = cycle;
+          if (cycle < reset_rise_cycle + INIT_CYCLES || cycle > reset_rise_cycle + INIT_CYCLES + 8)
+            fail($sformatf("fetch_ready rose %0d cycles after rst_n", cycle - reset_rise_cycle));
+          if (!upd_ready)
+            fail("upd_ready did not rise with fetch_ready");
+          if (fetch_at_ready && !fetch_valid)
+            fail("no block offered in the first cycle after initialization");
+          if (update_at_ready && !upd_valid)
+            fail("no update offered in the first cycle after initialization");
+        end else if (upd_ready) begin
+          fail("upd_ready rose before fetch_ready");
+        end
+      end
+      if (rst_n && ready_cycle != NEVER && cycle > ready_cycle) begin
+        if (!fetch_ready)
+          ready_low_count++;
+        if (!upd_ready)
+          fail("upd_ready low outside reset and initialization");
+      end
+    end
+
+    // Prediction port
+    if (checking) begin
+      while (flight.size() > 0 && flight[0].edge_number + PRED_LATENCY < cycle) begin
+        if (!lenient)
+          fail($sformatf("no prediction for tag %0d accepted at edge %0d",
+                         flight[0].tag, flight[0].edge_number));
+        void'(flight.pop_front());
+      end
+      if (pred_valid) begin
+        predictions_since_reset++;
+        if (flight.size() > 0 && flight[0].edge_number + PRED_LATENCY == cycle) begin
+          block = flight.pop_front();
+          if (pred_tag !== block.tag)
+            fail($sformatf("pred_tag %0d, expected %0d", pred_tag, block.tag));
+          if ((pred_taken & ~block.mask) != 0)
+            fail($sformatf("pred_taken 0x%0h outside fetch_mask 0x%0h", pred_taken, block.mask));
+          if (!$onehot0(pred_taken))
+            fail($sformatf("pred_taken 0x%0h is not one-hot", pred_taken));
+          tag_prediction[block.tag] = pred_taken;
+          tag_returned[block.tag]   = 1'b1;
+          if (tag_auto[block.tag])
+            queue_outcomes(block.tag);
+        end else if (!lenient) begin
+          fail($sformatf("prediction for tag %0d with no block in flight", pred_tag));
+        end
+      end else if (pred_tag != 0 || pred_taken != 0) begin
+        fail("pred_tag or pred_taken not 0 while pred_valid is 0");
+      end
+    end
+
+    // Fetch acceptance and the first tag rule
+    if (fetch_valid === 1'b1 && fetch_ready === 1'b1) begin
+      t = int'(fetch_tag);
+      blocks_accepted++;
+      if (tag_edge[t] != NEVER && next_edge - tag_edge[t] == TAG_REUSE)
+        earliest_reuses++;
+      if (checking && tag_edge[t] != NEVER && next_edge - tag_edge[t] < TAG_REUSE)
+        fail($sformatf("tag %0d presented again %0d edges after edge %0d", t,
+                       next_edge - tag_edge[t], tag_edge[t]));
+      if (checking && tag_pending[t] != 0 && !fetch_waived)
+        fail($sformatf("tag %0d reissued with %0d outcomes not yet sent", t, tag_pending[t]));
+      tag_edge[t]     = next_edge;
+      tag_returned[t] = 1'b0;
+      tag_mask[t]     = fetch_mask;
+      tag_auto[t]     = fetch_auto;
+      tag_outcome[t]  = fetch_outcome;
+      tag_pending[t]  = 0;
+      flight.push_back('{next_edge, fetch_tag, fetch_mask});
+    end
+
+    // Update acceptance and the second tag rule
+    if (upd_valid === 1'b1 && upd_ready === 1'b1) begin
+      t = int'(upd_tag);
+      updates_accepted++;
+      if (checking && tag_edge[t] != NEVER && next_edge - tag_edge[t] <= PRED_LATENCY && !upd_waived)
+        fail($sformatf("update for tag %0d accepted %0d edges after a new block with that tag",
+                       t, next_edge - tag_edge[t]));
+      if (upd_outcome && tag_pending[t] > 0)
+        tag_pending[t]--;
+    end
+
+    // Block rate
+    if (rate_open) begin
+      if (rate_cycles == 0)
+        rate_trainings_start = last_model_trainings;
+      rate_cycles++;
+      if (fetch_valid && fetch_ready)
+        rate_accepted++;
+      if (!fetch_valid)
+        fail("fetch_valid dropped inside the block-rate window");
+      rate_trainings = int'(model_trainings) - rate_trainings_start;
+    end
+    last_model_trainings = int'(model_trainings);
+    ready_history[cycle % 1024] = fetch_ready;
+  endfunction
+
+  always @(negedge clk) begin
+    #(SAMPLE_DELAY);
+    core_monitor();
+  end
+
+  // ==========================================================================
+  // Branch behaviour
+  // ==========================================================================
+  localparam int ALWAYS_TAKEN   = 0;
+  localparam int NEVER_TAKEN    = 1;
+  localparam int MOSTLY_TAKEN   = 2;
+  localparam int RARELY_TAKEN   = 3;
+  localparam int LOOP           = 4;
+  localparam int CORRELATED     = 5;
+  localparam int ALTERNATING    = 6;
+  localparam int RANDOM_BRANCH  = 7;
+  localparam int PROGRAM_BLOCKS = 40;
+
+  logic [42:0] program_address   [PROGRAM_BLOCKS];
+  logic [7:0]  program_mask      [PROGRAM_BLOCKS];
+  int          program_behaviour [PROGRAM_BLOCKS][8];
+  int          program_target    [PROGRAM_BLOCKS][8];
+  int          program_count     [PROGRAM_BLOCKS][8];
+  int          program_period    [PROGRAM_BLOCKS][8];
+  int          program_link      [PROGRAM_BLOCKS][8];
+  int          program_block     = 0;
+  logic [15:0] global_history    = '0;
+
+  function automatic logic [7:0] random_mask(input int stream, input int zero_percent);
+    logic [7:0] mask;
+    int         pick;
+    mask = '0;
+    pick = random_range(stream, 0, 99);
+    if (pick < zero_percent)
+      return mask;
+    mask[random_range(stream, 0, 7)] = 1'b1;
+    if (pick >= zero_percent + 45)
+      mask[random_range(stream, 0, 7)] = 1'b1;
+    if (pick >= 96)
+      mask[random_range(stream, 0, 7)] = 1'b1;
+    if (pick == 99 && random_chance(stream, 50))
+      mask = 8'hff;
+    return mask;
+  endfunction
+
+  function automatic void build_program();
+    logic [42:0] base;
+    base = random_address(RANDOM_RUN);
+    for (int i = 0; i < PROGRAM_BLOCKS; i++) begin
+      program_address[i] = base + 43'(i * 32 * random_range(RANDOM_RUN, 1, 3))
+                         + 43'(random_range(RANDOM_RUN, 0, 31));
+      if (random_chance(RANDOM_RUN, 10))
+        program_address[i] = random_address(RANDOM_RUN);
+      program_mask[i] = random_mask(RANDOM_RUN, 35);
+      for (int k = 0; k < 8; k++) begin
+        program_behaviour[i][k] = random_range(RANDOM_RUN, 0, 7);
+        program_target[i][k]    = random_range(RANDOM_RUN, 0, PROGRAM_BLOCKS - 1);
+        program_count[i][k]     = 0;
+        program_period[i][k]    = random_range(RANDOM_RUN, 3, 9);
+        program_link[i][k]      = random_range(RANDOM_RUN, 0, 7);
+      end
+    end
+  endfunction
+
+  function automatic logic branch_outcome(input int block, input int slot);
+    logic outcome;
+    program_count[block][slot]++;
+    case (program_behaviour[block][slot])
+      ALWAYS_TAKEN:  outcome = 1'b1;
+      NEVER_TAKEN:   outcome = 1'b0;
+      MOSTLY_TAKEN:  outcome = random_chance(RANDOM_FETCH, 90);
+      RARELY_TAKEN:  outcome = random_chance(RANDOM_FETCH, 10);
+      LOOP:          outcome = (program_count[block][slot] % program_period[block][slot]) != 0;
+      CORRELATED:    outcome = global_history[program_link[block][slot]] ^ slot[0];
+      ALTERNATING:   outcome = program_count[block][slot][0];
+      RANDOM_BRANCH: outcome = random_chance(RANDOM_FETCH, 50);
+      default:       outcome = 1'b0;
+    endcase
+    return outcome;
+  endfunction
+
+  function automatic logic [7:0] draw_outcomes(input int block);
+    logic [7:0] outcome;
+    bit         executed;
+    outcome  = '0;
+    executed = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      if (program_mask[block][k]) begin
+        outcome[k] = branch_outcome(block, k);
+        if (executed)
+          global_history = {global_history[14:0], outcome[k]};
+        if (outcome[k])
+          executed = 1'b0;
+      end
+    end
+    return outcome;
+  endfunction
+
+  // ==========================================================================
+  // Fetch unit and branch unit
+  // ==========================================================================
+  localparam int SOURCE_NONE    = 0;
+  localparam int SOURCE_RANDOM  = 1;
+  localparam int SOURCE_PROGRAM = 2;
+
+  int fetch_source        = SOURCE_NONE;
+  int fetch_duty          = 100;
+  int quick_reuse_percent = 0;
+  int fresh_percent       = 30;
+  bit fetch_stop          = 1'b0;
+  bit fetch_offered       = 1'b0;
+  int no_tag_cycles       = 0;
+  int tag_pointer         = 0;
+
+  bit branch_unit_on      = 1'b0;
+  bit update_stop         = 1'b0;
+  int update_duty         = 100;
+  int outcome_delay_min   = 1;
+  int outcome_delay_max   = 8;
+  bit update_offered      = 1'b0;
+  bit upd_waived          = 1'b0;
+
+  function automatic bit tag_free(input int t, input int next_edge);
+    return tag_pending[t] == 0
+        && (tag_edge[t] == NEVER || next_edge - tag_edge[t] >= TAG_REUSE)
+        && (tag_returned[t] || tag_mask[t] == 0);
+  endfunction
+
+  function automatic int choose_tag();
+    int next_edge;
+    int chosen;
+    int t;
+    next_edge = cycle + 1;
+    chosen    = -1;
+    if (random_chance(RANDOM_FETCH, quick_reuse_percent)) begin
+      for (int i = 0; i < TAGS; i++)
+        if (tag_free(i, next_edge) && (chosen < 0 || tag_edge[i] > tag_edge[chosen]))
+          chosen = i;
+    end else begin
+      for (int i = 0; i < TAGS && chosen < 0; i++) begin
+        t = (tag_pointer + i) % TAGS;
+        if (tag_free(t, next_edge))
+          chosen = t;
+      end
+    end
+    if (chosen >= 0)
+      tag_pointer = (chosen + 1) % TAGS;
+    return chosen;
+  endfunction
+
+  function automatic void fetch_junk();
+    fetch_valid   = 1'b0;
+    fetch_addr    = random_address(RANDOM_FETCH);
+    fetch_mask    = random_word(RANDOM_FETCH)[7:0];
+    fetch_tag     = random_word(RANDOM_FETCH)[5:0];
+    fetch_auto    = 1'b0;
+    fetch_waived  = 1'b0;
+  endfunction
+
+  function automatic void next_program_block(output logic [42:0] address, output logic [7:0] mask,
+                                             output logic [7:0] outcome);
+    int block;
+    int taken_slot;
+    block      = program_block;
+    address    = program_address[block];
+    mask       = program_mask[block];
+    outcome    = draw_outcomes(block);
+    taken_slot = first_slot(outcome & mask);
+    if (taken_slot < 8)
+      program_block = program_target[block][taken_slot];
+    else if (random_chance(RANDOM_FETCH, 4))
+      program_block = random_range(RANDOM_FETCH, 0, PROGRAM_BLOCKS - 1);
+    else
+      program_block = (block + 1) % PROGRAM_BLOCKS;
+  endfunction
+
+  function automatic void drive_fetch();
+    int          t;
+    int          block;
+    logic [42:0] address;
+    logic [7:0]  mask;
+    logic [7:0]  outcome;
+    if (fetch_valid && !fetch_offered) begin
+      fetch_offered = fetch_ready;
+      return;
+    end
+    fetch_junk();
+    if (!fetch_stop && random_chance(RANDOM_FETCH, fetch_duty)) begin
+      t = choose_tag();
+      if (t < 0) begin
+        no_tag_cycles++;
+      end else begin
+        if (fetch_source == SOURCE_PROGRAM) begin
+          next_program_block(address, mask, outcome);
+        end else if (random_chance(RANDOM_FETCH, fresh_percent)) begin
+          address = random_address(RANDOM_FETCH);
+          mask    = random_mask(RANDOM_FETCH, 20);
+          outcome = random_word(RANDOM_FETCH)[7:0];
+        end else begin
+          block   = random_range(RANDOM_FETCH, 0, PROGRAM_BLOCKS - 1);
+          address = {program_address[block][42:5], random_word(RANDOM_FETCH)[4:0]};
+          mask    = program_mask[block];
+          outcome = draw_outcomes(block);
+        end
+        fetch_valid   = 1'b1;
+        fetch_addr    = address;
+        fetch_mask    = mask;
+        fetch_tag     = 6'(t);
+        fetch_auto    = 1'b1;
+        fetch_outcome = outcome;
+      end
+    end
+    fetch_offered = fetch_valid && fetch_ready;
+  endfunction
+
+  function automatic void queue_outcomes(input int t);
+    int ready;
+    ready = cycle + random_range(RANDOM_UPDATE, outcome_delay_min, outcome_delay_max);
+    for (int k = 0; k < 8; k++) begin
+      if (tag_mask[t][k]) begin
+        outcome_queue.push_back('{ready, 6'(t), 3'(k), tag_outcome[t][k],
+                                  tag_prediction[t][k] != tag_outcome[t][k]});
+        tag_pending[t]++;
+        if (tag_prediction[t][k])
+          break;
+      end
+    end
+  endfunction
+
+  function automatic void update_junk();
+    upd_valid      = 1'b0;
+    upd_tag        = random_word(RANDOM_UPDATE)[5:0];
+    upd_slot       = random_word(RANDOM_UPDATE)[2:0];
+    upd_taken      = random_word(RANDOM_UPDATE)[0];
+    upd_mispredict = random_word(RANDOM_UPDATE)[0];
+    upd_outcome    = 1'b0;
+    upd_waived     = 1'b0;
+  endfunction
+
+  function automatic void drive_update();
+    outcome_t outcome;
+    if (upd_valid && !update_offered) begin
+      update_offered = upd_ready;
+      return;
+    end
+    update_junk();
+    if (!update_stop && outcome_queue.size() > 0 && outcome_queue[0].ready_cycle <= cycle
+        && random_chance(RANDOM_UPDATE, update_duty)) begin
+      outcome        = outcome_queue.pop_front();
+      upd_valid      = 1'b1;
+      upd_tag        = outcome.tag;
+      upd_slot       = outcome.slot;
+      upd_taken      = outcome.taken;
+      upd_mispredict = outcome.mispredict;
+      upd_outcome    = 1'b1;
+    end
+    update_offered = upd_valid && upd_ready;
+  endfunction
+
+  always @(negedge clk) begin
+    if (fetch_source != SOURCE_NONE)
+      drive_fetch();
+    if (branch_unit_on)
+      drive_update();
+  end
+
+  task automatic start_traffic(input int source, input int duty, input bit branch_unit);
+    fetch_offered  = 1'b0;
+    update_offered = 1'b0;
+    fetch_stop     = 1'b0;
+    update_stop    = 1'b0;
+    @(negedge clk);
+    fetch_source   = source;
+    fetch_duty     = duty;
+    branch_unit_on = branch_unit;
+  endtask
+
+  task automatic stop_fetch();
+    fetch_stop = 1'b1;
+    while (fetch_valid)
+      @(negedge clk);
+    fetch_source = SOURCE_NONE;
+    fetch_stop   = 1'b0;
+  endtask
+
+  // Stops fetch, lets the branch unit send every outcome, then waits until
+  // nothing is left in flight.
+  task automatic quiesce();
+    int limit;
+    stop_fetch();
+    limit = cycle + 2000;
+    while ((flight.size() > 0 || outcome_queue.size() > 0 || upd_valid) && cycle < limit)
+      @(negedge clk);
+    if (cycle >= limit)
+      fail("traffic did not drain");
+    update_stop = 1'b1;
+    @(negedge clk);
+    branch_unit_on = 1'b0;
+    update_stop    = 1'b0;
+    update_junk();
+    wait_cycles(12);
+  endtask
+
+  // ==========================================================================
+  // Directed fetch and update
+  // ==========================================================================
+  // Called just after a falling edge of clk, return just after the falling
+  // edge that follows acceptance.
+  task automatic fetch_block(input logic [42:0] address, input logic [7:0] mask, input int t,
+                             output int edge_number);
+    fetch_valid   = 1'b1;
+    fetch_addr    = address;
+    fetch_mask    = mask;
+    fetch_tag     = 6'(t);
+    fetch_auto    = 1'b0;
+    fetch_outcome = '0;
+    fetch_waived  = waive_rules;
+    while (!fetch_ready)
+      @(negedge clk);
+    edge_number = cycle + 1;
+    @(negedge clk);
+    fetch_junk();
+  endtask
+
+  task automatic send_update(input int t, input int slot, input logic taken, input logic mispredict,
+                             output int edge_number);
+    upd_valid      = 1'b1;
+    upd_tag        = 6'(t);
+    upd_slot       = 3'(slot);
+    upd_taken      = taken;
+    upd_mispredict = mispredict;
+    upd_outcome    = 1'b0;
+    upd_waived     = waive_rules;
+    while (!upd_ready)
+      @(negedge clk);
+    edge_number = cycle + 1;
+    @(negedge clk);
+    update_junk();
+  endtask
+
+  task automatic wait_prediction(input int t);
+    int limit;
+    limit = cycle + 40;
+    while (!tag_returned[t] && cycle < limit)
+      @(negedge clk);
+    if (!tag_returned[t])
+      fail($sformatf("no prediction for tag %0d", t));
+    @(negedge clk);
+  endtask
+
+  task automatic predict(input logic [42:0] address, input logic [7:0] mask, input int t,
+                         output logic [7:0] prediction);
+    int edge_number;
+    fetch_block(address, mask, t, edge_number);
+    wait_prediction(t);
+    prediction = tag_prediction[t];
+  endtask
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+  typedef struct {
+    int          id;
+    bit          select;
+    logic [1:0]  trans;
+    logic [11:0] address;
+    bit          write;
+    logic [2:0]  size;
+    logic [31:0] data;
+    int          wait_cycles;
+  } bus_request_t;
+
+  bus_request_t bus_queue[$];
+  bit           bus_is_write [int];
+  bus_request_t bus_address_phase;
+  bus_request_t bus_data_phase;
+  bit           bus_address_active = 1'b0;
+  bit           bus_data_active    = 1'b0;
+  bit           bus_last_ready     = 1'b1;
+  bit           bus_last_resp      = 1'b0;
+  logic [31:0]  bus_last_rdata     = '0;
+  int           bus_next_id        = 0;
+
+  bit           bus_done        [int];
+  int           bus_response    [int];
+  logic [31:0]  bus_rdata       [int];
+  real          bus_start_time  [int];
+  int           bus_start_value [int];
+  int           bus_end_value   [int];
+
+  // Counter value that a read of this offset returns, for the bounds check
+  function automatic int counter_value(input logic [11:0] address);
+    if (address == BLOCKS_OFFSET)
+      return int'(model_blocks);
+    if (address == TRAININGS_OFFSET)
+      return int'(model_trainings);
+    return 0;
+  endfunction
+
+  function automatic void bus_finish(input bus_request_t request, input int response,
+                                     input logic [31:0] data);
+    bus_done[request.id]      = 1'b1;
+    bus_response[request.id]  = response;
+    bus_rdata[request.id]     = data;
+    bus_end_value[request.id] = counter_value(request.address);
+    if (response == BUS_OKAY && request.write && request.address == THRESHOLD_OFFSET
+        && request.size == 3'b010)
+      threshold = request.data[13:0];
+  endfunction
+
+  function automatic void bus_engine();
+    // The rising edge that has just passed
+    if (!hresetn_at_edge) begin
+      if (bus_data_active)
+        bus_finish(bus_data_phase, BUS_CUT, '0);
+      if (bus_address_active)
+        bus_finish(bus_address_phase, BUS_CUT, '0);
+      bus_data_active    = 1'b0;
+      bus_address_active = 1'b0;
+    end else if (bus_last_ready) begin
+      if (bus_data_active)
+        bus_finish(bus_data_phase, bus_last_resp ? BUS_ERROR : BUS_OKAY, bus_last_rdata);
+      bus_data_active = 1'b0;
+      if (bus_address_active) begin
+        if (bus_address_phase.select && bus_address_phase.trans[1]) begin
+          bus_data_phase                    = bus_address_phase;
+          bus_data_active                   = 1'b1;
+          bus_start_time[bus_data_phase.id]  = $realtime - HCLK_PERIOD / 2.0;
+          bus_start_value[bus_data_phase.id] = counter_value(bus_data_phase.address);
+        end else begin
+          bus_finish(bus_address_phase, BUS_NONE, '0);
+        end
+        bus_address_active = 1'b0;
+      end
+    end
+
+    // Address phase for the next edge
+    hready_hold = 1'b0;
+    if (!bus_address_active && hresetn && bus_queue.size() > 0
+        && !(bus_queue[0].wait_cycles > 0 && bus_data_active)) begin
+      bus_address_phase  = bus_queue.pop_front();
+      bus_address_active = 1'b1;
+    end
+    if (bus_address_active && bus_address_phase.wait_cycles > 0 && !bus_data_active) begin
+      hready_hold = 1'b1;
+      bus_address_phase.wait_cycles--;
+    end
+    if (bus_address_active) begin
+      hsel   = bus_address_phase.select;
+      htrans = bus_address_phase.trans;
+      haddr  = bus_address_phase.address;
+      hwrite = bus_address_phase.write;
+      hsize  = bus_address_phase.size;
+    end else begin
+      hsel   = random_word(RANDOM_BUS)[0];
+      htrans = IDLE;
+      haddr  = random_word(RANDOM_BUS)[11:0];
+      hwrite = random_word(RANDOM_BUS)[0];
+      hsize  = random_word(RANDOM_BUS)[2:0];
+    end
+    if (bus_data_active && bus_data_phase.write)
+      hwdata = bus_data_phase.data;
+    else
+      hwdata = random_word(RANDOM_BUS);
+
+    // hready itself settles only after this process yields.
+    bus_last_ready = hreadyout && !hready_hold;
+    bus_last_resp  = hresp;
+    bus_last_rdata = hrdata;
+  endfunction
+
+  always @(negedge hclk)
+    bus_engine();
+
+  function automatic int bus_issue(input bit select, input logic [1:0] trans, input logic [11:0] address,
+                                   input bit write, input logic [2:0] size, input logic [31:0] data,
+                                   input int wait_cycles);
+    bus_request_t request;
+    request.id          = bus_next_id;
+    request.select      = select;
+    request.trans       = trans;
+    request.address     = address;
+    request.write       = write;
+    request.size        = size;
+    request.data        = data;
+    request.wait_cycles = wait_cycles;
+    bus_done[request.id]     = 1'b0;
+    bus_is_write[request.id] = write;
+    bus_next_id++;
+    bus_queue.push_back(request);
+    return request.id;
+  endfunction
+
+  task automatic bus_wait(input int id);
+    int limit;
+    limit = hcycle + 100 + 12 * (bus_queue.size() + 1);
+    while (!bus_done[id] && hcycle < limit)
+      @(negedge hclk);
+    if (!bus_done[id])
+      fail($sformatf("AHB transfer %0d did not complete", id));
+  endtask
+
+  task automatic bus_read(input logic [11:0] address, output logic [31:0] data, output int response);
+    int id;
+    id = bus_issue(1'b1, NONSEQ, address, 1'b0, 3'b010, '0, 0);
+    bus_wait(id);
+    data     = bus_rdata[id];
+    response = bus_response[id];
+  endtask
+
+  task automatic bus_write(input logic [11:0] address, input logic [31:0] data, output int response);
+    int id;
+    id = bus_issue(1'b1, NONSEQ, address, 1'b1, 3'b010, data, 0);
+    bus_wait(id);
+    response = bus_response[id];
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    int          response;
+    bus_read(address, data, response);
+    if (response != BUS_OKAY)
+      fail($sformatf("read of %s answered %0d, not OKAY", name, response));
+    else if (data !== expected)
+      fail($sformatf("%s read 0x%08h, expected 0x%08h", name, data, expected));
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data, input string name);
+    int response;
+    bus_write(address, data, response);
+    if (response != BUS_OKAY)
+      fail($sformatf("write of %s answered %0d, not OKAY", name, response));
+  endtask
+
+  // Counter read during traffic: the value lies between the model's counts at
+  // the address phase and at completion.
+  task automatic check_counter_live(input logic [11:0] address, input string name);
+    int id;
+    int value;
+    id = bus_issue(1'b1, NONSEQ, address, 1'b0, 3'b010, '0, 0);
+    bus_wait(id);
+    if (bus_response[id] != BUS_OKAY) begin
+      fail($sformatf("read of %s answered %0d, not OKAY", name, bus_response[id]));
+    end else begin
+      value = int'(bus_rdata[id]);
+      if (value < bus_start_value[id] || value > bus_end_value[id])
+        fail($sformatf("%s read %0d, model counted %0d to %0d", name, value,
+                       bus_start_value[id], bus_end_value[id]));
+    end
+  endtask
+
+  // Registers at a quiet time, against the model and the bench's own counts
+  task automatic check_registers();
+    if (int'(model_blocks) != predictions_since_reset)
+      fail($sformatf("model counted %0d blocks, bench saw %0d", model_blocks, predictions_since_reset));
+    expect_read(ID_OFFSET,        ID_VALUE,                    "ID");
+    expect_read(STATUS_OFFSET,    {31'b0, model_ready},        "STATUS");
+    expect_read(THRESHOLD_OFFSET, {18'b0, threshold},          "THRESHOLD");
+    expect_read(BLOCKS_OFFSET,    model_blocks,                "BLOCKS");
+    expect_read(TRAININGS_OFFSET, model_trainings,             "TRAININGS");
+  endtask
+
+  // ==========================================================================
+  // AHB-Lite protocol monitor
+  // ==========================================================================
+  bit bus_checking    = 1'b0;
+  bit monitor_phase   = 1'b0;
+  bit monitor_write   = 1'b0;
+  bit monitor_error   = 1'b0;
+  int monitor_length  = 0;
+  bit monitor_start   = 1'b0;
+  bit monitor_ready   = 1'b1;
+  bit monitor_next_write = 1'b0;
+
+  function automatic void bus_monitor();
+    if (!bus_checking)
+      return;
+    if ($isunknown({hreadyout, hresp, hrdata}))
+      fail("X on hreadyout, hresp or hrdata");
+
+    // State after the rising edge that has just passed
+    if (!hresetn_at_edge) begin
+      monitor_phase = 1'b0;
+      monitor_error = 1'b0;
+      if (!hreadyout || hresp || hrdata != 0)
+        fail("AHB slave not idle in fabric reset");
+    end else begin
+      if (monitor_phase && monitor_ready)
+        monitor_phase = 1'b0;
+      if (monitor_start) begin
+        monitor_phase  = 1'b1;
+        monitor_write  = monitor_next_write;
+        monitor_length = 0;
+        monitor_error  = 1'b0;
+      end
+
+      // Response in this cycle
+      if (!monitor_phase) begin
+        if (!hreadyout || hresp)
+          fail($sformatf("response hreadyout %0b hresp %0b with no transfer", hreadyout, hresp));
+        if (hrdata != 0)
+          fail("hrdata not 0 with no transfer");
+      end else begin
+        monitor_length++;
+        if (monitor_length > 60)
+          fail("AHB data phase longer than 60 cycles");
+        case ({hresp, hreadyout})
+          2'b10: begin
+            if (monitor_error)
+              fail("ERROR first cycle repeated");
+            monitor_error = 1'b1;
+          end
+          2'b11: begin
+            if (!monitor_error)
+              fail("ERROR response of one cycle");
+            monitor_error = 1'b0;
+          end
+          default: begin
+            if (monitor_error)
+              fail("ERROR first cycle not followed by the second");
+          end
+        endcase
+        if (hrdata != 0 && !(hreadyout && !hresp && !monitor_write))
+          fail("hrdata not 0 outside a completing read");
+      end
+    end
+
+    // Transfer started at the next edge
+    monitor_start      = hsel && htrans[1] && hready;
+    monitor_next_write = hwrite;
+    monitor_ready      = hreadyout;
+    if (hready_hold && monitor_phase)
+      fail("bench held hready low during a data phase of its own");
+  endfunction
+
+  always @(negedge hclk) begin
+    #(SAMPLE_DELAY);
+    bus_monitor();
+  end
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+  bit bus_background_on   = 1'b0;
+  bit bus_background_busy = 1'b0;
+
+  task automatic bus_background();
+    bus_background_busy = 1'b1;
+    while (bus_background_on) begin
+      case (random_range(RANDOM_BUS, 0, 3))
+        0:       check_counter_live(BLOCKS_OFFSET, "BLOCKS");
+        1:       check_counter_live(TRAININGS_OFFSET, "TRAININGS");
+        2:       expect_read(ID_OFFSET, ID_VALUE, "ID");
+        default: expect_read(STATUS_OFFSET, 32'h1, "STATUS");
+      endcase
+      wait_hcycles(random_range(RANDOM_BUS, 0, 6));
+    end
+    bus_background_busy = 1'b0;
+  endtask
+
+  task automatic start_bus_background();
+    bus_background_on = 1'b1;
+    fork
+      bus_background();
+    join_none
+  endtask
+
+  task automatic stop_bus_background();
+    bus_background_on = 1'b0;
+    while (bus_background_busy)
+      @(negedge hclk);
+  endtask
+
+  // Both resets are applied from time 0. Nothing is judged until they have
+  // acted, because a netlist starts from random state.
+  task automatic startup_begin();
+    rst_n       = 1'b0;
+    hresetn     = 1'b0;
+    hready_hold = 1'b0;
+    threshold   = 14'(DEFAULT_THRESHOLD);
+    hsel        = 1'b0;
+    htrans      = IDLE;
+    haddr       = '0;
+    hwrite      = 1'b0;
+    hsize       = 3'b010;
+    hwdata      = '0;
+    fetch_junk();
+    update_junk();
+    flush_traffic();
+    reset_fall_cycle = 0;
+    reset_fall_time  = 0.0;
+    lenient_until    = 12;
+
+    repeat (6) @(posedge clk);
+    checking = 1'b1;
+    repeat (2) @(posedge hclk);
+    bus_checking = 1'b1;
+
+    #(random_offset(RANDOM_RUN, 2.0, 12.0));
+    fabric_reset_end();
+    repeat (random_range(RANDOM_RUN, 4, 12)) @(posedge clk);
+    #(random_offset(RANDOM_RUN, 0.1, clk_period - 0.1));
+    core_reset_end();
+  endtask
+
+  task automatic startup();
+    startup_begin();
+    wait_ready();
+  endtask
+
+  task automatic finish_run();
+    $display("bpu_tb: %0d blocks and %0d updates accepted, %0d trainings since the last core reset",
+             blocks_accepted, updates_accepted, model_trainings);
+    $display("FIGURE cycles %0d", cycle);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d failures", error_count);
+    $finish;
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.25;
+    random_seed(seed);
+    hclk_phase  = 0.1 + random_offset(RANDOM_RUN, 0.0, HCLK_PERIOD - 0.2);
+    watchdog_ns = 40000.0;
+    $display("bpu_tb: test %s, seed %0d, clk %0.3f ns, hclk phase %0.3f ns",
+             test_name, seed, clk_period, hclk_phase);
+
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      begin
+        #(hclk_phase);
+        forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+      end
+      begin
+        #(watchdog_ns);
+        fail($sformatf("watchdog: test %s still running at %0.0f ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    case (test_name)
+      "workload":     run_workload();
+      "saturation":   run_saturation();
+      "training":     run_training();
+      "core_reset":   run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "both_resets":  run_both_resets();
+      "tags":         run_tags();
+      "stack":        run_stack();
+      "random":       run_random();
+      "registers":    run_registers();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Workload
+  // ==========================================================================
+  task automatic run_workload();
+    real rate;
+    build_program();
+    startup();
+    expect_write(THRESHOLD_OFFSET, DEFAULT_THRESHOLD, "THRESHOLD");
+    check_registers();
+
+    outcome_delay_min = 2;
+    outcome_delay_max = 10;
+    start_traffic(SOURCE_PROGRAM, 100, 1'b1);
+    start_bus_background();
+    wait_cycles(2);
+    rate_open = 1'b1;
+    wait_cycles(4000);
+
+    // Trainings of the last updates must fall inside the window.
+    update_stop = 1'b1;
+    wait_cycles(4);
+    rate_open   = 1'b0;
+    update_stop = 1'b0;
+    rate = real'(rate_accepted) / real'(rate_cycles - rate_trainings);
+    $display("workload: %0d cycles, %0d blocks, %0d trainings, %0d updates",
+             rate_cycles, rate_accepted, rate_trainings, updates_accepted);
+    $display("FIGURE block_rate %0.4f", rate);
+    if (no_tag_cycles != 0)
+      fail($sformatf("fetch unit found no free tag in %0d cycles", no_tag_cycles));
+
+    quiesce();
+    stop_bus_background();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Registers
+  // ==========================================================================
+  function automatic bit register_mapped(input logic [11:0] address);
+    return address inside {ID_OFFSET, STATUS_OFFSET, THRESHOLD_OFFSET, BLOCKS_OFFSET, TRAININGS_OFFSET};
+  endfunction
+
+  function automatic logic [31:0] register_value(input logic [11:0] address, input logic [13:0] value);
+    case (address)
+      ID_OFFSET:        return ID_VALUE;
+      STATUS_OFFSET:    return {31'b0, model_ready};
+      THRESHOLD_OFFSET: return {18'b0, value};
+      BLOCKS_OFFSET:    return model_blocks;
+      default:          return model_trainings;
+    endcase
+  endfunction
+
+  // Issues a list of transfers back to back and checks each answer in order,
+  // with THRESHOLD followed through the writes that complete.
+  logic [11:0] list_address [$];
+  logic [2:0]  list_size    [$];
+  bit          list_write   [$];
+  logic [1:0]  list_trans   [$];
+  bit          list_select  [$];
+
+  task automatic list_add(input bit select, input logic [1:0] trans, input logic [11:0] address,
+                          input bit write, input logic [2:0] size);
+    list_select.push_back(select);
+    list_trans.push_back(trans);
+    list_address.push_back(address);
+    list_write.push_back(write);
+    list_size.push_back(size);
+  endtask
+
+  task automatic list_run();
+    int          ids [$];
+    logic [31:0] data [$];
+    logic [13:0] value;
+    bit          transfer;
+    bit          okay;
+    value = threshold;
+    for (int i = 0; i < list_address.size(); i++) begin
+      data.push_back(random_word(RANDOM_RUN));
+      ids.push_back(bus_issue(list_select[i], list_trans[i], list_address[i], list_write[i],
+                              list_size[i], data[i], 0));
+    end
+    bus_wait(ids[ids.size() - 1]);
+    for (int i = 0; i < ids.size(); i++) begin
+      bus_wait(ids[i]);
+      transfer = list_select[i] && list_trans[i][1];
+      okay     = register_mapped(list_address[i]) && list_size[i] == 3'b010
+              && (!list_write[i] || list_address[i] == THRESHOLD_OFFSET);
+      if (!transfer) begin
+        if (bus_response[ids[i]] != BUS_NONE)
+          fail("IDLE, BUSY or unselected cycle taken as a transfer");
+      end else if (bus_response[ids[i]] != (okay ? BUS_OKAY : BUS_ERROR)) begin
+        fail($sformatf("%s of 0x%03h size %0d answered %0d", list_write[i] ? "write" : "read",
+                       list_address[i], list_size[i], bus_response[ids[i]]));
+      end else if (okay && list_write[i]) begin
+        value = data[i][13:0];
+      end else if (okay && bus_rdata[ids[i]] !== register_value(list_address[i], value)) begin
+        fail($sformatf("read of 0x%03h gave 0x%08h, expected 0x%08h", list_address[i],
+                       bus_rdata[ids[i]], register_value(list_address[i], value)));
+      end
+    end
+    if (threshold !== value)
+      fail("THRESHOLD copy out of step with the writes");
+    list_address.delete();
+    list_size.delete();
+    list_write.delete();
+    list_trans.delete();
+    list_select.delete();
+  endtask
+
+  task automatic run_registers();
+    logic [11:0] offsets [$];
+    int          id;
+
+    // Reads and writes during initialization
+    build_program();
+    startup_begin();
+    wait_cycles(24);
+    expect_read(STATUS_OFFSET,     32'h0,         "STATUS in initialization");
+    expect_read(THRESHOLD_OFFSET,  32'h89,        "THRESHOLD reset value");
+    expect_write(THRESHOLD_OFFSET, 32'hffff_c0de, "THRESHOLD");
+    expect_read(THRESHOLD_OFFSET,  32'h0000_00de, "THRESHOLD in initialization");
+    if (model_ready)
+      fail("initialization ended before the register checks in it");
+    expect_read(ID_OFFSET,         ID_VALUE,      "ID");
+    expect_read(BLOCKS_OFFSET,     32'h0,         "BLOCKS reset value");
+    wait_ready();
+    check_registers();
+    expect_write(THRESHOLD_OFFSET, DEFAULT_THRESHOLD, "THRESHOLD");
+
+    // Every offset, size and direction, back to back
+    offsets = '{12'h000, 12'h004, 12'h008, 12'h00c, 12'h010, 12'h014, 12'h018, 12'h01c,
+                12'h020, 12'h100, 12'h804, 12'hffc, 12'h001, 12'h002, 12'h003, 12'h009,
+                12'h00a, 12'h00b, 12'h408, 12'h208, 12'h048, 12'h00e};
+    foreach (offsets[i])
+      for (int size = 0; size < 8; size++)
+        for (int write = 0; write < 2; write++) begin
+          list_add(1'b1, random_chance(RANDOM_RUN, 50) ? NONSEQ : SEQ, offsets[i], write[0], 3'(size));
+          if (write == 1 && offsets[i] == THRESHOLD_OFFSET)
+            list_add(1'b1, NONSEQ, THRESHOLD_OFFSET, 1'b0, 3'b010);
+        end
+    list_run();
+
+    // Cycles that carry no transfer
+    expect_write(THRESHOLD_OFFSET, 32'h0000_1234, "THRESHOLD");
+    list_add(1'b1, BUSY,   THRESHOLD_OFFSET, 1'b1, 3'b010);
+    list_add(1'b1, IDLE,   THRESHOLD_OFFSET, 1'b1, 3'b010);
+    list_add(1'b0, NONSEQ, THRESHOLD_OFFSET, 1'b1, 3'b010);
+    list_add(1'b0, SEQ,    THRESHOLD_OFFSET, 1'b1, 3'b010);
+    list_add(1'b1, NONSEQ, THRESHOLD_OFFSET, 1'b0, 3'b010);
+    list_add(1'b1, BUSY,   ID_OFFSET,        1'b0, 3'b010);
+    list_add(1'b1, IDLE,   ID_OFFSET,        1'b0, 3'b010);
+    list_run();
+
+    // Address phase held by another slave's wait state
+    id = bus_issue(1'b1, NONSEQ, THRESHOLD_OFFSET, 1'b1, 3'b010, 32'h0000_2345, 3);
+    bus_wait(id);
+    if (bus_response[id] != BUS_OKAY)
+      fail("write after a held address phase not OKAY");
+    expect_read(THRESHOLD_OFFSET, 32'h0000_2345, "THRESHOLD after a held address phase");
+    id = bus_issue(1'b1, NONSEQ, ID_OFFSET, 1'b0, 3'b010, '0, 2);
+    bus_wait(id);
+    if (bus_response[id] != BUS_OKAY || bus_rdata[id] !== ID_VALUE)
+      fail("read after a held address phase wrong");
+
+    // Mixed back-to-back sequence
+    for (int i = 0; i < 40; i++) begin
+      case (random_range(RANDOM_RUN, 0, 5))
+        0:       list_add(1'b1, NONSEQ, THRESHOLD_OFFSET, 1'b1, 3'b010);
+        1:       list_add(1'b1, NONSEQ, THRESHOLD_OFFSET, 1'b0, 3'b010);
+        2:       list_add(1'b1, NONSEQ, offsets[random_range(RANDOM_RUN, 0, 4)], 1'b0, 3'b010);
+        3:       list_add(1'b1, NONSEQ, offsets[random_range(RANDOM_RUN, 0, offsets.size() - 1)],
+                          random_word(RANDOM_RUN)[0], 3'(random_range(RANDOM_RUN, 0, 7)));
+        4:       list_add(random_word(RANDOM_RUN)[0], IDLE, THRESHOLD_OFFSET, 1'b1, 3'b010);
+        default: list_add(1'b1, BUSY, THRESHOLD_OFFSET, 1'b1, 3'b010);
+      endcase
+    end
+    list_run();
+    expect_write(THRESHOLD_OFFSET, DEFAULT_THRESHOLD, "THRESHOLD");
+
+    // Counters after traffic
+    start_traffic(SOURCE_RANDOM, 80, 1'b1);
+    wait_cycles(300);
+    quiesce();
+    check_registers();
+    if (model_blocks == 0 || model_trainings == 0)
+      fail("traffic left BLOCKS or TRAININGS at 0");
+
+    // Reset values after a core reset
+    expect_write(THRESHOLD_OFFSET, 32'h0000_0321, "THRESHOLD");
+    core_reset(CORE_RESET_CYCLES * clk_period + 5.0);
+    wait_cycles(30);
+    expect_read(THRESHOLD_OFFSET, 32'h89, "THRESHOLD after a core reset");
+    expect_read(BLOCKS_OFFSET,    32'h0,  "BLOCKS after a core reset");
+    expect_read(TRAININGS_OFFSET, 32'h0,  "TRAININGS after a core reset");
+    expect_read(STATUS_OFFSET,    32'h0,  "STATUS after a core reset");
+    wait_ready();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Directed helpers
+  // ==========================================================================
+  int directed_tag = 0;
+  bit bias_used [256];
+
+  function automatic int next_tag();
+    directed_tag = (directed_tag + 1) % TAGS;
+    return directed_tag;
+  endfunction
+
+  // Directed blocks take addresses whose bias index no other directed block
+  // uses, so that their bias states start at 00.
+  function automatic logic [42:0] fresh_address();
+    logic [42:0] address;
+    do
+      address = random_address(RANDOM_RUN);
+    while (bias_used[bias_index(address)]);
+    bias_used[bias_index(address)] = 1'b1;
+    return address;
+  endfunction
+
+  // Predicts a fresh block once and sets the bias state of every slot in mask
+  // to 11 with one taken and one not-taken outcome.
+  task automatic make_perceptron(input logic [42:0] address, input logic [7:0] mask);
+    logic [7:0] prediction;
+    int         t;
+    int         edge_number;
+    t = next_tag();
+    predict(address, mask, t, prediction);
+    if (prediction != 0)
+      fail($sformatf("fresh block predicted 0x%0h, not 0", prediction));
+    for (int k = 0; k < 8; k++)
+      if (mask[k]) begin
+        send_update(t, k, 1'b1, 1'b1, edge_number);
+        send_update(t, k, 1'b0, 1'b0, edge_number);
+      end
+    wait_cycles(4);
+  endtask
+
+  task automatic check_entry_layout(input logic [42:0] address, input int slot, input logic taken);
+    logic [12:0] expected;
+    expected = {taken, branch_hash(address, slot)};
+    if (u_model.stack_entry(0) !== expected)
+      fail($sformatf("stack entry 0 is 0x%04h, expected {taken, hash} 0x%04h",
+                     u_model.stack_entry(0), expected));
+  endtask
+
+  task automatic set_threshold(input int value);
+    expect_write(THRESHOLD_OFFSET, 32'(value), "THRESHOLD");
+    wait_cycles(2);
+  endtask
+
+  // Sends count updates back to back, upd_valid held high.
+  task automatic update_burst(input int t, input int slot, input logic taken, input logic mispredict,
+                              input int count);
+    int edge_number;
+    for (int i = 0; i < count; i++)
+      send_update(t, slot, taken, mispredict, edge_number);
+  endtask
+
+  // Every weight the block read for slot sits at the extreme that training
+  // towards outcome reaches.
+  function automatic void check_extremes(input logic [42:0] address, input int slot, input stack_t view,
+                                         input logic outcome, input string step);
+    int weight;
+    int expected;
+    int partial [4];
+    for (int s = 0; s < 4; s++)
+      partial[s] = 0;
+    for (int p = 0; p < DEPTH; p++) begin
+      weight   = int'(u_model.weight(p, int'(row_index(address, p, entry_hash(view[p]))), slot));
+      expected = (entry_taken(view[p]) == outcome) ? 127 : -127;
+      if (weight != expected)
+        fail($sformatf("%s: weight of position %0d is %0d, expected %0d", step, p, weight, expected));
+      partial[p / POSITIONS] += entry_taken(view[p]) ? weight : -weight;
+    end
+    weight = int'(u_model.bias_weight(int'(bias_index(address)), slot));
+    if (weight != (outcome ? 127 : -127))
+      fail($sformatf("%s: bias weight is %0d", step, weight));
+    for (int s = 0; s < 4; s++)
+      if (partial[s] != (outcome ? 2032 : -2032))
+        fail($sformatf("%s: slice %0d sum is %0d", step, s, partial[s]));
+  endfunction
+
+  // Predicts a block and checks its direction against the sum of the model's
+  // weights over the stack it sees.
+  task automatic predict_checked(input logic [42:0] address, input int slot, output int t,
+                                 output int sum, output logic [7:0] prediction);
+    stack_t view;
+    view = model_stack();
+    sum  = perceptron_sum(address, slot, view);
+    t    = next_tag();
+    predict(address, 8'(1 << slot), t, prediction);
+    if (prediction[slot] != (sum >= 0))
+      fail($sformatf("slot %0d predicted %0b with sum %0d", slot, prediction[slot], sum));
+  endtask
+
+  // ==========================================================================
+  // Saturation
+  // ==========================================================================
+  task automatic run_saturation();
+    logic [42:0] address;
+    logic [7:0]  prediction;
+    stack_t      view;
+    int          t;
+    int          sum;
+    int          dips;
+    int          expected_dips;
+
+    startup();
+    address = fresh_address();
+    make_perceptron(address, 8'h01);
+    dips          = ready_low_count;
+    expected_dips = 0;
+
+    // First perceptron prediction pushes the block
+    predict_checked(address, 0, t, sum, prediction);
+    wait_cycles(4);
+    check_entry_layout(address, 0, prediction[0]);
+
+    // Train the block that sees itself on top up to +127 and -127
+    view = model_stack();
+    predict_checked(address, 0, t, sum, prediction);
+    update_burst(t, 0, 1'b1, !prediction[0], 130);
+    expected_dips += 130;
+    wait_cycles(10);
+    check_extremes(address, 0, view, 1'b1, "training to taken");
+    predict_checked(address, 0, t, sum, prediction);
+    if (sum != 8255 || prediction != 8'h01)
+      fail($sformatf("top sum %0d, prediction 0x%0h", sum, prediction));
+
+    // Trainings at the extreme keep it
+    set_threshold(16383);
+    predict_checked(address, 0, t, sum, prediction);
+    update_burst(t, 0, 1'b1, 1'b0, 6);
+    expected_dips += 6;
+    wait_cycles(10);
+    check_extremes(address, 0, view, 1'b1, "training past +127");
+    predict_checked(address, 0, t, sum, prediction);
+    if (sum != 8255 || prediction != 8'h01)
+      fail($sformatf("sum %0d after training past the top", sum));
+
+    // Train the same rows down to the other extreme
+    update_burst(t, 0, 1'b0, 1'b1, 256);
+    expected_dips += 256;
+    wait_cycles(10);
+    check_extremes(address, 0, view, 1'b0, "training to not taken");
+    predict_checked(address, 0, t, sum, prediction);
+    if (sum != -8255 || prediction != 8'h00)
+      fail($sformatf("bottom sum %0d, prediction 0x%0h", sum, prediction));
+    wait_cycles(4);
+    check_entry_layout(address, 0, 1'b0);
+
+    // The stack now holds the block as not taken, so its position-0 weight
+    // is trained once more to the bottom.
+    view = model_stack();
+    predict_checked(address, 0, t, sum, prediction);
+    update_burst(t, 0, 1'b0, prediction[0], 260);
+    expected_dips += 260;
+    wait_cycles(10);
+    check_extremes(address, 0, view, 1'b0, "training with the stack entry not taken");
+    predict_checked(address, 0, t, sum, prediction);
+    if (sum != -8255 || prediction != 8'h00)
+      fail($sformatf("bottom sum %0d with the entry not taken", sum));
+    update_burst(t, 0, 1'b0, 1'b0, 4);
+    expected_dips += 4;
+    wait_cycles(10);
+    check_extremes(address, 0, view, 1'b0, "training past -127");
+
+    if (ready_low_count - dips != expected_dips)
+      fail($sformatf("fetch_ready fell in %0d cycles for %0d trainings", ready_low_count - dips,
+                     expected_dips));
+    set_threshold(DEFAULT_THRESHOLD);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Back-to-back training
+  // ==========================================================================
+  int     expected_weight [int];
+  int     expected_bias   [int];
+  stack_t train_view      [TAGS];
+  int     train_slot      [TAGS];
+
+  function automatic int expected_weight_of(input int key, input int position, input int row, input int slot);
+    if (!expected_weight.exists(key))
+      expected_weight[key] = int'(u_model.weight(position, row, slot));
+    return expected_weight[key];
+  endfunction
+
+  // Steps the bench's own copy of the weights for one training.
+  function automatic void step_expected(input logic [42:0] address, input stack_t view, input int slot,
+                                        input logic taken);
+    int row;
+    int key;
+    int index;
+    for (int p = 0; p < DEPTH; p++) begin
+      row = int'(row_index(address, p, entry_hash(view[p])));
+      key = weight_key(p, row, slot);
+      expected_weight[key] = saturate(expected_weight_of(key, p, row, slot)
+                                      + ((entry_taken(view[p]) == taken) ? 1 : -1));
+    end
+    index = int'(bias_index(address)) * 8 + slot;
+    if (!expected_bias.exists(index))
+      expected_bias[index] = int'(u_model.bias_weight(int'(bias_index(address)), slot));
+    expected_bias[index] = saturate(expected_bias[index] + (taken ? 1 : -1));
+  endfunction
+
+  function automatic void compare_expected(input string step);
+    int position;
+    int row;
+    int slot;
+    int errors;
+    errors = 0;
+    foreach (expected_weight[key]) begin
+      slot     = key % 8;
+      row      = (key / 8) % 128;
+      position = key / 1024;
+      if (int'(u_model.weight(position, row, slot)) != expected_weight[key]) begin
+        if (errors < 4)
+          fail($sformatf("%s: weight %0d/%0d/%0d is %0d, expected %0d", step, position, row, slot,
+                         u_model.weight(position, row, slot), expected_weight[key]));
+        errors++;
+      end
+    end
+    foreach (expected_bias[index])
+      if (int'(u_model.bias_weight(index / 8, index % 8)) != expected_bias[index]) begin
+        if (errors < 4)
+          fail($sformatf("%s: bias weight %0d/%0d is %0d, expected %0d", step, index / 8, index % 8,
+                         u_model.bias_weight(index / 8, index % 8), expected_bias[index]));
+        errors++;
+      end
+  endfunction
+
+  task automatic run_training();
+    logic [42:0] address;
+    logic [7:0]  prediction;
+    stack_t      view;
+    int          tags [4];
+    int          order [$];
+    int          t;
+    int          edge_number;
+    int          pick;
+    int          sum;
+    int          dips;
+    int          sent;
+    logic        taken;
+
+    startup();
+    address = fresh_address();
+    make_perceptron(address, 8'h03);
+    set_threshold(16383);
+    dips = ready_low_count;
+    sent = 0;
+
+    for (int round = 0; round < 4; round++) begin
+      // Four blocks in consecutive cycles see one stack, two per slot.
+      view = model_stack();
+      for (int i = 0; i < 4; i++) begin
+        tags[i]             = next_tag();
+        train_view[tags[i]] = view;
+        train_slot[tags[i]] = i % 2;
+        fetch_block(address, 8'(1 << (i % 2)), tags[i], edge_number);
+      end
+      for (int i = 0; i < 4; i++)
+        wait_prediction(tags[i]);
+      for (int i = 0; i < 4; i++) begin
+        sum = perceptron_sum(address, i % 2, view);
+        if (tag_prediction[tags[i]] != ((sum >= 0) ? 8'(1 << (i % 2)) : 8'h00))
+          fail($sformatf("round %0d block %0d predicted 0x%0h with sum %0d", round, i,
+                         tag_prediction[tags[i]], sum));
+      end
+
+      // Runs of one tag, pairs one and two apart, and the other slot of the
+      // same rows, all with upd_valid held high.
+      order.delete();
+      pick = 0;
+      for (int i = 0; i < 120; i++) begin
+        case (random_range(RANDOM_RUN, 0, 9))
+          0, 1, 2: ;
+          3, 4:    pick = (pick + 2) % 4;
+          5, 6:    pick = pick ^ 1;
+          7:       pick = (order.size() >= 2) ? order[order.size() - 2] : pick;
+          default: pick = random_range(RANDOM_RUN, 0, 3);
+        endcase
+        order.push_back(pick);
+      end
+      foreach (order[i]) begin
+        t     = tags[order[i]];
+        taken = random_word(RANDOM_RUN)[0];
+        step_expected(address, train_view[t], train_slot[t], taken);
+        send_update(t, train_slot[t], taken, taken != tag_prediction[t][train_slot[t]], edge_number);
+        sent++;
+      end
+      wait_cycles(10);
+      compare_expected($sformatf("round %0d", round));
+      if (ready_low_count - dips != sent)
+        fail($sformatf("fetch_ready fell in %0d cycles for %0d trainings", ready_low_count - dips, sent));
+
+      // Predictions that follow read the stepped weights.
+      for (int slot = 0; slot < 2; slot++)
+        predict_checked(address, slot, t, sum, prediction);
+    end
+
+    set_threshold(DEFAULT_THRESHOLD);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Reset helpers
+  // ==========================================================================
+  int stream_ids [$];
+  bit stream_on   = 1'b0;
+  bit stream_busy = 1'b0;
+
+  // Reads of ID back to back, with writes of THRESHOLD at its default mixed in
+  task automatic bus_stream();
+    int id;
+    stream_busy = 1'b1;
+    while (stream_on) begin
+      while (bus_queue.size() > 0)
+        @(negedge hclk);
+      if (random_chance(RANDOM_BUS, 25))
+        id = bus_issue(1'b1, NONSEQ, THRESHOLD_OFFSET, 1'b1, 3'b010, DEFAULT_THRESHOLD, 0);
+      else
+        id = bus_issue(1'b1, NONSEQ, ID_OFFSET, 1'b0, 3'b010, '0, 0);
+      stream_ids.push_back(id);
+      @(negedge hclk);
+    end
+    stream_busy = 1'b0;
+  endtask
+
+  task automatic start_stream();
+    stream_ids.delete();
+    stream_on = 1'b1;
+    fork
+      bus_stream();
+    join_none
+  endtask
+
+  task automatic stop_stream();
+    stream_on = 1'b0;
+    while (stream_busy)
+      @(negedge hclk);
+    foreach (stream_ids[i])
+      bus_wait(stream_ids[i]);
+  endtask
+
+  // The hclk side sees the core reset begin and end within four edges of each
+  // clock after rst_n changes.
+  function automatic real core_reset_seen_ns();
+    return 4.0 * clk_period + 4.0 * HCLK_PERIOD;
+  endfunction
+
+  function automatic void check_stream(input real fall_time, input real rise_time);
+    int  errors;
+    bit  recovered;
+    int  id;
+    real start;
+    errors    = 0;
+    recovered = 1'b0;
+    foreach (stream_ids[i]) begin
+      id    = stream_ids[i];
+      start = bus_start_time[id];
+      if (bus_response[id] == BUS_ERROR)
+        errors++;
+      if (bus_response[id] == BUS_OKAY && !bus_is_write[id] && bus_rdata[id] !== ID_VALUE)
+        fail($sformatf("ID read 0x%08h around a core reset", bus_rdata[id]));
+      if (bus_response[id] != BUS_ERROR && start >= fall_time + core_reset_seen_ns() && start <= rise_time)
+        fail($sformatf("transfer at %0.3f ns inside the core reset answered %0d", start, bus_response[id]));
+      if (bus_response[id] != BUS_OKAY && start >= rise_time + core_reset_seen_ns())
+        fail($sformatf("transfer at %0.3f ns after the core reset answered %0d", start, bus_response[id]));
+      if (recovered && bus_response[id] != BUS_OKAY)
+        fail($sformatf("transfer at %0.3f ns answered %0d after one had completed", start, bus_response[id]));
+      if (start > rise_time && bus_response[id] == BUS_OKAY)
+        recovered = 1'b1;
+    end
+    if (errors == 0)
+      fail("no ERROR response during the core reset");
+    if (!recovered)
+      fail("no transfer completed after the core reset");
+  endfunction
+
+  // ==========================================================================
+  // Core reset
+  // ==========================================================================
+  task automatic run_core_reset();
+    real fall_time;
+    build_program();
+    startup();
+    fresh_percent = 50;
+    start_traffic(SOURCE_RANDOM, 100, 1'b1);
+
+    for (int rep = 0; rep < 3; rep++) begin
+      wait_cycles(random_range(RANDOM_RUN, 40, 160));
+      start_stream();
+      wait_hcycles(random_range(RANDOM_RUN, 0, 7));
+
+      core_reset(CORE_RESET_CYCLES * clk_period);
+      fall_time = reset_fall_time;
+
+      // An update and a block wait at the ports for the end of initialization.
+      branch_unit_on = 1'b0;
+      upd_valid      = 1'b1;
+      upd_tag        = random_word(RANDOM_UPDATE)[5:0];
+      upd_outcome    = 1'b0;
+      fetch_at_ready  = 1'b1;
+      update_at_ready = 1'b1;
+      wait_ready();
+      fetch_at_ready  = 1'b0;
+      update_at_ready = 1'b0;
+      update_junk();
+      update_offered = 1'b0;
+      branch_unit_on = 1'b1;
+
+      wait_cycles(40);
+      stop_stream();
+      check_stream(fall_time, reset_rise_time);
+    end
+
+    quiesce();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Fabric reset
+  // ==========================================================================
+  // Cuts one transfer with a fabric reset that starts in the given cycle of
+  // it, either mid-cycle or just before the edge that ends the cycle, and
+  // checks the access made in the first cycle after hresetn rises.
+  task automatic cut_transfer(input bit write, input int position, input bit before_edge);
+    logic [13:0] old_value;
+    logic [13:0] new_value;
+    int          id;
+    int          next;
+    real         release_time;
+
+    // Issue away from the falling edge, where the master picks up requests,
+    // so that the address-phase cycle is known.
+    do begin
+      @(negedge hclk);
+      #(0.02);
+    end while (bus_queue.size() > 0 || bus_address_active || bus_data_active);
+    old_value = threshold;
+    new_value = (old_value == 14'h1555) ? 14'h2aaa : 14'h1555;
+    if (write)
+      id = bus_issue(1'b1, NONSEQ, THRESHOLD_OFFSET, 1'b1, 3'b010, 32'(new_value), 0);
+    else
+      id = bus_issue(1'b1, NONSEQ, ID_OFFSET, 1'b0, 3'b010, '0, 0);
+    do begin
+      @(negedge hclk);
+      #(0.02);
+    end while (!(bus_address_active && bus_address_phase.id == id));
+
+    repeat (position) @(negedge hclk);
+    #(0.02);
+    if (before_edge)
+      #(HCLK_PERIOD / 2.0 - 0.05);
+    fabric_reset_begin();
+    #(FABRIC_RESET_NS - 0.1);
+    fabric_reset_end();
+    release_time = $realtime;
+    next = bus_issue(1'b1, NONSEQ, THRESHOLD_OFFSET, 1'b0, 3'b010, '0, 0);
+    bus_wait(next);
+
+    if (bus_response[id] == BUS_ERROR)
+      fail("transfer cut by a fabric reset answered ERROR");
+    if (bus_response[id] == BUS_OKAY && !write && bus_rdata[id] !== ID_VALUE)
+      fail("ID read before a fabric reset wrong");
+    if (bus_response[next] != BUS_OKAY) begin
+      fail($sformatf("access after a fabric reset answered %0d", bus_response[next]));
+    end else begin
+      if (bus_start_time[next] > release_time + HCLK_PERIOD)
+        fail("access after a fabric reset not taken at the first edge");
+      if (write) begin
+        if (bus_rdata[next] != {18'b0, old_value} && bus_rdata[next] != {18'b0, new_value})
+          fail($sformatf("THRESHOLD 0x%08h after a cut write of 0x%04h over 0x%04h", bus_rdata[next],
+                         new_value, old_value));
+        if (bus_response[id] == BUS_OKAY && bus_rdata[next] != {18'b0, new_value})
+          fail("completed THRESHOLD write lost");
+        threshold = bus_rdata[next][13:0];
+      end else if (bus_rdata[next] != {18'b0, threshold}) begin
+        fail($sformatf("THRESHOLD read 0x%08h after a cut read of ID", bus_rdata[next]));
+      end
+    end
+  endtask
+
+  // THRESHOLD is written during traffic here, so every block takes a fresh
+  // random address. Its sums then stay far below both values written, and the
+  // low-margin masks agree whichever value holds.
+  task automatic run_fabric_reset();
+    build_program();
+    startup();
+    set_threshold(14'h1555);
+    fresh_percent = 100;
+    start_traffic(SOURCE_RANDOM, 70, 1'b1);
+
+    for (int write = 1; write >= 0; write--)
+      for (int before_edge = 0; before_edge < 2; before_edge++)
+        for (int position = 0; position < 10; position++)
+          cut_transfer(write[0], position, before_edge[0]);
+
+    quiesce();
+    check_registers();
+    if (!fabric_reset_seen)
+      fail("no fabric reset applied");
+  endtask
+
+  // ==========================================================================
+  // Both resets
+  // ==========================================================================
+  task automatic run_both_resets();
+    real offset;
+    real core_low;
+    real fabric_low;
+    int  id;
+    bit  okay;
+
+    build_program();
+    startup();
+    fresh_percent = 100;
+    start_traffic(SOURCE_RANDOM, 80, 1'b1);
+    wait_cycles(random_range(RANDOM_RUN, 150, 400));
+
+    // Written during traffic, as in the fabric-reset run
+    set_threshold(random_range(RANDOM_RUN, 137, 400));
+
+    for (int rep = 0; rep < 4; rep++) begin
+      offset     = (rep == 0) ? 0.0 : random_offset(RANDOM_RUN, -15.0, 15.0);
+      core_low   = (CORE_RESET_CYCLES + random_range(RANDOM_RUN, 0, 12)) * clk_period;
+      fabric_low = FABRIC_RESET_NS + random_offset(RANDOM_RUN, 0.0, 12.0);
+      fork
+        begin
+          if (offset > 0.0)
+            #(offset);
+          core_reset(core_low);
+        end
+        begin
+          if (offset < 0.0)
+            #(-offset);
+          fabric_reset(fabric_low);
+          id = bus_issue(1'b1, NONSEQ, ID_OFFSET, 1'b0, 3'b010, '0, 0);
+          bus_wait(id);
+          if (bus_response[id] == BUS_OKAY && bus_rdata[id] !== ID_VALUE)
+            fail("ID read after both resets wrong");
+        end
+      join
+
+      // Once the hclk side sees the core reset end, transfers complete.
+      okay = 1'b0;
+      for (int i = 0; i < 12 && !okay; i++) begin
+        id = bus_issue(1'b1, NONSEQ, THRESHOLD_OFFSET, 1'b0, 3'b010, '0, 0);
+        bus_wait(id);
+        okay = bus_response[id] == BUS_OKAY;
+        if (okay && bus_rdata[id] !== 32'h89)
+          fail($sformatf("THRESHOLD 0x%08h after a core reset", bus_rdata[id]));
+        if (!okay && bus_start_time[id] > reset_rise_time + core_reset_seen_ns())
+          fail("ERROR after the core reset had ended");
+      end
+      if (!okay)
+        fail("no transfer completed after both resets");
+      wait_ready();
+      wait_cycles(random_range(RANDOM_RUN, 30, 120));
+    end
+
+    // Short fabric resets in each cycle of a read, with the core running
+    for (int position = 0; position < 10; position++)
+      cut_transfer(1'b0, position, position[0]);
+
+    quiesce();
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Tags
+  // ==========================================================================
+  task automatic run_tags();
+    logic [42:0] first;
+    logic [42:0] second;
+    logic [7:0]  prediction;
+    int          t;
+    int          first_edge;
+    int          second_edge;
+    int          update_edge;
+    int          latest;
+    int          dips;
+    bit          applied;
+    bit          dipped;
+
+    startup();
+
+    // Updates for tags never predicted are dropped.
+    dips = ready_low_count;
+    for (int i = 0; i < TAGS; i++)
+      send_update(i, random_range(RANDOM_RUN, 0, 7), random_word(RANDOM_RUN)[0], 1'b1, update_edge);
+    wait_cycles(8);
+    if (ready_low_count != dips || model_trainings != 0)
+      fail("an update for a tag never predicted trained");
+    bias_used[0] = 1'b1;
+    predict(43'h0, 8'hff, next_tag(), prediction);
+    if (prediction != 0)
+      fail("a dropped update wrote the bias detector");
+    for (int i = 0; i < 4; i++) begin
+      predict(fresh_address(), 8'hff, next_tag(), prediction);
+      if (prediction != 0)
+        fail("a dropped update wrote the bias detector");
+    end
+
+    // Updates around the reissue of a tag, from two edges before the new
+    // block to eight after it
+    first  = fresh_address();
+    second = fresh_address();
+    make_perceptron(first, 8'h01);
+    make_perceptron(second, 8'h01);
+    t           = next_tag();
+    waive_rules = 1'b1;
+    for (int offset = -2; offset <= 8; offset++)
+      for (int gap = 0; gap < 2; gap++) begin
+        fetch_block(first, 8'h01, t, first_edge);
+        fork
+          begin
+            wait_cycles(6 + gap);
+            fetch_block(second, 8'h01, t, second_edge);
+          end
+          begin
+            wait_cycles(6 + gap + offset);
+            send_update(t, 0, random_word(RANDOM_RUN)[0], 1'b1, update_edge);
+          end
+        join
+        wait_prediction(t);
+        wait_cycles(4);
+        latest  = (second_edge <= update_edge) ? second_edge : first_edge;
+        applied = update_edge - latest >= PRED_LATENCY;
+        dipped  = !ready_history[(update_edge + 1) % 1024];
+        if (dipped != applied)
+          fail($sformatf("update %0d edges after a block with its tag %s", update_edge - latest,
+                         applied ? "did not train" : "trained"));
+        if (gap == 0 && offset >= 0 && second_edge != first_edge + TAG_REUSE)
+          fail("tag not reissued at the earliest legal edge");
+      end
+    waive_rules = 1'b0;
+
+    // An outcome for a slot outside the perceptron mask sets only its bias bit.
+    dips = ready_low_count;
+    t    = next_tag();
+    predict(second, 8'h01, t, prediction);
+    send_update(t, 3, 1'b1, 1'b0, update_edge);
+    wait_cycles(6);
+    if (ready_low_count != dips)
+      fail("an update outside the perceptron mask trained");
+    predict(second, 8'h08, next_tag(), prediction);
+    if (prediction != 8'h08)
+      fail($sformatf("slot seen taken once predicted 0x%0h", prediction));
+
+    // Stream that reuses tags as early as the rules allow
+    quick_reuse_percent = 100;
+    fresh_percent       = 50;
+    build_program();
+    earliest_reuses = 0;
+    start_traffic(SOURCE_RANDOM, 100, 1'b1);
+    wait_cycles(600);
+    quiesce();
+    if (earliest_reuses == 0)
+      fail("no tag reused at the earliest legal edge");
+    quick_reuse_percent = 0;
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Recency stack
+  // ==========================================================================
+  task automatic run_stack();
+    logic [42:0] address [70];
+    int          slot    [70];
+    logic [7:0]  prediction;
+    stack_t      own;
+    stack_t      view_without;
+    stack_t      view_with;
+    logic [42:0] first;
+    logic [42:0] second;
+    logic        first_taken;
+    int          sum_before;
+    int          sum_after;
+    int          limit;
+    int          t;
+    int          t_first;
+    int          t_four;
+    int          t_five;
+    int          edge_first;
+    int          edge_four;
+    int          edge_five;
+    int          dips;
+    int          pick;
+
+    startup();
+    own = '0;
+    if (model_stack() != own)
+      fail("stack not clear after the core reset");
+
+    // Pushes against the bench's own stack, past the depth of 64
+    for (int i = 0; i < 70; i++) begin
+      address[i] = fresh_address();
+      slot[i]    = random_range(RANDOM_RUN, 0, 7);
+      make_perceptron(address[i], 8'(1 << slot[i]));
+    end
+    for (int i = 0; i < 80; i++) begin
+      case (i)
+        70:      pick = -10;
+        71:      pick = -40;
+        72:      pick = -63;
+        73:      pick = 2;
+        default: pick = (i < 70) ? i : random_range(RANDOM_RUN, 0, 69);
+      endcase
+      // A negative pick re-pushes the entry found at that depth.
+      if (pick < 0) begin
+        for (int j = 0; j < 70; j++)
+          if (branch_hash(address[j], slot[j]) == entry_hash(own[-pick]))
+            pick = j;
+        if (pick < 0)
+          pick = 0;
+      end
+      t = next_tag();
+      predict(address[pick], 8'(1 << slot[pick]), t, prediction);
+      own = push_entry(own, {prediction[slot[pick]], branch_hash(address[pick], slot[pick])});
+      wait_cycles(2);
+      if (model_stack() != own)
+        fail($sformatf("stack differs from the bench's after push %0d", i));
+    end
+
+    // Visibility of a push to blocks four and five cycles behind it. The
+    // second block is trained with the first block's entry on top, then
+    // THRESHOLD is placed between the sums of the two views so that the
+    // low-margin mark shows which view each block read.
+    first  = fresh_address();
+    second = fresh_address();
+    make_perceptron(first, 8'h01);
+    make_perceptron(second, 8'h01);
+    set_threshold(16383);
+    for (int i = 0; i < 8; i++) begin
+      predict(first, 8'h01, next_tag(), prediction);
+      predict_checked(second, 0, t, sum_before, prediction);
+      update_burst(t, 0, 1'b1, !prediction[0], 3);
+      wait_cycles(8);
+      view_without = model_stack();
+      first_taken  = perceptron_sum(first, 0, view_without) >= 0;
+      view_with    = push_entry(view_without, {first_taken, branch_hash(first, 0)});
+      sum_before   = perceptron_sum(second, 0, view_without);
+      sum_after    = perceptron_sum(second, 0, view_with);
+      if ((sum_before < 0 ? -sum_before : sum_before) != (sum_after < 0 ? -sum_after : sum_after))
+        break;
+    end
+    limit = (sum_before < 0) ? -sum_before : sum_before;
+    if (((sum_after < 0) ? -sum_after : sum_after) < limit)
+      limit = (sum_after < 0) ? -sum_after : sum_after;
+    if (((sum_before < 0) ? -sum_before : sum_before) == ((sum_after < 0) ? -sum_after : sum_after))
+      fail("the two stack views give sums of one size");
+    set_threshold(limit);
+
+    t_first = next_tag();
+    t_four  = next_tag();
+    t_five  = next_tag();
+    fetch_block(first, 8'h01, t_first, edge_first);
+    wait_cycles(3);
+    fetch_block(second, 8'h01, t_four, edge_four);
+    fetch_block(second, 8'h01, t_five, edge_five);
+    if (edge_four != edge_first + 4 || edge_five != edge_first + 5)
+      fail("visibility blocks not accepted four and five cycles after the push");
+    wait_prediction(t_five);
+    if (tag_prediction[t_first][0] != first_taken)
+      fail("pushing block predicted against its sum");
+    if (tag_prediction[t_four][0] != (sum_before >= 0))
+      fail($sformatf("block four cycles behind predicted %0b, sum without the push %0d",
+                     tag_prediction[t_four][0], sum_before));
+    if (tag_prediction[t_five][0] != (sum_after >= 0))
+      fail($sformatf("block five cycles behind predicted %0b, sum with the push %0d",
+                     tag_prediction[t_five][0], sum_after));
+
+    dips = ready_low_count;
+    send_update(t_four, 0, tag_prediction[t_four][0], 1'b0, edge_four);
+    wait_cycles(4);
+    if ((ready_low_count != dips) != ((sum_before < 0 ? -sum_before : sum_before) <= limit))
+      fail("low-margin mark of the block four cycles behind wrong");
+    dips = ready_low_count;
+    send_update(t_five, 0, tag_prediction[t_five][0], 1'b0, edge_five);
+    wait_cycles(4);
+    if ((ready_low_count != dips) != ((sum_after < 0 ? -sum_after : sum_after) <= limit))
+      fail("low-margin mark of the block five cycles behind wrong");
+
+    set_threshold(DEFAULT_THRESHOLD);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Random traffic
+  // ==========================================================================
+  task automatic run_random();
+    build_program();
+    startup();
+    quick_reuse_percent = 30;
+    fresh_percent       = 30;
+    outcome_delay_min   = 1;
+    outcome_delay_max   = 20;
+    update_duty         = 70;
+    for (int phase = 0; phase < 4; phase++) begin
+      start_traffic(SOURCE_RANDOM, random_range(RANDOM_RUN, 30, 95), 1'b1);
+      start_bus_background();
+      wait_cycles(random_range(RANDOM_RUN, 300, 600));
+      stop_bus_background();
+      quiesce();
+      check_registers();
+      set_threshold(random_range(RANDOM_RUN, 0, 400));
+    end
+  endtask
+
+endmodule
