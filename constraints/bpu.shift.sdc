@@ -1,0 +1,105 @@
+# ----------------------------------------------------------------------------
+# bpu.shift.sdc
+# Scan-shift constraints of the top level
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+set_clock_uncertainty -setup 75 [get_clocks hclk]
+set_clock_uncertainty -hold  75 [get_clocks hclk]
+
+# ----------------------------------------------------------------------------
+# Test pins
+# ----------------------------------------------------------------------------
+# Scan shift: test_mode and scan_en are 1
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------------
+# Drivers, loads and derates
+# ----------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The register files have a typical view only, and the slice views are held
+# to the same margin.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */bpu_slice]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */bpu_slice]
+
+# ----------------------------------------------------------------------------
+# Core clock ports
+# ----------------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+
+# Fetch, prediction and update
+set core_inputs  [get_ports {fetch_valid fetch_addr[*] fetch_mask[*] fetch_tag[*]
+                             upd_valid upd_tag[*] upd_slot[*] upd_taken upd_mispredict}]
+set core_outputs [get_ports {fetch_ready pred_valid pred_tag[*] pred_taken[*] upd_ready}]
+
+set_input_delay  {*}$clk_outside -max 3000 $core_inputs
+set_input_delay  {*}$clk_outside -min 0    $core_inputs
+set_output_delay {*}$clk_outside -max 3000 $core_outputs
+set_output_delay {*}$clk_outside -min 0    $core_outputs
+
+# Test pins and chains 0 to 14, which shift on clk
+set scan_inputs  [get_ports {test_mode scan_en
+                             scan_in[0]  scan_in[1]  scan_in[2]  scan_in[3]  scan_in[4]
+                             scan_in[5]  scan_in[6]  scan_in[7]  scan_in[8]  scan_in[9]
+                             scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set scan_outputs [get_ports {scan_out[0]  scan_out[1]  scan_out[2]  scan_out[3]  scan_out[4]
+                             scan_out[5]  scan_out[6]  scan_out[7]  scan_out[8]  scan_out[9]
+                             scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+
+set_input_delay  {*}$clk_outside -max 3000 $scan_inputs
+set_input_delay  {*}$clk_outside -min 0    $scan_inputs
+set_output_delay {*}$clk_outside -max 3000 $scan_outputs
+set_output_delay {*}$clk_outside -min 0    $scan_outputs
+
+# ----------------------------------------------------------------------------
+# Fabric clock ports
+# ----------------------------------------------------------------------------
+set hclk_outside [at_mean_arrival hclk]
+
+# AHB-Lite and chain 15, which shifts on hclk
+set fabric_inputs  [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready
+                               scan_in[15]}]
+set fabric_outputs [get_ports {hreadyout hresp hrdata[*] scan_out[15]}]
+
+set_input_delay  {*}$hclk_outside -max 3000 $fabric_inputs
+set_input_delay  {*}$hclk_outside -min 0    $fabric_inputs
+set_output_delay {*}$hclk_outside -max 3000 $fabric_outputs
+set_output_delay {*}$hclk_outside -min 0    $fabric_outputs
+
+# ----------------------------------------------------------------------------
+# Crossings and asynchronous inputs
+# ----------------------------------------------------------------------------
+# Chains never mix clocks, but the functional crossing paths stay in the
+# netlist. They are bounded as in functional mode, at 1250 ps.
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+
+# The clocks are asynchronous, so a hold check between them means nothing.
+# The bound above still holds.
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# In test mode rst_n drives the core reset directly, and the tester holds it
+# through the shift. It is timed from the pin, with no outside delay, and
+# bounded like a crossing.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]

@@ -1,0 +1,94 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# ORFS settings of the top level bpu
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export PLATFORM        = asap7
+export DESIGN_NAME     = bpu
+export DESIGN_NICKNAME = bpu
+
+BPU_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BPU_ROOT := $(abspath $(BPU_FLOW)/../..)
+
+# Slice views from the slice run, as sign-off reads them
+export SLICE_VIEWS ?= $(BPU_ROOT)/build/bpu_slice/views
+
+REGFILE_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+               $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+REGFILE_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+               $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+export ADDITIONAL_LEFS = $(REGFILE_LEFS) $(SLICE_VIEWS)/bpu_slice.lef
+export ADDITIONAL_LIBS = $(REGFILE_LIBS) $(SLICE_VIEWS)/bpu_slice_slow.lib
+
+# ----------------------------------------------------------------------------
+# Constraints and corners
+# ----------------------------------------------------------------------------
+export SDC_FILE              = $(BPU_ROOT)/constraints/bpu.func.sdc
+export FLOW_TEST_PINS_FREE   = 1
+export LAYER_PARASITICS_FILE = $(BPU_FLOW)/parasitics.tcl
+
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIBS) $(SLICE_VIEWS)/bpu_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIBS) $(SLICE_VIEWS)/bpu_slice_fast.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The slice is linked from its Liberty view, so its RTL is left out. Given
+# to slang as well, it fails: the black box takes the index-store genvar for
+# a parameter.
+export VERILOG_FILES      = $(filter-out $(BPU_ROOT)/rtl/bpu_slice%, \
+                              $(sort $(wildcard $(BPU_ROOT)/rtl/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+
+# The stock full-adder map gives ripple carries that miss 800 MHz in the F5
+# add. Without it the adders take the parallel-prefix map, ABC then maps the
+# whole netlist, and the faster Vt flavours are free for it to use.
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ASAP7_USE_VT       = LVT RVT SLVT
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export DIE_AREA            = 0 0 245 310
+export CORE_AREA           = 0.054 0.270 244.946 309.690
+export MAX_ROUTING_LAYER   = M7
+
+export POST_FLOORPLAN_TCL  = $(BPU_FLOW)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(BPU_FLOW)/macro_place.tcl
+export PDN_TCL             = $(BPU_FLOW)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+# Chains 0 to 7 run through the slices as the RTL wires them. The spine's
+# flops are swapped after the floorplan and stitched after global placement.
+export BPU_SCRIPTS      = $(BPU_ROOT)/flow/scripts
+export SCAN_SWAP        = DFFHQN SDFH
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_ENABLE_PIN  = SE
+export SCAN_IN_PIN      = SI
+export SCAN_OUT_PIN     = QN
+export SCAN_IN_PORT     = scan_in
+export SCAN_OUT_PORT    = scan_out
+export SCAN_CHAINS      = 8:clk 9:clk 10:clk 11:clk 12:clk 13:clk 14:clk 15:hclk
+export SCAN_AVOID_LAST  = *stage1*
+
+# The platform's cell choices are erased after synthesis, so the stitch gets
+# its own copies
+export SCAN_PORT_BUFFER = $(firstword $(MIN_BUF_CELL_AND_PORTS))
+export TIE_LOW_CELL     = $(TIELO_CELL_AND_PORT)
+export TIE_HIGH_CELL    = $(TIEHI_CELL_AND_PORT)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(BPU_FLOW)/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(BPU_FLOW)/detail_place.tcl

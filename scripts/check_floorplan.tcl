@@ -1,0 +1,589 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl
+# Floorplan and scan targets of a placed level
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+set targets {
+  bpu {
+    die_um           {245.0 310.0}
+    top_layer        M7
+    chains           16
+    slices           {u_slice0 {R0 west north} u_slice1 {MY east north}
+                      u_slice2 {MX west south} u_slice3 {R180 east south}}
+    spine_um         48.0
+    channel_max_um   12.0
+    band_min_um      22.0
+    keepout_um       20.0
+    keepout_layers   {M1 M2 M3 M4 M5 M6 M7}
+  }
+  bpu_slice {
+    die_um           {98.0 137.0}
+    top_layer        M6
+    chains           2
+    utilization_pct  {54.0 5.0}
+  }
+}
+
+# Pin groups of the top: edge and the span they must stay within
+set top_pin_groups {
+  {clk rst_n fetch_* pred_* test_mode scan_en scan_in* scan_out*}  south  spine
+  {upd_*}                                                           north  spine
+  {h*}                                                              east   channel
+}
+
+set die_tolerance_um  0.27
+set scan_in_pin       SI
+set scan_out_pins     {QN Q}
+
+# ----------------------------------------------------------------------------
+# Reporting
+# ----------------------------------------------------------------------------
+set ::misses [dict create]
+
+# The first few misses of an item are printed, the rest only counted
+proc miss {item message} {
+  dict lappend ::misses $item $message
+  if {[llength [dict get $::misses $item]] <= 5} {
+    puts "FAIL  $item: $message"
+  }
+}
+
+proc pass {item message} {
+  if {![dict exists $::misses $item]} {
+    puts "PASS  $item: $message"
+  }
+}
+
+# A check that cannot run is a miss of its own
+proc check {item body} {
+  if {[catch {uplevel 1 $body} error]} {
+    miss $item "cannot run ($error)"
+  }
+}
+
+proc finish {} {
+  set total 0
+  dict for {item messages} $::misses {
+    if {[llength $messages] > 5} {
+      puts "FAIL  $item: [expr {[llength $messages] - 5}] more"
+    }
+    incr total [llength $messages]
+  }
+  if {$total > 0} {
+    puts "check_floorplan: $total misses in [join [dict keys $::misses] {, }]"
+    exit 1
+  }
+  puts "check_floorplan: all targets met"
+  exit 0
+}
+
+proc um {value} {
+  return [ord::dbu_to_microns $value]
+}
+
+proc overlaps {box x1 y1 x2 y2} {
+  return [expr {[$box xMin] < $x2 && [$box xMax] > $x1 && [$box yMin] < $y2 && [$box yMax] > $y1}]
+}
+
+proc covers {box x1 y1 x2 y2} {
+  return [expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}]
+}
+
+proc signal_bterms {block} {
+  return [lmap bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set bterm
+  }]
+}
+
+# ----------------------------------------------------------------------------
+# Database and settings
+# ----------------------------------------------------------------------------
+# The flow's settings come from the environment of the ORFS 'run' target.
+# ODB_FILE names the database, by default the run's 3_place.odb.
+if {[info exists ::env(ODB_FILE)]} {
+  set odb_file $::env(ODB_FILE)
+} elseif {[info exists ::env(RESULTS_DIR)]} {
+  set odb_file $::env(RESULTS_DIR)/3_place.odb
+} else {
+  miss database "cannot run (neither ODB_FILE nor RESULTS_DIR is set)"
+  finish
+}
+if {![file exists $odb_file]} {
+  miss database "cannot run (no file $odb_file)"
+  finish
+}
+read_db $odb_file
+
+set block  [ord::get_db_block]
+set tech   [[ord::get_db] getTech]
+set design [$block getName]
+if {![dict exists $targets $design]} {
+  miss database "cannot run (no targets for design $design)"
+  finish
+}
+set target [dict get $targets $design]
+puts "check_floorplan: $design from $odb_file"
+
+set die [$block getDieArea]
+lassign [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] die_x1 die_y1 die_x2 die_y2
+
+# ----------------------------------------------------------------------------
+# Die outline and utilization
+# ----------------------------------------------------------------------------
+check die {
+  lassign [dict get $target die_um] width height
+  set actual [list [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}]]
+  if {abs([lindex $actual 0] - $width) > $die_tolerance_um || abs([lindex $actual 1] - $height) > $die_tolerance_um} {
+    miss die "outline [lindex $actual 0] x [lindex $actual 1] um, target $width x $height um"
+  } else {
+    pass die "outline [lindex $actual 0] x [lindex $actual 1] um"
+  }
+}
+
+if {[dict exists $target utilization_pct]} {
+  check utilization {
+    lassign [dict get $target utilization_pct] goal tolerance
+    set area 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set core [$block getCoreArea]
+    set percent [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
+    if {abs($percent - $goal) > $tolerance} {
+      miss utilization [format "%.1f%% of the core, target %.0f%% +- %.0f" $percent $goal $tolerance]
+    } else {
+      pass utilization [format "%.1f%% of the core" $percent]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+# Highest routing layer that a signal wire uses, from its encoded path
+proc wire_top_layer {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set top 0
+  while {[set opcode [$decoder next]] != 12} {
+    if {$opcode in {0 1 2 3}} {
+      set top [expr {max($top, [[$decoder getLayer] getRoutingLevel])}]
+    } elseif {$opcode == 7} {
+      set top [expr {max($top, [[[$decoder getTechVia] getTopLayer] getRoutingLevel])}]
+    }
+  }
+  return $top
+}
+
+check top_layer {
+  set layer [dict get $target top_layer]
+  set level [[$tech findLayer $layer] getRoutingLevel]
+  if {![info exists ::env(MAX_ROUTING_LAYER)]} {
+    error "MAX_ROUTING_LAYER is not set"
+  }
+  set high {}
+  foreach bterm [signal_bterms $block] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > $level} { lappend high [$bterm getName] }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    if {[wire_top_layer [$net getWire]] > $level} { lappend high [$net getName] }
+  }
+  if {$::env(MAX_ROUTING_LAYER) ne $layer} {
+    miss top_layer "flow routes to $::env(MAX_ROUTING_LAYER), target $layer"
+  } elseif {[llength $high] > 0} {
+    miss top_layer "[llength $high] pins or nets above $layer, first [lindex $high 0]"
+  } else {
+    pass top_layer "signals on $layer and below"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+# A register file's pins sit on one vertical edge. They face the spine: at the
+# top, the spine's centre line, and in a slice, its east (spine) edge.
+proc pin_edge {inst} {
+  set sum 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+    incr count
+  }
+  set box [$inst getBBox]
+  return [expr {$sum / $count > ([$box xMin] + [$box xMax]) / 2.0 ? "east" : "west"}]
+}
+
+check macros {
+  set centre [expr {($die_x1 + $die_x2) / 2.0}]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match fakeregfile_* $master]} continue
+    incr count
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    if {$design eq "bpu"} {
+      set facing [expr {[um [expr {([$box xMin] + [$box xMax]) / 2}]] < $centre ? "east" : "west"}]
+    } elseif {$master eq "fakeregfile_128x64"} {
+      set facing east
+    } else {
+      set facing ""
+    }
+    if {$orient ni {R0 MX MY R180}} {
+      miss macros "[$inst getName] is turned to $orient, which puts its M4 pins upright"
+    } elseif {$facing ne "" && [pin_edge $inst] ne $facing} {
+      miss macros "[$inst getName] ($orient) has its pins on the [pin_edge $inst], target $facing"
+    }
+  }
+  if {$count == 0} {
+    error "no register-file macros"
+  }
+  pass macros "$count register files checked"
+}
+
+# ----------------------------------------------------------------------------
+# Slices, spine and channel
+# ----------------------------------------------------------------------------
+proc on_track {block iterm} {
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach geometry [$mpin getGeometry] {
+      set layer [$geometry getTechLayer]
+      if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+      set grid [$block findTrackGrid $layer]
+      set box [$iterm getBBox]
+      if {[$layer getDirection] eq "HORIZONTAL"} {
+        lassign [$grid getGridPatternY 0] origin count step
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        lassign [$grid getGridPatternX 0] origin count step
+        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+      return [expr {($centre - $origin) % $step == 0}]
+    }
+  }
+  return 1
+}
+
+if {$design eq "bpu"} {
+  set boxes {}
+  check slices {
+    set master ""
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    dict for {name placement} [dict get $target slices] {
+      lassign $placement orient column row
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "no instance $name"
+      }
+      if {$master eq ""} {
+        set master [[$inst getMaster] getName]
+      } elseif {[[$inst getMaster] getName] ne $master} {
+        miss slices "$name is a [[$inst getMaster] getName], the others a $master"
+      }
+      set box [$inst getBBox]
+      dict set boxes $name [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+      set side [expr {[um [$box xMin]] + [um [$box xMax]] < $die_x1 + $die_x2 ? "west" : "east"}]
+      set half [expr {[um [$box yMin]] + [um [$box yMax]] < $die_y1 + $die_y2 ? "south" : "north"}]
+      if {[$inst getOrient] ne $orient || $side ne $column || $half ne $row} {
+        miss slices "$name is [$inst getOrient] $side/$half, target $orient $column/$row"
+      }
+      if {[$box xMin] % $site_width != 0} {
+        miss slices "$name starts at x [um [$box xMin]], off the site grid"
+      }
+      set off 0
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {POWER GROUND} && ![on_track $block $iterm]} { incr off }
+      }
+      if {$off > 0} {
+        miss slices "$name has $off pins off their routing tracks"
+      }
+    }
+    pass slices "four $master copies placed"
+  }
+
+  check spine {
+    lassign [dict get $boxes u_slice0] north_west_x1 north_y1 north_west_x2 north_y2
+    lassign [dict get $boxes u_slice1] north_east_x1 - - -
+    lassign [dict get $boxes u_slice2] south_west_x1 south_y1 south_west_x2 south_y2
+    lassign [dict get $boxes u_slice3] south_east_x1 south_east_y1 - -
+    if {$north_west_x1 != $south_west_x1 || $north_east_x1 != $south_east_x1 || $south_y1 != $south_east_y1} {
+      miss spine "the slices are not in two aligned columns and rows"
+    }
+    set spine [expr {$north_east_x1 - $north_west_x2}]
+    set channel [expr {$north_y1 - $south_y2}]
+    set band [expr {$die_y2 - $north_y2}]
+    set spine_target [dict get $target spine_um]
+    if {$spine < $spine_target || $spine > $spine_target + 0.1} {
+      miss spine [format "spine %.3f um wide, target %.1f um" $spine $spine_target]
+    }
+    if {$channel <= 0 || $channel > [dict get $target channel_max_um]} {
+      miss channel [format "channel %.3f um wide, target at most %.1f um" $channel [dict get $target channel_max_um]]
+    }
+    if {$band < [dict get $target band_min_um]} {
+      miss band [format "north band %.3f um high, target at least %.1f um" $band [dict get $target band_min_um]]
+    }
+    set spine_range [list $north_west_x2 $north_east_x1]
+    set channel_range [list $south_y2 $north_y1]
+    pass spine [format "spine %.3f um, channel %.3f um, north band %.3f um" $spine $channel $band]
+  }
+
+  # --------------------------------------------------------------------------
+  # Droop-monitor keep-out
+  # --------------------------------------------------------------------------
+  check keepout {
+    set size [dict get $target keepout_um]
+    set layers [dict get $target keepout_layers]
+    lassign [list [expr {$die_x2 - $size}] [expr {$die_y2 - $size}] $die_x2 $die_y2] x1 y1 x2 y2
+    lassign [lmap value [list $x1 $y1 $x2 $y2] { ord::microns_to_dbu $value }] dx1 dy1 dx2 dy2
+
+    set placement_blocked 0
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft] && [covers [$blockage getBBox] $dx1 $dy1 $dx2 $dy2]} { set placement_blocked 1 }
+    }
+    if {!$placement_blocked} {
+      miss keepout "no hard placement blockage covers it"
+    }
+    set blocked_layers {}
+    foreach obstruction [$block getObstructions] {
+      if {[covers [$obstruction getBBox] $dx1 $dy1 $dx2 $dy2]} {
+        lappend blocked_layers [[[$obstruction getBBox] getTechLayer] getName]
+      }
+    }
+    foreach layer $layers {
+      if {$layer ni $blocked_layers} { miss keepout "no routing blockage on $layer" }
+    }
+
+    set found {}
+    foreach inst [$block getInsts] {
+      if {[overlaps [$inst getBBox] $dx1 $dy1 $dx2 $dy2]} { lappend found "cell [$inst getName]" }
+    }
+    foreach row [$block getRows] {
+      if {[overlaps [$row getBBox] $dx1 $dy1 $dx2 $dy2]} { lappend found "row [$row getName]" }
+    }
+    foreach bterm [$block getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] in $layers && [overlaps $box $dx1 $dy1 $dx2 $dy2]} {
+            lappend found "pin [$bterm getName]"
+          }
+        }
+      }
+    }
+    foreach net [$block getNets] {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {![overlaps $box $dx1 $dy1 $dx2 $dy2]} continue
+          if {[$box isVia]} {
+            set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+            set names [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          } else {
+            set names [list [[$box getTechLayer] getName]]
+          }
+          foreach name $names {
+            if {$name in $layers} { lappend found "[$net getName] on $name" }
+          }
+        }
+      }
+    }
+    if {[llength $found] > 0} {
+      miss keepout "[llength $found] objects inside, first [lindex $found 0]"
+    } else {
+      pass keepout [format "%.0f x %.0f um at (%.3f, %.3f) empty on %s" $size $size $x1 $y1 [join $layers ,]]
+    }
+  }
+
+  # --------------------------------------------------------------------------
+  # Pin sides
+  # --------------------------------------------------------------------------
+  check pins {
+    set ranges [dict create spine $spine_range channel $channel_range]
+    set grouped {}
+    foreach {patterns edge span} $top_pin_groups {
+      lassign [dict get $ranges $span] low high
+      foreach bterm [signal_bterms $block] {
+        set name [$bterm getName]
+        if {[lsearch -exact $grouped $name] >= 0} continue
+        set matched 0
+        foreach pattern $patterns { if {[string match $pattern $name]} { set matched 1 } }
+        if {!$matched} continue
+        lappend grouped $name
+        set bpin [lindex [$bterm getBPins] 0]
+        if {$bpin eq "" || [$bpin getPlacementStatus] eq "NONE"} {
+          miss pins "$name is not placed"
+          continue
+        }
+        set box [$bterm getBBox]
+        lassign [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] x1 y1 x2 y2
+        switch $edge {
+          south { set ok [expr {$y1 == $die_y1 && $x1 >= $low && $x2 <= $high}] }
+          north { set ok [expr {$y2 == $die_y2 && $x1 >= $low && $x2 <= $high}] }
+          east  { set ok [expr {$x2 == $die_x2 && $y1 >= $low && $y2 <= $high}] }
+        }
+        if {!$ok} {
+          miss pins "$name at ($x1, $y1), target $edge edge within the $span ($low to $high um)"
+        }
+      }
+    }
+    set others [lmap bterm [signal_bterms $block] {
+      if {[lsearch -exact $grouped [$bterm getName]] >= 0} continue
+      $bterm getName
+    }]
+    if {[llength $others] > 0} {
+      miss pins "[llength $others] ports in no group, first [lindex $others 0]"
+    }
+    pass pins "[llength $grouped] signal pins checked"
+  }
+} else {
+  # --------------------------------------------------------------------------
+  # Slice pins
+  # --------------------------------------------------------------------------
+  check pins {
+    set placed 0
+    set middle [expr {($die_y1 + $die_y2) / 2.0}]
+    foreach bterm [signal_bterms $block] {
+      set box [$bterm getBBox]
+      if {[um [$box xMax]] != $die_x2 || [um [$box yMax]] > $middle} {
+        miss pins "[$bterm getName] at ([um [$box xMin]], [um [$box yMin]]), target east edge below [format %.1f $middle] um"
+      }
+      incr placed
+    }
+    pass pins "$placed signal pins checked"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+# Each chain is traced back from its scan output through buffers, inverters,
+# scan flops (scan output to SI) and hardened blocks (scan_out[k] to
+# scan_in[k]) to its scan input. Every element's clock is traced back to a
+# port through buffers, inverters and clock gates.
+proc driver_of {iterm_or_bterm} {
+  set net [$iterm_or_bterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  return [list pin $driver]
+}
+
+# The input of a buffer or inverter (one signal input, one output, no state),
+# or "" for any other cell
+proc buffer_input {inst} {
+  set inputs {}
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    if {[$iterm isOutputSignal]} { incr outputs }
+  }
+  if {[llength $inputs] == 1 && $outputs == 1 && ![[$inst getMaster] isSequential]} {
+    return [lindex $inputs 0]
+  }
+  return ""
+}
+
+proc clock_root {iterm} {
+  for {set step 0} {$step < 200} {incr step} {
+    set driver [driver_of $iterm]
+    if {$driver eq ""} {
+      return "undriven"
+    }
+    lassign $driver kind object
+    if {$kind eq "port"} {
+      return $object
+    }
+    set inst [$object getInst]
+    if {[buffer_input $inst] ne ""} {
+      set iterm [buffer_input $inst]
+    } elseif {[$inst findITerm GCLK] ne "NULL"} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      return "[[$inst getMaster] getName] [$inst getName]"
+    }
+  }
+  return "loop"
+}
+
+proc trace_chain {block index} {
+  set start [$block findBTerm "scan_in\[$index\]"]
+  set end [$block findBTerm "scan_out\[$index\]"]
+  if {$start eq "NULL" || $end eq "NULL"} {
+    error "no port scan_in\[$index\] or scan_out\[$index\]"
+  }
+  set elements {}
+  set clocks {}
+  set load $end
+  for {set step 0} {$step < 100000} {incr step} {
+    set driver [driver_of $load]
+    if {$driver eq ""} {
+      return [list broken "an undriven net" $elements $clocks]
+    }
+    lassign $driver kind object
+    if {$kind eq "port"} {
+      if {$object ne "scan_in\[$index\]"} {
+        return [list broken "reaches port $object" $elements $clocks]
+      }
+      return [list complete "" $elements [lsort -unique $clocks]]
+    }
+    set inst [$object getInst]
+    set pin [[$object getMTerm] getName]
+    set master [$inst getMaster]
+    if {[buffer_input $inst] ne ""} {
+      set load [buffer_input $inst]
+    } elseif {[$inst findITerm $::scan_in_pin] ne "NULL" && $pin in $::scan_out_pins} {
+      lappend elements [$inst getName]
+      lappend clocks [clock_root [$inst findITerm CLK]]
+      set load [$inst findITerm $::scan_in_pin]
+    } elseif {[$master isBlock] && [regexp {^scan_out\[(\d+)\]$} $pin -> bit]} {
+      lappend elements "[$inst getName]/$pin"
+      lappend clocks [clock_root [$inst findITerm clk]]
+      set load [$inst findITerm "scan_in\[$bit\]"]
+    } else {
+      return [list broken "driven by [$master getName] [$inst getName]/$pin" $elements $clocks]
+    }
+  }
+  return [list broken "no end after $step steps" $elements $clocks]
+}
+
+check scan {
+  set count [dict get $target chains]
+  set lengths {}
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [trace_chain $block $index] state reason elements clocks
+    if {$state ne "complete"} {
+      miss scan "chain $index: $reason after [llength $elements] elements"
+    } elseif {[llength $elements] == 0} {
+      miss scan "chain $index: scan_in\[$index\] runs straight to scan_out\[$index\]"
+    } elseif {[llength $clocks] != 1 || [lindex $clocks 0] ni {clk hclk}} {
+      miss scan "chain $index mixes or loses clocks: [join $clocks {, }]"
+    } else {
+      lappend lengths "$index:[lindex $clocks 0]:[llength $elements]"
+    }
+  }
+  if {[$block findBTerm "scan_in\[$count\]"] ne "NULL"} {
+    miss scan "more scan ports than the $count chains of $design"
+  }
+  if {[llength $lengths] == $count} {
+    pass scan "$count chains (index:clock:elements) [join $lengths { }]"
+  }
+}
+
+finish
