@@ -18,14 +18,13 @@ them.
 The design is split into a top level, the spine, and four identical hardened
 partitions, the slices, as the table below shows.
 
-=========================  ============  =====================  ===============  =====================
-Level                      Module        Instances              Planned cells    Routing layers
-=========================  ============  =====================  ===============  =====================
-top                        ``bpu``       1                      17,000 (spine)   M1 to M7, M8 and M9
-                                                                                 for supplies
-partition                  ``bpu_slice`` ``u_slice0`` to        19,000 each      M1 to M6
-                                         ``u_slice3``
-=========================  ============  =====================  ===============  =====================
+=========  =============  ============================  ==============  =====================
+Level      Module         Instances                     Planned cells   Routing layers
+=========  =============  ============================  ==============  =====================
+top        ``bpu``        1                             17,000 (spine)  M1 to M7, supplies on
+                                                                        M8 and M9
+partition  ``bpu_slice``  ``u_slice0`` to ``u_slice3``  19,000 each     M1 to M6
+=========  =============  ============================  ==============  =====================
 
 The spine holds the fetch and update ports, the bias detector, the recency
 stack, the bias weights, the final add and first-taken select, the per-tag
@@ -290,15 +289,15 @@ The external delays of the top level are given in the table below, against
 the named clock in ``func`` mode and counted from the mean clock arrival at the
 port registers.
 
-==============================  =====  ================  =================
-Ports                           Clock  Input delay (max)  Output delay (max)
-==============================  =====  ================  =================
-``fetch_*``                     clk    0.50 ns            0.55 ns
-``pred_*``                      clk                       0.55 ns
-``upd_*``                       clk    0.65 ns            0.65 ns
-``h*`` (AHB-Lite)               hclk   1.1 ns             1.2 ns
-other ports                     clk    0.625 ns           0.625 ns
-==============================  =====  ================  =================
+=================  =====  =================  ==================
+Ports              Clock  Input delay (max)  Output delay (max)
+=================  =====  =================  ==================
+``fetch_*``        clk    0.50 ns            0.55 ns
+``pred_*``         clk                       0.55 ns
+``upd_*``          clk    0.65 ns            0.65 ns
+``h*`` (AHB-Lite)  hclk   1.1 ns             1.2 ns
+other ports        clk    0.625 ns           0.625 ns
+=================  =====  =================  ==================
 
 7.2 Slice ports
 ---------------
@@ -306,28 +305,62 @@ other ports                     clk    0.625 ns           0.625 ns
 The slice's budgets come from the F2 and F4 paths. In F2 the spine spends about
 0.40 ns from the stack register's clock to the slice edge, and the slice has
 1.25 - 0.04 - 0.40 - 0.05 = 0.76 ns for two XOR levels, the row mux, up to
-75 um of wire to the farthest macro and the macro's 50 ps setup. In F4 the
+100 um of wire to the farthest macro and the macro's 50 ps setup. In F4 the
 slice's output register and its wire to the edge take about 0.40 ns, leaving
 the spine 0.81 ns for the F5 add and select. The slice's budgets are given in
 the table below.
 
-==============================  ==================  ==================
-Ports                           Input delay (max)   Output delay (max)
-==============================  ==================  ==================
+===============================  =================  ==================
+Ports                            Input delay (max)  Output delay (max)
+===============================  =================  ==================
 ``stk_*``, ``blk_*``, ``trn_*``  0.45 ns
 ``init_*``, ``rst``              0.45 ns
 ``psum_*``                                          0.80 ns
-==============================  ==================  ==================
+===============================  =================  ==================
 
 8. Floorplan
 ============
 
-The die is 245 um wide by 310 um high, an aspect of 0.79. The slices sit in two
-columns on either side of a 48 um spine. The north pair (``u_slice0`` on the
-west in R0, ``u_slice1`` on the east in MY) and the south pair (``u_slice2`` in
-MX, ``u_slice3`` in R180) are mirrored about the spine and about a 12 um
-east-west channel. The width is 98 + 48 + 98 = 244 um and the height
-137 + 12 + 137 + 22 = 308 um, rounded up to the placement grid.
+8.1 Slice
+---------
+
+The slice is 121.77 um wide by 137.16 um high. Its 20 weight macros stand in
+five columns of four, 4 x 33.6 = 134.4 um high, pins toward the spine-facing
+edge. Each column has a logic strip on its pin side for its row hash, sign and
+column sums, so 80 bits per column cross the slice rather than 256. The strip
+next to the spine edge holds the per-slot adds, the output registers and the
+three index-store macros. In its own frame the slice has its pins on the east
+edge, grouped toward the south end, so that the four instances present their
+pins near the die's centre.
+
+The outline follows from 54% utilization, as the table below shows. The area
+of cells comes from the synthesis at 20 positions (17,207 cells).
+
+================================  ============
+Item                              Area (um2)
+================================  ============
+20 weight macros (8.36 x 33.6)    5,618
+3 index-store macros (8.36 x 28)  702
+standard cells after synthesis    about 2,200
+total                             about 8,520
+core at 54%                       about 15,800
+================================  ============
+
+With the height fixed by the four-high columns at 137.16 um (a whole number of
+rows), the width is about 15,800 / 135 = 117 um of core, and 121.77 um with the
+core margins and the grid.
+
+8.2 Die
+-------
+
+The die is 292 um wide by 310 um high. The slices sit in two columns on either
+side of a 48 um spine. The north pair (``u_slice0`` on the west in R0,
+``u_slice1`` on the east in MY) and the south pair (``u_slice2`` in MX,
+``u_slice3`` in R180) are mirrored about the spine and about a 12 um east-west
+channel. The width is 121.77 + 48 + 121.77 = 291.5 um and the height
+137.16 + 12 + 137.16 + 22 = 308.3 um, both rounded up. At 20 positions the
+aspect is 0.94 rather than the 0.8 of the plan at 16 positions, because the
+fifth macro column widens each slice by about 24 um.
 
 A 22 um band along the north edge holds the 20 x 20 um droop-monitor keep-out
 at the north-east corner, with placement and routing blockages on M1 to M7,
@@ -335,14 +368,6 @@ and the update-port input registers next to the spine. The AHB-Lite pins sit
 on the east edge at the channel, and their wires run west in it to the
 register block at the spine's centre. The fetch and prediction pins are on the
 south edge at the spine, and the update pins on the north edge at the spine.
-
-The slice is 98 um wide by 137 um high. In its own frame its pins are on the
-east edge, grouped toward the south end, so that the four instances present
-their pins near the die's centre. The 16 weight macros stand in four columns of
-four, 4 x 33.6 = 134.4 um high, pins toward the spine. Each column has a logic
-strip on its pin side for its row hash, sign and column sums, so 80 bits per
-column cross the slice rather than 256. The strip next to the spine edge holds
-the per-slot adds, the output registers and the two index-store macros.
 
 The spine holds, from south to north, the fetch and prediction registers, the
 bias-detector and bias-weight macros, the stack and the final add at the
