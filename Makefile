@@ -1,0 +1,116 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Physical flow targets of the slice and top levels
+# ----------------------------------------------------------------------------
+ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES := 8
+
+export TMPDIR := /tmp
+
+# Yosys maps every flop to DFFHQx4, which has no scan twin. SLVT buffers and
+# two-input XOR and XNOR gates are barred because ABC and the resizer took the
+# slice to 33.5% SLVT cells with them, against a limit of 32%. The platform
+# overwrites DONT_USE_CELLS, so the list is given on the command line.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
+            BUF*_ASAP7_75t_SL XNOR2x2_ASAP7_75t_SL XOR2x2_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS='$(DONT_USE)'
+
+# ORFS does not track hook scripts. When one is newer than its stage's first
+# result, the stage and every later one are cleared and run again.
+restart = if [ -f $(1) ] && [ -n "$$(find $(2) -newer $(1))" ]; then $(3); fi
+
+# ============================================================================
+# Slice
+# ============================================================================
+SLICE_CONFIG  := $(ROOT)/flow/bpu_slice/config.mk
+SLICE_WORK    := $(ROOT)/build/bpu_slice
+SLICE_RESULTS := $(SLICE_WORK)/results/asap7/bpu_slice/base
+SLICE_LOGS    := $(SLICE_WORK)/logs/asap7/bpu_slice/base
+SLICE_ORFS     = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK)
+SLICE_RUN      = $(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+SLICE_FLOORPLAN_HOOKS := $(SLICE_CONFIG) \
+                         $(ROOT)/flow/scripts/scan_swap.tcl
+SLICE_PLACE_HOOKS     := $(ROOT)/flow/bpu_slice/global_place_post.tcl \
+                         $(ROOT)/flow/scripts/scan_stitch.tcl \
+                         $(ROOT)/flow/scripts/spare_gates.tcl \
+                         $(ROOT)/flow/scripts/fence_join.tcl \
+                         $(ROOT)/flow/scripts/fence_release.tcl
+
+SLICE_SDC_FLOW  := $(ROOT)/constraints/bpu_slice.sdc
+SLICE_SDC_FUNC  := $(ROOT)/constraints/bpu_slice.func.sdc
+SLICE_SDC_SHIFT := $(ROOT)/constraints/bpu_slice.shift.sdc
+
+.PHONY: slice-synth slice-floorplan slice-place slice-cts slice-route slice-final slice-views
+
+slice-synth:
+	$(SLICE_ORFS) synth
+
+slice-floorplan:
+	@$(call restart,$(SLICE_RESULTS)/2_1_floorplan.odb,$(SLICE_FLOORPLAN_HOOKS),$(SLICE_ORFS) clean_floorplan)
+	$(SLICE_ORFS) floorplan
+
+slice-place: slice-floorplan
+	@$(call restart,$(SLICE_RESULTS)/3_3_place_gp.odb,$(SLICE_PLACE_HOOKS),$(SLICE_ORFS) clean_place)
+	$(SLICE_ORFS) place
+
+slice-cts: slice-place
+	$(SLICE_ORFS) cts
+
+slice-route: slice-cts
+	$(SLICE_ORFS) route
+
+slice-final: slice-route
+	$(SLICE_ORFS) finish
+
+# One session a corner, so that each view keeps its own clock-to-output
+slice-views: slice-final
+	$(SLICE_ORFS) do-generate_abstract CORNERS=slow
+	$(SLICE_ORFS) do-generate_abstract CORNERS=fast
+
+# ============================================================================
+# Slice reports
+# ============================================================================
+.PHONY: slice-place-timing slice-place-image slice-clean
+
+# Sign-off modes at SS on the placed slice, with ideal clocks
+slice-place-timing: slice-place
+	$(call SLICE_RUN,report_timing,3_place_timing_func) TIMING_ODB=3_place.odb \
+	  TIMING_SDC=$(SLICE_SDC_FUNC) TIMING_CORNER=slow
+	$(call SLICE_RUN,report_timing,3_place_timing_shift) TIMING_ODB=3_place.odb \
+	  TIMING_SDC=$(SLICE_SDC_SHIFT) TIMING_CORNER=slow
+
+slice-place-image: slice-place
+	IMAGE_ODB=$(SLICE_RESULTS)/3_place.odb IMAGE_FILE=$(SLICE_WORK)/bpu_slice_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui $(ROOT)/flow/scripts/layout_image.tcl
+
+slice-clean:
+	$(SLICE_ORFS) clean_all
+
+# ============================================================================
+# Slice CI
+# ============================================================================
+# Through global placement. The flow's own logs are searched for constraints
+# that match nothing and for check_setup warnings, then the placed database
+# is checked in every mode. In shift, OpenSTA passes no clock through a gate
+# whose test enable is held at 1, so that mode is checked for names only.
+.PHONY: ci-slice-place
+
+ci-slice-place: slice-floorplan
+	@$(call restart,$(SLICE_RESULTS)/3_3_place_gp.odb,$(SLICE_PLACE_HOOKS),$(SLICE_ORFS) clean_place)
+	$(SLICE_ORFS) 3_3_place_gp
+	@if grep -E "'[^']*' not found|no valid objects" $(SLICE_LOGS)/1_synth.log; then \
+	  echo "FAIL: the flow SDC names objects that do not exist"; exit 1; fi
+	@if sed -n '/Floorplan check_setup/,/number instances/p' $(SLICE_LOGS)/2_1_floorplan.log | grep Warning; then \
+	  echo "FAIL: check_setup warnings at floorplan"; exit 1; fi
+	@if grep -E '^\[ERROR (MPL|PDN|TAP|GPL)' $(SLICE_LOGS)/2_*.log $(SLICE_LOGS)/3_*.log; then \
+	  echo "FAIL: macro, grid or placement errors in the flow logs"; exit 1; fi
+	$(call SLICE_RUN,check_place,3_3_check_flow) CHECK_ODB=3_3_place_gp.odb \
+	  CHECK_SDC=$(SLICE_SDC_FLOW) CHECK_GRID=1
+	$(call SLICE_RUN,check_place,3_3_check_func) CHECK_ODB=3_3_place_gp.odb \
+	  CHECK_SDC=$(SLICE_SDC_FUNC)
+	$(call SLICE_RUN,check_place,3_3_check_shift) CHECK_ODB=3_3_place_gp.odb \
+	  CHECK_SDC=$(SLICE_SDC_SHIFT) CHECK_SETUP=0

@@ -1,0 +1,95 @@
+# ----------------------------------------------------------------------------
+# bpu_slice.sdc
+# Slice clock, port budgets and derates
+# ----------------------------------------------------------------------------
+# Times in ps, capacitances in fF. The mode files set slice_mode to func or
+# shift before they source this file. The flow reads it without a mode, which
+# leaves test_mode and scan_en free so that shift paths get hold repair.
+
+if {![info exists slice_mode]} {
+  set slice_mode flow
+}
+
+# ============================================================================
+# Clock
+# ============================================================================
+set clk_period 1250
+if {$slice_mode eq "shift"} {
+  set clk_period 10000
+}
+
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold  8  [get_clocks clk]
+
+# ============================================================================
+# Test controls
+# ============================================================================
+if {$slice_mode eq "func"} {
+  # Functional operation holds both test controls low, so the scan muxes and
+  # the clock-gate test enables are out of every functional path.
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+if {$slice_mode eq "shift"} {
+  # Scan shift holds both test controls high, so every flop loads from SI and
+  # every clock gate is open.
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ============================================================================
+# Derates
+# ============================================================================
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The register files have a typical view only, so their delays take twice the
+# derate of the standard cells.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
+
+# ============================================================================
+# Ports
+# ============================================================================
+# Functional budgets come from the F2 and F4 paths and count from the mean
+# clock arrival at the registers. Shift gives every port 30% of its period.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set input_budget  450
+set output_budget 800
+if {$slice_mode eq "shift"} {
+  set input_budget  3000
+  set output_budget 3000
+}
+
+# Spine registers, F1 and F2
+set spine_inputs [get_ports {stk_* blk_* trn_*}]
+set_input_delay {*}$outside -max $input_budget $spine_inputs
+set_input_delay {*}$outside -min 0             $spine_inputs
+
+# Table initialization and core reset
+set control_inputs [get_ports {init_* rst}]
+set_input_delay {*}$outside -max $input_budget $control_inputs
+set_input_delay {*}$outside -min 0             $control_inputs
+
+# Partial sums, F4
+set_output_delay {*}$outside -max $output_budget [get_ports psum_*]
+set_output_delay {*}$outside -min 0              [get_ports psum_*]
+
+# Scan
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay  {*}$outside -max $input_budget  $test_inputs
+set_input_delay  {*}$outside -min 0              $test_inputs
+set_output_delay {*}$outside -max $output_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0              [get_ports scan_out*]

@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# ORFS configuration of the slice partition
+# ----------------------------------------------------------------------------
+BPU_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SLICE_FLOW  := $(BPU_ROOT)/flow/bpu_slice
+FLOW_SHARED := $(BPU_ROOT)/flow/scripts
+
+export DESIGN_NAME     = bpu_slice
+export DESIGN_NICKNAME = bpu_slice
+export PLATFORM        = asap7
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+export VERILOG_FILES = $(BPU_ROOT)/rtl/bpu_pkg.sv \
+                       $(BPU_ROOT)/rtl/bpu_clock_gate.sv \
+                       $(BPU_ROOT)/rtl/bpu_ram_128x64.sv \
+                       $(BPU_ROOT)/rtl/bpu_ram_64x64.sv \
+                       $(sort $(wildcard $(BPU_ROOT)/rtl/bpu_slice*.sv))
+export SDC_FILE      = $(BPU_ROOT)/constraints/bpu_slice.sdc
+
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ADDER_MAP_FILE         :=
+export CORNER                  = WC
+
+# LVT first gives the flops, ties and clock buffers. SLVT must stay at or
+# under 32% of the cells, which the SLVT cells barred in the Makefile keep.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Register files, black boxes with a typical view only
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Corners
+# ============================================================================
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# Outline from 54% utilization of cells and macros over the core at 20
+# positions, derived in the slice floorplan notes
+export DIE_AREA  = 0 0 121.986 137.160
+export CORE_AREA = 1.080 1.080 120.906 136.080
+
+export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macro_place.tcl
+export IO_CONSTRAINTS      = $(SLICE_FLOW)/pins.tcl
+export PDN_TCL             = $(SLICE_FLOW)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SHARED)/scan_swap.tcl
+
+export SLICE_WEIGHT_MACRO = fakeregfile_128x64
+export SLICE_STORE_MACRO  = fakeregfile_64x64
+export SLICE_COLUMN_DEPTH = 4
+export SLICE_STRIP_WIDTH  = 11.0
+export SLICE_PIN_SOUTH    = 2.0
+export SLICE_PIN_STEP     = 2
+export SLICE_FENCE_WIDTH  = 3.5
+
+# The macros are placed by script. The macro placer then only checks them,
+# and it rejects a halo that crosses the core edge, so the halo it sees is 0.
+export MACRO_PLACE_HALO  = 0 0
+export SLICE_MACRO_HALO  = 2.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ============================================================================
+# Scan
+# ============================================================================
+export SCAN_SWAP        = DFFHQN SDFH
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_ENABLE_PIN  = SE
+export SCAN_IN_PIN      = SI
+export SCAN_OUT_PIN     = QN
+export SCAN_IN_PORT     = scan_in
+export SCAN_OUT_PORT    = scan_out
+export SCAN_CHAINS      = 0:clk 1:clk
+export SCAN_AVOID_LAST  = *stage1*
+
+# The flow drops the platform's cell choices before placement
+export SCAN_PORT_BUFFER = $(firstword $(MIN_BUF_CELL_AND_PORTS))
+export TIE_LOW_CELL     = $(TIELO_CELL_AND_PORT)
+export TIE_HIGH_CELL    = $(TIEHI_CELL_AND_PORT)
+
+# ============================================================================
+# Placement
+# ============================================================================
+export BPU_SCRIPTS           = $(FLOW_SHARED)
+export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place_post.tcl
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_SHARED)/fence_join.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SHARED)/fence_release.tcl
+
+# With the column fences the timing-driven placer diverged (GPL-0305), and
+# the cells outside the fences stop near 17% overflow, short of the stock
+# 10%. Legalization then moves a few cells up to 55 um, past its stock limit.
+export GPL_TIMING_DRIVEN     = 0
+export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
+export DETAIL_PLACEMENT_ARGS = -max_displacement {100 50}
+
+# A few of each gate beside every column's row logic, for the aliasing ECO
+export SPARE_CELLS         = XOR2x1_ASAP7_75t_$(PRIMARY_VT_TAG) \
+                             XNOR2x1_ASAP7_75t_$(PRIMARY_VT_TAG) \
+                             NAND2x1_ASAP7_75t_$(PRIMARY_VT_TAG) \
+                             NOR2x1_ASAP7_75t_$(PRIMARY_VT_TAG) \
+                             INVx1_ASAP7_75t_$(PRIMARY_VT_TAG) \
+                             BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SPARE_COUNT         = 4
+export SPARE_ANCHOR_MASTER = $(SLICE_WEIGHT_MACRO)
+export SPARE_ANCHOR_PINS   = raddr_in*
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Port budgets take their reference pin from the built tree, so the flow's
+# repair after the tree is skipped and done by the hook once the SDC has been
+# read again. Clock wires are estimated on M5.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_SHARED)/cts_post.tcl
+export BPU_SDC_FILE           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 10
+export LAYER_PARASITICS_FILE  = $(FLOW_SHARED)/set_rc.tcl
