@@ -62,6 +62,7 @@
       "+test=workload",
       "+test=saturation",
       "+test=training",
+      "+test=slots",
       "+test=core_reset +seed=3",
       "+test=fabric_reset +seed=4",
       "+test=both_resets +seed=5",

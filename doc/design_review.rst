@@ -30,7 +30,7 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
      - ``upd_ready`` is registered and the train decision comes a cycle after the input register, so a second training update arrives with nowhere to wait, and is dropped or reads a row before the first one's write.
      - high
      - Trainings are pipelined at one per cycle, with forwarding of the two pending writes in every weight and bias-weight table (R2), so no update waits and no step is lost. ``upd_ready`` stays registered.
-     - bench ``training``
+     - bench ``training``, ``slots``
    * - D3
      - Crossing hold registers with a reset write a mix of old and new bits when a fabric reset clears them while the ``clk`` side samples them, or return 0 with OKAY after a core reset.
      - medium

@@ -5,7 +5,7 @@
 package bpu_pkg;
 
   // Sizing
-  localparam int POSITIONS      = 16;
+  localparam int POSITIONS      = 20;
   localparam int SLICES         = 4;
   localparam int DEPTH          = SLICES * POSITIONS;
   localparam int SLOTS          = 8;

@@ -17,9 +17,12 @@ module bpu_tb;
   localparam logic [31:0] ID_VALUE          = 32'h4250_5501;
   localparam int          DEFAULT_THRESHOLD = 137;
 
-  localparam int          DEPTH             = 64;
-  localparam int          POSITIONS         = 16;
-  localparam int          TAGS              = 64;
+  localparam int          POSITIONS         = bpu_pkg::POSITIONS;
+  localparam int          DEPTH             = 4 * POSITIONS;
+  localparam int          TAGS              = bpu_pkg::TAGS;
+  localparam int          WEIGHT_LIMIT      = 127;
+  localparam int          MAX_SUM           = WEIGHT_LIMIT * (DEPTH + 1);
+  localparam int          MAX_THRESHOLD     = 16383;
   localparam int          INIT_CYCLES       = 128;
   localparam int          PRED_LATENCY      = 6;
   localparam int          TAG_REUSE         = 7;
@@ -323,7 +326,7 @@ module bpu_tb;
   endfunction
 
   function automatic int saturate(input int value);
-    return (value > 127) ? 127 : (value < -127) ? -127 : value;
+    return (value > WEIGHT_LIMIT) ? WEIGHT_LIMIT : (value < -WEIGHT_LIMIT) ? -WEIGHT_LIMIT : value;
   endfunction
 
   function automatic int first_slot(input logic [7:0] value);
@@ -416,11 +419,22 @@ module bpu_tb;
     predictions_since_reset = 0;
   endtask
 
-  // rst_n is dropped at a random point of a clk cycle, kept away from the
-  // rising edge so that the design and the model see it at the same edge.
+  // rst_n is dropped at a random point of a clk cycle, or at reset_delay
+  // after the edge when that is set, kept away from the rising edge so that
+  // the design and the model see it at the same edge. The core reset returns
+  // THRESHOLD to its default a few edges after rst_n, so a changed value
+  // needs an empty pipeline here.
+  real reset_delay = -1.0;
+
   task automatic core_reset_begin();
     @(posedge clk);
-    #(random_offset(RANDOM_RUN, 0.1, clk_period - 0.1));
+    if (reset_delay > 0.0)
+      #(reset_delay);
+    else
+      #(random_offset(RANDOM_RUN, 0.1, clk_period - 0.1));
+    if (!margin_equivalent(threshold, 14'(DEFAULT_THRESHOLD))
+        && (flight.size() > 0 || fetch_source != SOURCE_NONE))
+      fail($sformatf("core reset with THRESHOLD at %0d and blocks in flight", threshold));
     rst_n            = 1'b0;
     reset_fall_cycle = cycle;
     reset_fall_time  = $realtime;
@@ -616,6 +630,8 @@ module bpu_tb;
     end
     last_model_trainings = int'(model_trainings);
     ready_history[cycle % 1024] = fetch_ready;
+    if (flight.size() > 0)
+      threshold_busy = 1'b1;
   endfunction
 
   always @(negedge clk) begin
@@ -903,6 +919,20 @@ module bpu_tb;
     fetch_stop   = 1'b0;
   endtask
 
+  // Stops fetch and waits until no block is in flight, with the branch unit
+  // still running
+  task automatic pause_fetch();
+    stop_fetch();
+    while (flight.size() > 0)
+      @(negedge clk);
+  endtask
+
+  task automatic resume_fetch(input int source);
+    @(negedge clk);
+    fetch_offered = 1'b0;
+    fetch_source  = source;
+  endtask
+
   // Stops fetch, lets the branch unit send every outcome, then waits until
   // nothing is left in flight.
   task automatic quiesce();
@@ -998,6 +1028,7 @@ module bpu_tb;
   bit           bus_data_active    = 1'b0;
   bit           bus_last_ready     = 1'b1;
   bit           bus_last_resp      = 1'b0;
+  bit           threshold_busy     = 1'b0;
   logic [31:0]  bus_last_rdata     = '0;
   int           bus_next_id        = 0;
 
@@ -1017,6 +1048,20 @@ module bpu_tb;
     return 0;
   endfunction
 
+  // Two thresholds of at least MAX_SUM mark every sum as low-margin, so the
+  // clk domain may take a change between them at any edge.
+  function automatic bit margin_equivalent(input logic [13:0] first, input logic [13:0] second);
+    return first == second || (int'(first) >= MAX_SUM && int'(second) >= MAX_SUM);
+  endfunction
+
+  // The clk domain takes a write somewhere inside its transfer, so a block
+  // that reaches F5 then could see either value.
+  function automatic void take_threshold(input logic [13:0] value, input bit busy);
+    if (busy && !margin_equivalent(value, threshold))
+      fail($sformatf("THRESHOLD changed from %0d to %0d with a block in flight", threshold, value));
+    threshold = value;
+  endfunction
+
   function automatic void bus_finish(input bus_request_t request, input int response,
                                      input logic [31:0] data);
     bus_done[request.id]      = 1'b1;
@@ -1025,7 +1070,7 @@ module bpu_tb;
     bus_end_value[request.id] = counter_value(request.address);
     if (response == BUS_OKAY && request.write && request.address == THRESHOLD_OFFSET
         && request.size == 3'b010)
-      threshold = request.data[13:0];
+      take_threshold(request.data[13:0], threshold_busy);
   endfunction
 
   function automatic void bus_engine();
@@ -1047,6 +1092,7 @@ module bpu_tb;
           bus_data_active                   = 1'b1;
           bus_start_time[bus_data_phase.id]  = $realtime - HCLK_PERIOD / 2.0;
           bus_start_value[bus_data_phase.id] = counter_value(bus_data_phase.address);
+          threshold_busy                     = flight.size() > 0;
         end else begin
           bus_finish(bus_address_phase, BUS_NONE, '0);
         end
@@ -1369,6 +1415,7 @@ module bpu_tb;
       "workload":     run_workload();
       "saturation":   run_saturation();
       "training":     run_training();
+      "slots":        run_slots();
       "core_reset":   run_core_reset();
       "fabric_reset": run_fabric_reset();
       "both_resets":  run_both_resets();
@@ -1602,6 +1649,60 @@ module bpu_tb;
     return address;
   endfunction
 
+  // Members of a bias group share a bias index, and so their bias states and
+  // bias weights. Byte 0 of the block address is chosen to reach the index.
+  function automatic logic [42:0] group_address(input logic [7:0] index);
+    logic [42:0] address;
+    logic [37:0] b;
+    address       = random_address(RANDOM_RUN);
+    b             = address[42:5];
+    b[7:0]        = index ^ b[15:8] ^ b[23:16] ^ b[31:24] ^ {2'b00, b[37:32]};
+    address[42:5] = b;
+    return address;
+  endfunction
+
+  function automatic bit in_stack(input stack_t view, input logic [11:0] hash);
+    for (int i = 0; i < DEPTH; i++)
+      if (entry_hash(view[i]) == hash)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Push without the deduplicating compare
+  function automatic stack_t shift_in(input stack_t view, input logic [12:0] entry);
+    stack_t result;
+    result[0] = entry;
+    for (int i = 1; i < DEPTH; i++)
+      result[i] = view[i-1];
+    return result;
+  endfunction
+
+  // Every weight that a block reads for slot over view is 0.
+  function automatic bit rows_clear(input logic [42:0] address, input int slot, input stack_t view);
+    for (int p = 0; p < DEPTH; p++)
+      if (u_model.weight(p, int'(row_index(address, p, entry_hash(view[p]))), slot) != 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Blocks in consecutive cycles, one tag each, then every prediction
+  logic [42:0] batch_address [$];
+  logic [7:0]  batch_mask    [$];
+  int          batch_tag     [$];
+
+  task automatic predict_batch();
+    int edge_number;
+    batch_tag.delete();
+    foreach (batch_address[i]) begin
+      batch_tag.push_back(next_tag());
+      fetch_block(batch_address[i], batch_mask[i], batch_tag[i], edge_number);
+    end
+    foreach (batch_tag[i])
+      wait_prediction(batch_tag[i]);
+    batch_address.delete();
+    batch_mask.delete();
+  endtask
+
   // Predicts a fresh block once and sets the bias state of every slot in mask
   // to 11 with one taken and one not-taken outcome.
   task automatic make_perceptron(input logic [42:0] address, input logic [7:0] mask);
@@ -1652,16 +1753,16 @@ module bpu_tb;
       partial[s] = 0;
     for (int p = 0; p < DEPTH; p++) begin
       weight   = int'(u_model.weight(p, int'(row_index(address, p, entry_hash(view[p]))), slot));
-      expected = (entry_taken(view[p]) == outcome) ? 127 : -127;
+      expected = (entry_taken(view[p]) == outcome) ? WEIGHT_LIMIT : -WEIGHT_LIMIT;
       if (weight != expected)
         fail($sformatf("%s: weight of position %0d is %0d, expected %0d", step, p, weight, expected));
       partial[p / POSITIONS] += entry_taken(view[p]) ? weight : -weight;
     end
     weight = int'(u_model.bias_weight(int'(bias_index(address)), slot));
-    if (weight != (outcome ? 127 : -127))
+    if (weight != (outcome ? WEIGHT_LIMIT : -WEIGHT_LIMIT))
       fail($sformatf("%s: bias weight is %0d", step, weight));
     for (int s = 0; s < 4; s++)
-      if (partial[s] != (outcome ? 2032 : -2032))
+      if (partial[s] != (outcome ? WEIGHT_LIMIT * POSITIONS : -WEIGHT_LIMIT * POSITIONS))
         fail($sformatf("%s: slice %0d sum is %0d", step, s, partial[s]));
   endfunction
 
@@ -1709,18 +1810,18 @@ module bpu_tb;
     wait_cycles(10);
     check_extremes(address, 0, view, 1'b1, "training to taken");
     predict_checked(address, 0, t, sum, prediction);
-    if (sum != 8255 || prediction != 8'h01)
+    if (sum != MAX_SUM || prediction != 8'h01)
       fail($sformatf("top sum %0d, prediction 0x%0h", sum, prediction));
 
     // Trainings at the extreme keep it
-    set_threshold(16383);
+    set_threshold(MAX_THRESHOLD);
     predict_checked(address, 0, t, sum, prediction);
     update_burst(t, 0, 1'b1, 1'b0, 6);
     expected_dips += 6;
     wait_cycles(10);
     check_extremes(address, 0, view, 1'b1, "training past +127");
     predict_checked(address, 0, t, sum, prediction);
-    if (sum != 8255 || prediction != 8'h01)
+    if (sum != MAX_SUM || prediction != 8'h01)
       fail($sformatf("sum %0d after training past the top", sum));
 
     // Train the same rows down to the other extreme
@@ -1729,7 +1830,7 @@ module bpu_tb;
     wait_cycles(10);
     check_extremes(address, 0, view, 1'b0, "training to not taken");
     predict_checked(address, 0, t, sum, prediction);
-    if (sum != -8255 || prediction != 8'h00)
+    if (sum != -MAX_SUM || prediction != 8'h00)
       fail($sformatf("bottom sum %0d, prediction 0x%0h", sum, prediction));
     wait_cycles(4);
     check_entry_layout(address, 0, 1'b0);
@@ -1743,7 +1844,7 @@ module bpu_tb;
     wait_cycles(10);
     check_extremes(address, 0, view, 1'b0, "training with the stack entry not taken");
     predict_checked(address, 0, t, sum, prediction);
-    if (sum != -8255 || prediction != 8'h00)
+    if (sum != -MAX_SUM || prediction != 8'h00)
       fail($sformatf("bottom sum %0d with the entry not taken", sum));
     update_burst(t, 0, 1'b0, 1'b0, 4);
     expected_dips += 4;
@@ -1832,7 +1933,7 @@ module bpu_tb;
     startup();
     address = fresh_address();
     make_perceptron(address, 8'h03);
-    set_threshold(16383);
+    set_threshold(MAX_THRESHOLD);
     dips = ready_low_count;
     sent = 0;
 
@@ -1884,6 +1985,208 @@ module bpu_tb;
       for (int slot = 0; slot < 2; slot++)
         predict_checked(address, slot, t, sum, prediction);
     end
+
+    set_threshold(DEFAULT_THRESHOLD);
+    check_registers();
+  endtask
+
+  // ==========================================================================
+  // Slots
+  // ==========================================================================
+  // Block A has all eight slots in state 11 and is predicted with slot 7 as
+  // well as the slot under test. Every sum is kept negative, so slot 7 is
+  // executed and pushes its entry, already on top, again unchanged. Every
+  // prediction and training of A then uses one view, and so one row per
+  // position for all eight slots. A bias twin of A sets each bias weight to
+  // -1, which puts the sum of a slot at (DEPTH + 1) x net - 1, where net is
+  // its taken trainings less its not-taken ones.
+  localparam int SLOT_ROUNDS = 3;
+  localparam int SLOT_STEPS  = 14;
+
+  logic [42:0] slot_address;
+  stack_t      slot_view;
+  int          slot_tags [8];
+
+  function automatic logic [7:0] slot_mask(input int slot);
+    return 8'h80 | 8'(1 << slot);
+  endfunction
+
+  // Checks the sum of each slot exactly, THRESHOLD first one below its size
+  // and then at it. The second pass trains every slot once towards not taken
+  // and leaves slot_tags with the low-margin mark set.
+  task automatic check_slots(input int net);
+    int expected;
+    int sum;
+    int dips;
+    int edge_number;
+
+    expected = (DEPTH + 1) * net - 1;
+    for (int k = 0; k < 8; k++) begin
+      sum = perceptron_sum(slot_address, k, slot_view);
+      if (sum != expected)
+        fail($sformatf("model sum of slot %0d is %0d, expected %0d", k, sum, expected));
+    end
+
+    for (int pass = 0; pass < 2; pass++) begin
+      set_threshold(-expected - 1 + pass);
+      dips = ready_low_count;
+      for (int k = 0; k < 8; k++) begin
+        slot_tags[k] = next_tag();
+        fetch_block(slot_address, slot_mask(k), slot_tags[k], edge_number);
+      end
+      for (int k = 0; k < 8; k++) begin
+        wait_prediction(slot_tags[k]);
+        if (tag_prediction[slot_tags[k]] != 0)
+          fail($sformatf("slot %0d with sum %0d predicted 0x%0h", k, expected,
+                         tag_prediction[slot_tags[k]]));
+      end
+      for (int k = 0; k < 8; k++)
+        send_update(slot_tags[k], k, 1'b0, 1'b0, edge_number);
+      wait_cycles(8);
+      if (ready_low_count - dips != 8 * pass)
+        fail($sformatf("%0d of 8 slots trained at THRESHOLD %0d with sums of %0d",
+                       ready_low_count - dips, -expected - 1 + pass, expected));
+    end
+    if (model_stack() != slot_view)
+      fail("stack changed under the slot checks");
+  endtask
+
+  // Every ordered pair of slots in consecutive cycles, with each slot's
+  // outcomes shuffled and two more taken than not taken
+  task automatic train_slots(input int round);
+    bit outcome [8][SLOT_STEPS];
+    int used    [8];
+    int order   [$];
+    int pick;
+    int k;
+    int dips;
+    int edge_number;
+    bit swap;
+
+    for (int d = 1; d < 8; d++)
+      for (int j = 0; j < 8; j++) begin
+        order.push_back(j);
+        order.push_back((j + 1 + (d + round) % 7) % 8);
+      end
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int i = 0; i < SLOT_STEPS; i++)
+        outcome[slot][i] = i < SLOT_STEPS / 2 + 1;
+      for (int i = SLOT_STEPS - 1; i > 0; i--) begin
+        pick                = random_range(RANDOM_RUN, 0, i);
+        swap                = outcome[slot][i];
+        outcome[slot][i]    = outcome[slot][pick];
+        outcome[slot][pick] = swap;
+      end
+      used[slot] = 0;
+    end
+
+    dips = ready_low_count;
+    foreach (order[i]) begin
+      k = order[i];
+      send_update(slot_tags[k], k, outcome[k][used[k]], outcome[k][used[k]], edge_number);
+      used[k]++;
+    end
+    wait_cycles(8);
+    if (ready_low_count - dips != order.size())
+      fail($sformatf("fetch_ready fell in %0d cycles for %0d trainings", ready_low_count - dips,
+                     order.size()));
+  endtask
+
+  task automatic run_slots();
+    logic [42:0] twin;
+    logic [42:0] address;
+    logic [7:0]  own_index;
+    logic [7:0]  group_index;
+    logic [11:0] hashes [8];
+    stack_t      stack;
+    bit          hash_used [4096];
+    int          slot;
+    int          edge_number;
+    int          taken_entries;
+    bit          found;
+
+    startup();
+
+    // Bias twin of A
+    own_index = bias_index(fresh_address());
+    twin      = group_address(own_index);
+    make_perceptron(twin, 8'hff);
+    for (int k = 0; k < 8; k++) begin
+      batch_address.push_back(twin);
+      batch_mask.push_back(8'(1 << k));
+      hash_used[branch_hash(twin, k)] = 1'b1;
+    end
+    predict_batch();
+    for (int k = 0; k < 8; k++)
+      send_update(batch_tag[k], k, 1'b0, tag_prediction[batch_tag[k]][k], edge_number);
+    wait_cycles(8);
+    for (int k = 0; k < 8; k++)
+      if (u_model.bias_weight(int'(own_index), k) != -8'sd1)
+        fail($sformatf("bias weight of slot %0d is %0d after the twin's training", k,
+                       u_model.bias_weight(int'(own_index), k)));
+
+    // Stack of distinct entries. Blocks of the twin's group predict not
+    // taken, those of a second group taken.
+    group_index = bias_index(fresh_address());
+    make_perceptron(group_address(group_index), 8'hff);
+    hash_used[0] = 1'b1;
+    for (int i = 0; i < DEPTH + 8; i++) begin
+      do begin
+        address = group_address(i[0] ? group_index : own_index);
+        slot    = random_range(RANDOM_RUN, 0, 7);
+      end while (hash_used[branch_hash(address, slot)]);
+      hash_used[branch_hash(address, slot)] = 1'b1;
+      batch_address.push_back(address);
+      batch_mask.push_back(8'(1 << slot));
+    end
+    predict_batch();
+    wait_cycles(4);
+    stack         = model_stack();
+    taken_entries = 0;
+    for (int i = 0; i < DEPTH; i++) begin
+      taken_entries += int'(entry_taken(stack[i]));
+      if (entry_hash(stack[i]) == 0)
+        fail($sformatf("stack entry %0d still clear", i));
+    end
+    if (taken_entries < DEPTH / 4 || taken_entries > 3 * DEPTH / 4)
+      fail($sformatf("%0d of %0d stack entries taken", taken_entries, DEPTH));
+
+    // Block A, with eight new hashes and clear rows over both views it sees
+    found = 1'b0;
+    for (int attempt = 0; attempt < 20000 && !found; attempt++) begin
+      address = group_address(own_index);
+      found   = 1'b1;
+      for (int k = 0; k < 8; k++) begin
+        hashes[k] = branch_hash(address, k);
+        if (hash_used[hashes[k]])
+          found = 1'b0;
+        for (int j = 0; j < k; j++)
+          if (hashes[j] == hashes[k])
+            found = 1'b0;
+      end
+      if (found) begin
+        slot_view = push_entry(stack, {1'b0, hashes[7]});
+        found     = rows_clear(address, 7, stack);
+        for (int k = 0; k < 8 && found; k++)
+          found = rows_clear(address, k, slot_view);
+      end
+    end
+    if (!found)
+      fail("no block found with clear rows");
+    slot_address = address;
+    batch_address.push_back(slot_address);
+    batch_mask.push_back(8'h80);
+    predict_batch();
+    wait_cycles(4);
+    if (tag_prediction[batch_tag[0]] != 0 || model_stack() != slot_view)
+      fail("slot 7 of A did not take the top of the stack as not taken");
+
+    for (int round = 0; round < SLOT_ROUNDS; round++) begin
+      check_slots(0);
+      check_slots(-1);
+      train_slots(round);
+    end
+    check_slots(0);
 
     set_threshold(DEFAULT_THRESHOLD);
     check_registers();
@@ -1967,10 +2270,104 @@ module bpu_tb;
   // ==========================================================================
   // Core reset
   // ==========================================================================
+  // Reads back through block P every table row that its trainings write,
+  // after a core reset. The bias state must be 00, so P predicts not taken,
+  // then taken after one taken outcome without training on the next one.
+  // The sum over the clear stack must be 0, so P predicts taken and, at
+  // THRESHOLD 0, trains on an outcome that was predicted. The last tag is
+  // returned with that low-margin mark set.
+  task automatic check_clear(input logic [42:0] address, output int t);
+    logic [7:0] prediction;
+    int         edge_number;
+    int         dips;
+
+    set_threshold(0);
+    dips = ready_low_count;
+    t    = next_tag();
+    predict(address, 8'h01, t, prediction);
+    if (prediction != 8'h00)
+      fail($sformatf("block predicted 0x%0h after the core reset, not 0", prediction));
+    send_update(t, 0, 1'b1, 1'b1, edge_number);
+    wait_cycles(2);
+    t = next_tag();
+    predict(address, 8'h01, t, prediction);
+    if (prediction != 8'h01)
+      fail($sformatf("block seen taken once predicted 0x%0h", prediction));
+    send_update(t, 0, 1'b0, 1'b1, edge_number);
+    wait_cycles(4);
+    if (ready_low_count != dips)
+      fail("bias state of the block not 00 after the core reset");
+
+    if (model_stack() != '0 || perceptron_sum(address, 0, '0) != 0)
+      fail("model tables not clear after the core reset");
+    t = next_tag();
+    predict(address, 8'h01, t, prediction);
+    if (prediction != 8'h01)
+      fail($sformatf("block with clear weights predicted 0x%0h", prediction));
+    send_update(t, 0, 1'b1, 1'b0, edge_number);
+    wait_cycles(4);
+    if (ready_low_count != dips + 1)
+      fail("weights of the block not 0 after the core reset");
+  endtask
+
+  // A training is accepted at edge u and rst_n falls just after edge
+  // u + offset. The synchronizer adds two or three edges, so the offsets
+  // start the core reset in every cycle from before the acceptance to after
+  // the write.
+  task automatic reset_during_training();
+    logic [42:0] address;
+    logic [7:0]  index;
+    int          t;
+    int          edge_number;
+    int          training_edge;
+
+    // A bias index below 16 puts the bias-weight row among the first rows
+    // that the init sequencer clears.
+    do
+      index = 8'(random_range(RANDOM_RUN, 0, 15));
+    while (bias_used[index]);
+    bias_used[index] = 1'b1;
+    address          = group_address(index);
+
+    for (int offset = -3; offset <= 9; offset++) begin
+      check_clear(address, t);
+      for (int i = 0; i < 3; i++)
+        send_update(t, 0, 1'b1, 1'b0, edge_number);
+      wait_cycles(8);
+
+      training_edge = cycle + 4;
+      reset_delay   = 0.3;
+      fork
+        begin
+          while (cycle < training_edge - 1)
+            @(negedge clk);
+          upd_valid      = 1'b1;
+          upd_tag        = 6'(t);
+          upd_slot       = 3'd0;
+          upd_taken      = 1'b1;
+          upd_mispredict = 1'b0;
+          @(negedge clk);
+          update_junk();
+        end
+        begin
+          while (cycle < training_edge + offset - 1)
+            @(negedge clk);
+          core_reset(CORE_RESET_CYCLES * clk_period + 2.0);
+        end
+      join
+      reset_delay = -1.0;
+      wait_ready();
+    end
+    check_clear(address, t);
+    set_threshold(DEFAULT_THRESHOLD);
+  endtask
+
   task automatic run_core_reset();
     real fall_time;
     build_program();
     startup();
+    reset_during_training();
+
     fresh_percent = 50;
     start_traffic(SOURCE_RANDOM, 100, 1'b1);
 
@@ -1983,10 +2380,12 @@ module bpu_tb;
       fall_time = reset_fall_time;
 
       // An update and a block wait at the ports for the end of initialization.
+      // The update may name the block's tag, and is dropped either way.
       branch_unit_on = 1'b0;
       upd_valid      = 1'b1;
       upd_tag        = random_word(RANDOM_UPDATE)[5:0];
       upd_outcome    = 1'b0;
+      upd_waived     = 1'b1;
       fetch_at_ready  = 1'b1;
       update_at_ready = 1'b1;
       wait_ready();
@@ -2008,6 +2407,11 @@ module bpu_tb;
   // ==========================================================================
   // Fabric reset
   // ==========================================================================
+  // THRESHOLD values of the cut writes, both above the largest sum, so that
+  // a write taken at any edge leaves every low-margin mark at 1
+  localparam logic [13:0] CUT_LOW  = 14'h2aaa;
+  localparam logic [13:0] CUT_HIGH = 14'h3555;
+
   // Cuts one transfer with a fabric reset that starts in the given cycle of
   // it, either mid-cycle or just before the edge that ends the cycle, and
   // checks the access made in the first cycle after hresetn rises.
@@ -2025,7 +2429,7 @@ module bpu_tb;
       #(0.02);
     end while (bus_queue.size() > 0 || bus_address_active || bus_data_active);
     old_value = threshold;
-    new_value = (old_value == 14'h1555) ? 14'h2aaa : 14'h1555;
+    new_value = (old_value == CUT_LOW) ? CUT_HIGH : CUT_LOW;
     if (write)
       id = bus_issue(1'b1, NONSEQ, THRESHOLD_OFFSET, 1'b1, 3'b010, 32'(new_value), 0);
     else
@@ -2061,20 +2465,19 @@ module bpu_tb;
                          new_value, old_value));
         if (bus_response[id] == BUS_OKAY && bus_rdata[next] != {18'b0, new_value})
           fail("completed THRESHOLD write lost");
-        threshold = bus_rdata[next][13:0];
+        take_threshold(bus_rdata[next][13:0], 1'b1);
       end else if (bus_rdata[next] != {18'b0, threshold}) begin
         fail($sformatf("THRESHOLD read 0x%08h after a cut read of ID", bus_rdata[next]));
       end
     end
   endtask
 
-  // THRESHOLD is written during traffic here, so every block takes a fresh
-  // random address. Its sums then stay far below both values written, and the
-  // low-margin masks agree whichever value holds.
   task automatic run_fabric_reset();
     build_program();
     startup();
-    set_threshold(14'h1555);
+    if (!margin_equivalent(CUT_LOW, CUT_HIGH))
+      fail("THRESHOLD values of the cut writes below the largest sum");
+    set_threshold(CUT_LOW);
     fresh_percent = 100;
     start_traffic(SOURCE_RANDOM, 70, 1'b1);
 
@@ -2105,10 +2508,12 @@ module bpu_tb;
     start_traffic(SOURCE_RANDOM, 80, 1'b1);
     wait_cycles(random_range(RANDOM_RUN, 150, 400));
 
-    // Written during traffic, as in the fabric-reset run
-    set_threshold(random_range(RANDOM_RUN, 137, 400));
-
+    // Fetch stays stopped from the THRESHOLD write until initialization ends,
+    // because the core reset returns THRESHOLD to its default at an edge that
+    // the bench does not know exactly. Outcomes are still sent.
     for (int rep = 0; rep < 4; rep++) begin
+      pause_fetch();
+      set_threshold(random_range(RANDOM_RUN, DEFAULT_THRESHOLD + 1, 400));
       offset     = (rep == 0) ? 0.0 : random_offset(RANDOM_RUN, -15.0, 15.0);
       core_low   = (CORE_RESET_CYCLES + random_range(RANDOM_RUN, 0, 12)) * clk_period;
       fabric_low = FABRIC_RESET_NS + random_offset(RANDOM_RUN, 0.0, 12.0);
@@ -2143,6 +2548,7 @@ module bpu_tb;
       if (!okay)
         fail("no transfer completed after both resets");
       wait_ready();
+      resume_fetch(SOURCE_RANDOM);
       wait_cycles(random_range(RANDOM_RUN, 30, 120));
     end
 
@@ -2252,122 +2658,232 @@ module bpu_tb;
   // ==========================================================================
   // Recency stack
   // ==========================================================================
-  task automatic run_stack();
-    logic [42:0] address [70];
-    int          slot    [70];
-    logic [7:0]  prediction;
-    stack_t      own;
-    stack_t      view_without;
-    stack_t      view_with;
-    logic [42:0] first;
-    logic [42:0] second;
-    logic        first_taken;
-    int          sum_before;
-    int          sum_after;
-    int          limit;
-    int          t;
-    int          t_first;
-    int          t_four;
-    int          t_five;
-    int          edge_first;
-    int          edge_four;
-    int          edge_five;
-    int          dips;
-    int          pick;
+  // Weights are trained first, so that the sum of a block depends on the
+  // entries it sees. Each new entry then comes from a block chosen among
+  // candidates so that its direction would differ had the push before it
+  // been lost, or had that push skipped the deduplicating compare.
+  localparam int FILL_BLOCKS = 32;
+  localparam int FILL_ROUNDS = 12;
 
+  logic [7:0]  stack_group;
+  stack_t      stack_own;
+  stack_t      stack_older;
+  stack_t      stack_undeduplicated;
+  bit          stack_deduplicated = 1'b0;
+  logic [42:0] pusher_address [$];
+  int          pusher_slot    [$];
+  int          weak_pushes    = 0;
+
+  // Rounds of the fill blocks in a new order and on a new slot each, so
+  // that the views, and the rows they train, differ from round to round
+  task automatic fill_weights();
+    logic [42:0] address [FILL_BLOCKS];
+    int          order   [FILL_BLOCKS];
+    int          pick;
+    int          swap;
+    int          slot;
+    int          edge_number;
+    logic        taken;
+
+    for (int i = 0; i < FILL_BLOCKS; i++) begin
+      address[i] = group_address(stack_group);
+      order[i]   = i;
+    end
+    set_threshold(MAX_THRESHOLD);
+    for (int round = 0; round < FILL_ROUNDS; round++) begin
+      for (int i = FILL_BLOCKS - 1; i > 0; i--) begin
+        pick        = random_range(RANDOM_RUN, 0, i);
+        swap        = order[i];
+        order[i]    = order[pick];
+        order[pick] = swap;
+      end
+      for (int i = 0; i < FILL_BLOCKS; i++) begin
+        batch_address.push_back(address[order[i]]);
+        batch_mask.push_back(8'(1 << ((order[i] + round) % 8)));
+      end
+      predict_batch();
+      for (int i = 0; i < FILL_BLOCKS; i++) begin
+        slot  = (order[i] + round) % 8;
+        taken = random_word(RANDOM_RUN)[0];
+        for (int step = 0; step < 2; step++)
+          send_update(batch_tag[i], slot, taken, taken != tag_prediction[batch_tag[i]][slot],
+                      edge_number);
+      end
+      wait_cycles(8);
+    end
+  endtask
+
+  task automatic push_block(input logic [42:0] address, input int slot);
+    logic [7:0]  prediction;
+    logic [12:0] entry;
+    int          sum;
+
+    sum = perceptron_sum(address, slot, stack_own);
+    predict(address, 8'(1 << slot), next_tag(), prediction);
+    if (prediction[slot] != (sum >= 0))
+      fail($sformatf("pushing block predicted %0b with sum %0d", prediction[slot], sum));
+    entry                = {prediction[slot], branch_hash(address, slot)};
+    stack_older          = stack_own;
+    stack_deduplicated   = in_stack(stack_own, entry_hash(entry));
+    stack_undeduplicated = shift_in(stack_own, entry);
+    stack_own            = push_entry(stack_own, entry);
+    pusher_address.push_back(address);
+    pusher_slot.push_back(slot);
+    wait_cycles(2);
+    if (model_stack() != stack_own)
+      fail($sformatf("stack differs from the bench's after push %0d", pusher_address.size()));
+  endtask
+
+  // A new entry from the best of the candidates
+  task automatic push_new();
+    logic [42:0] address;
+    logic [42:0] best_address;
+    int          slot;
+    int          best_slot;
+    int          best;
+    int          full;
+    int          score;
+    bit          taken;
+
+    best = -1;
+    full = stack_deduplicated ? 3 : 2;
+    for (int attempt = 0; attempt < 256 && best < full; attempt++) begin
+      address = group_address(stack_group);
+      slot    = random_range(RANDOM_RUN, 0, 7);
+      if (branch_hash(address, slot) == 0 || in_stack(stack_own, branch_hash(address, slot)))
+        continue;
+      taken = perceptron_sum(address, slot, stack_own) >= 0;
+      score = 0;
+      if ((perceptron_sum(address, slot, stack_older) >= 0) != taken)
+        score += 2;
+      if (stack_deduplicated && (perceptron_sum(address, slot, stack_undeduplicated) >= 0) != taken)
+        score += 1;
+      if (score > best) begin
+        best         = score;
+        best_address = address;
+        best_slot    = slot;
+      end
+    end
+    if (best < 2)
+      weak_pushes++;
+    push_block(best_address, best_slot);
+  endtask
+
+  // The entry at depth pushed again by the block that owns it
+  task automatic push_again(input int depth);
+    int owner;
+    owner = -1;
+    for (int i = pusher_address.size() - 1; i >= 0 && owner < 0; i--)
+      if (branch_hash(pusher_address[i], pusher_slot[i]) == entry_hash(stack_own[depth]))
+        owner = i;
+    if (owner < 0)
+      fail($sformatf("no block owns the entry at depth %0d", depth));
+    else
+      push_block(pusher_address[owner], pusher_slot[owner]);
+  endtask
+
+  // One block pushes at edge e, and another is accepted at e + 3 to e + 6.
+  // Its address is chosen so that its direction differs between the views
+  // without and with the push, which the blocks at e + 5 and later see.
+  task automatic check_visibility();
+    logic [42:0] address;
+    logic [42:0] behind;
+    stack_t      with_push;
+    int          slot;
+    int          behind_slot;
+    int          edge_push;
+    int          t_push;
+    int          tags  [4];
+    int          edges [4];
+    bit          taken;
+    bit          expected;
+    bit          found;
+
+    do begin
+      address = group_address(stack_group);
+      slot    = random_range(RANDOM_RUN, 0, 7);
+    end while (branch_hash(address, slot) == 0 || in_stack(stack_own, branch_hash(address, slot)));
+    taken     = perceptron_sum(address, slot, stack_own) >= 0;
+    with_push = push_entry(stack_own, {taken, branch_hash(address, slot)});
+    found     = 1'b0;
+    for (int attempt = 0; attempt < 64 && !found; attempt++) begin
+      behind      = group_address(stack_group);
+      behind_slot = random_range(RANDOM_RUN, 0, 7);
+      found       = (perceptron_sum(behind, behind_slot, stack_own) >= 0)
+                 != (perceptron_sum(behind, behind_slot, with_push) >= 0);
+    end
+    if (!found)
+      fail("no block found whose direction shows the push");
+
+    t_push = next_tag();
+    fetch_block(address, 8'(1 << slot), t_push, edge_push);
+    wait_cycles(2);
+    for (int i = 0; i < 4; i++) begin
+      tags[i] = next_tag();
+      fetch_block(behind, 8'(1 << behind_slot), tags[i], edges[i]);
+    end
+    for (int i = 0; i < 4; i++) begin
+      wait_prediction(tags[i]);
+      if (edges[i] != edge_push + 3 + i)
+        fail($sformatf("block accepted %0d cycles after the push, not %0d", edges[i] - edge_push,
+                       3 + i));
+    end
+    if (tag_prediction[t_push][slot] != taken)
+      fail("pushing block predicted against its sum");
+    for (int i = 0; i < 4; i++) begin
+      expected = perceptron_sum(behind, behind_slot, (i < 2) ? stack_own : with_push) >= 0;
+      if (tag_prediction[tags[i]][behind_slot] != expected)
+        fail($sformatf("block %0d cycles after the push predicted %0b, expected %0b", 3 + i,
+                       tag_prediction[tags[i]][behind_slot], expected));
+    end
+
+    stack_own = with_push;
+    for (int i = 0; i < 4; i++)
+      stack_own = push_entry(stack_own, {tag_prediction[tags[i]][behind_slot],
+                                         branch_hash(behind, behind_slot)});
+    wait_cycles(4);
+    if (model_stack() != stack_own)
+      fail("stack differs from the bench's after the visibility check");
+  endtask
+
+  task automatic run_stack();
     startup();
-    own = '0;
-    if (model_stack() != own)
+    if (model_stack() != '0)
       fail("stack not clear after the core reset");
 
-    // Pushes against the bench's own stack, past the depth of 64
-    for (int i = 0; i < 70; i++) begin
-      address[i] = fresh_address();
-      slot[i]    = random_range(RANDOM_RUN, 0, 7);
-      make_perceptron(address[i], 8'(1 << slot[i]));
-    end
-    for (int i = 0; i < 80; i++) begin
-      case (i)
-        70:      pick = -10;
-        71:      pick = -40;
-        72:      pick = -63;
-        73:      pick = 2;
-        default: pick = (i < 70) ? i : random_range(RANDOM_RUN, 0, 69);
-      endcase
-      // A negative pick re-pushes the entry found at that depth.
-      if (pick < 0) begin
-        for (int j = 0; j < 70; j++)
-          if (branch_hash(address[j], slot[j]) == entry_hash(own[-pick]))
-            pick = j;
-        if (pick < 0)
-          pick = 0;
-      end
-      t = next_tag();
-      predict(address[pick], 8'(1 << slot[pick]), t, prediction);
-      own = push_entry(own, {prediction[slot[pick]], branch_hash(address[pick], slot[pick])});
-      wait_cycles(2);
-      if (model_stack() != own)
-        fail($sformatf("stack differs from the bench's after push %0d", i));
-    end
-
-    // Visibility of a push to blocks four and five cycles behind it. The
-    // second block is trained with the first block's entry on top, then
-    // THRESHOLD is placed between the sums of the two views so that the
-    // low-margin mark shows which view each block read.
-    first  = fresh_address();
-    second = fresh_address();
-    make_perceptron(first, 8'h01);
-    make_perceptron(second, 8'h01);
-    set_threshold(16383);
-    for (int i = 0; i < 8; i++) begin
-      predict(first, 8'h01, next_tag(), prediction);
-      predict_checked(second, 0, t, sum_before, prediction);
-      update_burst(t, 0, 1'b1, !prediction[0], 3);
-      wait_cycles(8);
-      view_without = model_stack();
-      first_taken  = perceptron_sum(first, 0, view_without) >= 0;
-      view_with    = push_entry(view_without, {first_taken, branch_hash(first, 0)});
-      sum_before   = perceptron_sum(second, 0, view_without);
-      sum_after    = perceptron_sum(second, 0, view_with);
-      if ((sum_before < 0 ? -sum_before : sum_before) != (sum_after < 0 ? -sum_after : sum_after))
-        break;
-    end
-    limit = (sum_before < 0) ? -sum_before : sum_before;
-    if (((sum_after < 0) ? -sum_after : sum_after) < limit)
-      limit = (sum_after < 0) ? -sum_after : sum_after;
-    if (((sum_before < 0) ? -sum_before : sum_before) == ((sum_after < 0) ? -sum_after : sum_after))
-      fail("the two stack views give sums of one size");
-    set_threshold(limit);
-
-    t_first = next_tag();
-    t_four  = next_tag();
-    t_five  = next_tag();
-    fetch_block(first, 8'h01, t_first, edge_first);
-    wait_cycles(3);
-    fetch_block(second, 8'h01, t_four, edge_four);
-    fetch_block(second, 8'h01, t_five, edge_five);
-    if (edge_four != edge_first + 4 || edge_five != edge_first + 5)
-      fail("visibility blocks not accepted four and five cycles after the push");
-    wait_prediction(t_five);
-    if (tag_prediction[t_first][0] != first_taken)
-      fail("pushing block predicted against its sum");
-    if (tag_prediction[t_four][0] != (sum_before >= 0))
-      fail($sformatf("block four cycles behind predicted %0b, sum without the push %0d",
-                     tag_prediction[t_four][0], sum_before));
-    if (tag_prediction[t_five][0] != (sum_after >= 0))
-      fail($sformatf("block five cycles behind predicted %0b, sum with the push %0d",
-                     tag_prediction[t_five][0], sum_after));
-
-    dips = ready_low_count;
-    send_update(t_four, 0, tag_prediction[t_four][0], 1'b0, edge_four);
+    stack_group = bias_index(fresh_address());
+    make_perceptron(group_address(stack_group), 8'hff);
+    fill_weights();
     wait_cycles(4);
-    if ((ready_low_count != dips) != ((sum_before < 0 ? -sum_before : sum_before) <= limit))
-      fail("low-margin mark of the block four cycles behind wrong");
-    dips = ready_low_count;
-    send_update(t_five, 0, tag_prediction[t_five][0], 1'b0, edge_five);
-    wait_cycles(4);
-    if ((ready_low_count != dips) != ((sum_after < 0 ? -sum_after : sum_after) <= limit))
-      fail("low-margin mark of the block five cycles behind wrong");
+    stack_own = model_stack();
+
+    // New entries past the depth, so that the last ones fall out
+    push_block(group_address(stack_group), 0);
+    for (int i = 0; i < DEPTH + 6; i++)
+      push_new();
+
+    // Entries pushed again from several depths, from the bottom and from
+    // outside the stack, each followed by a new entry
+    push_again(10);
+    push_new();
+    push_again(DEPTH / 2);
+    push_new();
+    push_again(DEPTH - 1);
+    push_new();
+    push_block(pusher_address[2], pusher_slot[2]);
+    push_new();
+    for (int i = 0; i < 6; i++) begin
+      push_again(random_range(RANDOM_RUN, 1, DEPTH - 1));
+      push_new();
+    end
+
+    $display("stack: %0d pushes, %0d whose block would not show a lost push before it",
+             pusher_address.size(), weak_pushes);
+    if (weak_pushes > 2)
+      fail($sformatf("%0d new entries from blocks that would not show a lost push", weak_pushes));
+
+    for (int i = 0; i < 4; i++)
+      check_visibility();
 
     set_threshold(DEFAULT_THRESHOLD);
     check_registers();
