@@ -96,7 +96,8 @@ slice-clean:
 # Through global placement. The flow's own logs are searched for constraints
 # that match nothing and for check_setup warnings, then the placed database
 # is checked in every mode. In shift, OpenSTA passes no clock through a gate
-# whose test enable is held at 1, so that mode is checked for names only.
+# whose test enable is held at 1, so that mode is checked for names only and
+# left to the early sign-off run, which times those registers.
 .PHONY: ci-slice-place
 
 ci-slice-place: slice-floorplan
@@ -114,3 +115,5 @@ ci-slice-place: slice-floorplan
 	  CHECK_SDC=$(SLICE_SDC_FUNC)
 	$(call SLICE_RUN,check_place,3_3_check_shift) CHECK_ODB=3_3_place_gp.odb \
 	  CHECK_SDC=$(SLICE_SDC_SHIFT) CHECK_SETUP=0
+	signoff run $(ROOT)/signoff/bpu_slice.toml -j $(NUM_CORES) --early $(SLICE_RESULTS)/3_3_place_gp.odb \
+	  --out $(SLICE_WORK)/signoff_early

@@ -2,10 +2,11 @@
 # bpu_slice.sdc
 # Slice clock, port budgets and derates
 # ----------------------------------------------------------------------------
-# Times in ps, capacitances in fF. The mode files set slice_mode to func or
-# shift before they source this file. The flow reads it without a mode, which
-# leaves test_mode and scan_en free so that shift paths get hold repair.
+# Times in ps, capacitances in fF
 
+# The mode files set slice_mode before they source this file. The flow reads
+# it alone, which leaves test_mode and scan_en free so that shift paths get
+# hold repair.
 if {![info exists slice_mode]} {
   set slice_mode flow
 }

@@ -54,7 +54,7 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
    * - D7
      - Four-high macro columns fix the slice at 137 um, so a 30 um spine gives an aspect of 0.74 against 0.80.
      - medium
-     - The spine is widened to 48 um. At the chosen 20 positions a fifth column widens the die to 292 um, an aspect of 0.94.
+     - The spine is widened to 48 um. At the chosen 20 positions a fifth column widens the die to 293 um, an aspect of 0.95.
      - floorplan check (``scripts/check_floorplan.tcl``)
    * - R1
      - A queued training waits behind another one and then reads the index store after a reissued tag has overwritten its row, training the wrong weights with the old outcome.

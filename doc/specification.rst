@@ -143,9 +143,10 @@ Port                 Dir   Width         Stage  Function
 ===================  ====  ============  =====  =============================================
 
 All inputs come from spine registers, and ``stk_entry`` straight from the stack
-registers. The slice writes the index store at the end of F2 for a valid block,
-and drives its macros' write ports from ``init_valid`` and ``init_row`` at the
-next edge.
+registers. The slice writes the index store at the end of F2 for a valid block.
+Each macro registers its own copy of ``init_valid`` and ``init_row`` and clears
+that row at the following edge, so a row presented in cycle n is cleared at
+edge n+2.
 
 4. Training
 ===========
@@ -324,7 +325,7 @@ Ports                            Input delay (max)  Output delay (max)
 8.1 Slice
 ---------
 
-The slice is 121.77 um wide by 137.16 um high. Its 20 weight macros stand in
+The slice is 121.986 um wide by 137.16 um high. Its 20 weight macros stand in
 five columns of four, 4 x 33.6 = 134.4 um high, pins toward the spine-facing
 edge. Each column has a logic strip on its pin side for its row hash, sign and
 column sums, so 80 bits per column cross the slice rather than 256. The strip
@@ -333,34 +334,23 @@ three index-store macros. In its own frame the slice has its pins on the east
 edge, grouped toward the south end, so that the four instances present their
 pins near the die's centre.
 
-The outline follows from 54% utilization, as the table below shows. The area
-of cells comes from the synthesis at 20 positions (17,207 cells).
-
-================================  ============
-Item                              Area (um2)
-================================  ============
-20 weight macros (8.36 x 33.6)    5,618
-3 index-store macros (8.36 x 28)  702
-standard cells after synthesis    about 2,200
-total                             about 8,520
-core at 54%                       about 15,800
-================================  ============
-
-With the height fixed by the four-high columns at 137.16 um (a whole number of
-rows), the width is about 15,800 / 135 = 117 um of core, and 121.77 um with the
-core margins and the grid.
+The outline follows from 54% utilization of the cells and macros at the
+floorplan stage, with the core height set by the macro columns at 135 um (500
+rows). Cells and macros take 8,731.6 um2, so the core is 16,169.6 / 135 =
+119.8 um wide, and the die adds 1.08 um a side. The derivation is given in
+full in the slice floorplan document (Totnes-BPU slice floorplan, section 2).
 
 8.2 Die
 -------
 
-The die is 292 um wide by 310 um high. The slices sit in two columns on either
+The die is 293 um wide by 310 um high. The slices sit in two columns on either
 side of a 48 um spine. The north pair (``u_slice0`` on the west in R0,
 ``u_slice1`` on the east in MY) and the south pair (``u_slice2`` in MX,
 ``u_slice3`` in R180) are mirrored about the spine and about a 12 um east-west
-channel. The width is 121.77 + 48 + 121.77 = 291.5 um and the height
-137.16 + 12 + 137.16 + 22 = 308.3 um, both rounded up. At 20 positions the
-aspect is 0.94 rather than the 0.8 of the plan at 16 positions, because the
-fifth macro column widens each slice by about 24 um.
+channel. The width is 122 + 48 + 122 = 292 um and the height
+137.16 + 12 + 137.16 + 22 = 308.3 um, both rounded up to the grid. At 20
+positions the aspect is 0.95 rather than the 0.8 of the plan at 16 positions,
+because the fifth macro column widens each slice by about 24 um.
 
 A 22 um band along the north edge holds the 20 x 20 um droop-monitor keep-out
 at the north-east corner, with placement and routing blockages on M1 to M7,

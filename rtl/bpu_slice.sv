@@ -187,10 +187,19 @@ module bpu_slice
   logic [$clog2(TAGS)-1:0] store_write_addr;
   logic [STORE_WIDTH-1:0]  store_write_data;
 
+  logic                    store_clear_valid;
+  logic [5:0]              store_clear_row;
+
+  // Registered clear request, as in each weight table
+  always_ff @(posedge clk) begin
+    store_clear_valid <= init_valid;
+    store_clear_row   <= init_row[5:0];
+  end
+
   // Blocks write by tag in F2, trainings read by tag in F1
-  assign store_write_enable = init_valid | f2_blk_valid;
-  assign store_write_addr   = init_valid ? init_row[5:0] : f2_blk_tag;
-  assign store_write_data   = init_valid ? '0 : store_entries;
+  assign store_write_enable = store_clear_valid | f2_blk_valid;
+  assign store_write_addr   = store_clear_valid ? store_clear_row : f2_blk_tag;
+  assign store_write_data   = store_clear_valid ? '0 : store_entries;
 
   for (genvar store = 0; store < STORE_MACROS; store++) begin : g_store
     bpu_ram_64x64 u_store (

@@ -156,11 +156,20 @@ module bpu_slice_position
   logic [ROW_BITS-1:0] write_row;
   logic [63:0]         write_data;
   logic [63:0]         write_mask;
+  logic                clear_valid;
+  logic [ROW_BITS-1:0] clear_row;
+
+  // Each table takes its own copy of the clear request, so that the slice
+  // input drives one flop here rather than every write pin of every macro
+  always_ff @(posedge clk) begin
+    clear_valid <= init_valid;
+    clear_row   <= init_row;
+  end
 
   always_comb begin
-    write_enable = init_valid | f4_trn_valid;
-    if (init_valid) begin
-      write_row  = init_row;
+    write_enable = clear_valid | f4_trn_valid;
+    if (clear_valid) begin
+      write_row  = clear_row;
       write_data = '0;
       write_mask = '1;
     end else begin

@@ -90,7 +90,7 @@ export SCAN_CHAINS      = 0:clk 1:clk
 export SCAN_AVOID_LAST  = *stage1*
 
 # The flow drops the platform's cell choices before placement
-export SCAN_PORT_BUFFER = $(firstword $(MIN_BUF_CELL_AND_PORTS))
+export SCAN_PORT_BUFFER = $(MIN_BUF_CELL_AND_PORTS)
 export TIE_LOW_CELL     = $(TIELO_CELL_AND_PORT)
 export TIE_HIGH_CELL    = $(TIEHI_CELL_AND_PORT)
 
@@ -104,7 +104,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SHARED)/fence_release.tcl
 
 # With the column fences the timing-driven placer diverged (GPL-0305), and
 # the cells outside the fences stop near 17% overflow, short of the stock
-# 10%. Legalization then moves a few cells up to 55 um, past its stock limit.
+# 10%. Legalization then moves a few cells about 50 um, past its stock limit.
 export GPL_TIMING_DRIVEN     = 0
 export GLOBAL_PLACEMENT_ARGS = -overflow 0.2
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 50}

@@ -3,8 +3,9 @@
 # Sign-off mode timing of a flow stage
 # ----------------------------------------------------------------------------
 # TIMING_ODB (a file in RESULTS_DIR), TIMING_SDC and TIMING_CORNER name the
-# stage, the mode's constraints and the one corner to load. Clocks stay ideal
-# until the tree is built, and wires are estimated from placement.
+# stage, the mode's constraints and the one corner to load. Clocks are ideal
+# and wires are estimated from placement, which suits the stages before the
+# tree.
 source $::env(SCRIPTS_DIR)/util.tcl
 set ::env(CORNERS) $::env(TIMING_CORNER)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl

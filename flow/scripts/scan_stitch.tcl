@@ -6,14 +6,14 @@
 # are ordered along serpentine bands and shared out among its chains, and
 # chain INDEX runs from SCAN_IN_PORT[INDEX] to SCAN_OUT_PORT[INDEX].
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
 set scan_prefixes {}
 foreach {plain scan} $::env(SCAN_SWAP) {
   lappend scan_prefixes $scan
 }
-set buffer_master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+lassign $::env(SCAN_PORT_BUFFER) buffer_name buffer_in buffer_out
+set buffer_master [[ord::get_db] findMaster $buffer_name]
 set tie_masters   [list [lindex $::env(TIE_LOW_CELL) 0] [lindex $::env(TIE_HIGH_CELL) 0]]
 set avoid_last    [expr {[info exists ::env(SCAN_AVOID_LAST)] ? $::env(SCAN_AVOID_LAST) : ""}]
 
@@ -124,9 +124,9 @@ dict for {clock indices} $chains_of {
     set loads [$net getITerms]
     if {[llength $loads] == 0} {
       set buffer [port_buffer $block $buffer_master "scan_in_buffer_$index" [pin_location $in_port $core]]
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm $buffer_in] connect $net
       set net [odb::dbNet_create $block "scan_in_buffered_$index"]
-      [$buffer findITerm Y] connect $net
+      [$buffer findITerm $buffer_out] connect $net
     } elseif {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
       set net [output_net [[[lindex $loads 0] getInst] getFirstOutput]]
     }
@@ -163,9 +163,9 @@ dict for {clock indices} $chains_of {
     if {$load eq $out_port} {
       set buffer [port_buffer $block $buffer_master "scan_out_buffer_$index" [pin_location $out_port $core]]
       $out_port disconnect
-      [$buffer findITerm A] connect $net
+      [$buffer findITerm $buffer_in] connect $net
       set net [odb::dbNet_create $block "scan_out_buffered_$index"]
-      [$buffer findITerm Y] connect $net
+      [$buffer findITerm $buffer_out] connect $net
       $out_port connect $net
     }
 

@@ -50,11 +50,12 @@ foreach x [lsort -integer -decreasing [dict keys $columns]] {
       # Repair buffers stand anywhere on the wire, so the anchor is the gate
       # behind them
       while {[is_repeater [$driver getInst]]} {
-        set input [lindex [lmap pin [[$driver getInst] getITerms] {
-          if {![$pin isInputSignal]} continue
-          set pin
-        }] 0]
-        set upstream [expr {[$input getNet] eq "NULL" ? "NULL" : [[$input getNet] getFirstOutput]}]
+        set upstream "NULL"
+        foreach pin [[$driver getInst] getITerms] {
+          if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+            set upstream [[$pin getNet] getFirstOutput]
+          }
+        }
         if {$upstream eq "NULL"} {
           break
         }
