@@ -18,9 +18,12 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* \
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE)'
 
-# ORFS does not track hook scripts. When one is newer than its stage's first
-# result, the stage and every later one are cleared and run again.
-restart = if [ -f $(1) ] && [ -n "$$(find $(2) -newer $(1))" ]; then $(3); fi
+# ORFS does not track hook scripts. When their content differs from the one
+# recorded beside the stage's first result, the stage and every later one are
+# cleared and run again; a new date alone redoes nothing.
+restart = sum=$$(cat $(2) | sha1sum | cut -c1-40); stamp=$(1).inputs; \
+          if [ -f $(1) ] && [ "$$(cat $$stamp 2>/dev/null)" != "$$sum" ]; then $(3); fi; \
+          mkdir -p $$(dirname $$stamp); echo $$sum > $$stamp
 
 # ============================================================================
 # Slice
