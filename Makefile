@@ -74,6 +74,19 @@ slice-views: slice-final
 	$(SLICE_ORFS) do-generate_abstract CORNERS=slow
 	$(SLICE_ORFS) do-generate_abstract CORNERS=fast
 
+# Placement-stage views for the top's trial placement: ideal clocks and
+# estimated wires, so their arcs are estimates
+SLICE_VIEWS := $(SLICE_WORK)/views
+
+.PHONY: slice-place-views
+slice-place-views: slice-place
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
+	mkdir -p $(SLICE_VIEWS)
+	cp $(SLICE_RESULTS)/bpu_slice.lef $(SLICE_RESULTS)/bpu_slice_slow.lib $(SLICE_RESULTS)/bpu_slice_fast.lib \
+	  $(SLICE_RESULTS)/bpu_slice_typical.lib $(SLICE_VIEWS)/
+
 # ============================================================================
 # Slice reports
 # ============================================================================
@@ -120,3 +133,59 @@ ci-slice-place: slice-floorplan
 	  CHECK_SDC=$(SLICE_SDC_SHIFT) CHECK_SETUP=0
 	signoff run $(ROOT)/signoff/bpu_slice.toml -j $(NUM_CORES) --early $(SLICE_RESULTS)/3_3_place_gp.odb \
 	  --out $(SLICE_WORK)/signoff_early
+
+# ============================================================================
+# Top
+# ============================================================================
+TOP_CONFIG  := $(ROOT)/flow/bpu/config.mk
+TOP_WORK    := $(ROOT)/build/bpu
+TOP_RESULTS := $(TOP_WORK)/results/asap7/bpu/base
+TOP_ORFS     = $(ORFS) NUM_CORES=4 DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+               SLICE_VIEWS=$(SLICE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-place top-cts
+
+top-synth: slice-place-views
+	$(TOP_ORFS) synth
+
+top-floorplan: top-synth
+	$(TOP_ORFS) floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) place
+
+top-cts: top-place
+	$(TOP_ORFS) cts
+
+top-place-image: top-place
+	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(TOP_WORK)/bpu_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui $(ROOT)/flow/scripts/layout_image.tcl
+
+# ============================================================================
+# Floorplan and scan targets
+# ============================================================================
+.PHONY: check-floorplan-slice check-floorplan-top test-check-floorplan
+
+check-floorplan-slice:
+	ODB_FILE=$(SLICE_RESULTS)/$(or $(STAGE),3_place).odb $(SLICE_ORFS) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl run
+
+check-floorplan-top:
+	ODB_FILE=$(TOP_RESULTS)/$(or $(STAGE),3_place).odb $(TOP_ORFS) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl run
+
+# Each bad case writes CASE_ODB from the placed top, and the check must fail on it
+test-check-floorplan:
+	mkdir -p $(TOP_WORK)/cases
+	for case in $(ROOT)/tests/cases/floorplan_*.tcl; do \
+	  bad=$(TOP_WORK)/cases/$$(basename $$case .tcl).odb; \
+	  ODB_FILE=$(TOP_RESULTS)/3_place.odb CASE_ODB=$$bad $(TOP_ORFS) RUN_SCRIPT=$$case run || exit 1; \
+	  if ODB_FILE=$$bad $(TOP_ORFS) RUN_SCRIPT=$(ROOT)/scripts/check_floorplan.tcl run; then \
+	    echo "FAIL: the floorplan check passed $$(basename $$case)"; exit 1; fi; \
+	done
+	echo "pass: the floorplan check failed every bad case"
+
+# ============================================================================
+# CI
+# ============================================================================
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -26,11 +26,21 @@ step() {
   fi
 }
 
-# Sign-off checks on the sources
-step lock        signoff lock
-step slice-bench signoff run signoff/bpu_slice.toml --only lock,design,bench --out build/signoff/ci-slice-bench
-step top-bench   signoff run signoff/bpu.toml --only lock,design,bench --out build/signoff/ci-top-bench
-step sizes       scripts/elaborate_sizes.sh build/ci/sizes
+# Sources at each accepted size
+step sizes        scripts/elaborate_sizes.sh build/ci/sizes
+
+# Sign-off checks on the sources, bench and mutants at both levels
+step lock         signoff lock
+step slice-bench  signoff run signoff/bpu_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-slice
+step top-bench    signoff run signoff/bpu.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-top
+
+# Slice through global placement, its own checks and the early sign-off run
+step slice-place  make ci-slice-place
+step slice-floorplan make check-floorplan-slice STAGE=3_3_place_gp
+
+# Top synthesized on the placed slice's views, then its early sign-off run
+step top-synth    make top-synth
+step top-early    signoff run signoff/bpu.toml --early build/bpu/results/asap7/bpu/base/1_2_yosys.v -j 4 --out build/signoff/ci-top-early
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
