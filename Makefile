@@ -140,12 +140,19 @@ ci-slice-place: slice-floorplan
 TOP_CONFIG  := $(ROOT)/flow/bpu/config.mk
 TOP_WORK    := $(ROOT)/build/bpu
 TOP_RESULTS := $(TOP_WORK)/results/asap7/bpu/base
+TOP_VIEWS   := $(TOP_WORK)/abstract
 TOP_ORFS     = $(ORFS) NUM_CORES=4 DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
-               SLICE_VIEWS=$(SLICE_VIEWS)
+               SLICE_VIEWS=$(TOP_VIEWS)
 
-.PHONY: top-synth top-floorplan top-place top-cts
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-place-timing top-place-image
 
-top-synth: slice-place-views
+# The placement-stage views of the slice have no clock tree, so their clock
+# arcs are not usable at the top. Until the slice's tree is built, the top is
+# placed on a floorplan-stage abstract with the slice's budgets as its arcs.
+top-abstract:
+	python3 $(ROOT)/flow/bpu/slice_abstract.py $(TOP_VIEWS)
+
+top-synth: top-abstract
 	$(TOP_ORFS) synth
 
 top-floorplan: top-synth
@@ -156,6 +163,15 @@ top-place: top-floorplan
 
 top-cts: top-place
 	$(TOP_ORFS) cts
+
+TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/bpu/$(1).tcl RUN_LOG_NAME_STEM=$(2)
+
+# Sign-off modes at SS on the placed top, with ideal clocks
+top-place-timing: top-place
+	$(call TOP_RUN,report_timing,3_place_timing_func) TIMING_ODB=3_place.odb \
+	  TIMING_SDC=$(ROOT)/constraints/bpu.func.sdc TIMING_CORNER=slow
+	$(call TOP_RUN,report_timing,3_place_timing_shift) TIMING_ODB=3_place.odb \
+	  TIMING_SDC=$(ROOT)/constraints/bpu.shift.sdc TIMING_CORNER=slow
 
 top-place-image: top-place
 	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(TOP_WORK)/bpu_place.png \

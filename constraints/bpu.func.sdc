@@ -24,9 +24,11 @@ if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
 } else {
-  # Sign-off holds test_mode constant in every mode, so no path from it is
-  # timed there. The flow drops them too instead of repairing them at 800 MHz.
-  set_false_path -from [get_ports test_mode]
+  # Sign-off holds test_mode and scan_en constant in every mode, so no path
+  # from either is timed there. The flow drops them too instead of repairing
+  # them at 800 MHz. Once the tree is built, scan_en to the hclk registers is
+  # a crossing whose input delay carries the clk latency, which it cannot meet.
+  set_false_path -from [get_ports {test_mode scan_en}]
 }
 
 # ----------------------------------------------------------------------------
@@ -71,9 +73,14 @@ set_input_delay  {*}$clk_outside -min 0   $update_inputs
 set_output_delay {*}$clk_outside -max 650 $update_outputs
 set_output_delay {*}$clk_outside -min 0   $update_outputs
 
-# Test and scan
-set test_inputs    [get_ports {test_mode scan_en scan_in[*]}]
-set test_outputs   [get_ports scan_out[*]]
+# Test pins and chains 0 to 14, which shift on clk
+set test_inputs    [get_ports {test_mode scan_en
+                               scan_in[0]  scan_in[1]  scan_in[2]  scan_in[3]  scan_in[4]
+                               scan_in[5]  scan_in[6]  scan_in[7]  scan_in[8]  scan_in[9]
+                               scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
+set test_outputs   [get_ports {scan_out[0]  scan_out[1]  scan_out[2]  scan_out[3]  scan_out[4]
+                               scan_out[5]  scan_out[6]  scan_out[7]  scan_out[8]  scan_out[9]
+                               scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
 set_input_delay  {*}$clk_outside -max 625 $test_inputs
 set_input_delay  {*}$clk_outside -min 0   $test_inputs
@@ -93,6 +100,15 @@ set_input_delay  {*}$hclk_outside -max 1100 $ahb_inputs
 set_input_delay  {*}$hclk_outside -min 0    $ahb_inputs
 set_output_delay {*}$hclk_outside -max 1200 $ahb_outputs
 set_output_delay {*}$hclk_outside -min 0    $ahb_outputs
+
+# Chain 15, which shifts on hclk
+# Its scan input stays timed in this mode through the SI check that has no
+# condition. Against clk it would be a crossing into the hclk registers whose
+# input delay carries the clk latency, so both ends are given on hclk.
+set_input_delay  {*}$hclk_outside -max 625 [get_ports scan_in[15]]
+set_input_delay  {*}$hclk_outside -min 0   [get_ports scan_in[15]]
+set_output_delay {*}$hclk_outside -max 625 [get_ports scan_out[15]]
+set_output_delay {*}$hclk_outside -min 0   [get_ports scan_out[15]]
 
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous inputs

@@ -1,13 +1,15 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.tcl
 # Floorplan and scan targets of a placed level
+# ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
+# The outlines are not listed here. Each level's comes from DIE_AREA in its
+# flow settings, and the top reads the slice's from SLICE_CONFIG.
 set targets {
   bpu {
-    die_um           {245.0 310.0}
     top_layer        M7
     chains           16
     slices           {u_slice0 {R0 west north} u_slice1 {MY east north}
@@ -19,7 +21,6 @@ set targets {
     keepout_layers   {M1 M2 M3 M4 M5 M6 M7}
   }
   bpu_slice {
-    die_um           {98.0 137.0}
     top_layer        M6
     chains           2
     utilization_pct  {54.0 5.0}
@@ -33,7 +34,7 @@ set top_pin_groups {
   {h*}                                                              east   channel
 }
 
-set die_tolerance_um  0.27
+set die_tolerance_um  0.001
 set scan_in_pin       SI
 set scan_out_pins     {QN Q}
 
@@ -98,6 +99,41 @@ proc signal_bterms {block} {
   }]
 }
 
+# Outline {x1 y1 x2 y2} in um from a DIE_AREA value
+proc outline {value origin} {
+  if {[llength $value] != 4} {
+    error "DIE_AREA '$value' from $origin is not four numbers"
+  }
+  foreach number $value {
+    if {![string is double -strict $number]} {
+      error "DIE_AREA '$value' from $origin is not four numbers"
+    }
+  }
+  return $value
+}
+
+# Last plain assignment of a variable in a config.mk. A value that refers to
+# other make variables is refused rather than guessed.
+proc config_setting {file name} {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  set value ""
+  foreach line $lines {
+    regsub {#.*} $line {} line
+    if {[regexp "^\\s*(?:export\\s+)?$name\\s*\[:?\]?=(.*)$" $line -> found]} {
+      set value [string trim $found]
+    }
+  }
+  if {$value eq ""} {
+    error "no $name in $file"
+  }
+  if {[string first "\$" $value] >= 0} {
+    error "$name in $file is not a plain value ($value)"
+  }
+  return $value
+}
+
 # ----------------------------------------------------------------------------
 # Database and settings
 # ----------------------------------------------------------------------------
@@ -134,12 +170,21 @@ lassign [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]
 # Die outline and utilization
 # ----------------------------------------------------------------------------
 check die {
-  lassign [dict get $target die_um] width height
-  set actual [list [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}]]
-  if {abs([lindex $actual 0] - $width) > $die_tolerance_um || abs([lindex $actual 1] - $height) > $die_tolerance_um} {
-    miss die "outline [lindex $actual 0] x [lindex $actual 1] um, target $width x $height um"
+  if {![info exists ::env(DIE_AREA)]} {
+    error "DIE_AREA is not set"
+  }
+  set goal [outline $::env(DIE_AREA) DIE_AREA]
+  set actual [list $die_x1 $die_y1 $die_x2 $die_y2]
+  set width [expr {$die_x2 - $die_x1}]
+  set height [expr {$die_y2 - $die_y1}]
+  set off 0
+  foreach have $actual want $goal {
+    if {abs($have - $want) > $die_tolerance_um} { set off 1 }
+  }
+  if {$off} {
+    miss die "outline [join $actual { }] um, target DIE_AREA [join $goal { }] um"
   } else {
-    pass die "outline [lindex $actual 0] x [lindex $actual 1] um"
+    pass die "outline $width x $height um as DIE_AREA"
   }
 }
 
@@ -278,6 +323,13 @@ proc on_track {block iterm} {
 if {$design eq "bpu"} {
   set boxes {}
   check slices {
+    if {![info exists ::env(SLICE_CONFIG)]} {
+      error "SLICE_CONFIG is not set"
+    }
+    lassign [outline [config_setting $::env(SLICE_CONFIG) DIE_AREA] [file tail $::env(SLICE_CONFIG)]] \
+      slice_x1 slice_y1 slice_x2 slice_y2
+    set slice_width [expr {$slice_x2 - $slice_x1}]
+    set slice_height [expr {$slice_y2 - $slice_y1}]
     set master ""
     set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
     dict for {name placement} [dict get $target slices] {
@@ -288,6 +340,12 @@ if {$design eq "bpu"} {
       }
       if {$master eq ""} {
         set master [[$inst getMaster] getName]
+        set master_width [um [[$inst getMaster] getWidth]]
+        set master_height [um [[$inst getMaster] getHeight]]
+        if {abs($master_width - $slice_width) > $die_tolerance_um ||
+            abs($master_height - $slice_height) > $die_tolerance_um} {
+          miss slices "$master is $master_width x $master_height um, target $slice_width x $slice_height um from the slice DIE_AREA"
+        }
       } elseif {[[$inst getMaster] getName] ne $master} {
         miss slices "$name is a [[$inst getMaster] getName], the others a $master"
       }
@@ -309,7 +367,7 @@ if {$design eq "bpu"} {
         miss slices "$name has $off pins off their routing tracks"
       }
     }
-    pass slices "four $master copies placed"
+    pass slices "four $master copies of $master_width x $master_height um placed"
   }
 
   check spine {

@@ -56,8 +56,12 @@ export ASAP7_USE_VT       = LVT RVT SLVT
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-export DIE_AREA            = 0 0 245 310
-export CORE_AREA           = 0.054 0.270 244.946 309.690
+# Two slice columns of 121.986 um around the 48 um spine need 291.972 um, and
+# place_macro keeps the slices inside the core, which starts one site in. The
+# width is rounded up to 293 um. Two rows of 137.16 um with the 12 um channel
+# and the 22 um north band need 308.32 um, rounded up to 310 um.
+export DIE_AREA            = 0 0 293 310
+export CORE_AREA           = 0.054 0.270 292.946 309.690
 export MAX_ROUTING_LAYER   = M7
 
 export POST_FLOORPLAN_TCL  = $(BPU_FLOW)/floorplan.tcl
@@ -82,7 +86,7 @@ export SCAN_AVOID_LAST  = *stage1*
 
 # The platform's cell choices are erased after synthesis, so the stitch gets
 # its own copies
-export SCAN_PORT_BUFFER = $(firstword $(MIN_BUF_CELL_AND_PORTS))
+export SCAN_PORT_BUFFER = $(MIN_BUF_CELL_AND_PORTS)
 export TIE_LOW_CELL     = $(TIELO_CELL_AND_PORT)
 export TIE_HIGH_CELL    = $(TIEHI_CELL_AND_PORT)
 
@@ -92,3 +96,26 @@ export TIE_HIGH_CELL    = $(TIEHI_CELL_AND_PORT)
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(BPU_FLOW)/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(BPU_FLOW)/detail_place.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The port budgets take their reference pin from the built tree, so the
+# stock repair after the tree is skipped and the hook runs it once the SDC
+# has been read again. SDC_FILE is cleared before this stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BPU_FLOW)/cts.tcl
+export BPU_SDC_FILE           = $(SDC_FILE)
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(BPU_FLOW)/final_report.tcl
+export GDS_ALLOW_EMPTY      = fake.*
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# The floorplan check reads the slice outline from the slice's own settings
+export SLICE_CONFIG = $(BPU_ROOT)/flow/bpu_slice/config.mk

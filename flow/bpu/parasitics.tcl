@@ -4,6 +4,10 @@
 # ----------------------------------------------------------------------------
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M5 at 19 ohm/um.
+set_wire_rc -clock -layer M5
+
 # Every stage reads its SDC back from write_sdc, which drops the timing
 # derates. They are set again here, after the SDC, to match the constraint
 # files.

@@ -1,0 +1,10 @@
+# ----------------------------------------------------------------------------
+# final_report.tcl
+# M8 and M9 resistance for the drop analysis
+# ----------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, and the top's supply straps
+# there stop the drop analysis (PSM-0021). The values are those of the
+# extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
