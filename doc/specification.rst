@@ -300,6 +300,9 @@ Ports              Clock  Input delay (max)  Output delay (max)
 other ports        clk    0.625 ns           0.625 ns
 =================  =====  =================  ==================
 
+The last scan chain holds the ``hclk`` flip-flops, so ``scan_in[15]`` and
+``scan_out[15]`` are timed against ``hclk`` with the other ports' budget.
+
 7.2 Slice ports
 ---------------
 
