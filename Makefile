@@ -149,8 +149,14 @@ TOP_ORFS     = $(ORFS) NUM_CORES=4 DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_W
 # The placement-stage views of the slice have no clock tree, so their clock
 # arcs are not usable at the top. Until the slice's tree is built, the top is
 # placed on a floorplan-stage abstract with the slice's budgets as its arcs.
+# Files are replaced only when their content changes, so that ORFS, which
+# goes by dates, does not synthesize the top again for an unchanged abstract
 top-abstract:
-	python3 $(ROOT)/flow/bpu/slice_abstract.py $(TOP_VIEWS)
+	python3 $(ROOT)/flow/bpu/slice_abstract.py $(TOP_WORK)/abstract.new
+	mkdir -p $(TOP_VIEWS)
+	for file in $(TOP_WORK)/abstract.new/*; do \
+	  cmp -s $$file $(TOP_VIEWS)/$$(basename $$file) || cp $$file $(TOP_VIEWS)/; \
+	done
 
 top-synth: top-abstract
 	$(TOP_ORFS) synth

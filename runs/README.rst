@@ -23,4 +23,5 @@ T3     top    placement    -43.6     -10,800                                    
 T4     top    placement    -4.1      -73.8       -54                                        ``top_place.rst``
 T5     top    placement    -32.9                                                            ``top_place.rst``
 T6     top    placement    -8.6      -410.1                                                 ``top_place.rst``
+T7     top    placement    -28.1     -2,885.2    -43.2                                      ``top_place.rst``
 =====  =====  ===========  ========  ==========  =========  ========  =====  =============  ========================

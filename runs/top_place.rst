@@ -21,6 +21,7 @@ T4   abstract pins in the slice's own order, sums at the channel  -4.1       -0.
 T5   20 positions, 293 x 310 um die                               -32.9      not kept   20
 T6   flow-only false path on ``scan_en``, repair of slew after    -8.6       -0.410     20
      setup repair
+T7   T6 rebuilt by ``make top-place-timing``                      -28.1      -2.885     20
 ===  ===========================================================  =========  =========  =========
 
 2. Cause and fix
@@ -52,4 +53,7 @@ the slice's clock net has no tree there, and they cannot time the top. A
 trial clock tree at the top stopped in hold repair (RSZ-0060) after 4,468
 buffers, with 531 scan links across the per-tag table's gated branches and
 512 stack outputs into the slices failing hold by up to 48.5 ps. Placement
-figures of T5 and T6 moved by up to 36 ps between runs with one netlist.
+figures moved by up to 36 ps between runs with one netlist, and T7, the
+rebuild of T6 from the committed files, came out 19.5 ps worse with 279
+failing endpoints, all from the partial sums (278 into the per-tag table, one
+into the push entry). The F2 path had +222.6 ps in T7.

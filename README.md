@@ -18,7 +18,7 @@ Open:
 - clock trees, routing, GDS and hand-off views of both levels; a trial tree at the top stops in hold repair (RSZ-0060)
 - the whole `signoff run` at both levels, flat timing, the scan shift simulation and the four-state simulation (several RTL files do not yet compile in Icarus)
 - coverage, gate-level simulation, equivalence, IR drop
-- the F5 path at the top (slice partial sums to the per-tag table's low-margin bits) meets only with 8.6 ps to spare against the 62 ps allowance, on a slice abstract whose arcs are budgets
+- the F5 path at the top (slice partial sums to the per-tag table's low-margin bits) is 28.1 ps short, inside the 62 ps allowance, on a slice abstract whose arcs are budgets
 - the die aspect is 0.95 against the planned 0.8, because 20 positions need a fifth macro column per slice
 - `make signoff` is not written yet
 
@@ -31,8 +31,8 @@ The figures below come from the runs named, on the commits given. Placed timing 
 | throughput | at least 1.0 block per non-training cycle | 1.0 | bench `workload`, 1396385 |
 | latency | 6 cycles from the fetch input register | 6, every prediction compared with the model | bench, 1396385 |
 | slice timing at 1.25 ns | WNS no worse than -62 ps when placed | +49.7 ps, TNS 0, hold +15.4 ps | `runs/slice_place.rst` S3, 35bf7a5 |
-| top timing at 1.25 ns | WNS no worse than -62 ps when placed | -8.6 ps, TNS -410 ps (163 endpoints) | `runs/top_place.rst` T6, 1b295b4 |
-| F2 path, stack to slice pin | 0.45 ns at the slice input | +222.9 ps | `runs/top_place.rst` T6, 1b295b4 |
+| top timing at 1.25 ns | WNS no worse than -62 ps when placed | -28.1 ps, TNS -2,885 ps (279 endpoints) | `runs/top_place.rst` T7, `make top-place-timing` on 3e5e03a |
+| F2 path, stack to slice pin | 0.45 ns at the slice input | +222.6 ps | `runs/top_place.rst` T7, 3e5e03a |
 | slice cells | 19,000 planned, 38,000 ceiling | 16,684 synthesized, 18,888 placed | slice flow, 35bf7a5 |
 | spine cells | 17,000 planned, 34,000 ceiling | 18,405 synthesized | top flow, 1b295b4 |
 | slice utilization | 54% | 54.0% at floorplan, 57% placed | slice flow, 35bf7a5 |
