@@ -60,7 +60,13 @@ slice-place: slice-floorplan
 	@$(call restart,$(SLICE_RESULTS)/3_3_place_gp.odb,$(SLICE_PLACE_HOOKS),$(SLICE_ORFS) clean_place)
 	$(SLICE_ORFS) place
 
+SLICE_CTS_HOOKS := $(ROOT)/flow/scripts/macro_clock_detach.tcl \
+                   $(ROOT)/flow/scripts/macro_clock_attach.tcl \
+                   $(ROOT)/flow/scripts/cts_post.tcl \
+                   $(ROOT)/flow/scripts/set_rc.tcl
+
 slice-cts: slice-place
+	@$(call restart,$(SLICE_RESULTS)/4_1_cts.odb,$(SLICE_CTS_HOOKS),$(SLICE_ORFS) clean_cts)
 	$(SLICE_ORFS) cts
 
 slice-route: slice-cts
@@ -69,23 +75,21 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(SLICE_ORFS) finish
 
-# One session a corner, so that each view keeps its own clock-to-output
+# Hand-off views. One session a corner, so that each view keeps its own
+# clock-to-output, from constraints without a driving cell.
+SLICE_VIEW_RUN = $(call SLICE_RUN,write_views,6_views_$(1)) CORNERS=$(1) \
+                 VIEW_SDC=$(ROOT)/constraints/bpu_slice.views.sdc VIEW_DIR=$(SLICE_VIEWS)
+
 slice-views: slice-final
-	$(SLICE_ORFS) do-generate_abstract CORNERS=slow
-	$(SLICE_ORFS) do-generate_abstract CORNERS=fast
+	$(call SLICE_VIEW_RUN,slow) VIEW_LEF=1
+	$(call SLICE_VIEW_RUN,typical)
+	$(call SLICE_VIEW_RUN,fast)
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/bpu_slice.gds
+	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/bpu_slice.v
+	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/bpu_slice.spef
+	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_VIEWS)/bpu_slice.sdc
 
-# Placement-stage views for the top's trial placement: ideal clocks and
-# estimated wires, so their arcs are estimates
 SLICE_VIEWS := $(SLICE_WORK)/views
-
-.PHONY: slice-place-views
-slice-place-views: slice-place
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
-	$(SLICE_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=typical
-	mkdir -p $(SLICE_VIEWS)
-	cp $(SLICE_RESULTS)/bpu_slice.lef $(SLICE_RESULTS)/bpu_slice_slow.lib $(SLICE_RESULTS)/bpu_slice_fast.lib \
-	  $(SLICE_RESULTS)/bpu_slice_typical.lib $(SLICE_VIEWS)/
 
 # ============================================================================
 # Slice reports
@@ -144,15 +148,23 @@ TOP_VIEWS   := $(TOP_WORK)/abstract
 TOP_ORFS     = $(ORFS) NUM_CORES=4 DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
                SLICE_VIEWS=$(TOP_VIEWS)
 
-.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-place-timing top-place-image
+.PHONY: top-abstract top-synth top-floorplan top-place top-cts top-route top-final top-place-timing top-place-image
 
-# The placement-stage views of the slice have no clock tree, so their clock
-# arcs are not usable at the top. Until the slice's tree is built, the top is
-# placed on a floorplan-stage abstract with the slice's budgets as its arcs.
-# Files are replaced only when their content changes, so that ORFS, which
-# goes by dates, does not synthesize the top again for an unchanged abstract
+# The top reads the slice's hand-off views. CI, which builds no slice layout,
+# sets SLICE_VIEW_SOURCE=estimate and takes a floorplan-stage abstract whose
+# arcs are the slice's port budgets. Files are replaced only when their
+# content changes, so that ORFS, which goes by dates, does not synthesize the
+# top again for unchanged views.
+SLICE_VIEW_SOURCE ?= layout
+ifeq ($(SLICE_VIEW_SOURCE),estimate)
 top-abstract:
 	python3 $(ROOT)/flow/bpu/slice_abstract.py $(TOP_WORK)/abstract.new
+else
+top-abstract: slice-views
+	rm -rf $(TOP_WORK)/abstract.new
+	mkdir -p $(TOP_WORK)/abstract.new
+	cp $(addprefix $(SLICE_VIEWS)/bpu_slice,.lef .gds _slow.lib _typical.lib _fast.lib) $(TOP_WORK)/abstract.new/
+endif
 	mkdir -p $(TOP_VIEWS)
 	for file in $(TOP_WORK)/abstract.new/*; do \
 	  cmp -s $$file $(TOP_VIEWS)/$$(basename $$file) || cp $$file $(TOP_VIEWS)/; \
@@ -167,8 +179,21 @@ top-floorplan: top-synth
 top-place: top-floorplan
 	$(TOP_ORFS) place
 
+TOP_CTS_HOOKS := $(ROOT)/flow/scripts/macro_clock_detach.tcl \
+                 $(ROOT)/flow/scripts/macro_clock_attach.tcl \
+                 $(ROOT)/flow/bpu/cts_pre.tcl \
+                 $(ROOT)/flow/bpu/cts.tcl \
+                 $(ROOT)/flow/bpu/slice_trunk.tcl
+
 top-cts: top-place
+	@$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_HOOKS),$(TOP_ORFS) clean_cts)
 	$(TOP_ORFS) cts
+
+top-route: top-cts
+	$(TOP_ORFS) route
+
+top-final: top-route
+	$(TOP_ORFS) finish
 
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/bpu/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
@@ -182,6 +207,14 @@ top-place-timing: top-place
 top-place-image: top-place
 	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(TOP_WORK)/bpu_place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui $(ROOT)/flow/scripts/layout_image.tcl
+
+# Sign-off feed points under the top's bumps, from the M9 straps that the
+# grid puts down at floorplan
+.PHONY: bump-sources
+bump-sources:
+	BUMP_ODB=$(TOP_RESULTS)/$(or $(STAGE),2_floorplan).odb BUMP_LAYER=M9 BUMP_PITCH_UM=40 \
+	  BUMP_SIZE_UM=16 BUMP_STEP_UM=4 BUMP_TOML=$(ROOT)/signoff/bpu.bumps.toml \
+	  openroad -exit -no_splash $(ROOT)/scripts/bump_sources.tcl
 
 # ============================================================================
 # Floorplan and scan targets
@@ -204,6 +237,11 @@ test-check-floorplan:
 	    echo "FAIL: the floorplan check passed $$(basename $$case)"; exit 1; fi; \
 	done
 	echo "pass: the floorplan check failed every bad case"
+
+# ============================================================================
+# Checks of the project's own
+# ============================================================================
+include $(sort $(wildcard $(ROOT)/mk/*.mk))
 
 # ============================================================================
 # CI

@@ -6,7 +6,8 @@
 
 # The mode files set slice_mode before they source this file. The flow reads
 # it alone, which leaves test_mode and scan_en free so that shift paths get
-# hold repair.
+# hold repair. The timing views take the flow's settings without the driving
+# cell (views).
 if {![info exists slice_mode]} {
   set slice_mode flow
 }
@@ -43,7 +44,11 @@ if {$slice_mode eq "shift"} {
 # ============================================================================
 # Drivers and loads
 # ============================================================================
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without a driving cell, which would add its
+# delay to every clock arc and hide hold misses at the top.
+if {$slice_mode ne "views"} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # ============================================================================

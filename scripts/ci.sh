@@ -38,8 +38,9 @@ step top-bench    signoff run signoff/bpu.toml --only lock,design,bench,mutants 
 step slice-place  make ci-slice-place
 step slice-floorplan make check-floorplan-slice STAGE=3_3_place_gp
 
-# Top synthesized on the placed slice's views, then its early sign-off run
-step top-synth    make top-synth
+# Top synthesized on the slice's floorplan-stage abstract, then its early
+# sign-off run
+step top-synth    make top-synth SLICE_VIEW_SOURCE=estimate
 step top-early    signoff run signoff/bpu.toml --early build/bpu/results/asap7/bpu/base/1_2_yosys.v -j 4 --out build/signoff/ci-top-early
 
 echo "ci: $passed passed, $failed failed"

@@ -2,7 +2,7 @@
 # bpu.toml
 # Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
-include = "signoff/bpu.limits.toml"
+include = ["signoff/bpu.limits.toml", "signoff/bpu.bumps.toml"]
 design  = "designs/bpu.json"
 patience = 4
 

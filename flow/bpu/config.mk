@@ -104,7 +104,20 @@ export POST_DETAIL_PLACE_TCL = $(BPU_FLOW)/detail_place.tcl
 # stock repair after the tree is skipped and the hook runs it once the SDC
 # has been read again. SDC_FILE is cleared before this stage.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(BPU_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(BPU_FLOW)/cts.tcl
+export BPU_FLOW
+export MACRO_CLOCK_MASTERS    = fakeregfile_*
+export MACRO_CLOCK_PINS       = rclk wclk
+export SLICE_MASTER           = bpu_slice
+export SLICE_CLOCK_PIN        = clk
+export SLICE_TRUNK_PORT       = clk
+export SLICE_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
+export SLICE_TRUNK_DELAY      = BUFx4_ASAP7_75t_L
+export SLICE_TRUNK_STEP_PS    = 35
+export SLICE_TRUNK_TOLERANCE_PS = 20
+export SLICE_TRUNK_CORNER     = slow
+export SLICE_TRUNK_LIB        = $(SLICE_VIEWS)/bpu_slice_slow.lib
 export BPU_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 
@@ -113,6 +126,7 @@ export HOLD_SLACK_MARGIN      = 10
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(BPU_FLOW)/final_report.tcl
 export GDS_ALLOW_EMPTY      = fake.*
+export ADDITIONAL_GDS       = $(SLICE_VIEWS)/bpu_slice.gds
 
 # ----------------------------------------------------------------------------
 # Checks

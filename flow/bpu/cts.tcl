@@ -1,7 +1,12 @@
 # ----------------------------------------------------------------------------
 # cts.tcl
-# Constraints read again on the built tree, then repair
+# Macro clocks and slice trunk, then repair on the tree
 # ----------------------------------------------------------------------------
+source $::env(BPU_SCRIPTS)/macro_clock_attach.tcl
+
+# Slice trunk, measured on propagated clocks before the budgets are read
+set_propagated_clock [all_clocks]
+source $::env(BPU_FLOW)/slice_trunk.tcl
 
 # Port budgets on the built tree
 # With ::clock_tree_built set, the SDC propagates the clocks and takes the

@@ -126,10 +126,16 @@ export SPARE_ANCHOR_PINS   = raddr_in*
 # ============================================================================
 # Clock tree
 # ============================================================================
+# The register files' clock pins are taken off before the tree and hung on
+# the register tree's nearest ungated leaf after it, so that they are clocked
+# with the registers around them and not on a macro tree of their own.
 # Port budgets take their reference pin from the built tree, so the flow's
 # repair after the tree is skipped and done by the hook once the SDC has been
 # read again. Clock wires are estimated on M5.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SHARED)/macro_clock_detach.tcl
+export MACRO_CLOCK_MASTERS    = fakeregfile_*
+export MACRO_CLOCK_PINS       = rclk wclk
 export POST_CTS_TCL           = $(FLOW_SHARED)/cts_post.tcl
 export BPU_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10

@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------------
+# slice_trunk.tcl
+# Slice clock trunk balanced against the slices' latency
+# ----------------------------------------------------------------------------
+# The slices' clock pins, taken off before the tree, are driven from the
+# clock port by a trunk of two buffers: one at the port and one at the centre
+# of the slice pins. The trunk's arrival plus the slice view's clock-pin
+# latency must meet the mean arrival at the spine's registers. The side that
+# arrives early gets delay buffers: the trunk between its two buffers, or the
+# register tree between the port and its root.
+source /opt/signoff/sdc.tcl
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster $::env(SLICE_TRUNK_BUFFER)]
+set delay_master  [[ord::get_db] findMaster $::env(SLICE_TRUNK_DELAY)]
+set corner        $::env(SLICE_TRUNK_CORNER)
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc new_buffer {master name input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  place_at $inst $x $y
+  return $inst
+}
+
+# Clock-pin latency of the slice view, midway between its early and late
+# values, in seconds
+proc slice_latency {lib_file} {
+  set channel [open $lib_file]
+  set text [read $channel]
+  close $channel
+  set values {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    if {![regexp "timing_type : $type;\[^\}\]*cell_rise\[^\}\]*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
+      utl::error FLW 982 "No $type rise arc in $lib_file"
+    }
+    lappend values $value
+  }
+  if {![regexp {time_unit\s*:\s*"1([a-z]+)"} $text -> unit]} {
+    utl::error FLW 985 "No time unit in $lib_file"
+  }
+  set scale [dict get {ps 1e-12 ns 1e-9} $unit]
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * $scale}]
+}
+
+# ============================================================================
+# Trunk
+# ============================================================================
+set root [[$block findBTerm $::env(SLICE_TRUNK_PORT)] getNet]
+set sum_x 0
+set sum_y 0
+foreach record $::bpu_slice_clocks {
+  set box [[[$block findInst [lindex $record 0]] findITerm $::env(SLICE_CLOCK_PIN)] getBBox]
+  set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+  set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+}
+set centre_x [expr {$sum_x / [llength $::bpu_slice_clocks]}]
+set centre_y [expr {$sum_y / [llength $::bpu_slice_clocks]}]
+set port_box [[lindex [[$block findBTerm $::env(SLICE_TRUNK_PORT)] getBPins] 0] getBBox]
+set port_x [$port_box xMin]
+set port_y [expr {[$port_box yMax] + 2000}]
+
+set trunk_net [odb::dbNet_create $block slice_clk_trunk]
+set slice_net [odb::dbNet_create $block slice_clk]
+$trunk_net setSigType CLOCK
+$slice_net setSigType CLOCK
+new_buffer $buffer_master slice_clk_root   $root      $trunk_net $port_x   $port_y
+new_buffer $buffer_master slice_clk_centre $trunk_net $slice_net $centre_x $centre_y
+foreach record $::bpu_slice_clocks {
+  [[$block findInst [lindex $record 0]] findITerm $::env(SLICE_CLOCK_PIN)] connect $slice_net
+}
+
+# ============================================================================
+# Balance
+# ============================================================================
+set latency   [slice_latency $::env(SLICE_TRUNK_LIB)]
+set step      [expr {$::env(SLICE_TRUNK_STEP_PS) * 1e-12}]
+set tolerance [expr {$::env(SLICE_TRUNK_TOLERANCE_PS) * 1e-12}]
+set inserted  0
+set previous  ""
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set register [expr {[mean_clock_arrival clk $corner] * 1e-12}]
+  set arrivals {}
+  foreach record $::bpu_slice_clocks {
+    set pin [sta::find_pin "[lindex $record 0]/$::env(SLICE_CLOCK_PIN)"]
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+    lappend arrivals [dict get $times clk $corner]
+  }
+  set trunk [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set offset [expr {$trunk + $latency - $register}]
+  utl::info FLW 983 [format "Round %d: slice pins %.1f ps + latency %.1f ps against registers %.1f ps, off by %.1f ps" \
+    $round [expr {$trunk * 1e12}] [expr {$latency * 1e12}] [expr {$register * 1e12}] [expr {$offset * 1e12}]]
+
+  # The delay of one buffer is measured on the previous round's insertion
+  if {$previous ne ""} {
+    lassign $previous last_offset last_count
+    set step [expr {max(abs($offset - $last_offset) / $last_count, 5e-12)}]
+  }
+  if {abs($offset) <= $tolerance} {
+    break
+  }
+  set count [expr {max(1, int(abs($offset) / $step))}]
+  set previous [list $offset $count]
+
+  if {$offset < 0} {
+    # Slices early: delay the trunk before its centre buffer
+    set centre [$block findInst slice_clk_centre]
+    set net [[$centre findITerm A] getNet]
+    set driver [[$net getFirstOutput] getInst]
+    lassign [$driver getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set next [odb::dbNet_create $block slice_clk_delay_$inserted]
+      $next setSigType CLOCK
+      [$centre findITerm A] disconnect
+      new_buffer $delay_master slice_clk_delay_buffer_$inserted $net $next $x $y
+      [$centre findITerm A] connect $next
+      set net $next
+      incr inserted
+    }
+  } else {
+    # Registers early: delay the register tree between the port and its root
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "slice_clk_root"} {
+        lappend loads $iterm
+      }
+    }
+    set net [odb::dbNet_create $block register_clk_delay_$inserted]
+    $net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set input $root
+    for {set index 0} {$index < $count} {incr index} {
+      if {$index == $count - 1} {
+        set output $net
+      } else {
+        set output [odb::dbNet_create $block register_clk_delay_[expr {$inserted + 1}]_in]
+        $output setSigType CLOCK
+      }
+      new_buffer $delay_master register_clk_delay_buffer_$inserted $input $output $port_x $port_y
+      set input $output
+      incr inserted
+    }
+  }
+}
+if {abs($offset) > $tolerance} {
+  utl::warn FLW 986 [format "Slice trunk still off by %.1f ps" [expr {$offset * 1e12}]]
+}
+utl::info FLW 984 "Slice trunk balanced with $inserted delay buffers"
