@@ -126,11 +126,19 @@ module bpu_ahb_slave
     case (state)
       IDLE: begin
         if (address_phase) begin
-          state_next = transfer_error ? ERROR : CAPTURE;
+          if (transfer_error) begin
+            state_next = ERROR;
+          end else begin
+            state_next = CAPTURE;
+          end
         end
       end
       CAPTURE: begin
-        state_next = core_reset_seen ? ERROR : ARM;
+        if (core_reset_seen) begin
+          state_next = ERROR;
+        end else begin
+          state_next = ARM;
+        end
       end
       ARM: begin
         if (core_reset_seen) begin

@@ -31,8 +31,11 @@ step sizes        scripts/elaborate_sizes.sh build/ci/sizes
 
 # Sign-off checks on the sources, bench and mutants at both levels
 step lock         signoff lock
-step slice-bench  signoff run signoff/bpu_slice.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-slice
-step top-bench    signoff run signoff/bpu.toml --only lock,design,bench,mutants -j 4 --out build/signoff/ci-top
+step slice-bench  signoff run signoff/bpu_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-slice
+step top-bench    signoff run signoff/bpu.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-top
+
+# Four-state simulation of the top, and its bad case
+step xcheck       make test-xcheck
 
 # Slice through global placement, its own checks and the early sign-off run
 step slice-place  make ci-slice-place

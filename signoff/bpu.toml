@@ -53,3 +53,21 @@ reason = "scan flops are swapped in and the spine's chains stitched after synthe
 # ============================================================================
 [power]
 mode = "func"
+
+# ============================================================================
+# Coverage
+# ============================================================================
+[[coverage.exclude]]
+module = "bpu_ahb_slave"
+text   = ["default: begin"]
+reason = "the state register is reset by hresetn and takes only the five state codes, so the arm for the three unused codes cannot be reached"
+
+[[coverage.exclude]]
+module = "bpu_register_file"
+text   = ["default: register_value"]
+reason = "the held address loads only from a transfer that decoded to one of the five register words, so words 5 to 7 never reach the case"
+
+[[coverage.exclude]]
+module = "bpu_reset_sync"
+text   = ["test_mode ? ~rst_n"]
+reason = "the port drives the reset directly only in test mode, which every functional run holds at 0 as the inserted scan ports require"

@@ -1,0 +1,34 @@
+# ----------------------------------------------------------------------------
+# verification.mk
+# Coverage runs and the four-state check
+# ----------------------------------------------------------------------------
+VER_WORK     := $(ROOT)/build/ver
+XCHECK       := $(ROOT)/scripts/xcheck.sh
+XCHECK_CASES := $(sort $(wildcard $(ROOT)/tests/cases/xcheck_*.sv))
+
+.PHONY: coverage xcheck test-xcheck
+
+# ============================================================================
+# Coverage
+# ============================================================================
+coverage:
+	cd $(ROOT) && signoff run signoff/bpu.toml --only coverage --out $(VER_WORK)/cov_bpu -j 4
+	cd $(ROOT) && signoff run signoff/bpu_slice.toml --only coverage --out $(VER_WORK)/cov_slice -j 4
+
+# ============================================================================
+# Four-state check
+# ============================================================================
+xcheck:
+	$(XCHECK) --out $(VER_WORK)/xcheck
+
+# The design itself must pass, or the cases prove nothing. Each case must
+# then fail on an unknown output, not on a build error.
+test-xcheck: xcheck
+	@[ -n "$(XCHECK_CASES)" ] || { echo "FAIL: no xcheck case in tests/cases"; exit 1; }
+	@for case in $(XCHECK_CASES); do \
+	  name=$$(basename $$case .sv); \
+	  if $(XCHECK) --replace $$case --out $(VER_WORK)/$$name > $(VER_WORK)/$$name.log 2>&1; then \
+	    echo "FAIL: xcheck passed $$name"; exit 1; fi; \
+	  grep -m 1 "is unknown" $(VER_WORK)/$$name.log | sed "s/^XCHECK FAIL /pass: $$name fails at /" | grep . || \
+	    { echo "FAIL: $$name failed, but not on an unknown output, see $(VER_WORK)/$$name.log"; exit 1; }; \
+	done
