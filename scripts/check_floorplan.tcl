@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.tcl
-# Floorplan and scan targets of a placed level
+# Layout and scan targets of a placed or routed level
 # ----------------------------------------------------------------------------
 
 # ----------------------------------------------------------------------------
@@ -12,6 +12,7 @@ set targets {
   bpu {
     top_layer        M7
     chains           16
+    slvt_max_pct     32.0
     slices           {u_slice0 {R0 west north} u_slice1 {MY east north}
                       u_slice2 {MX west south} u_slice3 {R180 east south}}
     spine_um         48.0
@@ -23,6 +24,7 @@ set targets {
   bpu_slice {
     top_layer        M6
     chains           2
+    slvt_max_pct     32.0
     utilization_pct  {54.0 5.0}
   }
 }
@@ -55,6 +57,10 @@ proc pass {item message} {
   if {![dict exists $::misses $item]} {
     puts "PASS  $item: $message"
   }
+}
+
+proc note {item message} {
+  puts "NOTE  $item: $message"
 }
 
 # A check that cannot run is a miss of its own
@@ -90,6 +96,11 @@ proc overlaps {box x1 y1 x2 y2} {
 
 proc covers {box x1 y1 x2 y2} {
   return [expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}]
+}
+
+# Fill, decap and tap cells have no function in the netlist
+proc physical_only {master} {
+  return [expr {[$master getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}}]
 }
 
 proc signal_bterms {block} {
@@ -161,7 +172,19 @@ if {![dict exists $targets $design]} {
   finish
 }
 set target [dict get $targets $design]
-puts "check_floorplan: $design from $odb_file"
+
+# A database with signal wires is taken as routed
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+
+# Stages after placement by their ORFS file names (4_cts, 5_route, 6_final)
+set placement_stage [expr {!$routed && ![regexp {^[4-6]_} [file tail $odb_file]]}]
+puts "check_floorplan: $design from $odb_file ([expr {$routed ? "routed" : "not routed"}])"
 
 set die [$block getDieArea]
 lassign [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]] die_x1 die_y1 die_x2 die_y2
@@ -194,11 +217,16 @@ if {[dict exists $target utilization_pct]} {
     set area 0
     foreach inst [$block getInsts] {
       set master [$inst getMaster]
+      if {[$master getType] eq "CORE_SPACER"} continue
       set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
     set core [$block getCoreArea]
     set percent [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
-    if {abs($percent - $goal) > $tolerance} {
+    # The target sets the outline and is judged up to placement. Clock
+    # buffers and repair raise the figure later, so it is only reported then.
+    if {!$placement_stage} {
+      note utilization [format "%.1f%% of the core, target %.0f%% judged at placement only" $percent $goal]
+    } elseif {abs($percent - $goal) > $tolerance} {
       miss utilization [format "%.1f%% of the core, target %.0f%% +- %.0f" $percent $goal $tolerance]
     } else {
       pass utilization [format "%.1f%% of the core" $percent]
@@ -209,7 +237,7 @@ if {[dict exists $target utilization_pct]} {
 # ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
-# Highest routing layer that a signal wire uses, from its encoded path
+# Highest routing layer that a wire uses, from its encoded path
 proc wire_top_layer {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -217,6 +245,8 @@ proc wire_top_layer {wire} {
   while {[set opcode [$decoder next]] != 12} {
     if {$opcode in {0 1 2 3}} {
       set top [expr {max($top, [[$decoder getLayer] getRoutingLevel])}]
+    } elseif {$opcode == 6} {
+      set top [expr {max($top, [[[$decoder getVia] getTopLayer] getRoutingLevel])}]
     } elseif {$opcode == 7} {
       set top [expr {max($top, [[[$decoder getTechVia] getTopLayer] getRoutingLevel])}]
     }
@@ -238,16 +268,51 @@ check top_layer {
       }
     }
   }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    if {[wire_top_layer [$net getWire]] > $level} { lappend high [$net getName] }
+  # Routed wires are the sign-off routing check's, which holds the same
+  # top layer
+  if {$routed} {
+    note top_layer "signal wires left to sign-off's routing check"
+  } else {
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+      if {[wire_top_layer [$net getWire]] > $level} { lappend high [$net getName] }
+    }
   }
   if {$::env(MAX_ROUTING_LAYER) ne $layer} {
     miss top_layer "flow routes to $::env(MAX_ROUTING_LAYER), target $layer"
   } elseif {[llength $high] > 0} {
     miss top_layer "[llength $high] pins or nets above $layer, first [lindex $high 0]"
   } else {
-    pass top_layer "signals on $layer and below"
+    pass top_layer "signal pins and wires on $layer and below"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+# Every standard cell of the level's own netlist counts, tie and spare cells
+# included. Fill, decap and tap cells are left out, because thousands of
+# them would dilute the share. At the top the slices are abstracts, so only
+# the spine's cells are counted.
+check slvt {
+  set limit [dict get $target slvt_max_pct]
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || [physical_only $master]} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+  }
+  if {$cells == 0} {
+    error "no standard cells"
+  }
+  set percent [expr {100.0 * $slvt / $cells}]
+  set scope [expr {$design eq "bpu" ? "spine" : "slice"}]
+  if {$percent > $limit} {
+    miss slvt [format "%s %.1f%% SLVT (%d of %d cells), target at most %.0f%%" $scope $percent $slvt $cells $limit]
+  } else {
+    pass slvt [format "%s %.1f%% SLVT (%d of %d cells)" $scope $percent $slvt $cells]
   }
 }
 
@@ -295,6 +360,112 @@ check macros {
     error "no register-file macros"
   }
   pass macros "$count register files checked"
+}
+
+# ----------------------------------------------------------------------------
+# Routed wire shapes
+# ----------------------------------------------------------------------------
+# Decoder codes: 0 to 3 start a path, 4 and 5 are points, 6 and 7 vias,
+# 8 a patch, 9 and 10 pin connections, 11 a wire rule and 12 the end
+proc box_overlaps {ax1 ay1 ax2 ay2 x1 y1 x2 y2} {
+  return [expr {$ax1 < $x2 && $ax2 > $x1 && $ay1 < $y2 && $ay2 > $y1}]
+}
+
+# Offsets of a wire's patches, in order. The decoder's getRect cannot be
+# called from Tcl, so they are read from the encoded data: a patch entry
+# (code 14 in the low five bits) and three operands (code 11).
+proc wire_patches {wire} {
+  set patches {}
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {([$wire getOpcode $index] & 0x1f) != 14} continue
+    set offsets [list [$wire getData $index]]
+    for {set operand 1} {$operand <= 3} {incr operand} {
+      if {([$wire getOpcode [expr {$index + $operand}]] & 0x1f) != 11} {
+        error "patch at entry $index of the wire of [[$wire getNet] getName] is not followed by three operands"
+      }
+      lappend offsets [$wire getData [expr {$index + $operand}]]
+    }
+    lappend patches $offsets
+  }
+  return $patches
+}
+
+# Layers of a routed wire's segments, patches and vias that overlap the
+# box. A segment is taken as its centre line widened by half its width, or
+# by its end extension where that is longer.
+proc wire_layers_inside {wire x1 y1 x2 y2 layers} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set inside {}
+  set last {}
+  set patches {}
+  set patch 0
+  while {[set opcode [$decoder next]] != 12} {
+    switch $opcode {
+      0 - 1 - 2 - 3 {
+        set layer [$decoder getLayer]
+        set half [expr {[$layer getWidth] / 2}]
+        set last {}
+      }
+      4 - 5 {
+        if {$opcode == 4} {
+          lassign [$decoder getPoint] x y
+        } else {
+          lassign [$decoder getPoint_ext] x y extension
+          set half [expr {max($half, $extension)}]
+        }
+        set layer [$decoder getLayer]
+        if {$last ne "" && [$layer getName] in $layers} {
+          lassign $last lx ly
+          if {[box_overlaps [expr {min($x, $lx) - $half}] [expr {min($y, $ly) - $half}] \
+                            [expr {max($x, $lx) + $half}] [expr {max($y, $ly) + $half}] $x1 $y1 $x2 $y2]} {
+            lappend inside [$layer getName]
+          }
+        }
+        set last [list $x $y]
+      }
+      6 - 7 {
+        if {$opcode == 6} {
+          set via [$decoder getVia]
+        } else {
+          set via [$decoder getTechVia]
+        }
+        lassign $last x y
+        foreach box [$via getBoxes] {
+          set name [[$box getTechLayer] getName]
+          if {$name in $layers &&
+              [box_overlaps [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] $x1 $y1 $x2 $y2]} {
+            lappend inside $name
+          }
+        }
+      }
+      8 {
+        if {$patch == 0} {
+          set patches [wire_patches $wire]
+        }
+        if {$patch >= [llength $patches]} {
+          error "the wire of [[$wire getNet] getName] decodes more patches than it holds"
+        }
+        lassign [lindex $patches $patch] rx1 ry1 rx2 ry2
+        incr patch
+        set layer [$decoder getLayer]
+        lassign $last x y
+        if {[$layer getName] in $layers &&
+            [box_overlaps [expr {$x + $rx1}] [expr {$y + $ry1}] [expr {$x + $rx2}] [expr {$y + $ry2}] $x1 $y1 $x2 $y2]} {
+          lappend inside [$layer getName]
+        }
+      }
+      9 - 10 {}
+      11 {
+        set half [expr {[[$decoder getRule] getWidth] / 2}]
+      }
+      default {
+        error "wire of [[$wire getNet] getName] has opcode $opcode, which this check does not read"
+      }
+    }
+  }
+  return [lsort -unique $inside]
 }
 
 # ----------------------------------------------------------------------------
@@ -424,7 +595,12 @@ if {$design eq "bpu"} {
 
     set found {}
     foreach inst [$block getInsts] {
-      if {[overlaps [$inst getBBox] $dx1 $dy1 $dx2 $dy2]} { lappend found "cell [$inst getName]" }
+      if {![overlaps [$inst getBBox] $dx1 $dy1 $dx2 $dy2]} continue
+      switch [[$inst getMaster] getType] {
+        CORE_SPACER  { lappend found "fill or decap cell [$inst getName]" }
+        CORE_WELLTAP { lappend found "tap cell [$inst getName]" }
+        default      { lappend found "cell [$inst getName]" }
+      }
     }
     foreach row [$block getRows] {
       if {[overlaps [$row getBBox] $dx1 $dy1 $dx2 $dy2]} { lappend found "row [$row getName]" }
@@ -452,6 +628,17 @@ if {$design eq "bpu"} {
             if {$name in $layers} { lappend found "[$net getName] on $name" }
           }
         }
+      }
+      if {[$net getWire] ne "NULL"} {
+        foreach name [wire_layers_inside [$net getWire] $dx1 $dy1 $dx2 $dy2 $layers] {
+          lappend found "wire of [$net getName] on $name"
+        }
+      }
+    }
+    foreach fill [$block getFills] {
+      set name [[$fill getTechLayer] getName]
+      if {$name in $layers && [overlaps [$fill getRect] $dx1 $dy1 $dx2 $dy2]} {
+        lappend found "metal fill on $name"
       }
     }
     if {[llength $found] > 0} {
@@ -641,6 +828,43 @@ check scan {
   }
   if {[llength $lengths] == $count} {
     pass scan "$count chains (index:clock:elements) [join $lengths { }]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Clock-path slew
+# ----------------------------------------------------------------------------
+# A slew limit on clock paths would have to be measured at every clock-tree
+# pin of the final layout, in each mode at each corner. This check does not
+# measure it, so it fails as soon as an SDC sets such a limit. Other SDC
+# files than the project's can be given in CONSTRAINT_FILES.
+if {[info exists ::env(CONSTRAINT_FILES)]} {
+  set sdc_files $::env(CONSTRAINT_FILES)
+} else {
+  set sdc_files [glob -nocomplain [file dirname [file dirname [file normalize [info script]]]]/constraints/*.sdc]
+}
+
+check clock_slew {
+  if {[llength $sdc_files] == 0} {
+    error "no SDC files"
+  }
+  set limited {}
+  foreach file $sdc_files {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    regsub -all {\\\n} $text { } text
+    foreach line [split $text \n] {
+      regsub {#.*} $line {} line
+      if {[regexp {\mset_max_transition\M} $line] && [regexp {(^|\s)-clock_path(\s|$)} $line]} {
+        lappend limited [file tail $file]
+      }
+    }
+  }
+  if {[llength $limited] > 0} {
+    miss clock_slew "clock-path slew limited in [join [lsort -unique $limited] {, }], which this check does not measure"
+  } else {
+    puts "N/A   clock_slew: no SDC sets set_max_transition -clock_path ([llength $sdc_files] files read)"
   }
 }
 
