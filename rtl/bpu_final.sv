@@ -128,31 +128,55 @@ module bpu_final
   assign f2_bias_index = f2_block.bias_index;
 
   // --------------------------------------------------------------------------
-  // F5 total per slot
+  // F5 total and margin per slot
   // --------------------------------------------------------------------------
-  logic [TOTAL_BITS-1:0]      total [SLOTS];
-  logic [SLOTS-1:0]           sum_taken;
-  logic [SLOTS-1:0]           margin;
-  logic signed [TOTAL_BITS:0] upper_limit;
-  logic signed [TOTAL_BITS:0] lower_limit;
+  localparam int SUM_BITS = TOTAL_BITS + 1;
 
-  // Margin limits from the threshold register, off the sum path
-  assign upper_limit = {2'b00, threshold};
-  assign lower_limit = -upper_limit;
+  logic [SUM_BITS-1:0] limit;
+  logic [SLOTS-1:0]    sum_taken;
+  logic [SLOTS-1:0]    margin;
 
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      logic signed [TOTAL_BITS:0] wide_total;
-      total[slot] = {{(TOTAL_BITS-8){f5_bias_weights[8*slot+7]}}, f5_bias_weights[8*slot +: 8]};
-      for (int slice = 0; slice < SLICES; slice++) begin
-        total[slot] = total[slot]
-                    + {{(TOTAL_BITS-PSUM_BITS){psum_value[slice][PSUM_BITS*slot+PSUM_BITS-1]}},
-                       psum_value[slice][PSUM_BITS*slot +: PSUM_BITS]};
-      end
-      wide_total      = {total[slot][TOTAL_BITS-1], total[slot]};
-      sum_taken[slot] = ~total[slot][TOTAL_BITS-1];
-      margin[slot]    = (wide_total <= upper_limit) && (wide_total >= lower_limit);
+  assign limit = {2'b00, threshold};
+
+  // The margin is read from the signs of threshold + total and threshold -
+  // total. Both sums take the operands directly, beside the total, because a
+  // compare after the total's carry chain does not fit in the F5 budget.
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_total
+    logic [SLICES:0][SUM_BITS-1:0] total_chain;
+    logic [SLICES:0][SUM_BITS-1:0] above_chain;
+    logic [SLICES:0][SUM_BITS-1:0] below_chain;
+    logic [SUM_BITS-1:0]           bias;
+    logic [SUM_BITS-1:0]           total;
+    logic [SUM_BITS-1:0]           above;
+    logic [SUM_BITS-1:0]           below;
+    logic                          wrapped;
+
+    assign bias           = {{(SUM_BITS-8){f5_bias_weights[8*slot+7]}}, f5_bias_weights[8*slot +: 8]};
+    assign total_chain[0] = bias;
+    assign above_chain[0] = limit + bias;
+    assign below_chain[0] = limit - bias;
+
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
+      logic [SUM_BITS-1:0] part;
+
+      assign part                   = {{(SUM_BITS-PSUM_BITS){psum_value[slice][PSUM_BITS*slot+PSUM_BITS-1]}},
+                                       psum_value[slice][PSUM_BITS*slot +: PSUM_BITS]};
+      assign total_chain[slice + 1] = total_chain[slice] + part;
+      assign above_chain[slice + 1] = above_chain[slice] + part;
+      assign below_chain[slice + 1] = below_chain[slice] - part;
     end
+
+    assign total = total_chain[SLICES];
+    assign above = above_chain[SLICES];
+    assign below = below_chain[SLICES];
+
+    // Only partial sums beyond the range of a slice can take the total out of
+    // TOTAL_BITS, where it wraps. The margin follows the wrapped total, which
+    // is off from the full one by half the range of the margin sums, and a
+    // wrap therefore inverts both of their signs.
+    assign wrapped         = total[SUM_BITS-1] ^ total[SUM_BITS-2];
+    assign sum_taken[slot] = ~total[TOTAL_BITS-1];
+    assign margin[slot]    = ~(above[SUM_BITS-1] ^ wrapped) & ~(below[SUM_BITS-1] ^ wrapped);
   end
 
   // --------------------------------------------------------------------------
@@ -166,15 +190,13 @@ module bpu_final
   logic [SLOTS-1:0] first_taken;
   logic [SLOTS-1:0] perceptron;
 
-  always_comb begin
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      case (f5_block.bias_state[2*slot +: 2])
-        2'b01:   taken[slot] = 1'b1;
-        2'b11:   taken[slot] = sum_taken[slot];
-        default: taken[slot] = 1'b0;
-      endcase
-      perceptron_state[slot] = f5_block.bias_state[2*slot +: 2] == 2'b11;
-    end
+  // Bias state 01 is taken, 11 follows the sum, the others are not taken
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_override
+    logic [1:0] state;
+
+    assign state                  = f5_block.bias_state[2*slot +: 2];
+    assign perceptron_state[slot] = state == 2'b11;
+    assign taken[slot]            = (state == 2'b01) | (perceptron_state[slot] & sum_taken[slot]);
   end
 
   assign masked_taken = taken & f5_block.mask;
