@@ -36,6 +36,9 @@ SLICE_ORFS     = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK)
 SLICE_RUN      = $(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 SLICE_FLOORPLAN_HOOKS := $(SLICE_CONFIG) \
+                         $(ROOT)/flow/bpu_slice/macro_place.tcl \
+                         $(ROOT)/flow/bpu_slice/pins.tcl \
+                         $(ROOT)/flow/bpu_slice/pdn.tcl \
                          $(ROOT)/flow/scripts/scan_swap.tcl
 SLICE_PLACE_HOOKS     := $(ROOT)/flow/bpu_slice/global_place_post.tcl \
                          $(ROOT)/flow/scripts/scan_stitch.tcl \
@@ -69,7 +72,10 @@ slice-cts: slice-place
 	@$(call restart,$(SLICE_RESULTS)/4_1_cts.odb,$(SLICE_CTS_HOOKS),$(SLICE_ORFS) clean_cts)
 	$(SLICE_ORFS) cts
 
+SLICE_ROUTE_HOOKS := $(ROOT)/flow/bpu_slice/route_pre.tcl
+
 slice-route: slice-cts
+	@$(call restart,$(SLICE_RESULTS)/5_1_grt.odb,$(SLICE_ROUTE_HOOKS),$(SLICE_ORFS) clean_route)
 	$(SLICE_ORFS) route
 
 slice-final: slice-route
@@ -242,6 +248,15 @@ test-check-floorplan:
 # Checks of the project's own
 # ============================================================================
 include $(sort $(wildcard $(ROOT)/mk/*.mk))
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+# Both levels from their sources to GDS, the sign-off command on each, and
+# the project's own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 # ============================================================================
 # CI

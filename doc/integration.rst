@@ -52,3 +52,11 @@ The north-east corner holds a 20 x 20 um keep-out for the core's droop
 monitor, free of cells and of signal and supply wires on M1 to M7. The chip
 grid must feed M9 at a 40 um bump pitch for each rail. The static drop inside
 the block is budgeted at 2.5% per rail, of which 0.5% is inside a slice.
+
+The block's M9 straps are 1.6 um wide at a 20 um pitch, VDD and VSS
+alternating every 10 um. Sign-off assumes bumps with a 16 um square
+footprint, VDD bumps centred on VDD straps from x = 14.054 um and y = 20 um,
+and VSS bumps on VSS straps 30 um to the east and 20 um to the north of
+them, each on its own 40 um grid. Each bump feeds the strap under it at four
+points 4 um apart (``signoff/bpu.bumps.toml``, written by ``make
+bump-sources``).

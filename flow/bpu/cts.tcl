@@ -19,7 +19,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Setup and hold repair
-repair_timing_helper
+# The hclk paths carry a 75 ps hold uncertainty, so most of the AHB
+# registers take hold buffers. The stock limit of 20% of the instances
+# stopped an earlier trial (RSZ-0060).
+repair_timing_helper -max_buffer_percent 40
 
 detailed_placement
 check_placement -verbose

@@ -140,3 +140,9 @@ export POST_CTS_TCL           = $(FLOW_SHARED)/cts_post.tcl
 export BPU_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 export LAYER_PARASITICS_FILE  = $(FLOW_SHARED)/set_rc.tcl
+
+# ============================================================================
+# Routing
+# ============================================================================
+export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route_pre.tcl
+export SLICE_STORE_ESCAPE   = 1.0

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# signoff.sh
+# Both levels to GDS, sign-off and own checks
+# ----------------------------------------------------------------------------
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+out=build/signoff-logs
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  if "$@" > "$out/$name.log" 2>&1; then
+    tail -n 2 "$out/$name.log"
+    echo "pass: $name"
+    passed=$((passed + 1))
+  else
+    tail -n 30 "$out/$name.log"
+    echo "FAIL: $name"
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# A level that does not reach GDS leaves nothing to judge
+build() {
+  step "$@"
+  if [ "${failures[-1]:-}" = "$1" ]; then
+    echo "signoff: $1 failed, nothing further is run"
+    exit 1
+  fi
+}
+
+# ============================================================================
+# Layouts
+# ============================================================================
+build slice-layout   make slice-views
+build top-layout     make top-final
+
+# ============================================================================
+# Sign-off command
+# ============================================================================
+step signoff-slice   signoff run signoff/bpu_slice.toml -j 8
+step signoff-top     signoff run signoff/bpu.toml -j 8
+
+# ============================================================================
+# Own checks
+# ============================================================================
+step flat-timing     make flat-timing
+step scan-slice      make scan-shift-slice
+step scan-top        make scan-shift-top
+step xcheck          make xcheck
+step layout-slice    make check-layout-slice
+step layout-top      make check-layout-top
+
+echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
+[ "$failed" -eq 0 ]
