@@ -97,6 +97,19 @@ slice-views: slice-final
 
 SLICE_VIEWS := $(SLICE_WORK)/views
 
+# Views of the slice with its tree and estimated wires, so that the top can
+# start before the slice is routed. Their clock latency differs from the
+# routed slice's, so the top is signed off on the hand-off views.
+SLICE_CTS_VIEWS := $(SLICE_WORK)/views_cts
+SLICE_CTS_VIEW_RUN = $(call SLICE_RUN,write_views,4_views_$(1)) CORNERS=$(1) VIEW_STAGE=4_cts \
+                     VIEW_SDC=$(ROOT)/constraints/bpu_slice.views.sdc VIEW_DIR=$(SLICE_CTS_VIEWS)
+
+.PHONY: slice-cts-views
+slice-cts-views: slice-cts
+	$(call SLICE_CTS_VIEW_RUN,slow) VIEW_LEF=1
+	$(call SLICE_CTS_VIEW_RUN,typical)
+	$(call SLICE_CTS_VIEW_RUN,fast)
+
 # ============================================================================
 # Slice reports
 # ============================================================================
@@ -165,6 +178,11 @@ SLICE_VIEW_SOURCE ?= layout
 ifeq ($(SLICE_VIEW_SOURCE),estimate)
 top-abstract:
 	python3 $(ROOT)/flow/bpu/slice_abstract.py $(TOP_WORK)/abstract.new
+else ifeq ($(SLICE_VIEW_SOURCE),cts)
+top-abstract: slice-cts-views
+	rm -rf $(TOP_WORK)/abstract.new
+	mkdir -p $(TOP_WORK)/abstract.new
+	cp $(addprefix $(SLICE_CTS_VIEWS)/bpu_slice,.lef _slow.lib _typical.lib _fast.lib) $(TOP_WORK)/abstract.new/
 else
 top-abstract: slice-views
 	rm -rf $(TOP_WORK)/abstract.new

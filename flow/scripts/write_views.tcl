@@ -9,8 +9,15 @@ if {[llength $::env(CORNERS)] != 1} {
   utl::error FLW 971 "write_views.tcl takes one corner, not '$::env(CORNERS)'"
 }
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/6_final.odb
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# A stage before routing gives estimated wires, for a top that starts early
+set stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "6_final"}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+if {$stage eq "6_final"} {
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+} else {
+  source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
