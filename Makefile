@@ -72,7 +72,7 @@ slice-cts: slice-place
 	@$(call restart,$(SLICE_RESULTS)/4_1_cts.odb,$(SLICE_CTS_HOOKS),$(SLICE_ORFS) clean_cts)
 	$(SLICE_ORFS) cts
 
-SLICE_ROUTE_HOOKS := $(ROOT)/flow/bpu_slice/route_pre.tcl
+SLICE_ROUTE_HOOKS := $(ROOT)/flow/bpu_slice/route.mk
 
 slice-route: slice-cts
 	@$(call restart,$(SLICE_RESULTS)/5_1_grt.odb,$(SLICE_ROUTE_HOOKS),$(SLICE_ORFS) clean_route)
@@ -113,7 +113,7 @@ slice-cts-views: slice-cts
 # ============================================================================
 # Slice reports
 # ============================================================================
-.PHONY: slice-place-timing slice-place-image slice-clean
+.PHONY: slice-place-timing slice-place-image slice-final-image slice-clean
 
 # Sign-off modes at SS on the placed slice, with ideal clocks
 slice-place-timing: slice-place
@@ -124,6 +124,10 @@ slice-place-timing: slice-place
 
 slice-place-image: slice-place
 	IMAGE_ODB=$(SLICE_RESULTS)/3_place.odb IMAGE_FILE=$(SLICE_WORK)/bpu_slice_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui $(ROOT)/flow/scripts/layout_image.tcl
+
+slice-final-image:
+	IMAGE_ODB=$(SLICE_RESULTS)/6_final.odb IMAGE_FILE=$(SLICE_WORK)/bpu_slice_final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui $(ROOT)/flow/scripts/layout_image.tcl
 
 slice-clean:
@@ -163,8 +167,9 @@ ci-slice-place: slice-floorplan
 TOP_CONFIG  := $(ROOT)/flow/bpu/config.mk
 TOP_WORK    := $(ROOT)/build/bpu
 TOP_RESULTS := $(TOP_WORK)/results/asap7/bpu/base
+TOP_CORES   ?= 4
 TOP_VIEWS   := $(TOP_WORK)/abstract
-TOP_ORFS     = $(ORFS) NUM_CORES=4 DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+TOP_ORFS     = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
                SLICE_VIEWS=$(TOP_VIEWS)
 
 .PHONY: top-abstract top-synth top-floorplan top-place top-cts top-route top-final top-place-timing top-place-image
@@ -216,7 +221,9 @@ top-cts: top-place
 top-route: top-cts
 	$(TOP_ORFS) route
 
+# The slice's GDS is merged at the end, from its hand-off views
 top-final: top-route
+	cmp -s $(SLICE_VIEWS)/bpu_slice.gds $(TOP_VIEWS)/bpu_slice.gds || cp $(SLICE_VIEWS)/bpu_slice.gds $(TOP_VIEWS)/
 	$(TOP_ORFS) finish
 
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/bpu/$(1).tcl RUN_LOG_NAME_STEM=$(2)
@@ -227,6 +234,10 @@ top-place-timing: top-place
 	  TIMING_SDC=$(ROOT)/constraints/bpu.func.sdc TIMING_CORNER=slow
 	$(call TOP_RUN,report_timing,3_place_timing_shift) TIMING_ODB=3_place.odb \
 	  TIMING_SDC=$(ROOT)/constraints/bpu.shift.sdc TIMING_CORNER=slow
+
+top-final-image:
+	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_FILE=$(TOP_WORK)/bpu_final.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui $(ROOT)/flow/scripts/layout_image.tcl
 
 top-place-image: top-place
 	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_FILE=$(TOP_WORK)/bpu_place.png \

@@ -83,13 +83,509 @@ inverted                                    bank during reset, whose sums are ne
 ===================
 
 * Verilator is two-state, so the bench's checks for unknown values mean nothing
-  there. The four-state run in Icarus is not written yet, and several RTL files
-  still use constructs that Icarus 13 rejects.
+  there. The four-state run in Icarus (section 8) is short and covers one seed.
 * ``hclk`` is exactly twice the ``clk`` period within a run, so the phase
   between the clocks changes only with the seed.
 * The exact first cycle after a core reset in which the AHB side accepts a
   transfer is hit only on some seeds.
 * The ``both_resets`` run stops fetch before each ``THRESHOLD`` write, so only
   ``core_reset`` cuts blocks in flight.
-* Gate-level simulation, coverage, the scan shift simulation and
-  equivalence have not been run.
+* Gate-level simulation and equivalence of the layouts have not been run.
+  The scan shift simulation has run on the placed and clock-tree databases
+  only (section 6).
+
+5. Layout checks
+================
+
+5.1 Targets
+-----------
+
+The layout targets that the sign-off command does not judge are held by
+``scripts/check_floorplan.tcl``, which reads a database of either level in
+OpenROAD. ``make check-layout-slice`` and ``make check-layout-top`` run it on
+the stage named by ``STAGE`` (``6_final`` by default), and CI runs it on the
+slice after global placement. Each item prints a line that starts with PASS,
+FAIL, NOTE or N/A, and the check exits non-zero on any FAIL. An item that
+cannot be read, because a file, setting or object is missing or a database
+holds something the check does not decode, is a FAIL. The targets are given
+in the table below.
+
+===============  =========================================================  =====================
+Item             Target                                                     Judged on
+===============  =========================================================  =====================
+``utilization``  cells, taps and macros of the slice at 54% +- 5% of the    slice, up to placement
+                 core
+``channel``      slice rows 12 um apart at most                             top
+``slvt``         at most 32% of the cells SLVT, in the slice and in the     both levels
+                 spine
+``keepout``      nothing on M1 to M7 in the 20 x 20 um north-east corner,   top
+                 blockages on M1 to M7 over it
+``top_layer``    signal pins and wires on M6 (slice) and M7 (top) and       both levels
+                 below
+``clock_slew``   clock-path slew measured where an SDC limits it            N/A, see below
+===============  =========================================================  =====================
+
+A cell counts as SLVT when its master's name ends in ``_SL``. The share is
+taken over every standard cell of the level's own netlist, with tie cells,
+spare gates and clock buffers included. Fill, decap and tap cells are left
+out, because they have no function and several thousand taps would dilute
+the share. At the top only the spine's cells are counted, since each slice
+is an abstract there.
+
+The utilization target sets the slice outline, so it is judged on databases
+up to placement. On a database with signal wires, or one whose file name
+starts with ``4_``, ``5_`` or ``6_``, the figure is printed as a NOTE and never
+fails, because the clock tree and timing repair raise it. Fill and decap cells
+are not counted. The 5% tolerance is the check's own.
+
+The top layer of pins and of the flow's routing setting is checked at every
+stage. Signal wires are checked only before routing, because on a routed
+database the sign-off routing check judges the same limit.
+
+Any cell (fill, decap and tap cells included), row, pin, supply wire, signal
+wire, via or metal fill on M1 to M7 that overlaps the keep-out is a miss. A
+routed segment is taken as its centre line widened by half its width, or by
+its end extension where that is longer, and a via or patch by its metal
+shapes.
+
+The requirement to measure clock-path slew on the final layout applies only
+where an SDC sets ``set_max_transition -clock_path``. No file in
+``constraints/`` does, so ``clock_slew`` prints N/A with that reason. The check
+does not measure the slew, so it fails once such a limit is set.
+
+5.2 Bad cases
+-------------
+
+``make test-check-layout`` first requires each level's unchanged database
+(``CASE_STAGE``, ``3_place`` by default) to pass. It then writes each bad case
+from it and requires the check to fail on the item given in the table below.
+
+============================  =====  ==========================================  ===============
+Case in ``tests/cases/``      Level  Fault                                       Item
+============================  =====  ==========================================  ===============
+``floorplan_keepout_cell``    top    a placed cell moved into the keep-out       ``keepout``
+``floorplan_keepout_fill``    top    a decap cell placed in the keep-out         ``keepout``
+``floorplan_keepout_wire``    top    an M4 wire and an M4 to M5 via into it      ``keepout``
+``floorplan_rotated_slice``   top    ``u_slice3`` turned to R0                   ``slices``
+``floorplan_slvt_swap``       both   cells swapped to their SLVT twins to 40%    ``slvt``
+``floorplan_clock_slew.sdc``  slice  an SDC with ``-clock_path`` slew limit      ``clock_slew``
+============================  =====  ==========================================  ===============
+
+5.3 Results
+-----------
+
+No level had been routed when the check was last changed, so the wire part
+of ``keepout`` has been tried only on the hand-made wires of
+the bad cases. The results on the databases that existed are given in the
+table below.
+
+========================  ===========================================================
+Database                  Result
+========================  ===========================================================
+slice after placement     all met, utilization 56.9%, SLVT 15.6% (2,986 of 19,117)
+slice after clock tree    all met, utilization 59.1% reported, SLVT 13.3% (3,038 of
+                          22,863)
+slice after global route  all met, utilization 59.8% reported, SLVT 12.4% (3,040 of
+                          24,474)
+top after placement       all met, channel 11.928 um, keep-out empty, spine SLVT
+                          10.5% (1,923 of 18,326)
+every bad case            fails on its own item
+========================  ===========================================================
+
+6. Scan shift simulation
+========================
+
+6.1 Method
+----------
+
+The scan chains of each level are checked on the netlist that OpenROAD writes
+from the level's flow database. ``make scan-shift-slice`` and
+``make scan-shift-top`` take the stage from ``STAGE`` (``6_final`` by default),
+and ``SLICE_STAGE`` can name another database for the slice netlist that is
+linked into the top. The check, ``scripts/scan_shift.py``, first traces each
+chain from ``scan_in[i]`` through buffers, inverters, scan flops (SI to QN) and
+the slices' own scan ports to ``scan_out[i]``. The traced length must equal the
+length that the stitch gives. The stitch shares the scan flops of each clock
+among that clock's chains in the order of ``SCAN_CHAINS``, and each chain takes
+the whole-number share of the flops still left. Every scan flop must be on a
+chain, each chain must have one clock, and every SE pin must be driven from
+``scan_en``.
+
+The kit's scan flop has only a QN output, and the stitch joins QN to the next
+SI with nothing between them, so each flop inverts. The parity of a chain is
+the number of its flops and inverters, modulo 2, and an odd chain returns its
+input inverted.
+
+The bench ``tb/scan/scan_shift_tb.sv`` then shifts with ``test_mode`` and
+``scan_en`` at 1, ``rst`` at 0, ``rst_n`` and ``hresetn`` at 1 and every other
+input at 0. ``clk`` and ``hclk`` are driven by one 100 MHz clock. A pseudo-random
+stream of 2L + 16 bits enters every chain, where L is the longest expected
+chain. For a chain of n flops, the output sampled before edge k must equal the
+input taken at edge k - n, inverted for an odd chain, for every k from n to the
+end. A chain therefore passes only when its whole first load comes out intact
+while a second load goes in. An X or Z on ``scan_out`` in that window is a
+failure. The lag at which the output follows the input is also measured
+without the expected length, and it is reported beside the traced length.
+
+6.2 Models
+----------
+
+Icarus Verilog runs the netlist in four states. The cell models are generated
+from the kit's Liberty functions, with each flop as a register that is updated
+by a nonblocking assignment and each clock gate as a latch and an AND gate.
+The kit's Verilog models are not used, because their flops are primitives
+whose outputs change in the same time step as the zero-delay clock buffers,
+and a flop late on the tree could then take its neighbour's new value. The
+register files use the project's models in ``macros/``.
+
+Only the shift cone is simulated. It holds the fan-in of ``scan_out``, of the SI,
+SE and clock pins of every scan flop, and of the clock and test pins of every
+clock gate. The pins that the dropped cells drove are left open and read as X,
+so a chain that shifts cleanly cannot depend on any dropped cell. The whole
+netlist is still compiled, and a netlist that does not build fails the check.
+The option ``--whole`` shifts the whole netlist instead. On the top it gave the
+same result on the databases of section 6.3, in 271 s against about 50 s for
+the cone.
+
+6.3 Results
+-----------
+
+The results below come from the slice's clock-tree database (``4_cts``) and
+from the top's placed database (``3_place``) with that slice netlist linked in.
+The spine holds 3,438 scan flops, 3,366 on ``clk`` and 72 on ``hclk``, and each
+slice holds 1,740. Every chain has its expected length, and its output follows
+its input at that lag with the parity of its trace. The chains of the top are
+given in the table below.
+
+=========  ======  =====  ===================================  ======
+Chains     Clock   Flops  Route                                Parity
+=========  ======  =====  ===================================  ======
+0 to 7     clk     870    two in each of ``u_slice0`` to       even
+                          ``u_slice3``, in order
+8          clk     480    spine                                even
+9 to 14    clk     481    spine                                odd
+15         hclk    72     spine                                even
+=========  ======  =====  ===================================  ======
+
+The run times of the two targets are given in the table below. Each runs on
+one thread, with OpenROAD on two while it writes the netlist.
+
+=====  ========  ======  =====  =========  ========
+Level  Database  Chains  Shift  Whole run  Result
+=====  ========  ======  =====  =========  ========
+slice  4_cts     2       5 s    18 s       all pass
+top    3_place   16      50 s   76 s       all pass
+=====  ========  ======  =====  =========  ========
+
+6.4 Bad cases
+-------------
+
+``make test-scan-shift`` first requires the slice's own database to pass. It
+then writes two bad copies of that netlist with
+``tests/cases/scan_bad_netlist.py``, and it requires the check to fail on each
+with a failure from the shift itself, not only from the trace. The cases and
+their results on the ``4_cts`` netlist are given in the table below.
+
+=====  ======================================  ===========================================
+Case   Fault                                   Result
+=====  ======================================  ===========================================
+swap   SI nets of two flops ten places apart   traced 860 of 870, output follows after
+       on one chain exchanged                  860 cycles, 10 flops in a loop on no chain
+cut    SI of one flop left open                trace ends after 206 flops, X on
+                                               ``scan_out`` from cycle 870
+=====  ======================================  ===========================================
+
+6.5 Limits
+----------
+
+* The simulation has zero delay, so it shows connection and order but not
+  timing. Shift timing is left to the sign-off timing of the ``shift`` mode.
+* Both clocks are driven in phase by one source, and one seed is used.
+* Capture, with ``scan_en`` at 0, is not simulated.
+* The expected lengths follow the stitch's own sharing rule. They show that
+  the netlist holds the chains that the stitch meant to build, not that the
+  rule is a good one.
+* No routed database existed when the check was written, so ``6_final`` has not
+  been run at either level.
+
+7. Flat timing
+==============
+
+7.1 Method
+----------
+
+The sign-off timing of the top level reads each slice as its Liberty view, so
+no path that crosses a slice pin is timed with the cells and wires of both
+levels. ``scripts/flat_timing.tcl`` links the two levels into one design in
+OpenSTA and times it flat. The slice netlist is read before the top netlist,
+so that ``bpu_slice`` links as a module with its own cells. The top's SPEF is
+read once and the slice's SPEF once for each instance, with ``read_spef -path``
+and ``u_slice0`` to ``u_slice3``, and OpenSTA joins the two parts of a net that
+crosses a slice pin. The Liberty of one corner is read for the LVT, RVT and
+SLVT cells and for both register files, then the sign-off constraints of the
+mode, with clocks propagated.
+
+``make flat-timing`` runs one ``sta`` session for each corner and mode in turn,
+on two threads. The corners are given in the table below. Both are run in
+``func`` and ``shift``, and the register files, which have a typical view only,
+are read at both.
+
+======  ============  ===========
+Corner  Cell library  Checks
+======  ============  ===========
+slow    SS            setup, hold
+fast    FF            hold
+======  ============  ===========
+
+The inputs are taken from the make variables in the table below.
+
+======================  ===================================================
+Variable                Default
+======================  ===================================================
+``FLAT_STAGE``          ``6_final``, for both levels
+``FLAT_TOP_STAGE``      ``FLAT_STAGE``
+``FLAT_SLICE_STAGE``    ``FLAT_STAGE``
+``FLAT_TOP_NETLIST``    the level's ``6_final.v``
+``FLAT_SLICE_NETLIST``  the level's ``6_final.v``
+``FLAT_TOP_SPEF``       the level's ``6_final.spef``
+``FLAT_SLICE_SPEF``     the level's ``6_final.spef``
+``FLAT_PATH_COUNT``     10 paths across the slice boundary in each list
+======================  ===================================================
+
+Each session writes ``build/flat/STAGE/CORNER_MODE.rpt``. The file
+``summary.txt`` beside it holds the slack table of every session and all the
+verdict lines, ready for a run record.
+
+7.2 Checks
+----------
+
+Each session prints one line for each check, starting with PASS or FAIL, and
+exits non-zero on any FAIL. The make target adds a FAIL line for a session
+that stops without one, or that runs longer than an hour. The checks are given
+in the table below.
+
+===============  ==============================================================
+Check            Passes when
+===============  ==============================================================
+``load``         every file is present, the Liberty and netlists are read and
+                 linked without a warning, and each ``u_slice`` is a
+                 ``bpu_slice`` module (printed only when it fails, which ends
+                 the session)
+``parasitics``   both SPEF files are read without a warning, and every driver
+                 with a load is annotated in full
+``constraints``  the SDC is read without a warning (printed only when it fails)
+``clocks``       ``check_setup -verbose`` finds no unclocked register, no
+                 unconstrained endpoint, no loop and no pin with two clocks
+``setup``        no endpoint has negative setup slack (slow corner)
+``hold``         no endpoint has negative hold slack (both corners)
+===============  ==============================================================
+
+A driver whose net has no load needs no parasitics. Such drivers are unused
+input bits, spare gates and unused register-file outputs, and they are
+counted apart. The derates that the constraints set on the Liberty view of
+``bpu_slice`` find no cell in the flat design, so the two warnings about them
+are expected. The slice's cells take the 5% derates there, and its register
+files the 10%.
+
+The report gives setup and hold slack, TNS and failing endpoints for each
+capture clock, the worst paths across a slice boundary, the worst path
+through each slice port, the worst slack into and out of each slice, the full
+worst path through a slice input and through a slice output, and the pins that
+the port budgets count from.
+
+7.3 Special cases
+-----------------
+
+In ``shift``, OpenSTA disables the unconditional CLK to GCLK arc of the ASAP7
+clock gate when its test enable is a constant 1. The rising clock then stops
+at every gate, and 14,828 endpoints are left unconstrained. The script
+therefore holds the test enable of every clock gate at 0 before it reads the
+constraints. The gate keeps the same CLK to GCLK arcs and delays, and its
+enable is then checked against the clock as in ``func``.
+
+Before the routed results exist, a placed stage can be named, for example
+``make flat-timing FLAT_STAGE=3_place``. The netlists are then written from
+the flow databases into ``build/flat/STAGE/``, without fill, decap and tap
+cells as in ``6_final.v``. Clocks stay ideal for a stage before the clock tree,
+and no SPEF is read, so ``parasitics`` fails and the other checks run.
+
+7.4 Bad cases
+-------------
+
+``make test-flat-timing`` runs the slow ``func`` session once for each case in
+the table below, on the inputs of ``FLAT_STAGE``. Each case file names the
+inputs it changes and the FAIL line that the check must print.
+
+===================================  ==========================================  =============
+Case in ``tests/cases/``             Fault                                       Check
+===================================  ==========================================  =============
+``flat_timing_missing_slice_spef``   the slice SPEF is absent                    ``load``
+``flat_timing_tight_clock``          ``clk`` redefined at 600 ps                 ``setup``
+===================================  ==========================================  =============
+
+7.5 Results
+-----------
+
+Only placed databases existed when the check was written. The development
+run on ``3_place`` of both levels, with ideal clocks and no SPEF, gave the
+results in the table below in 118 s for the four sessions.
+
+======  =====  =====  =============  ===============================
+Corner  Mode   Check  WNS (ps)       Failing endpoints
+======  =====  =====  =============  ===============================
+slow    func   setup  +298.1         0
+slow    func   hold   -49.5          98, all on ``hclk``
+slow    shift  setup  +765.6         0
+slow    shift  hold   -49.5          98, all on ``hclk``
+fast    func   hold   -65.4          767 (609 ``clk``, 158 ``hclk``)
+fast    shift  hold   -65.4          767 (609 ``clk``, 158 ``hclk``)
+======  =====  =====  =============  ===============================
+
+Hold is not repaired before the clock tree, so its failures are expected at
+this stage. Every register was clocked and every endpoint constrained in
+both modes. Both bad cases failed on their own checks.
+
+The join of the two SPEF files was tried on placement estimates, written by
+OpenROAD with ``estimate_parasitics -placement -spef_file`` for each level.
+Every loaded driver was annotated, 632 drivers had no load, and the net from
+a slice's ``psum_value[5]`` into the spine carried 11.7 fF, the 6.8 fF of the
+top's wire and the 0.5 fF of the slice's wire with the pins of its eight
+loads.
+
+7.6 Limits
+----------
+
+* The flow writes one SPEF for each level, extracted with the single RC set
+  of ASAP7, and the same file is read at both corners. Hold at the fast
+  corner therefore sees nominal wires rather than minimum ones, with only the
+  5% early net derate as margin.
+* Each level is extracted alone, the top with the slices as abstracts. The
+  coupling between the top's wires over a slice and the slice's own wires is
+  not in either file.
+* The port budgets take their reference pin from every register of the flat
+  design, the slices' included. Paths to and from the top-level ports can
+  therefore differ from those of the sign-off timing, which judges them.
+* The held test enables of ``shift`` leave the enable checks of the clock
+  gates in place, which that mode does not need.
+* Neither level had been routed when the check was written, so no session
+  has read a routed SPEF or run with propagated clocks on a built tree.
+
+8. Four-state simulation and coverage
+=====================================
+
+8.1 Four-state check
+--------------------
+
+The testbench runs in Verilator, which has two states, so a register that
+lacks its reset can pass there with a start value of 0. The four-state check
+runs the top level in Icarus Verilog 13 with a small testbench of its own,
+``tb/bpu_xcheck_tb.sv``, in which every register and every macro row starts
+unknown. ``make xcheck`` runs ``scripts/xcheck.sh``, which first compiles every
+RTL file of the top together with the reference model, the macro models and
+the clock-gate model ``tb/ICGx1_ASAP7_75t_R.sv``, and then builds and runs the
+testbench. The clock-gate model is for simulation only and follows the state
+table in the cell's Liberty. Its latch is open while ``CLK`` is low and takes
+``ENA`` or ``SE``, and ``GCLK`` is the AND of ``CLK`` and the latch.
+
+The stimulus is given in the table below.
+
+=============  ==============================================================
+Item           Stimulus
+=============  ==============================================================
+clocks         ``clk`` at 1.25 ns and ``hclk`` at 2.5 ns, 0.3 ns apart
+resets         both low from time 0, ``hresetn`` released just after the 10th
+               ``hclk`` edge and ``rst_n`` between edges after 32 ``clk`` cycles
+test inputs    ``test_mode``, ``scan_en`` and ``scan_in`` held at 0
+traffic        24 batches of eight blocks from six addresses, with an outcome
+               for every executed slot sent while the next batch is fetched
+registers      a read during the core reset, ID and STATUS read, THRESHOLD
+               written and read back and an unmapped offset read, all during
+               traffic, then BLOCKS and TRAININGS read at a quiet time
+=============  ==============================================================
+
+Every output is sampled at each falling edge of its own clock, from the point
+where its reset has been low for the minimum length of the interface document
+(Totnes-BPU interface, sections 5.1 and 5.2) to the end of the run. Every bit
+must then be 0 or 1. The data outputs are held to the same rule, because the
+interface defines ``pred_tag``, ``pred_taken`` and ``hrdata`` as 0 outside a
+valid cycle and ``scan_out`` is tied to 0 until the chains are stitched. The
+list of outputs that the script leaves out is therefore empty. The testbench
+also requires a prediction for every block, the expected AHB-Lite responses,
+``BLOCKS`` equal to the predictions seen and at least one training. It ends
+with ``XCHECK PASS`` or ``XCHECK FAIL``. The script exits non-zero on an
+unknown output, a failed check, a build error, a missing tool or a run longer
+than 300 s.
+
+``make test-xcheck`` requires the design itself to pass. It then runs the check
+with each file ``tests/cases/xcheck_*.sv`` in place of the RTL file that
+defines the same module, and passes only when the check fails on an unknown
+output. The one case, ``xcheck_upd_ready.sv``, is ``bpu_update`` without the
+reset of ``upd_ready``.
+
+The results are given in the table below.
+
+==================  ==========================================================
+Item                Result
+==================  ==========================================================
+Icarus compile      every RTL file of the top and the reference model
+traffic             192 blocks and 141 trainings
+samples             621 ``clk`` and 311 ``hclk``, no unknown output
+bad case            ``upd_ready`` unknown from ``clk`` cycle 16, check fails
+run time            about 3 s for the design, 9 s for ``make test-xcheck``
+==================  ==========================================================
+
+Icarus prints a note for each ``always_comb`` with a constant part-select,
+which only widens the block's sensitivity, so the script goes by the
+compiler's exit status.
+
+8.2 Coverage
+------------
+
+Coverage is measured by the sign-off command over the twelve runs of the
+testbench, and ``make coverage`` runs it at both levels. Every line and branch
+that the ports can reach in functional operation is reached, so the testbench
+was not changed. Three items at the top are reached only in test mode or from
+a state code that cannot occur, and they are excluded in the top's sign-off
+configuration for the reasons in the table below.
+
+=====================  ======================  ==========================================
+Module                 Item                    Reason
+=====================  ======================  ==========================================
+``bpu_ahb_slave``      default arm of the      ``state`` is reset by ``hresetn`` and
+                       state case              takes only the five codes of ``state_t``
+``bpu_register_file``  default arm of the      ``hold_address`` loads only from a
+                       read-data case          transfer that decoded to one of the five
+                                               registers
+``bpu_reset_sync``     ``test_mode`` arm of    the port drives the reset directly only
+                       the reset select        in test mode, which is 0 in every
+                                               functional run
+=====================  ======================  ==========================================
+
+The figures before and after the exclusions are given in the table below. The
+slice needs no exclusion.
+
+============  ===================  ===================
+Level         Lines                Branches
+============  ===================  ===================
+top, before   99.3% (411 of 414)   97.4% (112 of 115)
+top, after    100% (410 of 410)    100% (111 of 111)
+slice         100% (109 of 109)    100% (20 of 20)
+============  ===================  ===================
+
+8.3 Limits
+----------
+
+* Icarus loads a register whose gated clock goes from 0 to X, so an unknown
+  clock-gate enable does not make the gated registers unknown. A single run
+  with a copy of the cell model that reported an unknown latched enable at
+  each rising edge found none once both resets had acted, but the check itself
+  does not watch the enables.
+* Icarus takes an unknown ``if`` condition as false. An unknown register that
+  only steers a branch can therefore stop the design without an unknown
+  output. ``init_valid`` without its reset, for example, holds
+  ``fetch_ready`` at 0, which the check reports as a failed wait and not as an
+  unknown output.
+* The run uses one seed and one phase between the clocks, and applies each
+  reset once, at the start. Resets during traffic and test mode are not run
+  in four states.
+* Only one bad case exists, in the ``clk`` domain.

@@ -122,6 +122,14 @@ export BPU_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Detailed routing stops after its first pass (passes count from 0). On the
+# first full run the second pass had reached 40% after 17 minutes on 6
+# threads, with 7,636 markers left by the first, and was stopped.
+export DETAILED_ROUTE_END_ITERATION = 0
+
+# ----------------------------------------------------------------------------
 # Final report
 # ----------------------------------------------------------------------------
 export PRE_FINAL_REPORT_TCL = $(BPU_FLOW)/final_report.tcl

@@ -144,5 +144,5 @@ export LAYER_PARASITICS_FILE  = $(FLOW_SHARED)/set_rc.tcl
 # ============================================================================
 # Routing
 # ============================================================================
-export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/route_pre.tcl
-export SLICE_STORE_ESCAPE   = 1.0
+# Kept apart, so that a routing setting restarts the flow at global routing
+include $(SLICE_FLOW)/route.mk
