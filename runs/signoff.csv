@@ -1,0 +1,15 @@
+name,figure,value
+bpu_slice,bench_block_rate,1
+bpu_slice,bench_cycles,4404
+bpu_slice,cell_area_um2,3209.74
+bpu_slice,core_area_um2,16176.5
+bpu_slice,die_area_um2,16731.6
+bpu_slice,excepted_endpoints,0
+bpu_slice,exceptions,4
+bpu_slice,hold_slack_ns,-0.027066
+bpu_slice,period_ns,1.25
+bpu_slice,power_mw,142.612
+bpu_slice,setup_slack_ns,-0.022543
+bpu_slice,synth_cells,16698
+bpu_slice,timed_endpoints,13348
+bpu_slice,wire_length_um,309238
