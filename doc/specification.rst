@@ -369,6 +369,20 @@ The clock enters at the south edge and runs up the spine as a trunk to the
 centre, with one branch to each slice's clock pin. Each slice's tree is built
 in its own run, and the top balances against its clock-pin latency.
 
+8.3 RTL freeze
+--------------
+
+The RTL is frozen at commit 9196916. Later changes to the logic are ECOs on
+the frozen layout. At that commit the slice synthesizes to 16,698 cells,
+within 0.1% of the 16,684 from which its outline was derived, so the outline
+of section 8.1 stands: 54% utilization of 8,731.6 um2 of cells and macros
+gives a 119.826 x 135.0 um core and a 121.986 x 137.16 um die. The spine
+synthesizes to 22,707 cells after the F5 margin change, and the top places
+and routes without overflow in the 48 um spine of section 8.2, so the die
+stays 293 x 310 um: two slices and the spine across (122 + 48 + 122 um) and
+two slices, the channel and the north band up (137.16 + 12 + 137.16 + 22 um),
+rounded up to the grid.
+
 9. Power
 ========
 

@@ -3,11 +3,16 @@ Totnes-BPU runs
 ===============
 
 Every run that decided something is listed in the table below, with the
-stage it reached. WNS and TNS are at SS in ``func`` mode with ideal clocks.
-Hold is the worst hold slack at SS before the clock tree. Overflow and DRC
-are not applicable before routing. The pictures ``bpu_slice_place.png`` and
+stage it reached. Up to placement, WNS and TNS are at SS in ``func`` mode with
+ideal clocks, and hold is the worst hold slack at SS before the clock tree.
+For a routed run they are sign-off's figures (setup at SS, hold at the worst
+corner), overflow is global routing's and DRC is the detailed router's
+marker count. The pictures ``bpu_slice_place.png`` and
 ``bpu_place.png`` are written by ``make slice-place-image`` and ``make
-top-place-image`` (``flow/scripts/layout_image.tcl``) and scaled down.
+top-place-image``, ``bpu_slice_final.png`` and ``bpu_final.png`` by ``make
+slice-final-image`` and ``make top-final-image`` (all with
+``flow/scripts/layout_image.tcl``), and scaled down. ``signoff.csv`` holds the
+figures of the last recorded sign-off run of each level.
 
 =====  =====  ===========  ========  ==========  =========  ========  =====  =============  ========================
 Run    Level  Stage        WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)     Record
@@ -24,4 +29,7 @@ T4     top    placement    -4.1      -73.8       -54                            
 T5     top    placement    -32.9                                                            ``top_place.rst``
 T6     top    placement    -8.6      -410.1                                                 ``top_place.rst``
 T7     top    placement    -28.1     -2,885.2    -43.2                                      ``top_place.rst``
+S4     slice  det. route   stopped                          0         2,703                 ``slice_route.rst``
+S5     slice  det. route   stopped                          0         2,951                 ``slice_route.rst``
+S6     slice  GDS          -22.5     -22.8       -27.1      0         2,757  3,209.7        ``slice_route.rst``
 =====  =====  ===========  ========  ==========  =========  ========  =====  =============  ========================

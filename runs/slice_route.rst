@@ -70,3 +70,36 @@ fifth pass 3,002 of 3,021 markers still stood at the pins, and after the
 second pass the M5 shorts numbered 513 against 153 without the blockage. S6 therefore
 returns to S4's settings and stops after pass 6, so that both levels reach
 GDS. The pin access of the index stores is open.
+
+4. Sign-off
+===========
+
+``signoff run signoff/bpu_slice.toml`` on S6 (recorded in ``signoff.csv``)
+passed 20 checks and failed seven, each now a row of ``signoff/pending``. The
+figures are given in the table below.
+
+===============  ======================================================
+Check            Result
+===============  ======================================================
+slack            setup -22.5 ps at SS (2 endpoints), hold -27.1 ps at
+                 FF and -6.4 ps at TT (3 scan inputs)
+clocks           port skew 72.9 ps against 62.5 ps (3 of 451 port
+                 registers), clock slew 120.5 ps at TT against 60 ps
+                 (43 pins behind one clear-row gate)
+electrical       slew to 0.53 ns on 145 scan-enable pins against 0.32 ns
+routing          2,757 markers, nearly all at the index stores' pins
+drc, lvs         the same markers, and 98 shorts
+ir               1.60% on VDD and 1.51% on VSS against 0.5%
+===============  ======================================================
+
+The other checks passed, among them equivalence with the synthesized
+netlist, the RTL comparison, gate-level simulation of every run, crossings,
+coverage, mutants, the grid and placement. Setup at SS in ``shift`` mode was
++6.25 ns, and the slice drew 142.6 mW in the workload, 136.6 mW of it in the
+register files.
+
+Every slew miss is on a scan-enable (SE) pin. The flow's SDC leaves
+``scan_en`` free so that shift paths get hold repair, and its slew repair did
+not mend that net; the cause has not been traced further. The IR drop is computed with the register files'
+Liberty internal power added to the macro power of the specification. No
+ECO has been run on S6.
