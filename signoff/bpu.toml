@@ -71,3 +71,34 @@ reason = "the held address loads only from a transfer that decoded to one of the
 module = "bpu_reset_sync"
 text   = ["test_mode ? ~rst_n"]
 reason = "the port drives the reset directly only in test mode, which every functional run holds at 0 as the inserted scan ports require"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_registers.u_ahb_slave.request", "u_registers.u_register_file.acknowledge", "u_registers.u_register_file.core_reset"]
+reason = "the register handshake's request and acknowledge toggles and the core-reset flag each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset_sync.u_sync.stage1"]
+modes  = ["func"]
+reason = "rst_n is asynchronous and reaches the clk domain only through its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_registers.u_ahb_slave.fabric_reset"]
+modes  = ["func"]
+reason = "the fabric reset reaches the clk domain only through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_ahb_slave.hold_data", "u_registers.u_ahb_slave.hold_write", "u_registers.u_ahb_slave.hold_address"]
+reason = "captured on hclk before the request toggles and held until the acknowledge returns, so the clk side loads them only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.u_register_file.read_data"]
+reason = "loaded on clk before the acknowledge toggles and held until the next request, so hrdata loads it only after the synchronized acknowledge"
