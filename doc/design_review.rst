@@ -50,7 +50,7 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
      - The macros draw about 2 W/mm2 over a slice, and one M9 feed a bump puts the top at 2.2% from the macros alone, over a 1.5% share.
      - high
      - The budget is split 0.5% in a slice and 2.0% at the top, and each rail is fed over each bump's footprint on its own 40 um grid.
-     - sign-off ``ir`` at both levels with the bump sources of the specification (not run yet)
+     - sign-off ``ir`` at both levels with the bump sources of the specification: 1.60% in the slice and 12.5% at the top on the first full pass, both open
    * - D7
      - Four-high macro columns fix the slice at 137 um, so a 30 um spine gives an aspect of 0.74 against 0.80.
      - medium

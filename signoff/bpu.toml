@@ -102,3 +102,21 @@ reason = "captured on hclk before the request toggles and held until the acknowl
 scheme = "qualified"
 from   = ["u_registers.u_register_file.read_data"]
 reason = "loaded on clk before the acknowledge toggles and held until the next request, so hrdata loads it only after the synchronized acknowledge"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["fetch_addr[0]", "fetch_addr[1]", "fetch_addr[2]", "fetch_addr[3]", "fetch_addr[4]"]
+reason = "a fetch block is 32-byte aligned, so the byte offset within it is not used"
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "the slave takes NONSEQ and SEQ alike and ignores IDLE and BUSY, which htrans[1] alone tells apart"
+
+[[allow]]
+what   = "unread_input"
+names  = ["hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
+reason = "no writable register field reaches above bit 13, so the upper write-data bits are ignored"

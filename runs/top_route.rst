@@ -1,0 +1,85 @@
+============================
+Run record: top to GDS at SS
+============================
+
+1. Run
+======
+
+Run T8 took the top from synthesis to GDS (``make top-final
+SLICE_VIEW_SOURCE=cts TOP_CORES=6``) at commit 9196916 of the RTL, with the
+F5 margin built from two sign sums. The top started before the slice was
+routed, so it was placed, given its tree and routed on the slice's views
+from the slice's clock-tree database (``make slice-cts-views``), with
+estimated wires inside the slice. The slice's routed GDS (run S6) was merged
+at the end, and sign-off reads the routed slice's hand-off views.
+
+===================================  ===========================================
+Step                                 Result
+===================================  ===========================================
+placement, new F5 logic on T7's      -36.9 ps, 570 endpoints, all from the slice
+budget-only abstract                 partial sums (``make top-place-timing``)
+placement on the tree-stage views    not timed on its own
+slice trunk                          3 delay buffers, 7.9 ps off after 2 rounds
+hold repair after the tree           3,304 buffers, setup +0.6 ps, hold +9.8 ps
+global route                         no overflow, 7.6% of the resources used
+hold repair after global route       201 buffers
+detailed route                       7,636 markers after pass 0, stopped there
+===================================  ===========================================
+
+2. Clock tree
+=============
+
+The register files' clock pins hang on the register tree as in the slice,
+and the slices' clock pins are taken off before the tree and driven from the
+clock port by a trunk of their own (``flow/bpu/slice_trunk.tcl``). Its
+arrival plus the slice view's clock-pin latency is balanced against the
+mean arrival at the spine's registers:
+
+.. code-block:: text
+
+   [INFO FLW-0983] Round 0: slice pins 210.5 ps + latency 275.3 ps against registers 366.6 ps, off by 119.2 ps
+   [INFO FLW-0983] Round 1: slice pins 161.6 ps + latency 275.3 ps against registers 429.0 ps, off by 7.9 ps
+   [INFO FLW-0984] Slice trunk balanced with 3 delay buffers
+
+The view's latency is the midpoint of its earliest and latest register
+(216.8 and 333.8 ps at SS), so registers at the late end of the slice, the
+partial-sum flops among them, launch late against the spine.
+
+3. Routing
+==========
+
+The first detailed pass ran 20 minutes on 6 threads and left 7,636 markers,
+2,217 of them M2 end-of-line keep-outs and 1,510 rechecks. In an earlier
+start the second pass had reached 40% after 17 minutes, so this run stops
+after pass 0 to reach GDS. Routing of the top is open.
+
+4. Sign-off and flat timing
+===========================
+
+@SIGNOFF@
+
+Flat timing (``make flat-timing``) linked both levels' final netlists with
+each slice instance's SPEF. It passed annotation and clocking in every
+session, setup in ``shift`` mode (+486.5 ps) and hold at SS (+14.1 ps), and
+failed setup at SS in ``func`` mode (-40.3 ps, 95 endpoints) and hold at FF
+(-27.1 ps, 19 endpoints inside the slices, as in the slice's own run). The
+worst setup path runs from a slice's partial-sum flop, whose clock arrives
+at 461.4 ps, to a per-tag entry clocked at 337.5 ps:
+
+.. code-block:: text
+
+   Startpoint: u_slice0/psum_value[17]$_DFF_P_
+   Endpoint: u_tag_table.g_entry[2].entry_data[15]$_DFF_P_
+                         461.4  461.4   clock network delay (propagated)
+        20.8  129.9   67.1  612.6 v u_slice0/output539/Y (BUFx2_ASAP7_75t_R)
+                         337.5 1587.5   clock network delay (propagated)
+                               -40.3   slack (VIOLATED)
+
+The 124 ps of skew against the path comes from balancing the trunk on the
+slice's mean latency. The slice's output buffer (BUFx2 into 20.8 fF) adds
+about 100 ps. Both are for the next pass: balancing on the partial-sum flops
+and a stronger output drive.
+
+The scan shift simulation passed all 16 chains (10,398 flops) on the final
+top with the final slice, and the layout targets passed (spine SLVT 5.8%,
+channel 11.928 um, keep-out empty on M1 to M7).
