@@ -1,4 +1,19 @@
 name,figure,value
+bpu,bench_block_rate,1
+bpu,bench_cycles,4404
+bpu,cell_area_um2,3527.79
+bpu,core_area_um2,90611.2
+bpu,die_area_um2,90830
+bpu,excepted_endpoints,2806
+bpu,exceptions,16
+bpu,hold_slack_ns,-0.007352
+bpu,max_delays_ns,1.25
+bpu,period_ns,1.25
+bpu,power_mw,593.273
+bpu,setup_slack_ns,-0.07282
+bpu,synth_cells,22707
+bpu,timed_endpoints,17323
+bpu,wire_length_um,157779
 bpu_slice,bench_block_rate,1
 bpu_slice,bench_cycles,4404
 bpu_slice,cell_area_um2,3209.74
