@@ -6,14 +6,14 @@ Totnes-BPU is a bias-free perceptron branch predictor for one performance core, 
 
 ## Status
 
-The design is at its first full pass. The RTL is frozen at commit 9196916 (see the specification, section 8.3). Both levels go from their sources to GDS with `make signoff`, which also runs the sign-off command at each level and the project's own checks. Neither level is signed off. The slice's whole `signoff run` passes 21 checks and leaves seven open (SIGNOFF OPEN). The top's passes 18 and fails 11: `structure` and `crossings` have passed since, in runs of those checks alone, and the other nine are open. Each miss stands in `signoff/pending` with its figure. Both layouts were built from the files of commit bb92f14. The slice's sign-off figures come from its run on 15e53dc and the top's from its run on the same commit, unless a row names another.
+The design is at its first full pass. The RTL is frozen at commit 9196916 (see the specification, section 8.3). `make signoff` takes both levels from their sources to GDS and runs the sign-off command at each level and the project's own checks. In this pass its steps were run one at a time, the top on the slice's clock-tree-stage views, and the target has not yet been run end to end. Neither level is signed off. The slice's whole `signoff run` passes 21 checks and leaves seven open (SIGNOFF OPEN). The top's passes 18 and fails 11: `structure` and `crossings` have passed since, in runs of those checks alone, and the other nine are open. Each miss stands in `signoff/pending` with its figure. Both layouts were built from the files of commit bb92f14. The slice's sign-off figures come from its run on 15e53dc and the top's from its run on the same commit, unless a row names another.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`)
 - reference model, RTL of both levels, self-checking testbench with twelve runs; bench, coverage (100% of lines and branches at both levels, three exclusions with reasons) and mutants in CI (`make ci`)
 - four-state Icarus simulation of the top from an all-unknown start (`make xcheck`), in CI with its bad case
 - clock trees at both levels: the register files hang on the register tree, and the top drives the slices from a trunk balanced against the slice view's clock-pin latency
-- both levels to GDS, the slice's hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC) through make
+- both levels to GDS through make (`make slice-views`, `make top-final`), with the slice's hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC)
 - whole `signoff run` at both levels in both modes at the slow, typical and fast corners, and the crossings of the top listed with their schemes
 - the project's own checks with their bad cases: flat timing (`make flat-timing`), scan shift through every chain (`make scan-shift-slice`, `make scan-shift-top`), layout targets (`make check-layout-slice`, `make check-layout-top`)
 
@@ -43,7 +43,7 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 | SLVT share | at most 32% per level | slice 12.4%, spine 5.8% | `make check-layout-slice`, `make check-layout-top` |
 | die | about 4 wide by 5 high | 293 x 310 um (0.95) | top floorplan |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | `signoff run --only mutants` |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20 (before the F5 change), slice 30 of 30 and 16 of 20; both pass in the whole runs | `signoff run --only mutants`, whole runs on 15e53dc |
 | static IR drop | 0.5% slice, 2.0% top | slice 1.60%, top 10.0% (VDD), 12.5% (VSS) | sign-off `ir` |
 | sign-off | SIGNOFF PASS at both levels | slice OPEN (7 checks), top FAIL (9 checks open, 2 since passed) | `signoff run` on both levels |
 
