@@ -192,6 +192,13 @@ top after placement       all met, channel 11.928 um, keep-out empty, spine SLVT
 every bad case            fails on its own item
 ========================  ===========================================================
 
+On the final databases of both levels (slice run S6, top run T8 in the run
+records) every item was met. The slice's SLVT share was 12.4% (3,040 of
+24,474 cells) and its utilization 59.8%, reported only. The spine's SLVT
+share was 5.8% (1,468 of 25,399 cells), the spine 48.006 um wide, the
+channel 11.928 um and the north band 22.024 um, and the keep-out was empty on
+M1 to M7, signal wires included.
+
 6. Scan shift simulation
 ========================
 
@@ -276,6 +283,11 @@ Level  Database  Chains  Shift  Whole run  Result
 slice  4_cts     2       5 s    18 s       all pass
 top    3_place   16      50 s   76 s       all pass
 =====  ========  ======  =====  =========  ========
+
+On the final databases (``6_final``) of both levels, with the top linked to
+the final slice netlist, every chain again had its expected length and
+passed: ``PASS: scan shift of bpu_slice, 2 chains, 1740 flops, 1756 cycles``
+and ``PASS: scan shift of bpu, 16 chains, 10398 flops, 1756 cycles``.
 
 6.4 Bad cases
 -------------
@@ -451,6 +463,26 @@ Every loaded driver was annotated, 632 drivers had no load, and the net from
 a slice's ``psum_value[5]`` into the spine carried 11.7 fF, the 6.8 fF of the
 top's wire and the 0.5 fF of the slice's wire with the pins of its eight
 loads.
+
+On the final netlists and SPEF of both levels (slice run S6, top run T8)
+the four sessions gave the results in the table below. Every net was
+annotated, every register clocked and every endpoint constrained.
+
+======  =====  =====  =============  ======================================
+Corner  Mode   Check  WNS (ps)       Failing endpoints
+======  =====  =====  =============  ======================================
+slow    func   setup  -40.3          95, slice partial sums to the spine
+slow    func   hold   +14.1          0
+slow    shift  setup  +486.5         0
+slow    shift  hold   +14.1          0
+fast    func   hold   -27.1          19, inside the slices
+fast    shift  hold   -27.1          19, inside the slices
+======  =====  =====  =============  ======================================
+
+The setup misses start at a slice's partial-sum flop clocked 124 ps after
+the per-tag entry that captures them, so they follow from the top's clock
+balance rather than from the slice's budget. The hold misses are the slice's
+own, equal to the -27.1 ps of its sign-off run, and are open with it.
 
 7.6 Limits
 ----------

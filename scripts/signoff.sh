@@ -59,5 +59,11 @@ step xcheck          make xcheck
 step layout-slice    make check-layout-slice
 step layout-top      make check-layout-top
 
+# Each own check on its bad inputs, which it must fail
+step test-flat       make test-flat-timing
+step test-scan       make test-scan-shift
+step test-xcheck     make test-xcheck
+step test-layout     make test-check-layout
+
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]
