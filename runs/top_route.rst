@@ -56,7 +56,31 @@ after pass 0 to reach GDS. Routing of the top is open.
 4. Sign-off and flat timing
 ===========================
 
-@SIGNOFF@
+``signoff run signoff/bpu.toml`` on T8 (recorded in ``signoff.csv``) passed
+18 checks and failed 11, with the figures in the table below. ``structure``
+(24 unread inputs) and ``crossings`` (203 crossings with no entry) were then
+answered with ``[[allow]]`` and ``[[crossing]]`` entries and pass in runs of
+those checks alone. The other nine are rows of ``signoff/pending``.
+
+===============  ======================================================
+Check            Result
+===============  ======================================================
+slack            setup -72.8 ps at SS in ``func`` (455 of 8,595
+                 endpoints), hold -7.4 ps at FF (11 scan inputs)
+clocks           clock slew 171.2 ps at TT against 60 ps on 23 pins
+electrical       slew 0.41 ns against 0.32 ns on 6 pins at SS
+macros           the slice LEF of the layout (tree stage) differs from
+                 the hand-off LEF on the Vt layers' obstructions
+routing          7,636 markers
+drc, lvs         markers from the same, and 412 shorts
+ir               10.0% on VDD and 12.5% on VSS against 2.0%
+levels           the slice's own run does not pass
+===============  ======================================================
+
+Equivalence with the synthesized netlist, the RTL comparison, gate-level
+simulation of every run, the bench, coverage, mutants, the grid, placement
+and power passed. The top drew 593.3 mW in the workload, each slice
+counting with its own run's 142.6 mW.
 
 Flat timing (``make flat-timing``) linked both levels' final netlists with
 each slice instance's SPEF. It passed annotation and clocking in every
