@@ -32,4 +32,5 @@ T7     top    placement    -28.1     -2,885.2    -43.2                          
 S4     slice  det. route   stopped                          0         2,703                 ``slice_route.rst``
 S5     slice  det. route   stopped                          0         2,951                 ``slice_route.rst``
 S6     slice  GDS          -22.5     -22.8       -27.1      0         2,757  3,209.7        ``slice_route.rst``
+T8     top    GDS          -72.8     -9,232      -7.4       0         7,636  3,527.8        ``top_route.rst``
 =====  =====  ===========  ========  ==========  =========  ========  =====  =============  ========================
