@@ -83,7 +83,8 @@ slice-final: slice-route
 
 # Hand-off views. One session a corner, so that each view keeps its own
 # clock-to-output, from constraints without a driving cell.
-SLICE_VIEW_RUN = $(call SLICE_RUN,write_views,6_views_$(1)) CORNERS=$(1) \
+SLICE_VIEW_PORTS = VIEW_PORT_INPUTS='stk_* blk_* trn_*' VIEW_PORT_OUTPUTS='psum_*'
+SLICE_VIEW_RUN = $(call SLICE_RUN,write_views,6_views_$(1)) CORNERS=$(1) $(SLICE_VIEW_PORTS) \
                  VIEW_SDC=$(ROOT)/constraints/bpu_slice.views.sdc VIEW_DIR=$(SLICE_VIEWS)
 
 slice-views: slice-final
@@ -101,7 +102,7 @@ SLICE_VIEWS := $(SLICE_WORK)/views
 # start before the slice is routed. Their clock latency differs from the
 # routed slice's, so the top is signed off on the hand-off views.
 SLICE_CTS_VIEWS := $(SLICE_WORK)/views_cts
-SLICE_CTS_VIEW_RUN = $(call SLICE_RUN,write_views,4_views_$(1)) CORNERS=$(1) VIEW_STAGE=4_cts \
+SLICE_CTS_VIEW_RUN = $(call SLICE_RUN,write_views,4_views_$(1)) CORNERS=$(1) VIEW_STAGE=4_cts $(SLICE_VIEW_PORTS) \
                      VIEW_SDC=$(ROOT)/constraints/bpu_slice.views.sdc VIEW_DIR=$(SLICE_CTS_VIEWS)
 
 .PHONY: slice-cts-views
@@ -187,12 +188,12 @@ else ifeq ($(SLICE_VIEW_SOURCE),cts)
 top-abstract: slice-cts-views
 	rm -rf $(TOP_WORK)/abstract.new
 	mkdir -p $(TOP_WORK)/abstract.new
-	cp $(addprefix $(SLICE_CTS_VIEWS)/bpu_slice,.lef _slow.lib _typical.lib _fast.lib) $(TOP_WORK)/abstract.new/
+	cp $(addprefix $(SLICE_CTS_VIEWS)/bpu_slice,.lef _slow.lib _typical.lib _fast.lib _slow.latency) $(TOP_WORK)/abstract.new/
 else
 top-abstract: slice-views
 	rm -rf $(TOP_WORK)/abstract.new
 	mkdir -p $(TOP_WORK)/abstract.new
-	cp $(addprefix $(SLICE_VIEWS)/bpu_slice,.lef .gds _slow.lib _typical.lib _fast.lib) $(TOP_WORK)/abstract.new/
+	cp $(addprefix $(SLICE_VIEWS)/bpu_slice,.lef .gds _slow.lib _typical.lib _fast.lib _slow.latency) $(TOP_WORK)/abstract.new/
 endif
 	mkdir -p $(TOP_VIEWS)
 	for file in $(TOP_WORK)/abstract.new/*; do \

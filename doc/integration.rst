@@ -5,7 +5,7 @@ Totnes-BPU integration notes
 1. Block
 ========
 
-Totnes-BPU is delivered as a hard macro of 293 x 310 um with signals on M1 to
+Totnes-BPU is delivered as a hard macro of 270 x 338 um with signals on M1 to
 M7 and supplies on M8 and M9. Its four slices are hardened once and placed four
 times, so the chip sees one top-level abstract. The ports, registers and
 ordering rules that the core must keep are given in the interface document

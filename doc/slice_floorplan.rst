@@ -7,11 +7,13 @@ Totnes-BPU slice floorplan
 
 The slice partition ``bpu_slice`` is laid out for 20 positions, the size
 chosen in the specification (Totnes-BPU specification, section 2). Its 20
-``fakeregfile_128x64`` weight macros stand in five columns of four, turned MY
-so that their pins face the east edge, which faces the spine. Each column has
-a logic strip on its pin side. The three ``fakeregfile_64x64`` index-store
-macros are stacked at the north end of the east strip with their pins facing
-west, and the slice pins sit on the east edge at the south end. Signals are
+``fakeregfile_128x64`` weight macros stand in five columns of four against
+the north edge of the core, turned MY so that their pins face the east edge,
+which faces the spine. Each column has a logic strip on its pin side, and a
+band below the columns holds the per-slot adds and the partial-sum
+registers. The three ``fakeregfile_64x64`` index-store macros are stacked at
+the north end of the east strip with their pins facing west, and the slice
+pins sit on the east edge at the south end. Signals are
 routed on M2 to M6, and the supplies leave the slice on M6.
 
 Column 0 holds positions 0 to 3 and stands next to the east strip. Column 4
@@ -22,8 +24,9 @@ south end.
 ==========
 
 The core is sized for 54% utilization of the netlist cells and the macros at
-the floorplan stage, with the core height set by the macro columns. The
-derivation is given in the table below.
+the floorplan stage. Its height is set by the macro columns and a band for
+the per-slot adds, and its width by the area, so that the top meets about 4
+wide by 5 high. The derivation is given in the table below.
 
 =====================================  ======================  ==========================
 Item                                   Value                   Source
@@ -36,37 +39,41 @@ weight macros                          5,617.9 um2             20 x 8.36 x 33.6 
 index-store macros                     702.2 um2               3 x 8.36 x 28.0 um
 cells and macros                       8,731.6 um2
 core area at 54%                       16,169.6 um2            8,731.6 / 0.54
-core height                            135.00 um               500 rows, column 134.4 um
-core width                             119.826 um              16,169.6 / 135, 2,219 sites
-die                                    121.986 x 137.160 um    core and 1.08 um a side
+core height                            149.04 um               552 rows, column 134.4 um
+core width                             108.54 um               16,169.6 / 149.04, 2,010 sites
+die                                    110.70 x 151.20 um      core and 1.08 um a side
 =====================================  ======================  ==========================
 
-The utilization is 53.98% on these figures, 54.9% with the 5,091 tap and
-endcap cells and 56.6% after placement, where repair has added buffers. Note
-that the outline is 24 um wider than the 98 um planned for 16 positions, so
-the die width of the top level follows from it.
+The utilization is 53.98% on these figures. The die measures 16,737.8 um2,
+within the 16,800 um2 of the limits. The first full layout used a
+119.826 x 135.0 um core of the same area, which made the top 0.95 wide for
+each unit of height. The reshaped core is 11 um narrower and 14 um taller, so
+the slice's spine-facing edge grows to 151.2 um and two slices, the 48 um
+spine, the 12 um channel and the 22 um north band give a 270 x 338 um die.
 
 3. Columns and strips
 =====================
 
-Columns stand 19.386 um apart, a macro width and an 11 um strip rounded up to
-the site grid. Every macro has a 2 um halo, in which no row is cut, and its y
-position is a multiple of the 0.048 um M4 pitch, so that every macro pin is on
-an M4 track. The column positions are given in the table below.
+Columns stand 18.36 um apart, a macro width and a 10 um strip on the site
+grid. Every macro has a 2 um halo, in which no row is cut, and its y position
+is a multiple of the 0.048 um M4 pitch, so that every macro pin is on an M4
+track. The column positions are given in the table below.
 
 ======  ===========  ================  ===================
 Column  Positions    Macro x (um)      Fence x (um)
 ======  ===========  ================  ===================
-0       0 to 3       78.624            88.992 to 92.448
-1       4 to 7       59.238            69.606 to 73.062
-2       8 to 11      39.852            50.220 to 53.676
-3       12 to 15     20.466            30.834 to 34.290
+0       0 to 3       74.520            84.888 to 88.344
+1       4 to 7       56.160            66.528 to 69.984
+2       8 to 11      37.800            48.168 to 51.624
+3       12 to 15     19.440            29.808 to 33.264
 4       16 to 19     1.080             11.448 to 14.904
 ======  ===========  ================  ===================
 
-The macros of a column sit at y = 1.344, 34.944, 68.544 and 102.144 um. The
-index-store macros sit at x = 112.536 um and y = 51.744, 79.744 and
-107.744 um, which leaves the east strip 33.9 um wide.
+The macros of a column sit at y = 15.696, 49.296, 82.896 and 116.496 um, so
+the columns end 0.024 um below the north edge of the core and leave a
+14.6 um band at the south end. The index-store macros sit at x = 101.25 um
+and y = 66.096, 94.096 and 122.096 um, which leaves the east strip 26.7 um
+wide.
 
 4. Placement
 ============
@@ -90,8 +97,10 @@ The last run moved cells 1.7 um on average and 48 um at most.
 5. Pins
 =======
 
-The 410 slice pins are on M4 at the east edge, every second track from
-y = 2.028 um to 41.292 um, which keeps them clear of the index store. They are
+The 410 slice pins are on M4 at the east edge, every third track from
+y = 2.028 um to 60.924 um, which keeps them clear of the index store. Every
+third track leaves two free tracks between pins, so that the top's cells
+near the slice pins are spread over 59 um of the edge. They are
 grouped from south to north as follows: ``psum_value``, ``scan_out``,
 ``clk``, ``rst``, ``init_*``, ``test_mode``, ``scan_en``, ``scan_in``,
 ``blk_*``, ``trn_*`` and ``stk_entry``, each bus in bit order. The pins are

@@ -308,8 +308,12 @@ The last scan chain holds the ``hclk`` flip-flops, so ``scan_in[15]`` and
 
 The slice's budgets come from the F2 and F4 paths. In F2 the spine spends about
 0.40 ns from the stack register's clock to the slice edge, and the slice has
-1.25 - 0.04 - 0.40 - 0.05 = 0.76 ns for two XOR levels, the row mux, up to
-100 um of wire to the farthest macro and the macro's 50 ps setup. In F4 the
+1.25 - 0.04 - 0.40 - 0.05 = 0.76 ns for two XOR levels, the row mux, the wire
+to the farthest macro and the macro's 50 ps setup. On the 110.7 x 151.2 um
+outline the farthest address pins (position 19, at the north-west corner) are
+about 180 um of Manhattan wire from the stack pins, some 55 to 70 ps when
+buffered, so three gate levels, the wire and the setup take about 0.30 ns of
+the 0.76 ns. In F4 the
 slice's output register and its wire to the edge take about 0.40 ns, leaving
 the spine 0.81 ns for the F5 add and select. The slice's budgets are given in
 the table below.
@@ -328,32 +332,35 @@ Ports                            Input delay (max)  Output delay (max)
 8.1 Slice
 ---------
 
-The slice is 121.986 um wide by 137.16 um high. Its 20 weight macros stand in
-five columns of four, 4 x 33.6 = 134.4 um high, pins toward the spine-facing
-edge. Each column has a logic strip on its pin side for its row hash, sign and
-column sums, so 80 bits per column cross the slice rather than 256. The strip
-next to the spine edge holds the per-slot adds, the output registers and the
-three index-store macros. In its own frame the slice has its pins on the east
-edge, grouped toward the south end, so that the four instances present their
-pins near the die's centre.
+The slice is 110.7 um wide by 151.2 um high. Its 20 weight macros stand in
+five columns of four, 4 x 33.6 = 134.4 um high, against the north edge of the
+core, pins toward the spine-facing edge. Each column has a logic strip on its
+pin side for its row hash, sign and column sums, so 80 bits per column cross
+the slice rather than 256. The 14.6 um band below the columns holds the
+per-slot adds and the partial-sum registers, next to the partial-sum pins. The
+strip next to the spine edge holds the three index-store macros at its north
+end and the stack-entry logic below them. In its own frame the slice has its
+pins on the east edge, grouped toward the south end, so that the four
+instances present their pins near the die's centre.
 
 The outline follows from 54% utilization of the cells and macros at the
-floorplan stage, with the core height set by the macro columns at 135 um (500
-rows). Cells and macros take 8,731.6 um2, so the core is 16,169.6 / 135 =
-119.8 um wide, and the die adds 1.08 um a side. The derivation is given in
-full in the slice floorplan document (Totnes-BPU slice floorplan, section 2).
+floorplan stage. Cells and macros take 8,731.6 um2, which needs a core of
+16,169.6 um2. The core is made 149.04 um (552 rows) high, so that the macro
+columns leave the south band, and 16,169.6 / 149.04 = 108.5 um wide, rounded
+up to 108.54 um on the site grid. The die adds 1.08 um a side and measures
+16,737.8 um2. The derivation is given in full in the slice floorplan document
+(Totnes-BPU slice floorplan, section 2).
 
 8.2 Die
 -------
 
-The die is 293 um wide by 310 um high. The slices sit in two columns on either
-side of a 48 um spine. The north pair (``u_slice0`` on the west in R0,
-``u_slice1`` on the east in MY) and the south pair (``u_slice2`` in MX,
-``u_slice3`` in R180) are mirrored about the spine and about a 12 um east-west
-channel. The width is 122 + 48 + 122 = 292 um and the height
-137.16 + 12 + 137.16 + 22 = 308.3 um, both rounded up to the grid. At 20
-positions the aspect is 0.95 rather than the 0.8 of the plan at 16 positions,
-because the fifth macro column widens each slice by about 24 um.
+The die is 270 um wide by 338 um high, an aspect of 0.80. The slices sit in
+two columns on either side of a 48 um spine. The north pair (``u_slice0`` on
+the west in R0, ``u_slice1`` on the east in MY) and the south pair
+(``u_slice2`` in MX, ``u_slice3`` in R180) are mirrored about the spine and
+about a 12 um east-west channel. The width is 110.7 + 48 + 110.7 = 269.4 um
+and the height 151.2 + 12 + 151.2 + 22 = 336.4 um, both rounded up to the
+grid.
 
 A 22 um band along the north edge holds the 20 x 20 um droop-monitor keep-out
 at the north-east corner, with placement and routing blockages on M1 to M7,
@@ -374,14 +381,14 @@ in its own run, and the top balances against its clock-pin latency.
 
 The RTL is frozen at commit 9196916. Later changes to the logic are ECOs on
 the frozen layout. At that commit the slice synthesizes to 16,698 cells,
-within 0.1% of the 16,684 from which its outline was derived, so the outline
-of section 8.1 stands: 54% utilization of 8,731.6 um2 of cells and macros
-gives a 119.826 x 135.0 um core and a 121.986 x 137.16 um die. The spine
-synthesizes to 22,707 cells after the F5 margin change, and the top places
-and routes without overflow in the 48 um spine of section 8.2, so the die
-stays 293 x 310 um: two slices and the spine across (122 + 48 + 122 um) and
-two slices, the channel and the north band up (137.16 + 12 + 137.16 + 22 um),
-rounded up to the grid.
+within 0.1% of the 16,684 from which its outline was derived, so the core area
+of section 8.1 stands: 54% utilization of 8,731.6 um2 of cells and macros.
+The first full layout used a 119.826 x 135.0 um core, which made the die
+293 x 310 um (aspect 0.95). The core was then reshaped to 108.54 x 149.04 um
+at the same area, so that the die meets about 4 wide by 5 high. The spine
+synthesizes to 22,707 cells after the F5 margin change. On the first outline
+the top placed and routed without global-routing overflow in its 48 um spine,
+which the reshaped die keeps.
 
 9. Power
 ========

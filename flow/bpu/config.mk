@@ -56,12 +56,13 @@ export ASAP7_USE_VT       = LVT RVT SLVT
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Two slice columns of 121.986 um around the 48 um spine need 291.972 um, and
+# Two slice columns of 110.7 um around the 48 um spine need 269.4 um, and
 # place_macro keeps the slices inside the core, which starts one site in. The
-# width is rounded up to 293 um. Two rows of 137.16 um with the 12 um channel
-# and the 22 um north band need 308.32 um, rounded up to 310 um.
-export DIE_AREA            = 0 0 293 310
-export CORE_AREA           = 0.054 0.270 292.946 309.690
+# width is rounded up to 270 um. Two rows of 151.2 um with the 12 um channel
+# and the 22 um north band need 336.4 um, rounded up to 338 um, which gives
+# an aspect of 0.80.
+export DIE_AREA            = 0 0 270 338
+export CORE_AREA           = 0.054 0.270 269.946 337.690
 export MAX_ROUTING_LAYER   = M7
 
 export POST_FLOORPLAN_TCL  = $(BPU_FLOW)/floorplan.tcl
@@ -117,7 +118,7 @@ export SLICE_TRUNK_DELAY      = BUFx4_ASAP7_75t_L
 export SLICE_TRUNK_STEP_PS    = 35
 export SLICE_TRUNK_TOLERANCE_PS = 20
 export SLICE_TRUNK_CORNER     = slow
-export SLICE_TRUNK_LIB        = $(SLICE_VIEWS)/bpu_slice_slow.lib
+export SLICE_TRUNK_LATENCY    = $(SLICE_VIEWS)/bpu_slice_slow.latency
 export BPU_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
 

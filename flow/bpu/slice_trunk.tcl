@@ -4,8 +4,10 @@
 # ----------------------------------------------------------------------------
 # The slices' clock pins, taken off before the tree, are driven from the
 # clock port by a trunk of two buffers: one at the port and one at the centre
-# of the slice pins. The trunk's arrival plus the slice view's clock-pin
-# latency must meet the mean arrival at the spine's registers. The side that
+# of the slice pins. The trunk's arrival plus the clock latency of the
+# slice's partial-sum registers must meet the mean arrival at the spine's
+# registers, because the partial sums into the F5 add are the top's tightest
+# paths. The side that
 # arrives early gets delay buffers: the trunk between its two buffers, or the
 # register tree between the port and its root.
 source /opt/signoff/sdc.tcl
@@ -27,24 +29,19 @@ proc new_buffer {master name input output x y} {
   return $inst
 }
 
-# Clock-pin latency of the slice view, midway between its early and late
-# values, in seconds
-proc slice_latency {lib_file} {
-  set channel [open $lib_file]
+# Clock latency of the slice's partial-sum registers, in seconds, from the
+# file that the slice's view step writes beside its Liberty view
+proc slice_latency {file} {
+  if {![file exists $file]} {
+    utl::error FLW 982 "No port-register latency file $file"
+  }
+  set channel [open $file]
   set text [read $channel]
   close $channel
-  set values {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    if {![regexp "timing_type : $type;\[^\}\]*cell_rise\[^\}\]*values\\(\"(\[0-9.\]+)\"\\)" $text -> value]} {
-      utl::error FLW 982 "No $type rise arc in $lib_file"
-    }
-    lappend values $value
+  if {![regexp -line {^launch\s+\d+\s+([0-9.]+)} $text -> mean]} {
+    utl::error FLW 985 "No launch line in $file"
   }
-  if {![regexp {time_unit\s*:\s*"1([a-z]+)"} $text -> unit]} {
-    utl::error FLW 985 "No time unit in $lib_file"
-  }
-  set scale [dict get {ps 1e-12 ns 1e-9} $unit]
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0 * $scale}]
+  return [expr {$mean * 1e-12}]
 }
 
 # ============================================================================
@@ -77,7 +74,7 @@ foreach record $::bpu_slice_clocks {
 # ============================================================================
 # Balance
 # ============================================================================
-set latency   [slice_latency $::env(SLICE_TRUNK_LIB)]
+set latency   [slice_latency $::env(SLICE_TRUNK_LATENCY)]
 set step      [expr {$::env(SLICE_TRUNK_STEP_PS) * 1e-12}]
 set tolerance [expr {$::env(SLICE_TRUNK_TOLERANCE_PS) * 1e-12}]
 set inserted  0

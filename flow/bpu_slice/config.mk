@@ -52,9 +52,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ============================================================================
 # Outline from 54% utilization of cells and macros over the core at 20
-# positions, derived in the slice floorplan notes
-export DIE_AREA  = 0 0 121.986 137.160
-export CORE_AREA = 1.080 1.080 120.906 136.080
+# positions, at about 4 wide by 5 high for the top, derived in the slice
+# floorplan notes
+export DIE_AREA  = 0 0 110.700 151.200
+export CORE_AREA = 1.080 1.080 109.620 150.120
 
 export MACRO_PLACEMENT_TCL = $(SLICE_FLOW)/macro_place.tcl
 export IO_CONSTRAINTS      = $(SLICE_FLOW)/pins.tcl
@@ -64,10 +65,11 @@ export POST_FLOORPLAN_TCL  = $(FLOW_SHARED)/scan_swap.tcl
 export SLICE_WEIGHT_MACRO = fakeregfile_128x64
 export SLICE_STORE_MACRO  = fakeregfile_64x64
 export SLICE_COLUMN_DEPTH = 4
-export SLICE_STRIP_WIDTH  = 11.0
+export SLICE_STRIP_WIDTH  = 10.0
 export SLICE_PIN_SOUTH    = 2.0
-export SLICE_PIN_STEP     = 2
+export SLICE_PIN_STEP     = 3
 export SLICE_FENCE_WIDTH  = 3.5
+export SLICE_COLUMN_REGISTERS = f4_column_sum
 
 # The macros are placed by script. The macro placer then only checks them,
 # and it rejects a halo that crosses the core edge, so the halo it sees is 0.

@@ -47,8 +47,11 @@ set store_height  [[[lindex $stores 0] getMaster] getHeight]
 set strip_width   [expr {round($::env(SLICE_STRIP_WIDTH) * $dbu)}]
 set column_pitch  [snap [expr {$weight_width + $strip_width + $site_grid - 1}] $site_grid]
 
+# The columns stand against the north edge of the core. The band left at the
+# south end holds the per-slot adds and the partial-sum registers, next to
+# the partial-sum pins.
 set column_height [expr {$depth * $weight_height}]
-set column_bottom [snap [expr {[$core yMin] + ([$core dy] - $column_height) / 2}] $track_grid]
+set column_bottom [snap [expr {[$core yMax] - $column_height}] $track_grid]
 set column_top    [expr {$column_bottom + $column_height}]
 
 # ============================================================================
@@ -93,7 +96,10 @@ foreach inst $stores {
 # its strip next to the macro pins, and the rest of the strip stays free for
 # the column sums. Left free, the placer put the taken-bit flops next to the
 # stack pins, 80 um from the column sums they feed, and missed 800 MHz by
-# 206 ps. The fences hold for placement only.
+# 206 ps. The column-sum registers join their column's fence, because the
+# placer otherwise pulls them into the south band beside the per-slot adds,
+# 110 um from the taken bits (35 ps short at placement). The fences hold for
+# placement only.
 set halo        [expr {round($::env(SLICE_MACRO_HALO) * $dbu)}]
 set fence_width [snap [expr {$::env(SLICE_FENCE_WIDTH) * $dbu}] $site_grid]
 for {set column 0} {$column < $columns} {incr column} {
@@ -105,7 +111,7 @@ for {set column 0} {$column < $columns} {incr column} {
   odb::dbBox_create $region $west [$core yMin] $east [$core yMax]
   set group [odb::dbGroup_create $region "column_$column"]
 
-  set prefixes {}
+  set prefixes [list "$::env(SLICE_COLUMN_REGISTERS)\\\[$column\\\]"]
   for {set row 0} {$row < $depth} {incr row} {
     set index [expr {$column * $depth + $row}]
     if {$index < [llength $weights]} {

@@ -31,3 +31,49 @@ write_timing_model $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
 if {[env_var_equals VIEW_LEF 1]} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
 }
+
+# ============================================================================
+# Port-register latency
+# ============================================================================
+# The top balances its trunk on the clock latency of the registers that
+# launch the partial sums and capture the stack, which the Liberty view
+# folds into its arcs. The count, mean, least and greatest of each set are
+# written in ps.
+if {[info exists ::env(VIEW_PORT_INPUTS)]} {
+  source /opt/signoff/sdc.tcl
+  set registers {}
+  foreach inst [all_registers -cells] {
+    dict set registers [get_full_name $inst] 1
+  }
+  set corner [lindex $::env(CORNERS) 0]
+  sta::worst_slack_cmd max
+
+  set sets [dict create \
+    launch  [get_fanin -to [get_ports $::env(VIEW_PORT_OUTPUTS)] -flat -startpoints_only -only_cells] \
+    capture [get_fanout -from [get_ports $::env(VIEW_PORT_INPUTS)] -flat -endpoints_only -only_cells]]
+  set channel [open $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.latency w]
+  dict for {name insts} $sets {
+    set times {}
+    foreach inst $insts {
+      if {![dict exists $registers [get_full_name $inst]]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $inst -filter "is_clock==1"] {
+        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+        if {[dict exists $arrival clk $corner]} {
+          lappend times [expr {[dict get $arrival clk $corner] * 1e12}]
+        }
+      }
+    }
+    if {[llength $times] == 0} {
+      utl::error FLW 972 "No $name registers at the ports of $::env(DESIGN_NAME)"
+    }
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    puts $channel [format "%s %d %.1f %.1f %.1f" $name [llength $times] $mean $least $most]
+    utl::info FLW 973 [format "%s registers: %d, latency %.1f ps mean, %.1f to %.1f ps at %s" \
+      $name [llength $times] $mean $least $most $corner]
+  }
+  close $channel
+}
