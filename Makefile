@@ -245,12 +245,40 @@ top-place-image: top-place
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui $(ROOT)/flow/scripts/layout_image.tcl
 
 # Sign-off feed points under the top's bumps, from the M9 straps that the
-# grid puts down at floorplan
-.PHONY: bump-sources
+# grid puts down at floorplan. The check writes them again from the final
+# layout and fails where the committed file differs.
+BUMP_SOURCES   = BUMP_LAYER=M9 BUMP_PITCH_UM=40 BUMP_SIZE_UM=16 BUMP_STEP_UM=4 \
+                 openroad -exit -no_splash $(ROOT)/scripts/bump_sources.tcl
+BUMP_REFERENCE = $(ROOT)/signoff/bpu.bumps.toml
+
+.PHONY: bump-sources check-bump-sources test-bump-sources
 bump-sources:
-	BUMP_ODB=$(TOP_RESULTS)/$(or $(STAGE),2_floorplan).odb BUMP_LAYER=M9 BUMP_PITCH_UM=40 \
-	  BUMP_SIZE_UM=16 BUMP_STEP_UM=4 BUMP_TOML=$(ROOT)/signoff/bpu.bumps.toml \
-	  openroad -exit -no_splash $(ROOT)/scripts/bump_sources.tcl
+	BUMP_ODB=$(TOP_RESULTS)/$(or $(STAGE),2_floorplan).odb BUMP_TOML=$(ROOT)/signoff/bpu.bumps.toml \
+	  $(BUMP_SOURCES)
+
+check-bump-sources:
+	@test -f $(BUMP_REFERENCE) || { echo "FAIL: no bump sources $(BUMP_REFERENCE)"; exit 1; }
+	mkdir -p $(ROOT)/build/bumps
+	rm -f $(ROOT)/build/bumps/bpu.bumps.toml
+	BUMP_ODB=$(TOP_RESULTS)/$(or $(STAGE),6_final).odb BUMP_TOML=$(ROOT)/build/bumps/bpu.bumps.toml \
+	  $(BUMP_SOURCES)
+	@if cmp -s $(ROOT)/build/bumps/bpu.bumps.toml $(BUMP_REFERENCE); then \
+	  echo "pass: bump sources match the layout"; \
+	else \
+	  echo "FAIL: $(BUMP_REFERENCE) differs from the sources of the layout (make bump-sources)"; exit 1; \
+	fi
+
+# The sources of the first 293 x 310 um die must not pass on the current one
+test-bump-sources:
+	@mkdir -p $(ROOT)/build/bumps
+	@if $(MAKE) --no-print-directory check-bump-sources \
+	     BUMP_REFERENCE=$(ROOT)/tests/cases/bumps_first_outline.toml > $(ROOT)/build/bumps/test.log 2>&1; then \
+	  echo "FAIL: bump sources of another die passed"; exit 1; \
+	elif grep -q "^FAIL: .* differs" $(ROOT)/build/bumps/test.log; then \
+	  echo "pass: bump sources of another die rejected"; \
+	else \
+	  cat $(ROOT)/build/bumps/test.log; echo "FAIL: the check did not run"; exit 1; \
+	fi
 
 # ============================================================================
 # Floorplan and scan targets

@@ -54,8 +54,8 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
    * - D7
      - Four-high macro columns fix the slice at 137 um, so a 30 um spine gives an aspect of 0.74 against 0.80.
      - medium
-     - The spine is widened to 48 um. At the chosen 20 positions a fifth column widens the die to 293 um, an aspect of 0.95.
-     - floorplan check (``scripts/check_floorplan.tcl``)
+     - The spine is widened to 48 um. At the chosen 20 positions a fifth column first widened the die to 293 x 310 um (0.95). The slice core was then reshaped at the same area to 108.54 x 149.04 um, four-high columns against the north edge and a 14.6 um band below them, so the die is 270 x 338 um, an aspect of 0.80.
+     - floorplan check (``scripts/check_floorplan.tcl``); sign-off ``lock`` with the outline limits (die area and aspect)
    * - R1
      - A queued training waits behind another one and then reads the index store after a reissued tag has overwritten its row, training the wrong weights with the old outcome.
      - high
@@ -82,6 +82,51 @@ the test or run that covers it. Bench runs are named by their ``+test`` value.
      - ``pred_taken`` is one-hot at the first predicted-taken slot (mask 0xFF with slots 2 and 5 taken gives 0x04).
      - bench ``random`` runs, which compare every bit with the reference model
 
+The reshaped outline was read against the requirements by a reader who had
+no part in it, with the changed sections of the specification and the slice
+floorplan notes. The table below gives the faults that it showed and what
+followed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - The committed bump sources were generated on the 293 x 310 um die. One VSS column lies at x = 284.1 um, outside the 270 um die, and no source lies above y = 306 um, so the top's IR figure would not describe the die.
+     - medium
+     - The sources are generated again from the new top floorplan, and ``make signoff`` fails when the committed file differs from one generated on the layout that it signs off.
+     - ``make signoff`` (bump-source step)
+   * - O2
+     - The specification claimed that the top placed and routed without overflow on the reshaped die, for which no run existed.
+     - medium
+     - The claim now names the first outline. Runs of the reshaped die are recorded in the run records.
+     - run records
+   * - O3
+     - The integration notes and the README gave the old 293 x 310 um outline.
+     - medium
+     - Both give 270 x 338 um.
+     - none (document)
+   * - O4
+     - The F2 budget allowed 100 um of wire to the farthest macro, but the stack pins are about 176 to 179 um from the address pins of position 19, and the row logic's path to the third index store is about 254 um.
+     - low
+     - The budget is restated with 180 um, about 55 to 70 ps buffered. F2 still needs only about 0.30 ns of its 0.76 ns.
+     - slice sign-off ``slack``
+   * - O5
+     - Pins every third track move the farthest partial-sum pin 4.9 um further from the F5 add, about 2 ps on the top's tightest path.
+     - low
+     - None. The wider step spreads the top's cells at the slice pins, where the first routed top had most of its markers, which outweighs 2 ps.
+     - top sign-off ``slack``
+   * - O6
+     - The floorplan notes gave 53.95% utilization, where the figures give 53.98%.
+     - low
+     - Corrected.
+     - none (document)
+
 2. Cases found sound
 ====================
 
@@ -90,4 +135,12 @@ the five-cycle stack visibility with no slack cycle, the six-cycle latency,
 port conflicts on every macro in normal traffic, the training slot's alignment
 with F2, the set-only writes of the bias detector, the slice pin counts on the
 spine-facing edge, the AHB-Lite pins in the 12 um channel, and the F2, F3, F5
-and F6 stage delays at SS on paper.
+and F6 stage delays at SS on paper. The review of the reshaped outline found
+these sound: the die areas and aspect against the limits (slice 16,737.8 um2,
+die 91,260 um2 at 0.799), the spine of 48.006 um, the channel of 11.928 um and
+the north band of 22.064 um, the keep-out's 2.064 um clearance over the north
+slices, the 410 pins from 2.028 to 60.924 um and 5.17 um below the first
+index store, the pin order in all four orientations, the column, store and
+fence positions, the fill of the fences (47%) and free strips (60%), the
+south band's room for the per-slot adds, and the F4 and stack-pin wire
+lengths.

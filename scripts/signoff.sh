@@ -58,12 +58,14 @@ step scan-top        make scan-shift-top
 step xcheck          make xcheck
 step layout-slice    make check-layout-slice
 step layout-top      make check-layout-top
+step bump-sources    make check-bump-sources
 
 # Each own check on its bad inputs, which it must fail
 step test-flat       make test-flat-timing
 step test-scan       make test-scan-shift
 step test-xcheck     make test-xcheck
 step test-layout     make test-check-layout
+step test-bumps      make test-bump-sources
 
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]
