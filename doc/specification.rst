@@ -409,3 +409,10 @@ into bit 6 of its row index. The taken bit already reaches every slice on
 ``stk_entry``, so the pins and the outline stay. Spare gates (XOR2, XNOR2, NAND2,
 NOR2, INV, BUF) are placed beside each column's index logic from the first
 layout for that change.
+
+The fix is the parameter ``FOLD_TAKEN`` of ``bpu_slice_position``, 1 in the
+ECO and 0 in the frozen design. The taken bit t of the entry at position
+s x ``POSITIONS`` + p enters bit 6 alone of that position's row
+(address part ^ fold7(hash) ^ {t, 6'b0}), so the two directions of one branch
+at one position read rows 64 apart and no longer train each other's weight.
+The reference model and the testbench carry the same switch.

@@ -621,3 +621,44 @@ slice         100% (109 of 109)    100% (20 of 20)
   reset once, at the start. Resets during traffic and test mode are not run
   in four states.
 * Only one bad case exists, in the ``clk`` domain.
+
+9. Aliasing ECO
+===============
+
+The ECO's RTL, reference model and testbench changes are patches in
+``eco/``, which ``make eco-sources`` applies to a copy under
+``build/eco``, so the frozen files keep their behaviour. The switch is the
+parameter ``FOLD_TAKEN`` of ``bpu_slice_position`` and of the reference
+model, 1 in the copy.
+
+The directed slice bench ``tb/bpu_alias_tb.sv`` presents, for every position
+of every slice key, two histories that differ in one taken bit. It compares
+each position's read row and the partial sums with the reference model. The
+changed position must read one row in the frozen design and rows that differ
+in bit 6 alone with the fix. ``make eco-directed`` runs it on both, and
+``make test-eco-directed`` runs its two bad cases in ``tests/cases/`` (a fold
+into bit 5, and the frozen RTL against the ECO expectation), which it must
+fail. ``make test-eco-sources`` checks that a patch that no longer applies
+stops the copy.
+
+The results on the sources of commit 9196916 (``ECO_BASE=9196916``) are given
+in the table below.
+
+==============================================  ==========================================
+Run                                             Result
+==============================================  ==========================================
+``make eco-directed``, frozen RTL               pass, 80 cases, one row shared in all 80
+``make eco-directed``, ECO RTL                  pass, 80 cases, rows split on bit 6 in all
+``make test-eco-directed``                      both bad cases fail as required
+``make eco-xcheck``                             pass
+slice ``bench``, ``coverage``, ``mutants``      12 runs pass, 100% lines and branches,
+                                                mutants 30 of 30 and 16 of 20
+top ``bench``, ``coverage``, ``mutants``        12 runs pass, 100% lines and branches,
+                                                mutants 29 of 30 and 17 of 20
+==============================================  ==========================================
+
+The ECO bench and model against the frozen position file fail 7 of the 12
+runs, so the bench sees the fold. No mutant was drawn on the new line. The
+ECO's sign-off configurations have no ``[files]`` or ``[frozen]`` table yet,
+because the layout ECO needs the signed-off database, and the top's ECO
+configuration still reads the frozen slice's views.
