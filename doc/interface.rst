@@ -58,8 +58,8 @@ Port                          Dir   Width  Clock   Function
 ``hrdata``                    out   32     hclk    AHB-Lite read data
 ``test_mode``                 in    1              test mode, 0 in functional operation
 ``scan_en``                   in    1              scan shift enable, 0 in functional operation
-``scan_in``                   in    16             scan chain inputs
-``scan_out``                  out   16             scan chain outputs
+``scan_in``                   in    16     clk     scan chain inputs, chain 15 on ``hclk``
+``scan_out``                  out   16     clk     scan chain outputs, chain 15 on ``hclk``
 ============================  ====  =====  ======  ===========================================
 
 Every output is driven from a register, except the scan outputs, which come
@@ -147,7 +147,9 @@ every cycle except the one that completes a read with OKAY.
 ``test_mode`` and ``scan_en`` are 0 in functional operation. In scan shift both
 are 1, both clocks run at 100 MHz, and every flip-flop is on one of the 16
 chains from ``scan_in[i]`` to ``scan_out[i]``. A chain holds flip-flops of one
-clock only. In the RTL the chains are not yet stitched and ``scan_out`` is 0.
+clock only. Chains 0 to 14 are on ``clk`` and hold 688 or 689 flip-flops each,
+and chain 15 is on ``hclk`` and holds 72, so a full shift takes 689 cycles. In
+the RTL the chains are not yet stitched and ``scan_out`` is 0.
 
 3. Registers
 ============

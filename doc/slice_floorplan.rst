@@ -44,7 +44,7 @@ core width                             108.54 um               16,169.6 / 149.04
 die                                    110.70 x 151.20 um      core and 1.08 um a side
 =====================================  ======================  ==========================
 
-The utilization is 53.98% on these figures. The die measures 16,737.8 um2,
+The utilization is 53.98% on these figures. The scan swap of the frozen netlist replaces 1,740 flops, 167 more than the count in the table, which adds 12.2 um2 (0.14% of the core). The die measures 16,737.8 um2,
 within the 16,800 um2 of the limits. The first full layout used a
 119.826 x 135.0 um core of the same area, which made the top 0.95 wide for
 each unit of height. The reshaped core is 11 um narrower and 14 um taller, so
@@ -130,14 +130,13 @@ cut pitch is set here.
 =======================
 
 After the floorplan every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of
-the same drive, with SE on ``scan_en``. After global placement the 1,573 scan
+the same drive, with SE on ``scan_en``. After global placement the 1,740 scan
 flops are ordered along serpentine bands from the south-east corner and split
-into two chains, from ``scan_in[0]`` and ``scan_in[1]`` to ``scan_out[0]`` and
-``scan_out[1]``, 786 and 787 flops long. The tie that the RTL left on each
-scan output is removed, and each scan port gets its own buffer. Because SDFH
-has only an inverted output, every chain inverts at each flop. No chain may
-end on the first stage of a synchronizer (``*stage1*``), and the slice has
-none.
+into three chains of 580, from ``scan_in[k]`` to ``scan_out[k]``. The tie that
+the RTL left on each scan output is removed, and each scan port gets its own
+buffer. Because SDFH has only an inverted output, every chain inverts at each
+flop. No chain may end on the first stage of a synchronizer (``*stage1*``),
+and the slice has none.
 
 Beside the row-index logic of each column (the mean place of the cells that
 drive its macros' read addresses) four each of XOR2, XNOR2, NAND2, NOR2, INV

@@ -138,8 +138,8 @@ Port                 Dir   Width         Stage  Function
 ``psum_value``       out   8 x 13        F4     partial sum per slot, slot 0 low, registered
 ``test_mode``        in    1                    test mode
 ``scan_en``          in    1                    scan shift enable
-``scan_in``          in    2                    scan chain inputs
-``scan_out``         out   2                    scan chain outputs
+``scan_in``          in    3                    scan chain inputs
+``scan_out``         out   3                    scan chain outputs
 ===================  ====  ============  =====  =============================================
 
 All inputs come from spine registers, and ``stk_entry`` straight from the stack
@@ -247,8 +247,8 @@ whose timing view is typical only.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en``
 are 1, both clocks run at 100 MHz and every register is on a chain. Chains
-never mix clocks, so no lock-up latch is needed. The top has 16 chains: two in
-each slice, seven in the spine on ``clk`` and one on ``hclk``.
+never mix clocks, so no lock-up latch is needed. The chains are given in
+section 6.6.
 
 6.3 Resets
 ----------
@@ -279,6 +279,35 @@ data have no reset. Address and write data load one ``hclk`` cycle before the
 request rises, and read data loads at the ``clk`` edge where the acknowledge
 rises, so each is stable whenever the other side reads it. Crossing paths are bounded with ``set_max_delay -ignore_clock_latency`` of
 one ``clk`` period, 1.25 ns.
+
+6.6 Scan chains
+---------------
+
+The plain flip-flops are replaced by their scan twins after the floorplan, and
+the chains are stitched after global placement. The flip-flops of each clock
+are ordered along a serpentine over the core and cut into that clock's
+chains. Each slice has three chains on ``clk``, from ``scan_in[k]`` to
+``scan_out[k]``.
+
+The top has the 16 chains given in the table below. Chain 3s + k starts with
+a segment of spine flip-flops, which ends at ``scan_in[k]`` of ``u_slice<s>``,
+and goes on through that slice's chain k to the top's ``scan_out[3s + k]``.
+The RTL ties the slices' scan inputs to 0 and leaves the top's scan inputs
+without a load, and the stitch replaces the ties.
+
+========  ======  ==========================================  ==============
+Chains    Clock   Route                                       Flip-flops
+========  ======  ==========================================  ==============
+0 to 11   clk     spine segment of 108 or 109, slice chain    688 or 689
+12 to 14  clk     spine                                       689
+15        hclk    spine                                       72
+========  ======  ==========================================  ==============
+
+The stitch counts each slice chain at 580 flip-flops (1,740 in three equal
+chains) and shares the spine's 3,366 ``clk`` flip-flops so that the 15
+``clk`` chains come out equally long. Every ``clk`` chain must hold at least
+90% of the longest, which sets the shift at 689 cycles. Chain 15 holds the 72
+``hclk`` flip-flops and is the one exception, because chains never mix clocks.
 
 7. Timing budgets
 =================
@@ -385,7 +414,9 @@ within 0.1% of the 16,684 from which its outline was derived, so the core area
 of section 8.1 stands: 54% utilization of 8,731.6 um2 of cells and macros.
 The first full layout used a 119.826 x 135.0 um core, which made the die
 293 x 310 um (aspect 0.95). The core was then reshaped to 108.54 x 149.04 um
-at the same area, so that the die meets about 4 wide by 5 high. The spine
+at the same area, so that the die meets about 4 wide by 5 high. At the reshape the slice's scan ports grew from two chains to three and the
+top's RTL ties the slices' scan inputs for the stitch (section 6.6), which
+changes no function. The spine
 synthesizes to 22,707 cells after the F5 margin change. On the first outline
 the top placed and routed without global-routing overflow in its 48 um spine,
 which the reshaped die keeps.

@@ -257,55 +257,47 @@ the cone.
 6.3 Results
 -----------
 
-The results below come from the slice's clock-tree database (``4_cts``) and
-from the top's placed database (``3_place``) with that slice netlist linked in.
-The spine holds 3,438 scan flops, 3,366 on ``clk`` and 72 on ``hclk``, and each
-slice holds 1,740. Every chain has its expected length, and its output follows
-its input at that lag with the parity of its trace. The chains of the top are
-given in the table below.
+Each slice has three chains of 580 flops. At the top, chain 3s + k runs a
+spine segment of 108 or 109 flops into chain k of ``u_slice<s>``, and the
+check adds a balance rule: every chain of a clock that has more than one chain
+must hold at least 90% of that clock's longest. The results on the placed
+databases (``3_3_place_gp``) of both levels, the top on slice views with three
+chains, are given in the table below.
 
-=========  ======  =====  ===================================  ======
-Chains     Clock   Flops  Route                                Parity
-=========  ======  =====  ===================================  ======
-0 to 7     clk     870    two in each of ``u_slice0`` to       even
-                          ``u_slice3``, in order
-8          clk     480    spine                                even
-9 to 14    clk     481    spine                                odd
-15         hclk    72     spine                                even
-=========  ======  =====  ===================================  ======
+=========  ======  ==========  ===================================
+Chains     Clock   Flops       Route
+=========  ======  ==========  ===================================
+0 to 8     clk     688         108 spine flops, then chain k of
+                               ``u_slice0`` to ``u_slice2``
+9 to 11    clk     689         109 spine flops, then ``u_slice3``
+12 to 14   clk     689         spine
+15         hclk    72          spine
+=========  ======  ==========  ===================================
 
-The run times of the two targets are given in the table below. Each runs on
-one thread, with OpenROAD on two while it writes the netlist.
-
-=====  ========  ======  =====  =========  ========
-Level  Database  Chains  Shift  Whole run  Result
-=====  ========  ======  =====  =========  ========
-slice  4_cts     2       5 s    18 s       all pass
-top    3_place   16      50 s   76 s       all pass
-=====  ========  ======  =====  =========  ========
-
-On the final databases (``6_final``) of both levels, with the top linked to
-the final slice netlist, every chain again had its expected length and
-passed: ``PASS: scan shift of bpu_slice, 2 chains, 1740 flops, 1756 cycles``
-and ``PASS: scan shift of bpu, 16 chains, 10398 flops, 1756 cycles``.
+The check printed ``pass: balance of clk: 15 chains of 688 to 689 flops,
+0.1% below the longest`` and ``PASS: scan shift of bpu, 16 chains, 10398
+flops, 1394 cycles``. The first layout's chains (870 in the slices, 480 and
+481 in the spine) fail the balance rule at 44.8%. The final databases of the
+reshaped layout are checked by ``make signoff``.
 
 6.4 Bad cases
 -------------
 
-``make test-scan-shift`` first requires the slice's own database to pass. It
-then writes two bad copies of that netlist with
-``tests/cases/scan_bad_netlist.py``, and it requires the check to fail on each
-with a failure from the shift itself, not only from the trace. The cases and
-their results on the ``4_cts`` netlist are given in the table below.
+``make test-scan-shift`` first requires each level's own database to pass. It
+then writes bad copies of the netlists with ``tests/cases/scan_bad_netlist.py``
+and requires the check to fail on each. The cases are given in the table
+below.
 
-=====  ======================================  ===========================================
-Case   Fault                                   Result
-=====  ======================================  ===========================================
-swap   SI nets of two flops ten places apart   traced 860 of 870, output follows after
-       on one chain exchanged                  860 cycles, 10 flops in a loop on no chain
-cut    SI of one flop left open                trace ends after 206 flops, X on
-                                               ``scan_out`` from cycle 870
-=====  ======================================  ===========================================
+======  =====  ==========================================  ==========================================
+Case    Level  Fault                                       Result
+======  =====  ==========================================  ==========================================
+swap    slice  SI nets of two flops ten places apart on    shift of the chain fails, 10 flops in a
+               one chain exchanged                         loop on no chain
+cut     slice  SI of one flop left open                    trace ends early, X on ``scan_out``
+move    slice  100 flops moved from one chain to another   balance fails (480 to 680 flops, 29.4%)
+bypass  top    a spine segment bypassed                    data emerges after 580 cycles, not 688
+cross   top    a chain's end joined to another port        trace ends at the wrong ``scan_out``
+======  =====  ==========================================  ==========================================
 
 6.5 Limits
 ----------
@@ -317,8 +309,9 @@ cut    SI of one flop left open                trace ends after 206 flops, X on
 * The expected lengths follow the stitch's own sharing rule. They show that
   the netlist holds the chains that the stitch meant to build, not that the
   rule is a good one.
-* No routed database existed when the check was written, so ``6_final`` has not
-  been run at either level.
+* The stitch counts each slice chain at ``SCAN_BLOCK_FLOPS`` (580), which is
+  typed into the top's settings. The check notes a traced slice chain of
+  another length, and the balance rule catches a large drift.
 
 7. Flat timing
 ==============

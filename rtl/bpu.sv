@@ -322,6 +322,8 @@ module bpu
   // --------------------------------------------------------------------------
   localparam int SLICE_STACK_BITS = POSITIONS * ENTRY_BITS;
 
+  logic [SLICES-1:0][2:0] slice_scan_in;
+
   bpu_slice u_slice0 (
     .clk        (clk),
     .rst        (rst),
@@ -338,8 +340,8 @@ module bpu
     .psum_value (psum_value[0]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[1:0]),
-    .scan_out   (scan_out[1:0])
+    .scan_in    (slice_scan_in[0]),
+    .scan_out   (scan_out[2:0])
   );
 
   bpu_slice u_slice1 (
@@ -358,8 +360,8 @@ module bpu
     .psum_value (psum_value[1]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[3:2]),
-    .scan_out   (scan_out[3:2])
+    .scan_in    (slice_scan_in[1]),
+    .scan_out   (scan_out[5:3])
   );
 
   bpu_slice u_slice2 (
@@ -378,8 +380,8 @@ module bpu
     .psum_value (psum_value[2]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[5:4]),
-    .scan_out   (scan_out[5:4])
+    .scan_in    (slice_scan_in[2]),
+    .scan_out   (scan_out[8:6])
   );
 
   bpu_slice u_slice3 (
@@ -398,20 +400,23 @@ module bpu
     .psum_value (psum_value[3]),
     .test_mode  (test_mode),
     .scan_en    (scan_en),
-    .scan_in    (scan_in[7:6]),
-    .scan_out   (scan_out[7:6])
+    .scan_in    (slice_scan_in[3]),
+    .scan_out   (scan_out[11:9])
   );
 
   // --------------------------------------------------------------------------
   // Unused inputs and spine scan
   // --------------------------------------------------------------------------
-  // The spine chains are stitched in the physical flow, so scan_in[15:8] has
-  // no load here and scan_out[15:8] is tied to 0.
+  // Chains are stitched in the physical flow, and chains 0 to 11 pass a
+  // segment of spine flops before they enter a slice. The slices' scan inputs
+  // are tied here for the stitch to drive, scan_in has no load and
+  // scan_out[15:12] is tied to 0.
   logic scan_unused;
   logic address_unused;
 
-  assign scan_unused    = ^scan_in[15:8];
-  assign address_unused = ^fetch_addr[4:0];
-  assign scan_out[15:8] = '0;
+  assign slice_scan_in   = '0;
+  assign scan_unused     = ^scan_in;
+  assign address_unused  = ^fetch_addr[4:0];
+  assign scan_out[15:12] = '0;
 
 endmodule

@@ -25,8 +25,8 @@ module bpu_slice
 
   input  logic                            test_mode,
   input  logic                            scan_en,
-  input  logic [1:0]                      scan_in,
-  output logic [1:0]                      scan_out
+  input  logic [2:0]                      scan_in,
+  output logic [2:0]                      scan_out
 );
 
   localparam int TERM_BITS   = 9;

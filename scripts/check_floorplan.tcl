@@ -23,7 +23,7 @@ set targets {
   }
   bpu_slice {
     top_layer        M6
-    chains           2
+    chains           3
     slvt_max_pct     32.0
     utilization_pct  {54.0 5.0}
   }

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
 # scan_shift.py
-# Scan chain trace and shift simulation of a level
+# Scan chain trace, balance and shift simulation of a level
 # ----------------------------------------------------------------------------
 import argparse
 import gzip
@@ -432,6 +432,21 @@ class Level:
             return "output", names
         return "input", names
 
+    # The block pin that drives a net through buffers and inverters, if any
+    def block_driver(self, net):
+        for _ in range(10000):
+            drivers = self.drivers.get(net, [])
+            if len(drivers) != 1 or drivers[0][0] == "port":
+                return None
+            name, pin, cell = drivers[0]
+            if cell in self.blocks:
+                return name, pin
+            library = self.cells.get(cell)
+            if library is None or not (library.is_buffer() or library.is_inverter()):
+                return None
+            net = self.pins[(name, library.inputs[0])]
+        return None
+
     # Follows buffers and inverters back to the net's source
     def source(self, net):
         parity = 0
@@ -464,6 +479,8 @@ class Chain:
         self.flops = []
         self.clocks = set()
         self.through = []
+        self.route = []
+        self.complete = False
         self.parity = 0
         self.length = 0
         self.expected = 0
@@ -519,6 +536,8 @@ def trace_module(level, inner_chains, scan_in_bits):
             if kind == "port":
                 if name != f"scan_out[{index}]":
                     chain.errors.append(f"ends at {name}")
+                else:
+                    chain.complete = True
                 break
             element = name if kind == "flop" else f"{name}/{detail}"
             if element in used:
@@ -529,6 +548,10 @@ def trace_module(level, inner_chains, scan_in_bits):
                 library = level.cells[detail]
                 chain.flops.append(name)
                 chain.length += 1
+                if chain.route and isinstance(chain.route[-1], int):
+                    chain.route[-1] += 1
+                else:
+                    chain.route.append(1)
                 chain.parity ^= library.parity
                 clock, clock_parity, problem = level.source(level.pins.get((name, library.clock)))
                 chain.clocks.add(clock if problem is None and not clock_parity else f"unknown ({problem or 'inverted'})")
@@ -541,6 +564,7 @@ def trace_module(level, inner_chains, scan_in_bits):
                 if inner.errors:
                     chain.errors.append(f"through {name}, whose chain {inner.index} is broken")
                 chain.through.append((name, inner.index))
+                chain.route.append(f"{name}/{inner.index}")
                 chain.length += inner.length
                 chain.expected += inner.expected
                 chain.parity ^= inner.parity
@@ -559,8 +583,10 @@ def trace_module(level, inner_chains, scan_in_bits):
 
 
 # The stitch shares each clock's flops out among its chains in the listed
-# order, each taking an even share of those left
-def expected_lengths(chains, flop_cells, level, stitched):
+# order, each taking an even share of those left. A chain whose scan output a
+# block drives counts the block's chain as block_flops long, and gets its
+# share less that from this level.
+def expected_lengths(chains, flop_cells, level, stitched, block_flops):
     counts = {}
     for name, cell in flop_cells.items():
         library = level.cells[cell]
@@ -571,19 +597,29 @@ def expected_lengths(chains, flop_cells, level, stitched):
     for index, clock in stitched:
         by_clock.setdefault(clock, []).append(index)
     for clock, indices in by_clock.items():
-        total = counts.get(clock, 0)
-        first = 0
+        weights = {}
+        for index in indices:
+            behind = level.block_driver(level.net(f"scan_out[{index}]"))
+            if behind is None:
+                weights[index] = 0
+            elif block_flops is None:
+                raise CheckError(f"chain {index} runs through {behind[0]}, and no --block-flops is given")
+            else:
+                weights[index] = block_flops
+        total = counts.get(clock, 0) + sum(weights.values())
         remaining = len(indices)
         for index in indices:
-            share = (total - first) // remaining
+            share = total // remaining
+            if share < weights[index]:
+                raise CheckError(f"chain {index}: a block chain of {weights[index]} flops is over its share of {share}")
             if index < len(chains):
-                chains[index].expected += share
-            first += share
+                chains[index].expected += share - weights[index]
+            total -= share
             remaining -= 1
     return counts
 
 
-def trace_level(levels, name, stitched_of, traced):
+def trace_level(levels, name, stitched_of, traced, block_flops=None):
     if name in traced:
         return traced[name]
     inner_chains = {}
@@ -596,7 +632,7 @@ def trace_level(levels, name, stitched_of, traced):
     chains, flop_cells, used = trace_module(level, inner_chains, abs(width[0] - width[1]) + 1)
     if name not in stitched_of:
         raise CheckError(f"no stitched chains given for {name}")
-    counts = expected_lengths(chains, flop_cells, level, stitched_of[name])
+    counts = expected_lengths(chains, flop_cells, level, stitched_of[name], block_flops)
     stitched = {index for index, _ in stitched_of[name]}
     for chain in chains:
         wanted = {clock for index, clock in stitched_of[name] if index == chain.index}
@@ -779,6 +815,9 @@ def main():
                         help="database (.odb) or netlist (.v) of the level, then of each block it holds")
     parser.add_argument("--chains", nargs=2, action="append", metavar=("MODULE", "CHAINS"), default=[],
                         help="SCAN_CHAINS of a module, INDEX:CLOCK ...")
+    parser.add_argument("--block-flops", type=int, help="SCAN_BLOCK_FLOPS, a block chain's length as the stitch counted it")
+    parser.add_argument("--balance", type=float, default=0.10,
+                        help="largest spread of one clock's chain lengths, as a fraction of the longest")
     parser.add_argument("--models", nargs="*", default=[], help="behavioural models of the macros")
     parser.add_argument("--liberty", required=True, help="folder of the kit's Liberty files")
     parser.add_argument("--work", required=True)
@@ -856,7 +895,7 @@ def check(arguments, work):
     blocks = {name: module for name, module in modules.items() if name != arguments.top}
     levels = {name: Level(module, cells, blocks) for name, module in modules.items()}
     traced = {}
-    chains, loose, counts, flops = trace_level(levels, arguments.top, stitched_of, traced)
+    chains, loose, counts, flops = trace_level(levels, arguments.top, stitched_of, traced, arguments.block_flops)
 
     # Trace
     failures = []
@@ -872,6 +911,13 @@ def check(arguments, work):
         failures.append(f"{len(loose)} flops of {arguments.top} on no chain, first {loose[0]}")
     for failure in failures:
         print(f"FAIL: {failure}")
+    cells_of = {instance: cell for cell, instance, _ in modules[arguments.top].instances}
+    for chain in chains:
+        for name, index in chain.through:
+            inner = traced[cells_of[name]][0][index]
+            if arguments.block_flops is not None and inner.length != arguments.block_flops:
+                print(f"note: {name} chain {index} holds {inner.length} flops, and the stitch "
+                      f"counted {arguments.block_flops}")
 
     # Shift cone
     cones = {}
@@ -907,7 +953,7 @@ def check(arguments, work):
         bad, first = compare(stimulus, samples, chain.index, chain.expected, parity) \
             if chain.expected else (1, None)
         found = measured(stimulus, samples, chain.index)
-        route = ", ".join(f"{name}/{index}" for name, index in chain.through) or "stitched here"
+        route = " + ".join(str(part) for part in chain.route) or "-"
         clocks = "/".join(sorted(chain.clocks)) or "-"
         verdict = "PASS" if not chain.errors and not bad else "FAIL"
         print(f"{chain.index:>5}  {clocks:<6} {chain.length:>6} {chain.expected:>8} "
@@ -921,6 +967,26 @@ def check(arguments, work):
                 if found else "no lag matches"
             failures.append(f"chain {chain.index} shift")
             print(f"FAIL: chain {chain.index} shift: {bad} bad samples, {seen}, {lag}")
+
+    # Balance of each clock's chains as traced. A clock with one chain has
+    # nothing to be balanced against.
+    print()
+    by_clock = {}
+    for chain in chains:
+        if chain.complete and len(chain.clocks) == 1:
+            by_clock.setdefault(next(iter(chain.clocks)), []).append(chain.length)
+    for clock, lengths in sorted(by_clock.items()):
+        if len(lengths) == 1:
+            print(f"note: balance of {clock}: one chain of {lengths[0]} flops, not compared")
+            continue
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        line = (f"balance of {clock}: {len(lengths)} chains of {min(lengths)} to {max(lengths)} flops, "
+                f"{100 * spread:.1f}% below the longest, limit {100 * arguments.balance:.0f}%")
+        if spread > arguments.balance:
+            failures.append(line)
+            print(f"FAIL: {line}")
+        else:
+            print(f"pass: {line}")
 
     total = sum(chain.length for chain in chains)
     if not failures:

@@ -43,10 +43,10 @@ lib  = { slow = "build/bpu_slice/views/bpu_slice_slow.lib", typical = "build/bpu
 # Scan
 # ============================================================================
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the spine's chains stitched after synthesis"
+reason = "scan flops are swapped in and the chains stitched after synthesis, and the stitch drives the slices' scan inputs, which the RTL ties to 0 and which reach no slice state while scan_en is 0"
 
 # ============================================================================
 # Power

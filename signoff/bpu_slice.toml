@@ -65,4 +65,4 @@ load_ff = 10
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the two chains stitched after synthesis"
+reason = "scan flops are swapped in and the three chains stitched after synthesis"

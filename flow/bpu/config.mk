@@ -72,7 +72,8 @@ export PDN_TCL             = $(BPU_FLOW)/pdn.tcl
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
-# Chains 0 to 7 run through the slices as the RTL wires them. The spine's
+# Chains 0 to 11 begin with a segment of spine flops and go on through a
+# slice chain, which the stitch counts as SCAN_BLOCK_FLOPS long. The spine's
 # flops are swapped after the floorplan and stitched after global placement.
 export BPU_SCRIPTS      = $(BPU_ROOT)/flow/scripts
 export SCAN_SWAP        = DFFHQN SDFH
@@ -82,7 +83,8 @@ export SCAN_IN_PIN      = SI
 export SCAN_OUT_PIN     = QN
 export SCAN_IN_PORT     = scan_in
 export SCAN_OUT_PORT    = scan_out
-export SCAN_CHAINS      = 8:clk 9:clk 10:clk 11:clk 12:clk 13:clk 14:clk 15:hclk
+export SCAN_CHAINS      = 0:clk 1:clk 2:clk 3:clk 4:clk 5:clk 6:clk 7:clk 8:clk 9:clk 10:clk 11:clk 12:clk 13:clk 14:clk 15:hclk
+export SCAN_BLOCK_FLOPS = 580
 export SCAN_AVOID_LAST  = *stage1*
 
 # The platform's cell choices are erased after synthesis, so the stitch gets

@@ -91,7 +91,7 @@ export SCAN_IN_PIN      = SI
 export SCAN_OUT_PIN     = QN
 export SCAN_IN_PORT     = scan_in
 export SCAN_OUT_PORT    = scan_out
-export SCAN_CHAINS      = 0:clk 1:clk
+export SCAN_CHAINS      = 0:clk 1:clk 2:clk
 export SCAN_AVOID_LAST  = *stage1*
 
 # The flow drops the platform's cell choices before placement
