@@ -63,7 +63,9 @@ slice-place: slice-floorplan
 	@$(call restart,$(SLICE_RESULTS)/3_3_place_gp.odb,$(SLICE_PLACE_HOOKS),$(SLICE_ORFS) clean_place)
 	$(SLICE_ORFS) place
 
-SLICE_CTS_HOOKS := $(ROOT)/flow/scripts/macro_clock_detach.tcl \
+SLICE_CTS_HOOKS := $(ROOT)/flow/scripts/slice_cts_pre.tcl \
+                   $(ROOT)/flow/scripts/slice_cts_balance.tcl \
+                   $(ROOT)/flow/scripts/macro_clock_detach.tcl \
                    $(ROOT)/flow/scripts/macro_clock_attach.tcl \
                    $(ROOT)/flow/scripts/cts_post.tcl \
                    $(ROOT)/flow/scripts/set_rc.tcl

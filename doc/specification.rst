@@ -248,7 +248,7 @@ whose timing view is typical only.
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en``
 are 1, both clocks run at 100 MHz and every register is on a chain. Chains
 never mix clocks, so no lock-up latch is needed. The chains are given in
-section 6.6.
+section 6.7.
 
 6.3 Resets
 ----------
@@ -269,7 +269,52 @@ its synchronizer and one for the acknowledge to fall, about 14 ns in all.
 Register banks with an enable are clocked through the clock-gate wrapper
 ``bpu_clock_gate``, an ASAP7 ICG cell with ``test_mode`` on its test enable.
 
-6.5 Crossings
+6.5 Slice clock tree
+--------------------
+
+The slice's clock tree is built in the slice's own run by the flow's tree
+builder. Its branches are given in the table below.
+
+=================  ==========================================================
+Branch             Arrangement
+=================  ==========================================================
+ungated registers  an H-tree from the clock pin
+each clock gate    the gate at the root buffer of an H-tree of its registers
+register files     one buffer beside the ``rclk`` and ``wclk`` pins of each
+                   register file, the 23 buffers on an H-tree of their own
+                   below one root buffer
+=================  ==========================================================
+
+While the tree is built no branch holds more than six sinks, because the last
+branch nets of a wider H-tree spread over 40 um and their leaves arrived up to
+30 ps apart. After the tree the mean latency of each branch at SS is brought
+within 4 ps of the mean of all registers, and a register still more than
+12 ps early gets a buffer of its own. The register files are clocked 15 ps
+ahead of that mean, because each of their write pins needs 50 ps of hold.
+The partial-sum registers sit behind one clock gate on one tight branch, so
+their latency, which the top's trunk is balanced on, is known to a few ps.
+
+Latency is taken at each clock pin midway between its early and late
+arrival. The port registers are the capture registers of ``stk_*``, ``blk_*``
+and ``trn_*`` and the launch registers of ``psum_value``. The tree must meet
+the targets in the table below.
+
+=================================================  ==========  =====
+Target                                             Corner      Limit
+=================================================  ==========  =====
+latency spread, all register and register-file     SS          40 ps
+clock pins
+latency spread, port registers                     SS          20 ps
+latency spread, port registers                     FF          25 ps
+clock slew at every clock pin                      SS, TT, FF  60 ps
+=================================================  ==========  =====
+
+The port registers spread wider at FF because the gated branches and the
+ungated tree scale differently with the corner. ``make check-cts-slice``
+checks these targets at SS and FF on the tree-stage database. Sign-off's own
+port-skew limit is 62.5 ps.
+
+6.6 Crossings
 -------------
 
 The register handshake of the interface document crosses between ``hclk`` and
@@ -280,7 +325,7 @@ request rises, and read data loads at the ``clk`` edge where the acknowledge
 rises, so each is stable whenever the other side reads it. Crossing paths are bounded with ``set_max_delay -ignore_clock_latency`` of
 one ``clk`` period, 1.25 ns.
 
-6.6 Scan chains
+6.7 Scan chains
 ---------------
 
 The plain flip-flops are replaced by their scan twins after the floorplan, and
@@ -415,7 +460,7 @@ of section 8.1 stands: 54% utilization of 8,731.6 um2 of cells and macros.
 The first full layout used a 119.826 x 135.0 um core, which made the die
 293 x 310 um (aspect 0.95). The core was then reshaped to 108.54 x 149.04 um
 at the same area, so that the die meets about 4 wide by 5 high. At the reshape the slice's scan ports grew from two chains to three and the
-top's RTL ties the slices' scan inputs for the stitch (section 6.6), which
+top's RTL ties the slices' scan inputs for the stitch (section 6.7), which
 changes no function. The spine
 synthesizes to 22,707 cells after the F5 margin change. On the first outline
 the top placed and routed without global-routing overflow in its 48 um spine,

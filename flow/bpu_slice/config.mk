@@ -135,7 +135,24 @@ export SPARE_ANCHOR_PINS   = raddr_in*
 # repair after the tree is skipped and done by the hook once the SDC has been
 # read again. Clock wires are estimated on M5.
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_SHARED)/macro_clock_detach.tcl
+export PRE_CTS_TCL            = $(FLOW_SHARED)/slice_cts_pre.tcl
+
+# Each register file gets a clock buffer beside its pins, all under one root,
+# so that the tree builder balances them as one branch. Branches hold at most
+# six sinks while the tree is built. After it, each branch's mean latency at
+# SS is trimmed to the registers' mean, the register files 15 ps ahead of it
+# for their 50 ps write-pin hold.
+export MACRO_CLOCK_BUFFER        = BUFx24_ASAP7_75t_$(PRIMARY_VT_TAG)
+export MACRO_CLOCK_BUFFER_OFFSET = 3.0
+export TREE_BRANCH_FANOUT        = 6
+export TREE_BALANCE_CORNER       = slow
+export TREE_BALANCE_TOLERANCE_PS = 4
+export TREE_BALANCE_WINDOW_PS    = 12
+export TREE_MACRO_OFFSET_PS      = -15
+export TREE_SLEW_PS              = 60
+export TREE_BALANCE_BUFFERS      = BUFx4_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx8_ASAP7_75t_$(PRIMARY_VT_TAG) \
+                                   BUFx12_ASAP7_75t_$(PRIMARY_VT_TAG) BUFx16f_ASAP7_75t_$(PRIMARY_VT_TAG) \
+                                   BUFx24_ASAP7_75t_$(PRIMARY_VT_TAG)
 export MACRO_CLOCK_MASTERS    = fakeregfile_*
 export MACRO_CLOCK_PINS       = rclk wclk
 export POST_CTS_TCL           = $(FLOW_SHARED)/cts_post.tcl
