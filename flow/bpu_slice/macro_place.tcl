@@ -80,13 +80,18 @@ set column_east [expr {[$core xMin] + ($columns - 1) * $column_pitch + $weight_w
 # ============================================================================
 # The store stands at the north end of the east strip, clear of the pins at
 # the south end, with its pins facing west toward the column logic.
-set store_x [snap [expr {[$core xMax] - $store_width}] $site_grid]
-set store_y [snap [expr {$column_top - [llength $stores] * $store_height}] $track_grid]
+# The store is 28 um high, which is no whole number of M4 pitches, so each
+# store is stacked on the next pitch above the last. Stacked at 28 um, the
+# second and third stores had every pin off its track, and the router left
+# about 2,750 markers there.
+set store_x     [snap [expr {[$core xMax] - $store_width}] $site_grid]
+set store_pitch [expr {($store_height + $track_grid - 1) / $track_grid * $track_grid}]
+set store_y     [snap [expr {$column_top - [llength $stores] * $store_pitch}] $track_grid]
 foreach inst $stores {
   $inst setOrient R0
   $inst setLocation $store_x $store_y
   $inst setPlacementStatus FIRM
-  set store_y [expr {$store_y + $store_height}]
+  set store_y [expr {$store_y + $store_pitch}]
 }
 
 # ============================================================================
