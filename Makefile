@@ -41,6 +41,9 @@ SLICE_FLOORPLAN_HOOKS := $(SLICE_CONFIG) \
                          $(ROOT)/flow/bpu_slice/pdn.tcl \
                          $(ROOT)/flow/scripts/scan_swap.tcl
 SLICE_PLACE_HOOKS     := $(ROOT)/flow/bpu_slice/global_place_post.tcl \
+                         $(ROOT)/flow/scripts/resize_pre.tcl \
+                         $(ROOT)/flow/scripts/scan_enable_tree.tcl \
+                         $(ROOT)/flow/scripts/port_drive.tcl \
                          $(ROOT)/flow/scripts/scan_stitch.tcl \
                          $(ROOT)/flow/scripts/spare_gates.tcl \
                          $(ROOT)/flow/scripts/fence_join.tcl \

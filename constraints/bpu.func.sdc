@@ -18,17 +18,13 @@ set_clock_uncertainty -hold  75 [get_clocks hclk]
 # Test pins
 # ----------------------------------------------------------------------------
 # The place-and-route flow exports FLOW_TEST_PINS_FREE and leaves both pins
-# free, so that repair also sees the scan and test-mode reset paths.
-if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
+# free, so that it also times and repairs what the shift mode checks: the
+# scan-enable tree, the shift paths and the paths that test mode opens.
+set flow [info exists ::env(FLOW_TEST_PINS_FREE)]
+if {!$flow} {
   # Functional operation: test_mode and scan_en are 0
   set_case_analysis 0 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  # Sign-off holds test_mode and scan_en constant in every mode, so no path
-  # from either is timed there. The flow drops them too instead of repairing
-  # them at 800 MHz. Once the tree is built, scan_en to the hclk registers is
-  # a crossing whose input delay carries the clk latency, which it cannot meet.
-  set_false_path -from [get_ports {test_mode scan_en}]
 }
 
 # ----------------------------------------------------------------------------
@@ -36,6 +32,11 @@ if {![info exists ::env(FLOW_TEST_PINS_FREE)]} {
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+
+# Each input may load its outside driver with at most the 10 fF that the
+# outputs are rated for. This keeps the input buffer at the pin, where run
+# T8 left up to 163 um of wire and 0.41 ns of slew in front of it.
+set_max_capacitance 10 [all_inputs -no_clocks]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
@@ -73,8 +74,8 @@ set_input_delay  {*}$clk_outside -min 0   $update_inputs
 set_output_delay {*}$clk_outside -max 650 $update_outputs
 set_output_delay {*}$clk_outside -min 0   $update_outputs
 
-# Test pins and chains 0 to 14, which shift on clk
-set test_inputs    [get_ports {test_mode scan_en
+# Test mode and chains 0 to 14, which shift on clk
+set test_inputs    [get_ports {test_mode
                                scan_in[0]  scan_in[1]  scan_in[2]  scan_in[3]  scan_in[4]
                                scan_in[5]  scan_in[6]  scan_in[7]  scan_in[8]  scan_in[9]
                                scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
@@ -109,6 +110,40 @@ set_input_delay  {*}$hclk_outside -max 625 [get_ports scan_in[15]]
 set_input_delay  {*}$hclk_outside -min 0   [get_ports scan_in[15]]
 set_output_delay {*}$hclk_outside -max 625 [get_ports scan_out[15]]
 set_output_delay {*}$hclk_outside -min 0   [get_ports scan_out[15]]
+
+# ----------------------------------------------------------------------------
+# Scan enable
+# ----------------------------------------------------------------------------
+if {!$flow} {
+  set_input_delay {*}$clk_outside -max 625 [get_ports scan_en]
+  set_input_delay {*}$clk_outside -min 0   [get_ports scan_en]
+} else {
+  # The flow times scan_en as the shift mode does, with 3000 ps of the 10 ns
+  # shift period on each clock. scan_en is 0 in functional operation and
+  # changes only in test, where both clocks run at 10 ns, so the multicycles
+  # of 8 clk and 4 hclk periods restate the shift check on the flow's
+  # clocks, with hold kept at the launch edge.
+  set_input_delay {*}$clk_outside  -max 3000 [get_ports scan_en]
+  set_input_delay {*}$clk_outside  -min 0    [get_ports scan_en]
+  set_input_delay {*}$hclk_outside -max 3000 -add_delay [get_ports scan_en]
+  set_input_delay {*}$hclk_outside -min 0    -add_delay [get_ports scan_en]
+  set_multicycle_path -setup 8 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -hold  7 -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path -setup 4 -from [get_ports scan_en] -to [get_clocks hclk]
+  set_multicycle_path -hold  3 -from [get_ports scan_en] -to [get_clocks hclk]
+
+  # Its arrival counted on one clock reaches the other clock's registers as
+  # a crossing, which is bounded at one shift period, as in the shift mode.
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks hclk]
+  set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+
+  # test_mode is held in both sign-off modes, so no path from it is checked
+  # there. Left free, it keeps timed the paths that it opens in shift, while
+  # its own paths are cut. Timed at 800 MHz on the layout of run T8, those
+  # through the reset mux missed by about 300 ps, which would only cost the
+  # reset tree.
+  set_false_path -from [get_ports test_mode]
+}
 
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous inputs

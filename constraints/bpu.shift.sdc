@@ -17,15 +17,22 @@ set_clock_uncertainty -hold  75 [get_clocks hclk]
 # ----------------------------------------------------------------------------
 # Test pins
 # ----------------------------------------------------------------------------
-# Scan shift: test_mode and scan_en are 1
+# Test mode opens every clock gate and is held through the whole test.
+# scan_en is left free. The tester lowers it for each capture cycle, which
+# runs on the shift clocks, so it is timed with the shift budget on both
+# clocks below, and the capture paths into D are timed at 10 ns along with
+# the shift paths.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
+
+# Each input may load its outside driver with at most the 10 fF that the
+# outputs are rated for, which keeps the input buffer at the pin.
+set_max_capacitance 10 [all_inputs -no_clocks]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late  -cell_delay 1.05
@@ -84,9 +91,20 @@ set_input_delay  {*}$hclk_outside -min 0    $fabric_inputs
 set_output_delay {*}$hclk_outside -max 3000 $fabric_outputs
 set_output_delay {*}$hclk_outside -min 0    $fabric_outputs
 
+# scan_en also reaches the registers of chain 15, on hclk
+set_input_delay {*}$hclk_outside -max 3000 -add_delay [get_ports scan_en]
+set_input_delay {*}$hclk_outside -min 0    -add_delay [get_ports scan_en]
+
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous inputs
 # ----------------------------------------------------------------------------
+# scan_en has a delay on each clock, which times the registers of that
+# clock. Its arrival counted on one clock reaches the other clock's
+# registers as a crossing, bounded at one shift period rather than at the
+# 1250 ps of the functional crossings below.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk]  -through [get_ports scan_en] -to [get_clocks hclk]
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks clk]
+
 # Chains never mix clocks, but the functional crossing paths stay in the
 # netlist. They are bounded as in functional mode, at 1250 ps.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]

@@ -5,9 +5,9 @@
 # Times in ps, capacitances in fF
 
 # The mode files set slice_mode before they source this file. The flow reads
-# it alone, which leaves test_mode and scan_en free so that shift paths get
-# hold repair. The timing views take the flow's settings without the driving
-# cell (views).
+# it alone, which leaves test_mode and scan_en free, so that the scan-enable
+# tree and the shift paths are timed and repaired there. The timing views
+# take the flow's settings without the driving cell (views).
 if {![info exists slice_mode]} {
   set slice_mode flow
 }
@@ -35,10 +35,11 @@ if {$slice_mode eq "func"} {
 }
 
 if {$slice_mode eq "shift"} {
-  # Scan shift holds both test controls high, so every flop loads from SI and
-  # every clock gate is open.
+  # Test mode opens every clock gate and is held through the whole test.
+  # scan_en is left free. The tester lowers it for each capture cycle, which
+  # runs on the shift clock, so it is timed with the shift budget below, and
+  # the capture paths into D are timed at 10 ns along with the shift paths.
   set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # ============================================================================
@@ -49,7 +50,19 @@ if {$slice_mode eq "shift"} {
 if {$slice_mode ne "views"} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
-set_load 10 [all_outputs]
+
+# Each input may load its driver in the spine with at most the 10 fF that
+# the outputs are rated for, which keeps its input buffer at the pin.
+set_max_capacitance 10 [all_inputs -no_clocks]
+
+# Output loads are the largest that the top's extracted wires put on a pin
+# of any instance (run T8), with about 10% for the new outline. The partial
+# sums reach the pin within 80 ps of transition into that load, which takes
+# a BUFx6f or stronger, because their F5 paths at the top cannot spare the
+# 107 ps of a BUFx2.
+set_load 24 [get_ports psum_*]
+set_load 20 [get_ports scan_out*]
+set_max_transition 80 [get_ports psum_*]
 
 # ============================================================================
 # Derates

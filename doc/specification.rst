@@ -239,14 +239,15 @@ Clock      Port    Functional period  Shift period  Uncertainty (setup, hold)
 =========  ======  =================  ============  =============================
 
 ``hclk`` is asynchronous to ``clk``. Setup is signed off at SS (0.63 V, 100 C)
-and hold at SS and FF, with 5% OCV on cells and nets and 10% on the macros,
+and hold at SS, TT and FF, with 5% OCV on cells and nets and 10% on the macros,
 whose timing view is typical only.
 
 6.2 Modes
 ---------
 
-The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en``
-are 1, both clocks run at 100 MHz and every register is on a chain. Chains
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` is 1, both
+clocks run at 100 MHz and every register is on a chain. ``scan_en`` is 1 while
+the chains shift and 0 in the capture cycles between shifts. Chains
 never mix clocks, so no lock-up latch is needed. The chains are given in
 section 6.7.
 
@@ -376,6 +377,9 @@ other ports        clk    0.625 ns           0.625 ns
 
 The last scan chain holds the ``hclk`` flip-flops, so ``scan_in[15]`` and
 ``scan_out[15]`` are timed against ``hclk`` with the other ports' budget.
+Every input other than the clocks may load its driver with at most 10 fF, the
+load that the outputs are rated for, so that its input buffer stands at the
+pin.
 
 7.2 Slice ports
 ---------------
@@ -389,16 +393,50 @@ about 180 um of Manhattan wire from the stack pins, some 55 to 70 ps when
 buffered, so three gate levels, the wire and the setup take about 0.30 ns of
 the 0.76 ns. In F4 the
 slice's output register and its wire to the edge take about 0.40 ns, leaving
-the spine 0.81 ns for the F5 add and select. The slice's budgets are given in
-the table below.
+the spine 0.81 ns for the F5 add and select. The slice's budgets, the loads
+on its outputs and the transition limit of its partial sums are given in the
+table below.
 
-===============================  =================  ==================
-Ports                            Input delay (max)  Output delay (max)
-===============================  =================  ==================
+===============================  =================  ==================  =====  =================
+Ports                            Input delay (max)  Output delay (max)  Load   Transition at SS
+===============================  =================  ==================  =====  =================
 ``stk_*``, ``blk_*``, ``trn_*``  0.45 ns
 ``init_*``, ``rst``              0.45 ns
-``psum_*``                                          0.80 ns
-===============================  =================  ==================
+``psum_*``                                          0.80 ns             24 fF  80 ps
+``scan_out``                                        0.80 ns             20 fF
+===============================  =================  ==================  =====  =================
+
+The loads are the largest that the top's extracted wires put on a pin of any
+slice instance in the first routed top, 21.4 fF on a partial sum and 17.5 fF
+on a scan output, with about 10% added for the 4:5 outline. Into 24 fF a
+BUFx2 takes 107 ps at SS and a BUFx6f 54 ps. The spine's F5 paths cannot
+spare the difference, so the partial sums must switch within 80 ps at the
+pin, which takes a BUFx6f or stronger. The inputs are held to 10 fF as at the
+top.
+
+7.3 Shift mode
+--------------
+
+In ``shift`` every port has 3.0 ns of the 10 ns period against the clock of
+its chain. ``test_mode`` is 1 throughout the test. ``scan_en`` is timed as a
+signal, because the tester lowers it for each capture cycle, which runs on
+the shift clocks. The capture paths into D are therefore checked at 10 ns
+together with the shift paths into SI. At the top ``scan_en`` reaches the
+flip-flops of both clocks and has its 3.0 ns against each, and the paths that
+it starts on one clock and ends on the other are bounded at one shift period,
+10 ns. The slice's flow times ``scan_en`` at the functional period with the
+0.45 ns input budget, which its buffer tree meets. The top's tree spans the
+die, so its flow times ``scan_en`` as the shift mode does, over 8 ``clk`` and
+4 ``hclk`` periods. Because ``test_mode`` is held in both modes, the top's
+flow times the paths that it opens in shift but not the paths from it.
+
+7.4 Corners
+-----------
+
+Hold is repaired in the flow at SS and FF and signed off at SS, TT and FF. In
+the first routed slice every endpoint within 60 ps of its hold limit had at
+least 2.0 ps more slack at TT than at FF and more at SS than at FF, so the
+repair at FF covers TT and the flow loads no typical corner.
 
 8. Floorplan
 ============

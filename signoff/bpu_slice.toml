@@ -58,6 +58,17 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Loads of the specification (section 7.2), from the top's extracted wires
+[[timing.port]]
+name    = "psum_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 24
+
+[[timing.port]]
+name    = "scan_out*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
 # ============================================================================
 # Scan
 # ============================================================================

@@ -9,10 +9,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup
 
-# The setup repair left a 64-load scan_en branch at 392 ps of slew, so
-# slew and capacitance are repaired again behind it.
-repair_design_helper
-
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

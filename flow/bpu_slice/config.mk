@@ -103,6 +103,13 @@ export TIE_HIGH_CELL    = $(TIEHI_CELL_AND_PORT)
 # Placement
 # ============================================================================
 export BPU_SCRIPTS           = $(FLOW_SHARED)
+
+# Scan-enable tree and output drive, before repair_design
+export PRE_RESIZE_TCL     = $(FLOW_SHARED)/resize_pre.tcl
+export SCAN_TREE_LEAF     = BUFx4f_ASAP7_75t_R 16
+export SCAN_TREE_BRANCH   = BUFx8_ASAP7_75t_R 8
+export PORT_DRIVE_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
+                            BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place_post.tcl
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_SHARED)/fence_join.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SHARED)/fence_release.tcl
