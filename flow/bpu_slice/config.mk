@@ -65,6 +65,7 @@ export POST_FLOORPLAN_TCL  = $(FLOW_SHARED)/scan_swap.tcl
 export SLICE_WEIGHT_MACRO = fakeregfile_128x64
 export SLICE_STORE_MACRO  = fakeregfile_64x64
 export SLICE_COLUMN_DEPTH = 4
+export SLICE_COLUMN_ALIGN = south
 export SLICE_STRIP_WIDTH  = 10.0
 export SLICE_PIN_SOUTH    = 2.0
 export SLICE_PIN_STEP     = 3

@@ -47,11 +47,19 @@ set store_height  [[[lindex $stores 0] getMaster] getHeight]
 set strip_width   [expr {round($::env(SLICE_STRIP_WIDTH) * $dbu)}]
 set column_pitch  [snap [expr {$weight_width + $strip_width + $site_grid - 1}] $site_grid]
 
-# The columns stand against the north edge of the core. The band left at the
-# south end holds the per-slot adds and the partial-sum registers, next to
-# the partial-sum pins.
+# The columns stand against one edge of the core, or midway, and keep the
+# M4 grid inside the core. Against the north edge, the south band filled
+# with the per-slot adds, the legalizer moved the fenced cells 53% of their
+# wire length away, and global routing overflowed on M3. Against the south
+# edge the column sums reach the east strip at their own height.
 set column_height [expr {$depth * $weight_height}]
-set column_bottom [snap [expr {[$core yMax] - $column_height}] $track_grid]
+set column_spare  [expr {[$core dy] - $column_height}]
+set column_shift  [dict get {north 1.0 centre 0.5 south 0.0} $::env(SLICE_COLUMN_ALIGN)]
+set column_low    [expr {[$core yMin] + $column_spare * $column_shift}]
+if {$column_shift < 1.0} {
+  set column_low [expr {$column_low + $track_grid - 1}]
+}
+set column_bottom [snap $column_low $track_grid]
 set column_top    [expr {$column_bottom + $column_height}]
 
 # ============================================================================
@@ -78,15 +86,16 @@ set column_east [expr {[$core xMin] + ($columns - 1) * $column_pitch + $weight_w
 # ============================================================================
 # Index store
 # ============================================================================
-# The store stands at the north end of the east strip, clear of the pins at
-# the south end, with its pins facing west toward the column logic.
+# The store stands against the north edge of the core at the east strip,
+# clear of the pins at the south end, with its pins facing west toward the
+# column logic.
 # The store is 28 um high, which is no whole number of M4 pitches, so each
 # store is stacked on the next pitch above the last. Stacked at 28 um, the
 # second and third stores had every pin off its track, and the router left
 # about 2,750 markers there.
 set store_x     [snap [expr {[$core xMax] - $store_width}] $site_grid]
 set store_pitch [expr {($store_height + $track_grid - 1) / $track_grid * $track_grid}]
-set store_y     [snap [expr {$column_top - [llength $stores] * $store_pitch}] $track_grid]
+set store_y     [snap [expr {[$core yMax] - [llength $stores] * $store_pitch}] $track_grid]
 foreach inst $stores {
   $inst setOrient R0
   $inst setLocation $store_x $store_y
@@ -102,9 +111,8 @@ foreach inst $stores {
 # the column sums. Left free, the placer put the taken-bit flops next to the
 # stack pins, 80 um from the column sums they feed, and missed 800 MHz by
 # 206 ps. The column-sum registers join their column's fence, because the
-# placer otherwise pulls them into the south band beside the per-slot adds,
-# 110 um from the taken bits (35 ps short at placement). The fences hold for
-# placement only.
+# placer otherwise pulls them toward the per-slot adds, 110 um from the taken
+# bits (35 ps short at placement). The fences hold for placement only.
 set halo        [expr {round($::env(SLICE_MACRO_HALO) * $dbu)}]
 set fence_width [snap [expr {$::env(SLICE_FENCE_WIDTH) * $dbu}] $site_grid]
 for {set column 0} {$column < $columns} {incr column} {
