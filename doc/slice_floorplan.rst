@@ -71,11 +71,32 @@ Column  Positions    Macro x (um)      Fence x (um)
 
 The macros of a column sit at y = 15.696, 49.296, 82.896 and 116.496 um, so
 the columns end 0.024 um below the north edge of the core and leave a
-14.6 um band at the south end. The index-store macros sit at x = 101.25 um
-and y = 66.096, 94.096 and 122.096 um, which leaves the east strip 26.7 um
-wide.
+14.6 um band at the south end. The index-store macros sit at x = 101.25 um against the north edge of the
+core, at y = 66.0, 94.032 and 122.064 um, which leaves the east strip
+26.7 um wide.
 
-4. Placement
+4. Macro pin access
+===================
+
+The signal pins of both register files are 0.024 um squares on M4 at the
+macro's pin edge, on every third M4 track in ``fakeregfile_128x64`` and on
+every second track in ``fakeregfile_64x64``, which leaves 0.072 um between
+neighbouring pins. The router reaches such a pin by an M4 wire on the pin's
+own track, so every macro stands at a y position that is a multiple of the
+0.048 um M4 pitch. The weight macros are 33.6 um high, a whole number of
+pitches, but the index-store macros are 28.0 um high and are therefore
+stacked 28.032 um apart.
+
+Stacked at their 28.0 um height, the second and third index-store macros had
+their pins 0.016 and 0.032 um off the tracks. The router could then reach
+those 416 pins only through a V4 via at the pin, whose M4 enclosure, joined
+to the pin, formed a shape 0.040 um high. That shape counts as wide metal and
+needs 0.072 um to the next pin, against the 0.056 um left, and the vias of
+neighbouring pins broke the V4 cut spacing and M5 end-of-line rules as well.
+``make check-pin-access-slice`` checks that a minimum-width wire on a track
+of each macro pin's layer fits inside the pin.
+
+5. Placement
 ============
 
 The cells of each column's position modules are fenced into the 3.456 um of
@@ -94,7 +115,7 @@ overflow, because the cells outside the fences settle near 17%, and
 detailed placement may move a cell up to 100 um across and 50 um up or down.
 The last run moved cells 1.7 um on average and 48 um at most.
 
-5. Pins
+6. Pins
 =======
 
 The 410 slice pins are on M4 at the east edge, every third track from
@@ -106,7 +127,7 @@ grouped from south to north as follows: ``psum_value``, ``scan_out``,
 ``blk_*``, ``trn_*`` and ``stk_entry``, each bus in bit order. The pins are
 fixed, so the flow's own pin placer leaves them where they are.
 
-6. Power grid
+7. Power grid
 =============
 
 The grid has no ring. Its M6 straps are the supply pins of the slice, and the
@@ -126,7 +147,7 @@ denser M5 straps over each macro join these bars to the M6 straps. The grid
 has no via above M6, which is where the deck needs a wider cut pitch, so no
 cut pitch is set here.
 
-7. Scan and spare gates
+8. Scan and spare gates
 =======================
 
 After the floorplan every ``DFFHQN`` flop is replaced by the ``SDFH`` flop of

@@ -40,6 +40,8 @@ step xcheck       make test-xcheck
 # Slice through global placement, its own checks and the early sign-off run
 step slice-place  make ci-slice-place
 step slice-floorplan make check-floorplan-slice STAGE=3_3_place_gp
+step pin-access   make check-pin-access-slice
+step test-pin-access make test-check-pin-access
 
 # Top synthesized on the slice's floorplan-stage abstract, then its early
 # sign-off run

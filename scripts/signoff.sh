@@ -59,6 +59,8 @@ step xcheck          make xcheck
 step layout-slice    make check-layout-slice
 step layout-top      make check-layout-top
 step bump-sources    make check-bump-sources
+step pin-access      make check-pin-access-slice
+step cts-slice       make check-cts-slice
 
 # Each own check on its bad inputs, which it must fail
 step test-flat       make test-flat-timing
@@ -66,6 +68,7 @@ step test-scan       make test-scan-shift
 step test-xcheck     make test-xcheck
 step test-layout     make test-check-layout
 step test-bumps      make test-bump-sources
+step test-pin-access make test-check-pin-access
 
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]
