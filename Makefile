@@ -67,6 +67,7 @@ slice-place: slice-floorplan
 	$(SLICE_ORFS) place
 
 SLICE_CTS_HOOKS := $(ROOT)/flow/scripts/slice_cts_pre.tcl \
+                   $(ROOT)/flow/scripts/scan_reorder.tcl \
                    $(ROOT)/flow/scripts/slice_cts_balance.tcl \
                    $(ROOT)/flow/scripts/macro_clock_detach.tcl \
                    $(ROOT)/flow/scripts/macro_clock_attach.tcl \
@@ -218,7 +219,8 @@ TOP_CTS_HOOKS := $(ROOT)/flow/scripts/macro_clock_detach.tcl \
                  $(ROOT)/flow/scripts/macro_clock_attach.tcl \
                  $(ROOT)/flow/bpu/cts_pre.tcl \
                  $(ROOT)/flow/bpu/cts.tcl \
-                 $(ROOT)/flow/bpu/slice_trunk.tcl
+                 $(ROOT)/flow/bpu/slice_trunk.tcl \
+                 $(ROOT)/flow/scripts/scan_reorder.tcl
 
 top-cts: top-place
 	@$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_HOOKS),$(TOP_ORFS) clean_cts)

@@ -349,6 +349,20 @@ Chains    Clock   Route                                       Flip-flops
 15        hclk    spine                                       72
 ========  ======  ==========================================  ==============
 
+After the clock tree is built, and before timing repair, each chain is
+reordered by clock leaf, the net that drives the clock pins of its
+flip-flops. A chain keeps its scan ports, its flip-flops, its clock and its
+length, and does not end on a synchronizer's first stage. The flip-flops on
+one leaf follow each other, from the latest clock arrival to the earliest.
+From one leaf the chain steps to a leaf whose late arrival at the fast
+corner, less the credit for the clock path that both share, is no later than
+the early arrival at the launching flip-flop, so the capturing flip-flop is
+not clocked later than the launching one. A link may grow beyond its
+stitched length only by the setup slack at the launching flip-flop's output
+at 2 ps per um, and links over 60 um are avoided where the order allows.
+Chain 15 gains nothing from the order, because the 75 ps hold uncertainty of
+``hclk`` fails every link.
+
 The stitch counts each slice chain at 580 flip-flops (1,740 in three equal
 chains) and shares the spine's 3,366 ``clk`` flip-flops so that the 15
 ``clk`` chains come out equally long. Every ``clk`` chain must hold at least

@@ -69,6 +69,7 @@ step test-xcheck     make test-xcheck
 step test-layout     make test-check-layout
 step test-bumps      make test-bump-sources
 step test-pin-access make test-check-pin-access
+step test-cts        make test-check-cts
 
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]

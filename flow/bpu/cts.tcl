@@ -15,6 +15,9 @@ set ::clock_tree_built 1
 read_sdc $::env(BPU_SDC_FILE)
 estimate_parasitics -placement
 
+# Scan chains by clock leaf, before hold repair
+source $::env(BPU_SCRIPTS)/scan_reorder.tcl
+
 report_worst_slack -max
 report_worst_slack -min
 

@@ -20,6 +20,9 @@ set ::clock_tree_built 1
 read_sdc $::env(BPU_SDC_FILE)
 estimate_parasitics -placement
 
+# Scan chains by clock leaf, before hold repair
+source $::env(BPU_SCRIPTS)/scan_reorder.tcl
+
 repair_timing_helper
 
 detailed_placement

@@ -1,0 +1,74 @@
+=========================================
+Run record: slice reshaped to the 4:5 die
+=========================================
+
+1. Runs
+=======
+
+The slice was reshaped from a 119.826 x 135.0 um core to 108.54 x 149.04 um
+at the same area (slice floorplan notes, section 2). Each run below started
+from the same synthesized netlist and went through placement with
+``make slice-place`` on four threads, with a different arrangement of the
+macro columns. HPWL is the detailed placer's final figure, and the
+legalization figure is the HPWL that legalization added to the global
+placement. WNS is at SS in ``func`` with ideal clocks.
+
+===  ========================================  =========  =============  ========  ==========================
+Run  Arrangement                               HPWL (um)  Legalization   WNS (ps)  Global routing
+===  ========================================  =========  =============  ========  ==========================
+S6   first outline, columns centred            253,327    +23%           +49.7     no overflow, M3 at 55.1%
+S7a  columns north, column-sum registers free                            -34.5
+S7b  columns north, registers fenced           323,263                   +35.0
+S9   S7b with the new tree and constraints     328,343    +53%                     301 overflows, M3 at 76.8%
+V1   columns centred                           330,250    +45%
+V2   columns south, stores at the column top   293,054    +26%
+V3   columns south, stores at the core top     338,087    +46%
+===  ========================================  =========  =============  ========  ==========================
+
+2. Column-sum registers
+=======================
+
+With the columns against the north edge, the placer pulled the column-sum
+registers (``f4_column_sum``) into the south band beside the per-slot adds,
+110 um from the taken-bit flops that feed them, and the worst path at
+placement missed by 34.5 ps:
+
+.. code-block:: text
+
+   Startpoint: g_position[18].u_position/f3_taken$_DFF_P_
+   Endpoint: f4_column_sum[4][59]$_DFF_P_
+   ... six BUFx3 along the column, 15.2 um < y < 102.6 um ...
+                             -34.5   slack (VIOLATED)
+
+Each column's 80 column-sum registers now join its fence, and placement
+closed at +35.0 ps.
+
+3. Legalization and routing
+===========================
+
+S9 failed global routing after 30 extra iterations, with 301 overflows left,
+most of them horizontal in the south band under columns 0 to 3, where the
+per-slot adds, the column sums and the stack entries all cross. Its total
+wire length was 486,323 um against 345,345 um in S6. Most of the growth came
+in legalization, which moved the fenced cells 53% of their wire length away,
+nearly all of it in y (241,589 um against 158,631 um in S6), because the
+global placer leaves the fences over-full at some heights.
+
+The arrangement was judged at placement. Columns against the south edge
+(V2) gave the least wire. Its stores, aligned with the column tops, reached
+down to y = 51.36 um, below the last pins at 61.2 um, so V3 moved them to
+the north edge of the core. V3's legalization added 46% again, which shows
+that the legalizer's result varies from one placement to the next by more
+than the arrangements differ. Both V2 and V3 were taken on to routing.
+
+4. Index-store pin access
+=========================
+
+The 64x64 store is 28.0 um high, no whole number of 0.048 um M4 pitches. In
+S6 and in the first reshaped runs the stores were stacked 28.0 um apart, so
+the second and third stores had every pin off its track (DRT-0418 on all 416
+of their pins), and those pins drew 2,746 of S6's 2,757 router markers. The
+stores are now stacked on the next pitch, 28.032 um apart. A copy of S6's
+global-routed database with the two stores moved up by 32 and 64 nm routed
+to zero markers in two detailed-routing sessions (25 markers after the first
+seven passes, none at the stores).
