@@ -70,6 +70,7 @@ step test-layout     make test-check-layout
 step test-bumps      make test-bump-sources
 step test-pin-access make test-check-pin-access
 step test-cts        make test-check-cts
+step test-reorder    make test-scan-reorder
 
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]

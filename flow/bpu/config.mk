@@ -134,10 +134,9 @@ export HOLD_SLACK_MARGIN      = 10
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
-# Detailed routing stops after its first pass (passes count from 0). On the
-# first full run the second pass had reached 40% after 17 minutes on 6
-# threads, with 7,636 markers left by the first, and was stopped.
-export DETAILED_ROUTE_END_ITERATION = 0
+# The router runs to its stock limit. On the first full run it was stopped
+# after its first pass (7,636 markers, most of them in the dense cells at the
+# centre of the spine, where the slice pins meet).
 
 # ----------------------------------------------------------------------------
 # Final report
