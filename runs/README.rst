@@ -33,4 +33,18 @@ S4     slice  det. route   stopped                          0         2,703     
 S5     slice  det. route   stopped                          0         2,951                 ``slice_route.rst``
 S6     slice  GDS          -22.5     -22.8       -27.1      0         2,757  3,209.7        ``slice_route.rst``
 T8     top    GDS          -72.8     -9,232      -7.4       0         7,636  3,527.8        ``top_route.rst``
+S7a    slice  placement    -34.5                                                            ``slice_reshape.rst``
+S7b    slice  placement    +35.0                                                            ``slice_reshape.rst``
+S9     slice  global route                                  301                             ``slice_reshape.rst``
+V1     slice  placement                                                                     ``slice_reshape.rst``
+V2     slice  global route                                                                  ``slice_reshape.rst``
+V3     slice  det. route   +4.5 (tree)           +10.0      0         3,769                 ``slice_reshape.rst``
+T9     top    placement    failed                                                           ``slice_reshape.rst``
+T10    top    clock tree   +0.0 (tree)           +10.0                                      ``slice_reshape.rst``
+T11    top    clock tree   +3.2 (tree)           +9.6                                       ``slice_reshape.rst``
 =====  =====  ===========  ========  ==========  =========  ========  =====  =============  ========================
+
+Runs S7a to T11 are on the 4:5 outline. Their WNS and hold marked (tree) are
+the flow's own figures after the repair that follows the clock tree, with
+estimated wires, and the DRC figure of V3 is the router's count after its
+third pass, where the run stood when this table was written.

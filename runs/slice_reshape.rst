@@ -72,3 +72,44 @@ stores are now stacked on the next pitch, 28.032 um apart. A copy of S6's
 global-routed database with the two stores moved up by 32 and 64 nm routed
 to zero markers in two detailed-routing sessions (25 markers after the first
 seven passes, none at the stores).
+
+5. Clock tree and routing of V3
+===============================
+
+V3 was taken on with ``make slice-views`` on eight threads from the files of
+commit be16c10 (the slice grid of that commit, and the router's stock pass
+limit). The tree met the specification's targets at SS and FF
+(``make check-cts-slice``):
+
+.. code-block:: text
+
+   PASS  skew: 38.1 ps over 1786 sinks (at most 40), from 271.6 to 309.7 ps
+   PASS  port_spread: 15.0 ps over 276 port registers (at most 20), mean 295.6 ps
+   PASS  slew: 53.6 ps at most, at g_position[17].u_position/f3_row[5]$_DFF_P_/CLK (at most 60)
+
+Repair after the tree inserted 899 hold buffers (1,230 in S6) and left setup
+at +4.5 ps. Global routing ended without overflow after its extra
+iterations, with M3 at 74.7% (55.1% in S6) and 471,486 um of wire (345,345 um
+in S6). Repair after global routing reached +0.004 ps, but the incremental
+routing of the repaired nets that follows it took the worst path to
+-181.5 ps: the column-sum adds of column 4, whose taken-bit flop is clocked
+39 ps after the capturing register on the routed tree, with an XNOR2x2 into
+36 fF (242 ps of slew) and a BUFx2 into 27 fF on the way.
+
+.. code-block:: text
+
+   Startpoint: g_position[17].u_position/f3_taken$_DFF_P_
+   Endpoint: f4_column_sum[4][68]$_DFF_P_
+                 331.6  clock network delay (propagated), launch
+   10   36.3  242.2  119.9  656.9 ^ _09501_/Y (XNOR2x2_ASAP7_75t_L)
+   10   26.5  180.0  174.4  831.3 ^ _09516_/Y (BUFx2_ASAP7_75t_L)
+                 292.8  clock network delay (propagated), capture
+                            -181.5   slack (VIOLATED)
+
+The reshaped slice therefore needs about a third more wire than the first
+outline, and its column strips carry a third more vertical demand. The
+legalization of the fenced cells and the spread of the column-sum logic are
+the suspected causes. They have not yet been separated, and no placement fix
+has been tried. The pin access is not among them: detailed routing cut the
+markers to 12,933, 4,079, 3,769 and 590 after passes 0 to 3, none of them at
+the index stores.

@@ -2,27 +2,27 @@
 
 Totnes-BPU is a bias-free perceptron branch predictor for one performance core, in ASAP7 at 800 MHz. Each cycle it takes one 32-byte fetch block and, six cycles after the fetch input register, returns the block's tag with a one-hot vector of the first predicted-taken slot. A bias detector predicts the branches that have only gone one way; the others are predicted by the sign of a perceptron sum over an 80-deep deduplicated recency stack. The design is a top level (the spine) around four identical hardened slices, each holding the weight tables of 20 stack positions.
 
-![Routed slice: five macro columns of four, index-store macros at the spine edge](runs/bpu_slice_final.png)
+![Routed slice of the first outline (run S6): five macro columns of four, index-store macros at the spine edge](runs/bpu_slice_final.png)
 
 ## Status
 
-The design is at its first full pass. The RTL is frozen at commit 9196916 (see the specification, section 8.3). `make signoff` takes both levels from their sources to GDS and runs the sign-off command at each level and the project's own checks. In this pass its steps were run one at a time, the top on the slice's clock-tree-stage views, and the target has not yet been run end to end. Neither level is signed off. The slice's whole `signoff run` passes 21 checks and leaves seven open (SIGNOFF OPEN). The top's passes 18 and fails 11: `structure` and `crossings` have passed since, in runs of those checks alone, and the other nine are open. Each miss stands in `signoff/pending` with its figure. Both layouts were built from the files of commit bb92f14. The slice's sign-off figures come from its run on 15e53dc and the top's from its run on the same commit, unless a row names another.
+The design is being closed on its 4:5 outline. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Neither level is signed off. The last whole `signoff run` of each level was on the first full pass (runs S6 and T8, layouts from the files of bb92f14, sign-off on 15e53dc), on the first 293 x 310 um outline. The slice was then reshaped to 110.7 x 151.2 um at the same core area, which makes the die 270 x 338 um (aspect 0.80). The reshaped slice (run V3, files of be16c10) and the reshaped top (run T11, on V3's clock-tree-stage views, files of b88bb92) were still in detailed routing when this README was written, so no sign-off figure of the reshaped layouts exists yet. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 25 minutes on b88bb92.
 
 Closed:
-- specification, interface, integration notes and the design review table (`doc/`)
-- reference model, RTL of both levels, self-checking testbench with twelve runs; bench, coverage (100% of lines and branches at both levels, three exclusions with reasons) and mutants in CI (`make ci`)
-- four-state Icarus simulation of the top from an all-unknown start (`make xcheck`), in CI with its bad case
-- clock trees at both levels: the register files hang on the register tree, and the top drives the slices from a trunk balanced against the slice view's clock-pin latency
-- both levels to GDS through make (`make slice-views`, `make top-final`), with the slice's hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC)
-- whole `signoff run` at both levels in both modes at the slow, typical and fast corners, and the crossings of the top listed with their schemes
-- the project's own checks with their bad cases: flat timing (`make flat-timing`), scan shift through every chain (`make scan-shift-slice`, `make scan-shift-top`), layout targets (`make check-layout-slice`, `make check-layout-top`)
+- specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
+- reference model, RTL of both levels, self-checking testbench with twelve runs; bench, coverage (100% of lines and branches at both levels) and mutants in CI (`make ci`)
+- the 4:5 outline: slice 110.7 x 151.2 um (16,737.8 um2 against the limit of 16,800), die 270 x 338 um (91,260 um2 against 92,000, aspect 0.80); macro columns against the south edge of the core, index stores against the north edge, pins every third M4 track on the 151.2 um spine-facing edge
+- index-store pin access: the stores stand on the M4 pitch, which removed the cause of S6's router markers (`make check-pin-access-slice`)
+- the slice clock tree of the specification (section 6.5), checked by `make check-cts-slice`: 38.1 ps of skew, 15.0 ps of port spread and 53.6 ps of slew at SS on V3
+- scan: 15 `clk` chains of 688 or 689 flops and one `hclk` chain of 72 (was 870 and 481), reordered by clock leaf after the tree, which took the top's hold buffers from 3,304 (T8) to 1,433 (T11)
+- constraints: `scan_en` gets a buffer tree and is timed in shift, slice outputs carry the top's extracted loads, inputs are held to 10 fF
+- the aliasing ECO's RTL, model and testbench patches (`eco/`) with its directed bench; bench, coverage and mutants pass on the ECO sources at both levels
+- the project's own checks with their bad cases: flat timing, scan shift with a chain-balance rule, four-state simulation, layout targets, pin access, clock tree, scan reorder, bump sources
 
-Open (each is a row of `signoff/pending` or listed here):
-- slice: routing, DRC and LVS at the index stores' pin edge, where the router leaves 2,757 markers; setup -22.5 ps and hold -27.1 ps on a few endpoints; port skew and clock slew; scan-enable slew; IR drop 1.60% against 0.5%
-- top: detailed routing stopped after its first pass (7,636 markers, 412 LVS shorts); setup -72.8 ps at SS on 455 endpoints from the slice partial sums to the per-tag entries (flat timing -40.3 ps, with 124 ps of clock skew against the path); hold -7.4 ps at FF on scan inputs; clock slew 171.2 ps at TT; IR drop 10.0% and 12.5% against 2.0%, with the register files' Liberty power on top of the specification's macro power
-- the top was placed, clock-tree built and routed on slice views from the slice's clock-tree stage (`SLICE_VIEW_SOURCE=cts`), because its run started before the slice was routed; sign-off reads the routed slice's views
-- no ECO stage yet for the last timing misses; gate-level equivalence of the layouts rests on sign-off's `equiv` and `rtl` checks alone
-- the die aspect is 0.95 against the planned 0.8, because 20 positions need a fifth macro column per slice
+Open (each is a row of `signoff/pending`):
+- slice: the reshaped slice V3 missed setup by 181.5 ps after global routing, in the column-sum adds of column 4, with M3 at 74.7% (55.1% on the first outline) and a third more wire; routing, DRC, LVS and the sign-off timing, clock and electrical checks wait for a routed V3; IR drop 1.60% on S6 against 0.5%, with no grid yet designed from its current
+- top: T11 placed and routed globally without overflow on the reshaped die but has not finished detailed routing; T8's setup (-72.8 ps), clock slew (171.2 ps), input slew, routing (7,636 markers), LVS, DRC and IR (10.0% and 12.5% against 2.0%) stand; the top is still built on the slice's clock-tree-stage views (`macros`), and its bump sources are not yet generated for the new die
+- flat timing of the reshaped layouts, no ECO stage for the last timing misses, no end-to-end `make signoff`
 
 ## Targets and results
 
@@ -32,20 +32,24 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 |---|---|---|---|
 | throughput | at least 1.0 block per non-training cycle | 1.0 | bench `workload`, slice sign-off on 15e53dc |
 | latency | 6 cycles from the fetch input register | 6, every prediction compared with the model | bench, 15e53dc |
-| slice setup at SS | 0 ps or better | -22.5 ps, 2 of 6,568 endpoints | slice sign-off, `runs/slice_route.rst` S6 |
-| slice hold at FF | 0 ps or better | -27.1 ps, 3 endpoints (scan inputs) | slice sign-off, S6 |
-| top setup at SS | 0 ps or better | -72.8 ps, 455 of 8,595 endpoints (flat: -40.3 ps, 95) | top sign-off, `runs/top_route.rst` T8; `make flat-timing` |
-| top hold at FF | 0 ps or better | -7.4 ps, 11 scan inputs (flat: -27.1 ps inside the slices) | top sign-off, T8 |
-| slice cells | 19,000 planned, 38,000 ceiling | 16,698 synthesized, 24,474 routed, taps and fill aside | slice sign-off, S6 |
-| spine cells | 17,000 planned, 34,000 ceiling | 22,707 synthesized, 25,399 routed with 3,505 hold buffers, taps and fill aside | top sign-off |
-| slice utilization | 54% | 54.0% at floorplan, 59.8% routed | slice floorplan notes, slice sign-off |
-| channels between slices | at most 12 um | 11.928 um | `make check-layout-top` |
-| SLVT share | at most 32% per level | slice 12.4%, spine 5.8% | `make check-layout-slice`, `make check-layout-top` |
-| die | about 4 wide by 5 high | 293 x 310 um (0.95) | top floorplan |
+| slice setup at SS | 0 ps or better | -22.5 ps, 2 of 6,568 endpoints (first outline); -181.5 ps at global routing on the 4:5 outline (flow's estimate) | S6 sign-off; V3, be16c10 (`runs/slice_reshape.rst`) |
+| slice hold at FF | 0 ps or better | -27.1 ps, 3 endpoints (scan inputs) | S6 sign-off |
+| top setup at SS | 0 ps or better | -72.8 ps, 455 of 8,595 endpoints (flat: -40.3 ps, 95) | T8 sign-off, `runs/top_route.rst`; `make flat-timing` |
+| top hold at FF | 0 ps or better | -7.4 ps, 11 scan inputs (flat: -27.1 ps inside the slices) | T8 sign-off |
+| slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires) | V3, `make check-cts-slice`, be16c10 |
+| hold buffers | | slice 1,230 (S6) to 899 (V3); top 3,304 (T8) to 1,433 (T11) | flow logs, `runs/slice_reshape.rst` |
+| slice cells | 19,000 planned, 38,000 ceiling | 16,698 synthesized, 24,474 routed, taps and fill aside | S6 sign-off |
+| spine cells | 17,000 planned, 34,000 ceiling | 22,707 synthesized, 25,399 routed with 3,505 hold buffers, taps and fill aside | T8 sign-off |
+| slice utilization | 54% | 53.98% at floorplan, 56.9% placed | slice floorplan notes; V2, `make check-floorplan-slice` |
+| slice die | at most 16,800 um2 | 110.7 x 151.2 um, 16,737.8 um2 | slice floorplan notes, V3 |
+| die | at most 92,000 um2, aspect 0.75 to 0.85 | 270 x 338 um, 91,260 um2, 0.80 (T8 was 293 x 310 um, 0.95) | top floorplan, T11 |
+| channels between slices | at most 12 um | 11.928 um | top floorplan, T11 |
+| scan chains | within about 10% of each other | 15 `clk` chains of 688 or 689 flops, `hclk` chain 72 | `scripts/scan_shift.py` on placed databases |
+| SLVT share | at most 32% per level | slice 12.4%, spine 5.8% (S6, T8); slice 15.6% placed (V2) | `make check-layout-slice`, `make check-layout-top`, `make check-floorplan-slice` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20 (before the F5 change), slice 30 of 30 and 16 of 20; both pass in the whole runs | `signoff run --only mutants`, whole runs on 15e53dc |
-| static IR drop | 0.5% slice, 2.0% top | slice 1.60%, top 10.0% (VDD), 12.5% (VSS) | sign-off `ir` |
-| sign-off | SIGNOFF PASS at both levels | slice OPEN (7 checks), top FAIL (9 checks open, 2 since passed) | `signoff run` on both levels |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | `signoff run --only mutants` |
+| static IR drop | 0.5% slice, 2.0% top | slice 1.60%, top 10.0% (VDD), 12.5% (VSS) | S6 and T8 sign-off `ir` |
+| sign-off | SIGNOFF PASS at both levels | not signed off; the last whole runs were on the first outline (slice OPEN, 7 checks; top FAIL, 9 checks) | `signoff run` on S6 and T8 |
 
 ## Use
 
@@ -53,12 +57,15 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 25 minutes): elaboration at 12, 16 and 20 positions, lock, design, bench, coverage and mutants at both levels, the four-state simulation, the slice through global placement with its checks, the top's synthesis and the early sign-off runs |
+| `make ci` | the test command (about 25 minutes): elaboration at 12, 16 and 20 positions, lock, design, bench, coverage and mutants at both levels, the four-state simulation, the slice through global placement with its checks and the pin check, the top's synthesis and the early sign-off runs |
 | `make signoff` | both levels from their sources to GDS, `signoff run` on each, then flat timing, scan shift, the four-state simulation and the layout targets (`scripts/signoff.sh`) |
 | `make slice-views`, `make top-final` | one level to GDS under `build/`; the slice's hand-off views in `build/bpu_slice/views` |
 | `make flat-timing`, `make scan-shift-slice`, `make scan-shift-top`, `make xcheck`, `make check-layout-slice`, `make check-layout-top` | the project's own checks |
 | `make test-flat-timing`, `make test-scan-shift`, `make test-xcheck`, `make test-check-layout` | each own check on its bad inputs in `tests/cases/`, which it must fail |
+| `make check-pin-access-slice`, `make check-cts-slice`, `make check-bump-sources` | macro pins on their tracks, the slice tree's targets, the committed bump sources against the final top |
+| `make test-check-pin-access`, `make test-check-cts`, `make test-scan-reorder`, `make test-bump-sources` | the same checks, and the scan reorder, on their bad inputs |
 | `make bump-sources` | the top's sign-off feed points under its bumps (`signoff/bpu.bumps.toml`) |
+| `make eco-sources`, `make eco-directed`, `make eco-signoff` | the aliasing ECO: patched copy of the sources under `build/eco`, its directed bench, and sign-off's function checks on it |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
 
