@@ -113,3 +113,40 @@ the suspected causes. They have not yet been separated, and no placement fix
 has been tried. The pin access is not among them: detailed routing cut the
 markers to 12,933, 4,079, 3,769 and 590 after passes 0 to 3, none of them at
 the index stores.
+
+6. Sign-off of V3
+=================
+
+Detailed routing of V3 reached zero markers after pass 8, in 51 minutes on
+eight threads, and the layout went on to GDS and the hand-off views.
+``signoff run signoff/bpu_slice.toml`` on V3 passed routing, DRC, LVS and
+clocks, which S6 had failed, as well as every function, equivalence,
+placement, grid, macro, power and constraint check. Three checks stay open,
+each in ``signoff/pending``. The figures against S6 are given in the table
+below.
+
+======================  ===============================  ===============================
+Check                   S6 (first outline)               V3 (4:5 outline)
+======================  ===============================  ===============================
+routing, drc, lvs       2,757 markers, 98 shorts         pass
+clocks                  port skew 72.9 ps, slew 120.5    pass
+setup at SS             -22.5 ps, 2 endpoints            -127.0 ps, 74 endpoints
+hold                    -27.1 ps at FF                   +5.2 ps
+electrical              0.53 ns on 145 SE pins           0.556 ns on 193 pins
+ir                      1.60% / 1.51%                    0.87% / 0.87%
+power                   142.6 mW                         143.8 mW
+wire length             309,240 um                       416,820 um
+======================  ===============================  ===============================
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.12696 ns (at least 0), g_position[17].u_position/f3_taken$_DFF_P_/QN
+        to f4_column_sum[4][68]$_DFF_P_/D; 74 of 6568 endpoints miss, by 2.482 ns in all
+   fail slew/func/SS: 193 pins over; worst g_position[11].u_position/_309_/A2 0.556 ns (at most 0.32)
+   fail drop/VDD: 0.87 % (at most 0.5), 6.09 mV at clkload0 (67.446, 35.91)
+
+The slew misses sit behind net2176 and its like, long nets of a position
+module that repair buffered with a BUFx16f at global routing and that the
+detailed router then lengthened. The setup misses are the taken-bit paths of
+section 5. Neither has an ECO yet. The IR drop fell from 1.60% to 0.87% with
+the same grid. Where the difference comes from was not traced.

@@ -69,7 +69,9 @@ the stores and 1 um west of them (S5) did not move the vias. After the
 fifth pass 3,002 of 3,021 markers still stood at the pins, and after the
 second pass the M5 shorts numbered 513 against 153 without the blockage. S6 therefore
 returns to S4's settings and stops after pass 6, so that both levels reach
-GDS. The pin access of the index stores is open.
+GDS. The pin access of the index stores was left open here. Its cause, the
+second and third stores standing off the M4 tracks, was found and fixed on
+the reshaped slice (run record of the reshape, section 4).
 
 4. Sign-off
 ===========

@@ -2,17 +2,18 @@
 
 Totnes-BPU is a bias-free perceptron branch predictor for one performance core, in ASAP7 at 800 MHz. Each cycle it takes one 32-byte fetch block and, six cycles after the fetch input register, returns the block's tag with a one-hot vector of the first predicted-taken slot. A bias detector predicts the branches that have only gone one way; the others are predicted by the sign of a perceptron sum over an 80-deep deduplicated recency stack. The design is a top level (the spine) around four identical hardened slices, each holding the weight tables of 20 stack positions.
 
-![Routed slice of the first outline (run S6): five macro columns of four, index-store macros at the spine edge](runs/bpu_slice_final.png)
+![Routed slice V3 on the 4:5 outline: five macro columns of four, index-store macros at the spine edge](runs/bpu_slice_final.png)
 
 ## Status
 
-The design is being closed on its 4:5 outline. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Neither level is signed off. The last whole `signoff run` of each level was on the first full pass (runs S6 and T8, layouts from the files of bb92f14, sign-off on 15e53dc), on the first 293 x 310 um outline. The slice was then reshaped to 110.7 x 151.2 um at the same core area, which makes the die 270 x 338 um (aspect 0.80). The reshaped slice (run V3, files of be16c10) and the reshaped top (run T11, on V3's clock-tree-stage views, files of b88bb92) were still in detailed routing when this README was written, so no sign-off figure of the reshaped layouts exists yet. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 25 minutes on b88bb92.
+The design is being closed on its 4:5 outline. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Neither level is signed off. The slice was reshaped from 122 x 137 um to 110.7 x 151.2 um at the same core area, which makes the die 270 x 338 um (aspect 0.80). The reshaped slice, run V3 from the files of be16c10, went to GDS, and its whole `signoff run` (recorded in `runs/signoff.csv`) passes 24 checks and leaves three open: setup at SS (-127.0 ps), slew on 193 pins and IR drop (0.87% against 0.5%). The top's last whole `signoff run` is still T8's, on the first 293 x 310 um outline (layout from the files of bb92f14, sign-off on 15e53dc). The reshaped top, run T11 on V3's clock-tree-stage views from the files of b88bb92, placed and routed globally without overflow and was in detailed routing when this README was written. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 25 minutes on b88bb92.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
 - reference model, RTL of both levels, self-checking testbench with twelve runs; bench, coverage (100% of lines and branches at both levels) and mutants in CI (`make ci`)
 - the 4:5 outline: slice 110.7 x 151.2 um (16,737.8 um2 against the limit of 16,800), die 270 x 338 um (91,260 um2 against 92,000, aspect 0.80); macro columns against the south edge of the core, index stores against the north edge, pins every third M4 track on the 151.2 um spine-facing edge
-- index-store pin access: the stores stand on the M4 pitch, which removed the cause of S6's router markers (`make check-pin-access-slice`)
+- index-store pin access: the stores stand on the M4 pitch, which removed the cause of S6's router markers (`make check-pin-access-slice`); V3 routes to zero markers and passes sign-off's routing, DRC and LVS
+- slice clocks: V3 passes sign-off's clock checks (port skew and clock slew), which S6 failed
 - the slice clock tree of the specification (section 6.5), checked by `make check-cts-slice`: 38.1 ps of skew, 15.0 ps of port spread and 53.6 ps of slew at SS on V3
 - scan: 15 `clk` chains of 688 or 689 flops and one `hclk` chain of 72 (was 870 and 481), reordered by clock leaf after the tree, which took the top's hold buffers from 3,304 (T8) to 1,433 (T11)
 - constraints: `scan_en` gets a buffer tree and is timed in shift, slice outputs carry the top's extracted loads, inputs are held to 10 fF
@@ -20,7 +21,7 @@ Closed:
 - the project's own checks with their bad cases: flat timing, scan shift with a chain-balance rule, four-state simulation, layout targets, pin access, clock tree, scan reorder, bump sources
 
 Open (each is a row of `signoff/pending`):
-- slice: the reshaped slice V3 missed setup by 181.5 ps after global routing, in the column-sum adds of column 4, with M3 at 74.7% (55.1% on the first outline) and a third more wire; routing, DRC, LVS and the sign-off timing, clock and electrical checks wait for a routed V3; IR drop 1.60% on S6 against 0.5%, with no grid yet designed from its current
+- slice: V3 misses setup by 127.0 ps at SS on 74 endpoints (taken bits into the column sums of the west columns, in strips with M3 at 74.7% against 55.1% on the first outline, and a third more wire), slew reaches 0.556 ns on 193 pins behind long repair-buffered nets, and IR drop is 0.87% against 0.5% with no grid yet designed from its current; no ECO stage yet
 - top: T11 placed and routed globally without overflow on the reshaped die but has not finished detailed routing; T8's setup (-72.8 ps), clock slew (171.2 ps), input slew, routing (7,636 markers), LVS, DRC and IR (10.0% and 12.5% against 2.0%) stand; the top is still built on the slice's clock-tree-stage views (`macros`), and its bump sources are not yet generated for the new die
 - flat timing of the reshaped layouts, no ECO stage for the last timing misses, no end-to-end `make signoff`
 
@@ -32,11 +33,12 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 |---|---|---|---|
 | throughput | at least 1.0 block per non-training cycle | 1.0 | bench `workload`, slice sign-off on 15e53dc |
 | latency | 6 cycles from the fetch input register | 6, every prediction compared with the model | bench, 15e53dc |
-| slice setup at SS | 0 ps or better | -22.5 ps, 2 of 6,568 endpoints (first outline); -181.5 ps at global routing on the 4:5 outline (flow's estimate) | S6 sign-off; V3, be16c10 (`runs/slice_reshape.rst`) |
-| slice hold at FF | 0 ps or better | -27.1 ps, 3 endpoints (scan inputs) | S6 sign-off |
+| slice setup at SS | 0 ps or better | -127.0 ps, 74 of 6,568 endpoints (S6 on the first outline: -22.5 ps) | V3 sign-off, be16c10 (`runs/slice_reshape.rst`) |
+| slice hold | 0 ps or better | +5.2 ps (S6: -27.1 ps at FF) | V3 sign-off |
+| slice routing, DRC, LVS | no markers, no class of error beyond a stock block's, clean | pass (S6: 2,757 markers, 98 shorts) | V3 sign-off |
 | top setup at SS | 0 ps or better | -72.8 ps, 455 of 8,595 endpoints (flat: -40.3 ps, 95) | T8 sign-off, `runs/top_route.rst`; `make flat-timing` |
 | top hold at FF | 0 ps or better | -7.4 ps, 11 scan inputs (flat: -27.1 ps inside the slices) | T8 sign-off |
-| slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires) | V3, `make check-cts-slice`, be16c10 |
+| slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires); sign-off's clock checks pass | V3, `make check-cts-slice` and sign-off, be16c10 |
 | hold buffers | | slice 1,230 (S6) to 899 (V3); top 3,304 (T8) to 1,433 (T11) | flow logs, `runs/slice_reshape.rst` |
 | slice cells | 19,000 planned, 38,000 ceiling | 16,698 synthesized, 24,474 routed, taps and fill aside | S6 sign-off |
 | spine cells | 17,000 planned, 34,000 ceiling | 22,707 synthesized, 25,399 routed with 3,505 hold buffers, taps and fill aside | T8 sign-off |
@@ -48,8 +50,8 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 | SLVT share | at most 32% per level | slice 12.4%, spine 5.8% (S6, T8); slice 15.6% placed (V2) | `make check-layout-slice`, `make check-layout-top`, `make check-floorplan-slice` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | `signoff run --only mutants` |
-| static IR drop | 0.5% slice, 2.0% top | slice 1.60%, top 10.0% (VDD), 12.5% (VSS) | S6 and T8 sign-off `ir` |
-| sign-off | SIGNOFF PASS at both levels | not signed off; the last whole runs were on the first outline (slice OPEN, 7 checks; top FAIL, 9 checks) | `signoff run` on S6 and T8 |
+| static IR drop | 0.5% slice, 2.0% top | slice 0.87% (S6: 1.60%), top 10.0% (VDD), 12.5% (VSS) on T8 | V3 and T8 sign-off `ir` |
+| sign-off | SIGNOFF PASS at both levels | not signed off: slice OPEN with 3 checks (V3), top FAIL with 9 checks on the first outline (T8) | `signoff run` on V3 and T8 |
 
 ## Use
 
