@@ -121,8 +121,9 @@ Detailed routing of V3 reached zero markers after pass 8, in 51 minutes on
 eight threads, and the layout went on to GDS and the hand-off views.
 ``signoff run signoff/bpu_slice.toml`` on V3 passed routing, DRC, LVS and
 clocks, which S6 had failed, as well as every function, equivalence,
-placement, grid, macro, power and constraint check. Three checks stay open,
-each in ``signoff/pending``. The figures against S6 are given in the table
+placement, grid, macro, power and constraint check: SIGNOFF OPEN, 25 checks
+passed and three open, each in ``signoff/pending``, recorded in
+``signoff.csv``. The figures against S6 are given in the table
 below.
 
 ======================  ===============================  ===============================

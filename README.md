@@ -6,7 +6,7 @@ Totnes-BPU is a bias-free perceptron branch predictor for one performance core, 
 
 ## Status
 
-The design is being closed on its 4:5 outline. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Neither level is signed off. The slice was reshaped from 122 x 137 um to 110.7 x 151.2 um at the same core area, which makes the die 270 x 338 um (aspect 0.80). The reshaped slice, run V3 from the files of be16c10, went to GDS, and its whole `signoff run` (recorded in `runs/signoff.csv`) passes 24 checks and leaves three open: setup at SS (-127.0 ps), slew on 193 pins and IR drop (0.87% against 0.5%). The top's last whole `signoff run` is still T8's, on the first 293 x 310 um outline (layout from the files of bb92f14, sign-off on 15e53dc). The reshaped top, run T11 on V3's clock-tree-stage views from the files of b88bb92, placed and routed globally without overflow and was in detailed routing when this README was written. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 25 minutes on b88bb92.
+The design is being closed on its 4:5 outline. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Neither level is signed off. The slice was reshaped from 122 x 137 um to 110.7 x 151.2 um at the same core area, which makes the die 270 x 338 um (aspect 0.80). The reshaped slice, run V3 from the files of be16c10, went to GDS, and its whole `signoff run` (recorded in `runs/signoff.csv`) gives SIGNOFF OPEN: 25 checks pass and three stay open: setup at SS (-127.0 ps), slew on 193 pins and IR drop (0.87% against 0.5%). The top's last whole `signoff run` is still T8's, on the first 293 x 310 um outline (layout from the files of bb92f14, sign-off on 15e53dc). The reshaped top, run T11 on V3's clock-tree-stage views from the files of b88bb92, placed and routed globally without overflow and was in detailed routing when this README was written. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 25 minutes on b88bb92.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
