@@ -41,10 +41,12 @@ V2     slice  global route                                                      
 V3     slice  det. route   +4.5 (tree)           +10.0      0         3,769                 ``slice_reshape.rst``
 T9     top    placement    failed                                                           ``slice_reshape.rst``
 T10    top    clock tree   +0.0 (tree)           +10.0                                      ``slice_reshape.rst``
-T11    top    clock tree   +3.2 (tree)           +9.6                                       ``slice_reshape.rst``
+T11    top    det. route   +3.2 (tree)           +9.6       0         7,322                 ``slice_reshape.rst``
 =====  =====  ===========  ========  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T11 are on the 4:5 outline. Their WNS and hold marked (tree) are
 the flow's own figures after the repair that follows the clock tree, with
 estimated wires, and the DRC figure of V3 is the router's count after its
-third pass, where the run stood when this table was written.
+third pass and that of T11 after its first, where the runs stood when this
+table was written. V3 later routed to zero markers (its sign-off is in the
+run record).
