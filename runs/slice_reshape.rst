@@ -151,3 +151,33 @@ module that repair buffered with a BUFx16f at global routing and that the
 detailed router then lengthened. The setup misses are the taken-bit paths of
 section 5. Neither has an ECO yet. The IR drop fell from 1.60% to 0.87% with
 the same grid. Where the difference comes from was not traced.
+
+7. Legalization of the fenced cells
+===================================
+
+The extra wire of sections 3 and 5 was traced on V3's placement databases
+with two scripts run in OpenROAD. After global placement every fenced cell
+stood inside its fence, and the fences were filled evenly, 40 to 69% in each
+10 um band (46% over the whole fence). Between the resized and the legalized
+database, the fenced cells had moved 116,650 um in y and 2,915 um in x, and
+4,429 of their 6,836 cells more than 10 um; the 17,569 other cells had moved
+18,486 um in all. The fence mode of the legalizer, not the density that
+global placement left, made V3's 46%.
+
+The fences were then released before legalization instead of after it
+(``fence_release.tcl`` as the pre-legalization hook), and V3's resized
+database legalized again on three threads:
+
+==============================  ==============  ==================
+Figure                          V3 (fenced)     released first
+==============================  ==============  ==================
+total displacement              134,717 um      8,997 um
+largest displacement            67.0 um         6.8 um
+HPWL after legalization         343,238 um      243,011 um (+3%)
+WNS at SS, ideal clocks         -193.2 ps       -119.1 ps
+==============================  ==============  ==================
+
+The WNS figures are those of ``report_timing.tcl`` on the legalized
+databases before the repair after the tree, the worst path in both from a
+taken-bit flop of column 4 through an INVx1 into 14.3 fF and five buffers
+into the column-sum adds. Run V4 takes this change from the floorplan on.

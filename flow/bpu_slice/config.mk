@@ -112,8 +112,13 @@ export SCAN_TREE_BRANCH   = BUFx8_ASAP7_75t_R 8
 export PORT_DRIVE_BUFFERS = BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4f_ASAP7_75t_R \
                             BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export POST_GLOBAL_PLACE_TCL = $(SLICE_FLOW)/global_place_post.tcl
-export PRE_DETAIL_PLACE_TCL  = $(FLOW_SHARED)/fence_join.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SHARED)/fence_release.tcl
+
+# The fences serve global placement only. With them still in place, the
+# legalizer's fence mode moved the fenced cells 116,650 um in y and added
+# 46% to the wire length of run V3, where the global placer had left them
+# inside their fences at about 55% density. Released before legalization,
+# the same placement gained 3% (slice reshape record, section 7).
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_SHARED)/fence_release.tcl
 
 # With the column fences the timing-driven placer diverged (GPL-0305), and
 # the cells outside the fences stop near 17% overflow, short of the stock

@@ -112,7 +112,7 @@ foreach inst $stores {
 # stack pins, 80 um from the column sums they feed, and missed 800 MHz by
 # 206 ps. The column-sum registers join their column's fence, because the
 # placer otherwise pulls them toward the per-slot adds, 110 um from the taken
-# bits (35 ps short at placement). The fences hold for placement only.
+# bits (35 ps short at placement). The fences hold for global placement only.
 set halo        [expr {round($::env(SLICE_MACRO_HALO) * $dbu)}]
 set fence_width [snap [expr {$::env(SLICE_FENCE_WIDTH) * $dbu}] $site_grid]
 for {set column 0} {$column < $columns} {incr column} {

@@ -1,9 +1,12 @@
 # ----------------------------------------------------------------------------
 # fence_release.tcl
-# Fences removed after detailed placement
+# Fences removed before detailed placement
 # ----------------------------------------------------------------------------
-# The tree and later repairs add cells that belong to no region. With the
-# fences kept, every legalization would push them out of the strips.
+# The fences hold the column logic in its strip during global placement.
+# The legalizer then starts from cells that already stand inside them; with
+# the fences kept, its fence mode moved them tens of um along the strips.
+# Repair buffers, tree cells and spares belong to no region, so later
+# legalizations would push them out of the strips too.
 set block   [ord::get_db_block]
 set regions [$block getRegions]
 foreach region $regions {
