@@ -521,13 +521,139 @@ which the reshaped die keeps.
 9. Power
 ========
 
-Slices use M1 and M2 rails with M5 and M6 straps and have their supply pins on
-M6. The top adds M7 to M9 over the whole die, M8 and M9 carrying supplies only,
-and each rail is fed from M9 at its own 40 um bump grid, over the bump's
-footprint. The static IR-drop budget of 2.5% per rail is split into 0.5%
-inside a slice and 2.0% at the top, because the macros alone draw about
-2 W/mm2 over a slice, with 1.6 mW for each 128x64 and 0.8 mW for each 64x64
-macro.
+9.1 Supply current
+------------------
+
+Both levels run from one 0.7 V supply. The static drop budget of 2.5% per
+rail (17.5 mV) is split into 0.5% (3.5 mV) inside a slice and 2.0% (14 mV) at
+the top. Sign-off adds 1.6 mW for each 128x64 and 0.8 mW for each 64x64 macro
+to the register files' own Liberty power, and the grids are sized for the
+sums in the table below, taken from the first full pass.
+
+============  ==========  ============  ===============
+Load          Power (mW)  Current (mA)  Area (um)
+============  ==========  ============  ===============
+128x64 macro  6.05        8.64          8.36 x 33.6
+64x64 macro   5.25        7.50          8.36 x 28.0
+slice         142.6       204           110.7 x 151.2
+top           593         847           270 x 338
+============  ==========  ============  ===============
+
+The register files draw 136.6 mW of a slice's 142.6 mW, about 30 uA/um2
+over each macro. The largest cell load is a clock buffer of about 56 uW
+(80 uA). Sign-off takes a register file's drop at the middle of each of its
+M4 supply bars, and a slice's drop at the middle of each of its M6 pins, and
+both grids are laid out for that.
+
+9.2 Slice grid
+--------------
+
+The slice grid has no ring. Its M6 straps are the supply pins of the slice.
+Each row of the table below is a pair of straps, VSS then VDD.
+
+======  ==========  ==========  ========  ===========================================
+Layer   Width (um)  Pitch (um)  Gap (um)  Placement
+======  ==========  ==========  ========  ===========================================
+M1, M2  0.018       0.54                  rails along the rows
+M5      0.120       18.36       0.072     four pairs per column pitch, see below
+M5      0.216       2.20        0.072     three pairs on each register file
+M6      0.288       5.40        0.096     across the core, the slice pins
+======  ==========  ==========  ========  ===========================================
+
+A rail reaches M5 only through the via stack under an M5 strap, and a stack
+costs as much as 0.7 um of rail. The rows between two macro columns therefore
+get a core pair 0.12 um inside each end. Two more pairs under each column
+reach only the band beside the columns and the east strip, and one pair
+stands at the west edge of the core. Each stack also blocks M3 and M4 under
+its strap, so the core straps keep the width and about the number of the
+first layout. On each register file the middle pair crosses the centre of
+the macro, and 1.7 um of M5 stays free at both edges for the pin vias.
+
+The crossings, their cuts and the current each carries at sign-off power are
+given in the table below. A bar cut counts as eight cuts.
+
+======================  ======================  ==========  ================
+Crossing                Cuts                    Resistance  Current
+======================  ======================  ==========  ================
+rail to core M5         3 V2, 2 V3, 2 V4        20 ohm      up to 80 uA
+core M5 to M6           2 V5 bars               0.74 ohm    under 0.1 mA
+M4 bar to macro M5      2 V4 bars               0.74 ohm    65 uA, 130 uA
+macro M5 to M6          4 V5 bars               0.37 ohm    0.46 mA
+======================  ======================  ==========  ================
+
+The two figures for the M4 bars are for the 128x64 and the 64x64 macro, with
+the current spread evenly. Sign-off draws each bar's current at its middle,
+which puts up to 1 mA on the bar's nearest crossing. A macro M5 strap
+carries 2.9 mA (128x64) or 2.5 mA (64x64), and an M6 pin 7.3 mA.
+
+9.3 Top grid
+------------
+
+The top adds M7 to M9 over the whole die. M8 and M9 carry supplies only, and
+the M9 straps are the block's supply pins. The straps are given in the table
+below, each row again a pair.
+
+======  ==========  ==========  ========  ===========================================
+Layer   Width (um)  Pitch (um)  Gap (um)  Placement
+======  ==========  ==========  ========  ===========================================
+M1, M2  0.018       0.54                  rails along the rows
+M5      0.216       2.70        0.072     even over the spine rows, 0.12 um inside
+                                          both ends; one pair at the west edge of
+                                          the core and one at the keep-out
+M5      0.216       2.20        0.072     three pairs on each register file
+M6      0.288       2.70        0.096     whole die
+M7      0.544       1.24        0.072     over the slice columns, one pair across
+                                          each slice's middle
+M7      0.544       2.70        0.072     over the spine
+M8      2.0         6.0         1.0       whole die
+M9      2.0         6.0         1.0       whole die, the block pins
+======  ==========  ==========  ========  ===========================================
+
+M7 straps of 0.544 um are the widest in its width table. 2.0 um is the widest
+M8 and M9 strap that the DRC deck allows, and 1.0 um the spacing that the
+technology LEF asks between straps of 1 um and wider. The spine keeps half
+its M7 tracks for signals. The M7 straps stop short of the droop-monitor
+keep-out, and the M8 offset puts the keep-out's lower edge in a gap between
+M8 straps, so that no V7 lands on a sliver of M8.
+
+Each rail is fed from its own 40 um bump grid, with a 16 um bump footprint,
+on the M9 straps under each bump (``make bump-sources``). A bump carries about
+18 mA on average and 20 mA over a slice. The crossings are given in the
+table below.
+
+======================  ============================  ==========  ==============
+Crossing                Cuts                          Resistance  Current
+======================  ============================  ==========  ==============
+rail to spine M5        6 V2, 4 V3, 1 V4 bar          8.6 ohm     up to 80 uA
+slice M6 pin to M7      28 V6 (cut pitch 0.078 um)    0.29 ohm    up to 8 mA
+M7 to M8                182 V7                        0.045 ohm   up to 8 mA
+M8 to M9                306 V8 (cut pitch 0.114 um)   0.021 ohm   about 3 mA
+======================  ============================  ==========  ==============
+
+The upper figures for V6 and V7 hold at the middle of a slice, where sign-off
+draws its current. Spread over the slice, a V6 array carries 82 uA.
+
+9.4 Expected drop
+-----------------
+
+The drop estimated on the floorplans is given in the table below, with the
+register files at their sign-off power and the cells' power spread over the
+tap cells. A load of 80 uA at a row end, every 20th row, stands for a clock
+buffer in the worst place.
+
+=======================================  ========  ========  ===========
+Point                                    VDD (mV)  VSS (mV)  Budget (mV)
+=======================================  ========  ========  ===========
+slice, 128x64 macro                      0.92      0.91      3.5
+slice, 64x64 macro                       1.59      1.42      3.5
+slice, 80 uA at a row end                2.88      3.09      3.5
+top, middle of a slice pin               8.73      9.52      14
+top, register file in the spine          1.78      2.74      14
+top, 80 uA at a row end                  5.30      5.32      14
+=======================================  ========  ========  ===========
+
+The worst points of both levels add up to 12.6 mV (1.8%) on VSS, against
+17.5 mV.
 
 10. ECO
 =======
