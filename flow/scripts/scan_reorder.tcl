@@ -111,6 +111,43 @@ proc scan_reorder::chain_target {net out_port prefixes block_pin} {
   return [list 1 [concat [lindex $found 0] [list $buffers]]]
 }
 
+# The pin to move when a chain gets a new last flop: going back from the end
+# through buffers that drive nothing else. A buffer that also drives
+# functional loads stays on its flop. Moving its input instead carried those
+# loads over to the new last flop on the tree of run V4, which sign-off's
+# equivalence check found.
+proc scan_reorder::exclusive_entry {target} {
+  set pin $target
+  while {1} {
+    set net [$pin getNet]
+    if {$net eq "NULL"} {
+      return $pin
+    }
+    set driver ""
+    set loads  [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        incr loads
+      }
+    }
+    if {$driver eq "" || $loads != 1 || ![scan_reorder::is_buffer [$driver getInst]]} {
+      return $pin
+    }
+    set input ""
+    foreach iterm [[$driver getInst] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return $pin
+    }
+    set pin $input
+  }
+}
+
 # Flops of a chain from its scan input port to its end, with the net that
 # drives the first scan input and the load that leads to the end
 proc scan_reorder::walk_chain {block index prefixes block_pin} {
@@ -133,6 +170,7 @@ proc scan_reorder::walk_chain {block index prefixes block_pin} {
     lassign $target kind pin entry link_buffers
     lappend buffers {*}$link_buffers
     if {$kind eq "end"} {
+      set entry [scan_reorder::exclusive_entry $pin]
       break
     }
     set inst [$pin getInst]
