@@ -32,6 +32,12 @@ SLICE_CONFIG  := $(ROOT)/flow/bpu_slice/config.mk
 SLICE_WORK    := $(ROOT)/build/bpu_slice
 SLICE_RESULTS := $(SLICE_WORK)/results/asap7/bpu_slice/base
 SLICE_LOGS    := $(SLICE_WORK)/logs/asap7/bpu_slice/base
+SLICE_FINAL   := $(SLICE_WORK)/results/asap7/bpu_slice/repair
+
+# The repair stage on the routed database writes the final files of each
+# level to a flow variant of its own. A stage's database by file name:
+slice_db = $(if $(filter 6_final%,$(1)),$(SLICE_FINAL),$(SLICE_RESULTS))/$(1)
+top_db   = $(if $(filter 6_final%,$(1)),$(TOP_FINAL),$(TOP_RESULTS))/$(1)
 SLICE_ORFS     = $(ORFS) DESIGN_CONFIG=$(SLICE_CONFIG) WORK_HOME=$(SLICE_WORK)
 SLICE_RUN      = $(SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
@@ -46,7 +52,6 @@ SLICE_PLACE_HOOKS     := $(ROOT)/flow/bpu_slice/global_place_post.tcl \
                          $(ROOT)/flow/scripts/port_drive.tcl \
                          $(ROOT)/flow/scripts/scan_stitch.tcl \
                          $(ROOT)/flow/scripts/spare_gates.tcl \
-                         $(ROOT)/flow/scripts/fence_join.tcl \
                          $(ROOT)/flow/scripts/fence_release.tcl
 
 SLICE_SDC_FLOW  := $(ROOT)/constraints/bpu_slice.sdc
@@ -87,20 +92,53 @@ slice-route: slice-cts
 slice-final: slice-route
 	$(SLICE_ORFS) finish
 
+# ============================================================================
+# Repair stage on the routed database
+# ============================================================================
+# flow/scripts/repair_eco.tcl repairs slew, capacitance, setup and hold on
+# the routed and filled database with the flow's extracted parasitics, and
+# routes only the nets whose pins changed. The flow's final report and GDS
+# steps then run in the variant 'repair'. The stage is redone when the
+# content of its database, parasitics, constraints, script or configuration
+# changes.
+REPAIR_SCRIPT := $(ROOT)/flow/scripts/repair_eco.tcl
+REPAIR_SETUP_MARGIN ?= 5
+
+# $(1) ORFS call, $(2) base results, $(3) repair results, $(4) constraints, $(5) configuration
+define repair_stage
+	@inputs="$(2)/6_1_fill.odb $(2)/6_final.spef $(4) $(REPAIR_SCRIPT) $(5)"; \
+	sum=$$(cat $$inputs | sha1sum | cut -c1-40) || exit 1; \
+	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/repair.inputs 2>/dev/null)" = "$$sum" ]; then \
+	  echo "repair: $(3) is up to date"; \
+	else \
+	  rm -rf $(3) && \
+	  $(1) FLOW_VARIANT=repair run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_repair \
+	    REPAIR_ODB=$(2)/6_1_fill.odb REPAIR_SPEF=$(2)/6_final.spef REPAIR_SDC=$(4) \
+	    REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) && \
+	  test -f $(3)/6_1_fill.odb && \
+	  $(1) FLOW_VARIANT=repair do-6_report do-gds && \
+	  echo $$sum > $(3)/repair.inputs; \
+	fi
+endef
+
+.PHONY: slice-repair
+slice-repair: slice-final
+	$(call repair_stage,$(SLICE_ORFS),$(SLICE_RESULTS),$(SLICE_FINAL),$(SLICE_SDC_FLOW),$(SLICE_CONFIG))
+
 # Hand-off views. One session a corner, so that each view keeps its own
 # clock-to-output, from constraints without a driving cell.
 SLICE_VIEW_PORTS = VIEW_PORT_INPUTS='stk_* blk_* trn_*' VIEW_PORT_OUTPUTS='psum_*'
-SLICE_VIEW_RUN = $(call SLICE_RUN,write_views,6_views_$(1)) CORNERS=$(1) $(SLICE_VIEW_PORTS) \
+SLICE_VIEW_RUN = $(call SLICE_RUN,write_views,6_views_$(1)) FLOW_VARIANT=repair CORNERS=$(1) $(SLICE_VIEW_PORTS) \
                  VIEW_SDC=$(ROOT)/constraints/bpu_slice.views.sdc VIEW_DIR=$(SLICE_VIEWS)
 
-slice-views: slice-final
+slice-views: slice-repair
 	$(call SLICE_VIEW_RUN,slow) VIEW_LEF=1
 	$(call SLICE_VIEW_RUN,typical)
 	$(call SLICE_VIEW_RUN,fast)
-	cp $(SLICE_RESULTS)/6_final.gds $(SLICE_VIEWS)/bpu_slice.gds
-	cp $(SLICE_RESULTS)/6_final.v $(SLICE_VIEWS)/bpu_slice.v
-	cp $(SLICE_RESULTS)/6_final.spef $(SLICE_VIEWS)/bpu_slice.spef
-	cp $(SLICE_RESULTS)/6_final.sdc $(SLICE_VIEWS)/bpu_slice.sdc
+	cp $(SLICE_FINAL)/6_final.gds $(SLICE_VIEWS)/bpu_slice.gds
+	cp $(SLICE_FINAL)/6_final.v $(SLICE_VIEWS)/bpu_slice.v
+	cp $(SLICE_FINAL)/6_final.spef $(SLICE_VIEWS)/bpu_slice.spef
+	cp $(SLICE_FINAL)/6_final.sdc $(SLICE_VIEWS)/bpu_slice.sdc
 
 SLICE_VIEWS := $(SLICE_WORK)/views
 
@@ -134,7 +172,7 @@ slice-place-image: slice-place
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui $(ROOT)/flow/scripts/layout_image.tcl
 
 slice-final-image:
-	IMAGE_ODB=$(SLICE_RESULTS)/6_final.odb IMAGE_FILE=$(SLICE_WORK)/bpu_slice_final.png \
+	IMAGE_ODB=$(SLICE_FINAL)/6_final.odb IMAGE_FILE=$(SLICE_WORK)/bpu_slice_final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui $(ROOT)/flow/scripts/layout_image.tcl
 
 slice-clean:
@@ -174,6 +212,7 @@ ci-slice-place: slice-floorplan
 TOP_CONFIG  := $(ROOT)/flow/bpu/config.mk
 TOP_WORK    := $(ROOT)/build/bpu
 TOP_RESULTS := $(TOP_WORK)/results/asap7/bpu/base
+TOP_FINAL   := $(TOP_WORK)/results/asap7/bpu/repair
 TOP_CORES   ?= 4
 TOP_VIEWS   := $(TOP_WORK)/abstract
 TOP_ORFS     = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
@@ -234,6 +273,10 @@ top-final: top-route
 	cmp -s $(SLICE_VIEWS)/bpu_slice.gds $(TOP_VIEWS)/bpu_slice.gds || cp $(SLICE_VIEWS)/bpu_slice.gds $(TOP_VIEWS)/
 	$(TOP_ORFS) finish
 
+.PHONY: top-repair
+top-repair: top-final
+	$(call repair_stage,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_FINAL),$(ROOT)/constraints/bpu.func.sdc,$(TOP_CONFIG))
+
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/bpu/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
 # Sign-off modes at SS on the placed top, with ideal clocks
@@ -244,7 +287,7 @@ top-place-timing: top-place
 	  TIMING_SDC=$(ROOT)/constraints/bpu.shift.sdc TIMING_CORNER=slow
 
 top-final-image:
-	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_FILE=$(TOP_WORK)/bpu_final.png \
+	IMAGE_ODB=$(TOP_FINAL)/6_final.odb IMAGE_FILE=$(TOP_WORK)/bpu_final.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui $(ROOT)/flow/scripts/layout_image.tcl
 
 top-place-image: top-place
@@ -267,7 +310,7 @@ check-bump-sources:
 	@test -f $(BUMP_REFERENCE) || { echo "FAIL: no bump sources $(BUMP_REFERENCE)"; exit 1; }
 	mkdir -p $(ROOT)/build/bumps
 	rm -f $(ROOT)/build/bumps/bpu.bumps.toml
-	BUMP_ODB=$(TOP_RESULTS)/$(or $(STAGE),6_final).odb BUMP_TOML=$(ROOT)/build/bumps/bpu.bumps.toml \
+	BUMP_ODB=$(call top_db,$(or $(STAGE),6_final).odb) BUMP_TOML=$(ROOT)/build/bumps/bpu.bumps.toml \
 	  $(BUMP_SOURCES)
 	@if cmp -s $(ROOT)/build/bumps/bpu.bumps.toml $(BUMP_REFERENCE); then \
 	  echo "pass: bump sources match the layout"; \

@@ -90,9 +90,14 @@ inverted                                    bank during reset, whose sums are ne
   transfer is hit only on some seeds.
 * The ``both_resets`` run stops fetch before each ``THRESHOLD`` write, so only
   ``core_reset`` cuts blocks in flight.
-* Gate-level simulation and equivalence of the layouts have not been run.
-  The scan shift simulation has run on the placed and clock-tree databases
-  only (section 6).
+* Sign-off's equivalence check compares the layouts only with ``scan_en``
+  and ``test_mode`` at 0. A wrong scan link is found by the scan shift
+  simulation (section 6) alone.
+* The scan reorder once moved functional loads with a chain's end (run V4,
+  found by sign-off's equivalence check). The fix has no bad case of its own.
+* The ECO instance diff (section 9) looks through buffers only, not through
+  pairs of inverters. Its good case is built by script and is neither routed
+  nor filled, and its diode and tap classes have not met a case.
 
 5. Layout checks
 ================

@@ -11,8 +11,8 @@ TREE_TIMEOUT := 1800
 # The stage's database, and its SPEF once routed. Typical is left to the
 # sign-off command, which judges clock slew there.
 TREE_STAGE   ?= 4_cts
-TREE_ODB     ?= $(SLICE_RESULTS)/$(TREE_STAGE).odb
-TREE_SPEF    ?= $(if $(filter 6_final,$(TREE_STAGE)),$(SLICE_RESULTS)/6_final.spef)
+TREE_ODB     ?= $(call slice_db,$(TREE_STAGE).odb)
+TREE_SPEF    ?= $(if $(filter 6_final,$(TREE_STAGE)),$(SLICE_FINAL)/6_final.spef)
 TREE_CORNERS ?= slow fast
 
 # Targets of the specification's clock tree section. The port registers'

@@ -19,10 +19,10 @@ FLAT_OUT  := $(FLAT_WORK)/$(FLAT_TOP_STAGE)$(if $(filter-out $(FLAT_TOP_STAGE),$
 
 flat_final = $(filter 6_final,$(1))
 
-FLAT_TOP_NETLIST   ?= $(if $(call flat_final,$(FLAT_TOP_STAGE)),$(TOP_RESULTS)/6_final.v,$(FLAT_OUT)/bpu.v)
-FLAT_SLICE_NETLIST ?= $(if $(call flat_final,$(FLAT_SLICE_STAGE)),$(SLICE_RESULTS)/6_final.v,$(FLAT_OUT)/bpu_slice.v)
-FLAT_TOP_SPEF      ?= $(if $(call flat_final,$(FLAT_TOP_STAGE)),$(TOP_RESULTS)/6_final.spef,none)
-FLAT_SLICE_SPEF    ?= $(if $(call flat_final,$(FLAT_SLICE_STAGE)),$(SLICE_RESULTS)/6_final.spef,none)
+FLAT_TOP_NETLIST   ?= $(if $(call flat_final,$(FLAT_TOP_STAGE)),$(TOP_FINAL)/6_final.v,$(FLAT_OUT)/bpu.v)
+FLAT_SLICE_NETLIST ?= $(if $(call flat_final,$(FLAT_SLICE_STAGE)),$(SLICE_FINAL)/6_final.v,$(FLAT_OUT)/bpu_slice.v)
+FLAT_TOP_SPEF      ?= $(if $(call flat_final,$(FLAT_TOP_STAGE)),$(TOP_FINAL)/6_final.spef,none)
+FLAT_SLICE_SPEF    ?= $(if $(call flat_final,$(FLAT_SLICE_STAGE)),$(SLICE_FINAL)/6_final.spef,none)
 FLAT_IDEAL_CLOCKS  ?= $(if $(filter 1_% 2_% 3_%,$(FLAT_TOP_STAGE)),1,0)
 FLAT_PATH_COUNT    ?= 10
 
@@ -36,12 +36,12 @@ FLAT_TIMEOUT  := 3600
 # them out of 6_final.v
 FLAT_PHYSICAL := TAPCELL* FILLER* DECAP*
 
-$(FLAT_OUT)/bpu.v: $(TOP_RESULTS)/$(FLAT_TOP_STAGE).odb
+$(FLAT_OUT)/bpu.v: $(call top_db,$(FLAT_TOP_STAGE).odb)
 	mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' $< '$(FLAT_PHYSICAL)' $@ | \
 	  openroad -no_splash -no_init -threads 2 -exit
 
-$(FLAT_OUT)/bpu_slice.v: $(SLICE_RESULTS)/$(FLAT_SLICE_STAGE).odb
+$(FLAT_OUT)/bpu_slice.v: $(call slice_db,$(FLAT_SLICE_STAGE).odb)
 	mkdir -p $(@D)
 	printf 'read_db %s\nwrite_verilog -remove_cells {%s} %s\n' $< '$(FLAT_PHYSICAL)' $@ | \
 	  openroad -no_splash -no_init -threads 2 -exit

@@ -17,11 +17,11 @@ LAYOUT_TOP_ORFS   = $(TOP_ORFS) NUM_CORES=2 WORK_HOME=$(LAYOUT_WORK)/bpu
 .PHONY: check-layout-slice check-layout-top test-check-layout
 
 check-layout-slice:
-	ODB_FILE=$(SLICE_RESULTS)/$(LAYOUT_STAGE).odb $(LAYOUT_SLICE_ORFS) RUN_SCRIPT=$(LAYOUT_CHECK) \
+	ODB_FILE=$(call slice_db,$(LAYOUT_STAGE).odb) $(LAYOUT_SLICE_ORFS) RUN_SCRIPT=$(LAYOUT_CHECK) \
 	  RUN_LOG_NAME_STEM=check_$(LAYOUT_STAGE) run
 
 check-layout-top:
-	ODB_FILE=$(TOP_RESULTS)/$(LAYOUT_STAGE).odb $(LAYOUT_TOP_ORFS) RUN_SCRIPT=$(LAYOUT_CHECK) \
+	ODB_FILE=$(call top_db,$(LAYOUT_STAGE).odb) $(LAYOUT_TOP_ORFS) RUN_SCRIPT=$(LAYOUT_CHECK) \
 	  RUN_LOG_NAME_STEM=check_$(LAYOUT_STAGE) run
 
 # ============================================================================
@@ -48,8 +48,8 @@ define layout_case
 	  { echo "FAIL: $(4) on $(1) failed, but not on $(5)"; exit 1; }
 endef
 
-SLICE_CASE_ODB = $(SLICE_RESULTS)/$(LAYOUT_CASE_STAGE).odb
-TOP_CASE_ODB   = $(TOP_RESULTS)/$(LAYOUT_CASE_STAGE).odb
+SLICE_CASE_ODB = $(call slice_db,$(LAYOUT_CASE_STAGE).odb)
+TOP_CASE_ODB   = $(call top_db,$(LAYOUT_CASE_STAGE).odb)
 
 test-check-layout:
 	$(call layout_clean,bpu_slice,$(LAYOUT_SLICE_ORFS),$(SLICE_CASE_ODB))

@@ -12,10 +12,10 @@ PIN_ACCESS_RUN = timeout 600 openroad -exit -no_init -no_splash -threads 1
 .PHONY: check-pin-access-slice check-pin-access-top test-check-pin-access
 
 check-pin-access-slice:
-	ODB_FILE=$(SLICE_RESULTS)/$(PIN_ACCESS_STAGE).odb $(PIN_ACCESS_RUN) $(PIN_ACCESS_CHECK)
+	ODB_FILE=$(call slice_db,$(PIN_ACCESS_STAGE).odb) $(PIN_ACCESS_RUN) $(PIN_ACCESS_CHECK)
 
 check-pin-access-top:
-	ODB_FILE=$(TOP_RESULTS)/$(PIN_ACCESS_STAGE).odb $(PIN_ACCESS_RUN) $(PIN_ACCESS_CHECK)
+	ODB_FILE=$(call top_db,$(PIN_ACCESS_STAGE).odb) $(PIN_ACCESS_RUN) $(PIN_ACCESS_CHECK)
 
 # ============================================================================
 # Bad case

@@ -22,12 +22,12 @@ SCAN_TOP   = --top bpu --chains bpu '$(SCAN_TOP_CHAINS)' \
 .PHONY: scan-shift-slice scan-shift-top test-scan-shift test-scan-shift-slice test-scan-shift-top
 
 scan-shift-slice:
-	$(SCAN_SHIFT) --top bpu_slice --design $(SLICE_RESULTS)/$(SCAN_STAGE).odb \
+	$(SCAN_SHIFT) --top bpu_slice --design $(call slice_db,$(SCAN_STAGE).odb) \
 	  --work $(SCAN_WORK)/bpu_slice
 
 scan-shift-top:
 	$(SCAN_SHIFT) $(SCAN_TOP) \
-	  --design $(TOP_RESULTS)/$(SCAN_STAGE).odb --design $(SLICE_RESULTS)/$(SCAN_SLICE_STAGE).odb \
+	  --design $(call top_db,$(SCAN_STAGE).odb) --design $(call slice_db,$(SCAN_SLICE_STAGE).odb) \
 	  --work $(SCAN_WORK)/bpu
 
 # ============================================================================

@@ -181,3 +181,56 @@ The WNS figures are those of ``report_timing.tcl`` on the legalized
 databases before the repair after the tree, the worst path in both from a
 taken-bit flop of column 4 through an INVx1 into 14.3 fF and five buffers
 into the column-sum adds. Run V4 takes this change from the floorplan on.
+
+8. Run V4
+=========
+
+V4 took the fences' release and the power grid of the specification
+(section 9) from the floorplan on, with ``make slice-views`` on six threads
+from the files of commit 712f183. The table below sets it against V3.
+
+=============================  ==================  ==================
+Figure                         V3                  V4
+=============================  ==================  ==================
+HPWL after legalization        343,238 um (+46%)   247,250 um (+3%)
+setup after the tree's repair  +4.5 ps             +1.9 ps
+hold buffers after the tree    899                 1,149
+global routing, M3             74.7%               55.1%
+global routing, wire           471,486 um          324,801 um
+detailed routing               0 markers, 51 min   0 markers, 52 min
+setup at SS, flow's report     -127.0 ps           -44.8 ps
+slew violations, flow's report 193                 26 (worst 347.9 ps)
+=============================  ==================  ==================
+
+The detailed router's passes left 5,900 and 896 markers after passes 0 and
+1 (V3: 12,933 and 4,079). Both runs shared the machine with other runs, so
+the times are not comparable with a quiet machine's.
+
+9. Scan reorder fault
+=====================
+
+Sign-off's equivalence check on V4's final database failed, and so did
+every workload run on the final netlist:
+
+.. code-block:: text
+
+   fail registers: 10 of 1740 registers' next states differ from the
+        synthesised netlist: psum_value[42], psum_value[43], ...
+   BENCH FAIL cycle 783 (978.800 ns): pred_taken is 0x0, model 0x8
+
+The same check on the stage databases passed at placement and failed from
+the tree on. A comparison of the fan-in cones of the ten registers between
+the placed and the tree-stage database, through buffers, found two adder
+inputs (an XNOR2 and a MAJ) moved from ``f4_column_sum[1][43]`` to
+``f4_column_sum[0][2]``. The first flop was the last of a chain before the
+reorder and the second after it. On the way from the old last flop to the
+scan output, the first load was a buffer that repair had put on that flop's
+output, and it also drove the two adder inputs. The reorder moved that
+buffer's input, and with it the functional loads.
+
+The reorder now moves the pin found by going back from the chain's end
+through buffers that drive nothing else. V4 was taken again from the tree
+with the fix as run V4b, whose tree-stage database passes the equivalence
+check. V3's chains did not end behind such a buffer, and its sign-off passed
+the same check. The reorder has no bad case of its own for this fault;
+sign-off's equivalence check is what found it.

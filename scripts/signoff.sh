@@ -41,7 +41,7 @@ build() {
 # Layouts
 # ============================================================================
 build slice-layout   make slice-views
-build top-layout     make top-final
+build top-layout     make top-repair
 
 # ============================================================================
 # Sign-off command

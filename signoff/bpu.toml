@@ -8,8 +8,8 @@ patience = 4
 
 [files]
 synth = "build/bpu/results/asap7/bpu/base/1_2_yosys.v"
-odb   = "build/bpu/results/asap7/bpu/base/6_final.odb"
-gds   = "build/bpu/results/asap7/bpu/base/6_final.gds"
+odb   = "build/bpu/results/asap7/bpu/repair/6_final.odb"
+gds   = "build/bpu/results/asap7/bpu/repair/6_final.gds"
 
 # ============================================================================
 # Modes

@@ -7,8 +7,8 @@ design  = "designs/bpu_slice.json"
 
 [files]
 synth = "build/bpu_slice/results/asap7/bpu_slice/base/1_2_yosys.v"
-odb   = "build/bpu_slice/results/asap7/bpu_slice/base/6_final.odb"
-gds   = "build/bpu_slice/results/asap7/bpu_slice/base/6_final.gds"
+odb   = "build/bpu_slice/results/asap7/bpu_slice/repair/6_final.odb"
+gds   = "build/bpu_slice/results/asap7/bpu_slice/repair/6_final.gds"
 
 # ============================================================================
 # Modes

@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------------
+# repair_eco.tcl
+# Timing and slew repair on the routed database, as a stage of its own
+# ----------------------------------------------------------------------------
+# Reads the routed and filled database with the flow's extracted parasitics
+# at every corner, repairs slew, capacitance, setup and hold, legalizes only
+# the cells that the repair added or resized, and routes again only the nets
+# whose pins were added, removed or moved. The result is the stage's
+# 6_1_fill.odb and .sdc in the flow variant of the run, from which the flow's
+# final report and GDS steps make the 6_final files.
+#
+# REPAIR_ODB   routed database (6_1_fill.odb of the base flow)
+# REPAIR_SPEF  its extracted parasitics (6_final.spef of the base flow)
+# REPAIR_SDC   constraints, read with the clock tree built
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+foreach name {REPAIR_ODB REPAIR_SPEF REPAIR_SDC} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} {
+    utl::error FLW 1001 "repair_eco.tcl needs $name, an existing file"
+  }
+}
+set_thread_count $::env(NUM_CORES)
+
+read_db $::env(REPAIR_ODB)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(REPAIR_SPEF)
+}
+
+proc repair_summary {label} {
+  set wns [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  utl::info FLW 1002 [format "%s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    $label [expr {$wns * 1e12}] [expr {$hold * 1e12}] $slews $caps]
+}
+repair_summary "Before the repair"
+
+remove_fillers
+
+# ============================================================================
+# Snapshot
+# ============================================================================
+# Master, place and orientation of every instance, and the pins of every
+# signal net, so that the nets whose pins changed can be found afterwards
+set before_inst [dict create]
+foreach inst [$block getInsts] {
+  dict set before_inst [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set before_net [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  dict set before_net [$net getName] [net_pins $net]
+}
+
+# ============================================================================
+# Repair
+# ============================================================================
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_summary "After the repair, before routing"
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_inst $name]} {
+    continue
+  }
+  if {[lindex [dict get $before_inst $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ============================================================================
+# Changed nets
+# ============================================================================
+set added 0
+set resized 0
+set moved 0
+set changed_insts [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_inst $name]} {
+    incr added
+    dict set changed_insts $name 1
+    continue
+  }
+  lassign [dict get $before_inst $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+    dict set changed_insts $name 1
+  } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
+    dict set changed_insts $name 1
+  }
+}
+set removed [expr {[dict size $before_inst] + $added - [llength [$block getInsts]]}]
+
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set dirty [expr {![dict exists $before_net $name] || [dict get $before_net $name] ne [net_pins $net]}]
+  if {!$dirty} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+        set dirty 1
+        break
+      }
+    }
+  }
+  if {$dirty && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+utl::info FLW 1003 "Repair added $added cells, removed $removed, resized $resized and moved $moved; $rerouted routed nets are routed again"
+
+# ============================================================================
+# Routing
+# ============================================================================
+# With nothing changed, the routed database stands as it was read
+global_route -end_incremental
+if {$added + $removed + $resized + $moved + $rerouted == 0} {
+  utl::info FLW 1005 "Nothing to route again"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_repair_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+detailed_route {*}$route_args
+
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_repair_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+  utl::error FLW 1004 "Nets are left unrouted after the repair"
+}
+
+# Slack on the flow's own extraction of the repaired layout
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+repair_summary "After the repair, extracted"
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
