@@ -102,21 +102,30 @@ slice-final: slice-route
 # content of its database, parasitics, constraints, script or configuration
 # changes.
 REPAIR_SCRIPT := $(ROOT)/flow/scripts/repair_eco.tcl
-REPAIR_SETUP_MARGIN ?= 5
+REPAIR_SETUP_MARGIN ?= 10
+REPAIR_SLEW_MARGIN  ?= 20
 
+# One round: $(1) ORFS call, $(2) round, $(3) database, $(4) parasitics,
+# $(5) constraints
+repair_round = $(1) FLOW_VARIANT=repair run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_repair_$(2) \
+                 REPAIR_ODB=$(3) REPAIR_SPEF=$(4) REPAIR_SDC=$(5) \
+                 REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) && \
+               $(1) FLOW_VARIANT=repair do-6_report
+
+# Two rounds, the second on the first one's extraction, which finds what
+# the first round's estimates missed. Each round's database is kept.
 # $(1) ORFS call, $(2) base results, $(3) repair results, $(4) constraints, $(5) configuration
 define repair_stage
 	@inputs="$(2)/6_1_fill.odb $(2)/6_final.spef $(4) $(REPAIR_SCRIPT) $(5)"; \
-	sum=$$(cat $$inputs | sha1sum | cut -c1-40) || exit 1; \
+	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN)) | sha1sum | cut -c1-40) || exit 1; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/repair.inputs 2>/dev/null)" = "$$sum" ]; then \
 	  echo "repair: $(3) is up to date"; \
 	else \
 	  rm -rf $(3) && \
-	  $(1) FLOW_VARIANT=repair run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_repair \
-	    REPAIR_ODB=$(2)/6_1_fill.odb REPAIR_SPEF=$(2)/6_final.spef REPAIR_SDC=$(4) \
-	    REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) && \
-	  test -f $(3)/6_1_fill.odb && \
-	  $(1) FLOW_VARIANT=repair do-6_report do-gds && \
+	  $(call repair_round,$(1),1,$(2)/6_1_fill.odb,$(2)/6_final.spef,$(4)) && \
+	  cp $(3)/6_1_fill.odb $(3)/6_1_fill_round1.odb && cp $(3)/6_final.spef $(3)/6_final_round1.spef && \
+	  $(call repair_round,$(1),2,$(3)/6_1_fill_round1.odb,$(3)/6_final_round1.spef,$(4)) && \
+	  $(1) FLOW_VARIANT=repair do-gds && \
 	  echo $$sum > $(3)/repair.inputs; \
 	fi
 endef

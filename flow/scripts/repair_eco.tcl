@@ -12,6 +12,8 @@
 # REPAIR_ODB   routed database (6_1_fill.odb of the base flow)
 # REPAIR_SPEF  its extracted parasitics (6_final.spef of the base flow)
 # REPAIR_SDC   constraints, read with the clock tree built
+#
+# The stage runs in rounds, each on the last round's database and extraction.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
@@ -73,7 +75,10 @@ foreach net [$block getNets] {
 # ============================================================================
 global_route -start_incremental
 
-repair_design
+# Rerouted nets come out longer than estimated. On V4b the first round
+# left a buffer at 388 ps against the 320 ps limit, so slew and capacitance
+# are repaired with a margin.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_summary "After the repair, before routing"
