@@ -653,7 +653,8 @@ top, 80 uA at a row end                  5.30      5.32      14
 =======================================  ========  ========  ===========
 
 The worst points of both levels add up to 12.6 mV (1.8%) on VSS, against
-17.5 mV.
+17.5 mV. Sign-off measured 2.51 mV on VDD and 2.80 mV on VSS (0.36% and
+0.40%) in the slice of run V4b, both at the clock buffers of register files.
 
 10. ECO
 =======

@@ -60,6 +60,9 @@ proc net_pins {net} {
   foreach iterm [$net getITerms] {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  foreach bterm [$net getBTerms] {
+    lappend pins "port/[$bterm getName]"
+  }
   return [lsort $pins]
 }
 set before_net [dict create]
