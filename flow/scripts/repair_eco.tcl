@@ -187,10 +187,11 @@ if {![design_is_routed]} {
   utl::error FLW 1004 "Nets are left unrouted after the repair"
 }
 
-# Slack on the flow's own extraction of the repaired layout
+# Extraction drops the router's min-area patches, and sign-off's routing
+# check then failed on 1,100 wires of V4b, so the database is written first
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 repair_summary "After the repair, extracted"
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
