@@ -187,6 +187,16 @@ slice-final-image:
 slice-clean:
 	$(SLICE_ORFS) clean_all
 
+# Sign-off's static drop of the last whole run, as a picture per rail
+.PHONY: slice-ir-image top-ir-image
+slice-ir-image:
+	python3 $(ROOT)/scripts/ir_map.py --ir $(or $(IR_RUN),$(ROOT)/build/signoff/bpu_slice)/ir \
+	  --limit-pct 0.5 --bin-um 0.5 --out $(SLICE_WORK)/bpu_slice_ir.png
+
+top-ir-image:
+	python3 $(ROOT)/scripts/ir_map.py --ir $(or $(IR_RUN),$(ROOT)/build/signoff/bpu)/ir \
+	  --limit-pct 2.0 --bin-um 1.0 --out $(TOP_WORK)/bpu_ir.png
+
 # ============================================================================
 # Slice CI
 # ============================================================================

@@ -42,11 +42,18 @@ V3     slice  det. route   +4.5 (tree)           +10.0      0         3,769     
 T9     top    placement    failed                                                           ``slice_reshape.rst``
 T10    top    clock tree   +0.0 (tree)           +10.0                                      ``slice_reshape.rst``
 T11    top    det. route   +3.2 (tree)           +9.6       0         7,322                 ``slice_reshape.rst``
+V4     slice  GDS          -44.8                            0         0                     ``slice_reshape.rst``
+V4b    slice  repair       -6.2      -6.2        -0.5       0         0                     ``slice_reshape.rst``
+T12    top    det. route   -20.8 (tree)          +10.0      0         8,523                 ``top_route.rst``
+T13    top    det. route   +2.6 (tree)           +10.0      0         5                     ``top_route.rst``
 =====  =====  ===========  ========  ==========  =========  ========  =====  =============  ========================
 
-Runs S7a to T11 are on the 4:5 outline. Their WNS and hold marked (tree) are
+Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
 the flow's own figures after the repair that follows the clock tree, with
 estimated wires, and the DRC figure of V3 is the router's count after its
 third pass and that of T11 after its first, where the runs stood when this
 table was written. V3 later routed to zero markers (its sign-off is in the
-run record).
+run record). V4 and V4b give the flow's final report at SS; V4b's row is
+its first repair round, and its routed database before the repair missed
+setup by 39.3 ps. T12's DRC figure is after its first pass and T13's after
+its sixth, where each was stopped.

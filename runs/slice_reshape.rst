@@ -234,3 +234,47 @@ with the fix as run V4b, whose tree-stage database passes the equivalence
 check. V3's chains did not end behind such a buffer, and its sign-off passed
 the same check. The reorder has no bad case of its own for this fault;
 sign-off's equivalence check is what found it.
+
+10. Repair stage on V4b
+=======================
+
+V4b routed to zero markers in 47 minutes on six threads. Its final report
+and sign-off's IR check gave the figures of the first column below. The
+repair stage (``make slice-repair``, ``flow/scripts/repair_eco.tcl``) then
+ran its first round on the routed database with the flow's extraction.
+
+=============================  =================  ==========================
+Figure                         V4b routed         after the first round
+=============================  =================  ==========================
+setup at SS                    -39.3 ps           -6.2 ps, 1 endpoint
+hold at FF                     -3.9 ps            -0.5 ps, 1 endpoint
+slew over 320 ps               28 pins            12 pins, worst 388 ps
+cells added, resized                              90, 16 (126 nets rerouted)
+IR drop, sign-off              0.36% VDD, 0.40%   0.36% VDD, 0.40% VSS
+                               VSS
+=============================  =================  ==========================
+
+The rerouted nets came out longer than the repair's estimate, so the stage
+now repairs slew and capacitance at a 20% margin and runs a second round on
+the first round's extraction. Sign-off on the first round's layout found
+two faults of the stage itself, besides the misses above:
+
+.. code-block:: text
+
+   fail rules/Min_Area/M5: 288 in .../routing/violations.txt
+   note: no wire has a patch: extract_parasitics drops them, so write the
+         database and the DEF before it
+   fail rules/Corner_Spacing/M3: 1341 in .../routing/violations.txt
+   fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS
+   fail slew/func/TT: 69.322 ps (at most 60), f4_column_sum[1][29]$_DFF_P_/CLK
+
+The script extracted the parasitics before it wrote the database, which
+drops the router's patches, and it kept the wires of a net whose port
+changed, on which the second round's detailed routing stopped. Both are
+fixed. A second round from the first round's database, which lacked the
+patches, counted 539,175 markers at 70% of its first routing pass and was
+stopped. The first round was then run again from V4b's routed database with
+the fixed script (setup margin 10 ps, slew and capacitance margin 20%).
+Sign-off's clock checks were not run on V4b before the repair, so whether
+the repair caused the clock-pin slew at TT is not known, and its cause was
+not traced.

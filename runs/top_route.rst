@@ -107,3 +107,50 @@ and a stronger output drive.
 The scan shift simulation passed all 16 chains (10,398 flops) on the final
 top with the final slice, and the layout targets passed (spine SLVT 5.8%,
 channel 11.928 um, keep-out empty on M1 to M7).
+
+5. Runs T12 and T13 on the 4:5 die
+==================================
+
+T12 placed, gave a tree to and routed the reshaped top on V3's routed views,
+with the power grid of the specification (section 9) and the scan chains
+reordered by clock leaf. It was stopped in the second pass of detailed
+routing, when V4 replaced V3. T13 is the same top on V4's routed views, with
+the scan reorder's fix (slice reshape record, section 9), both from the
+files of commit 2434d43 and on eight threads. Its tree-stage database
+passes sign-off's equivalence check. The figures are given in the table
+below.
+
+=================================  ===========================  ===========================
+Figure                             T12 (V3's views)             T13 (V4's views)
+=================================  ===========================  ===========================
+slice trunk                        2 delay buffers, 4.4 ps off  3 delay buffers, 5.9 ps off
+setup after the tree's repair      -20.8 ps (tree)              +2.6 ps (tree)
+hold buffers after the tree        1,641                        1,540
+global routing                     no overflow, 9.20%           no overflow, 9.14%
+hold buffers after global routing  107                          97
+detailed routing, pass 0           8,523 markers                8,420 markers
+later passes                       stopped in pass 1            1,337, 853, 44, 5, 5
+=================================  ===========================  ===========================
+
+T13's first pass took 25 minutes. Its markers were mostly end-of-line
+keep-outs and rechecks on M2 (2,361 and 1,447), as in T8, and they cleared
+in the next passes, so they came from the first pass's order and not from
+crowding. The five that were left after the fourth and fifth passes are
+shown below from the router's report after pass 5. All five are M3 wires
+of scan-enable buffers and of one signal net against the supply straps'
+via stacks in the spine (x from 126.7 to 146.8 um).
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:scan_enable_0_803074 net:VSS
+           bbox = (134.8920, 126.5990) - (134.9100, 126.6130) on Layer M3
+   violation type: Short
+           srcs: net:net2705 net:VDD
+           bbox = (127.1160, 103.6630) - (127.1220, 103.6970) on Layer M3
+
+T13 was stopped in its seventh pass to free the machine for the slice's
+last runs, so the top has no routed database, GDS or sign-off run on the
+4:5 die yet. The slice views that T13 was built on differ from V4b's
+final views in the abstract's obstruction boxes (72 nm at the south edge),
+so the top must be built again on the final views in any case.

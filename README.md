@@ -2,28 +2,30 @@
 
 Totnes-BPU is a bias-free perceptron branch predictor for one performance core, in ASAP7 at 800 MHz. Each cycle it takes one 32-byte fetch block and, six cycles after the fetch input register, returns the block's tag with a one-hot vector of the first predicted-taken slot. A bias detector predicts the branches that have only gone one way; the others are predicted by the sign of a perceptron sum over an 80-deep deduplicated recency stack. The design is a top level (the spine) around four identical hardened slices, each holding the weight tables of 20 stack positions.
 
-![Routed slice V3 on the 4:5 outline: five macro columns of four, index-store macros at the spine edge](runs/bpu_slice_final.png)
+![Routed slice V4b on the 4:5 outline: five macro columns of four against the south edge, index-store macros at the spine edge](runs/bpu_slice_final.png)
 
 ## Status
 
-The design is being closed on its 4:5 outline. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Neither level is signed off. The slice was reshaped from 122 x 137 um to 110.7 x 151.2 um at the same core area, which makes the die 270 x 338 um (aspect 0.80). The reshaped slice, run V3 from the files of be16c10, went to GDS, and its whole `signoff run` (recorded in `runs/signoff.csv`) gives SIGNOFF OPEN: 25 checks pass and three stay open: setup at SS (-127.0 ps), slew on 193 pins and IR drop (0.87% against 0.5%). The top's last whole `signoff run` is still T8's, on the first 293 x 310 um outline (layout from the files of bb92f14, sign-off on 15e53dc). The reshaped top, run T11 on V3's clock-tree-stage views from the files of b88bb92, placed and routed globally without overflow and was in detailed routing when this README was written. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 25 minutes on b88bb92.
+The design is being closed on its 4:5 outline. Neither level is signed off. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. The figures below come from the files of commit b634c47 unless a row names another commit. The slice run V4b (fences released before legalization, the power grids of the specification's section 9, the scan reorder's fix) routed to zero markers, and the repair stage on its routed database took setup at SS from -39.3 to -6.2 ps. Its whole `signoff run` on the first repair round gave SIGNOFF FAIL: IR drop, equivalence, gate-level simulation and 20 more checks pass, and setup, hold, slew, one clock pin's slew at TT, routing and LVS fail (the last two from a fault of the repair stage, fixed since). The top, run T13 on V4's routed views, placed, got its tree and routed globally without overflow, and its detailed routing went from 8,420 markers to 5 in six passes before it was stopped; it has no GDS or sign-off run on the 4:5 die. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed on b88bb92; the run on b634c47 is given in the closing commit.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
 - reference model, RTL of both levels, self-checking testbench with twelve runs; bench, coverage (100% of lines and branches at both levels) and mutants in CI (`make ci`)
 - the 4:5 outline: slice 110.7 x 151.2 um (16,737.8 um2 against the limit of 16,800), die 270 x 338 um (91,260 um2 against 92,000, aspect 0.80); macro columns against the south edge of the core, index stores against the north edge, pins every third M4 track on the 151.2 um spine-facing edge
-- index-store pin access: the stores stand on the M4 pitch, which removed the cause of S6's router markers (`make check-pin-access-slice`); V3 routes to zero markers and passes sign-off's routing, DRC and LVS
-- slice clocks: V3 passes sign-off's clock checks (port skew and clock slew), which S6 failed
-- the slice clock tree of the specification (section 6.5), checked by `make check-cts-slice`: 38.1 ps of skew, 15.0 ps of port spread and 53.6 ps of slew at SS on V3
-- scan: 15 `clk` chains of 688 or 689 flops and one `hclk` chain of 72 (was 870 and 481), reordered by clock leaf after the tree, which took the top's hold buffers from 3,304 (T8) to 1,433 (T11)
+- index-store pin access: the stores stand on the M4 pitch (`make check-pin-access-slice`); V3 and V4 route to zero markers
+- slice placement: the column fences are released before legalization, which had moved the fenced cells 116,650 um and added 46% to V3's wire; V4's global routing used M3 at 55.1% (V3: 74.7%) and needed 324,801 um of wire (V3: 471,486)
+- the power grids designed from their current (specification, section 9); slice IR drop at sign-off 0.36% on VDD and 0.40% on VSS against 0.5% (V4b; V3: 0.87%)
+- the slice clock tree of the specification (section 6.5), checked by `make check-cts-slice`
+- scan: 15 `clk` chains of 688 or 689 flops and one `hclk` chain of 72, reordered by clock leaf after the tree; the reorder no longer moves functional loads with a chain's end (a fault found by sign-off's equivalence check on V4)
 - constraints: `scan_en` gets a buffer tree and is timed in shift, slice outputs carry the top's extracted loads, inputs are held to 10 fF
-- the aliasing ECO's RTL, model and testbench patches (`eco/`) with its directed bench; bench, coverage and mutants pass on the ECO sources at both levels
-- the project's own checks with their bad cases: flat timing, scan shift with a chain-balance rule, four-state simulation, layout targets, pin access, clock tree, scan reorder, bump sources
+- the repair stage on the routed database (`make slice-repair`, `make top-repair`), in two rounds
+- the aliasing ECO's RTL, model and testbench patches (`eco/`) with its directed bench; bench, coverage and mutants pass on the ECO sources at both levels; the ECO instance diff (`make eco-diff`) with its good case and bad inputs (`make test-eco-diff`)
+- the project's own checks with their bad cases: flat timing, scan shift with a chain-balance rule, four-state simulation, layout targets, pin access, clock tree, scan reorder, bump sources, ECO diff
 
 Open (each is a row of `signoff/pending`):
-- slice: V3 misses setup by 127.0 ps at SS on 74 endpoints (taken bits into the column sums of the west columns, in strips with M3 at 74.7% against 55.1% on the first outline, and a third more wire), slew reaches 0.556 ns on 193 pins behind long repair-buffered nets, and IR drop is 0.87% against 0.5% with no grid yet designed from its current; no ECO stage yet
-- top: T11 placed and routed globally without overflow on the reshaped die but has not finished detailed routing; T8's setup (-72.8 ps), clock slew (171.2 ps), input slew, routing (7,636 markers), LVS, DRC and IR (10.0% and 12.5% against 2.0%) stand; the top is still built on the slice's clock-tree-stage views (`macros`), and its bump sources are not yet generated for the new die
-- flat timing of the reshaped layouts, no ECO stage for the last timing misses, no end-to-end `make signoff`
+- slice: after the first repair round, setup -6.2 ps at SS and hold -0.5 ps at FF on one endpoint each, slew up to 388 ps on 12 pins, clock-pin slew 69.3 ps at TT on one flop, and routing and LVS from the repair stage's fault; the second round runs with the fault fixed and is not signed off
+- top: no routed database on the 4:5 die (T13 stopped at 5 markers, M3 wires against the spine's supply via stacks); T8's figures stand for setup, clock slew, input slew, LVS, DRC and IR; the top must be built again on the final slice views, whose abstract differs from V4's in its obstruction boxes (`macros`)
+- flat timing and scan shift on the reshaped layouts, the database ECO of the aliasing fix, an end-to-end `make signoff`
 
 ## Targets and results
 
@@ -33,13 +35,13 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 |---|---|---|---|
 | throughput | at least 1.0 block per non-training cycle | 1.0 | bench `workload`, slice sign-off on 15e53dc |
 | latency | 6 cycles from the fetch input register | 6, every prediction compared with the model | bench, 15e53dc |
-| slice setup at SS | 0 ps or better | -127.0 ps, 74 of 6,568 endpoints (S6 on the first outline: -22.5 ps) | V3 sign-off, be16c10 (`runs/slice_reshape.rst`) |
-| slice hold | 0 ps or better | +5.2 ps (S6: -27.1 ps at FF) | V3 sign-off |
-| slice routing, DRC, LVS | no markers, no class of error beyond a stock block's, clean | pass (S6: 2,757 markers, 98 shorts) | V3 sign-off |
+| slice setup at SS | 0 ps or better | -6.2 ps, 1 of 6,568 endpoints after the first repair round (before it -39.3 ps; V3: -127.0 ps) | V4b sign-off on the first repair round, b634c47 (`runs/slice_reshape.rst`) |
+| slice hold | 0 ps or better | -0.5 ps at FF, 1 scan input (V3: +5.2 ps) | V4b sign-off, first repair round |
+| slice routing, DRC, LVS | no markers, no class of error beyond a stock block's, clean | router 0 markers; sign-off routing and LVS fail on the first repair round (min-area and corner spacing without the router's patches, 2 wires missing from the GDS), a fault of the repair stage since fixed; V3 passed | V4b sign-off, first repair round |
 | top setup at SS | 0 ps or better | -72.8 ps, 455 of 8,595 endpoints (flat: -40.3 ps, 95) | T8 sign-off, `runs/top_route.rst`; `make flat-timing` |
 | top hold at FF | 0 ps or better | -7.4 ps, 11 scan inputs (flat: -27.1 ps inside the slices) | T8 sign-off |
-| slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires); sign-off's clock checks pass | V3, `make check-cts-slice` and sign-off, be16c10 |
-| hold buffers | | slice 1,230 (S6) to 899 (V3); top 3,304 (T8) to 1,433 (T11) | flow logs, `runs/slice_reshape.rst` |
+| slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | V3: 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires) and sign-off's clock checks pass; V4b after the first repair round: clock-pin slew 69.3 ps at TT on one flop | V3, `make check-cts-slice` and sign-off, be16c10; V4b sign-off |
+| hold buffers | | slice 1,230 (S6), 899 (V3), 1,149 (V4b); top 3,304 (T8), 1,433 (T11), 1,540 (T13) | flow logs, `runs/slice_reshape.rst`, `runs/top_route.rst` |
 | slice cells | 19,000 planned, 38,000 ceiling | 16,698 synthesized, 24,474 routed, taps and fill aside | S6 sign-off |
 | spine cells | 17,000 planned, 34,000 ceiling | 22,707 synthesized, 25,399 routed with 3,505 hold buffers, taps and fill aside | T8 sign-off |
 | slice utilization | 54% | 53.98% at floorplan, 56.9% placed | slice floorplan notes; V2, `make check-floorplan-slice` |
@@ -50,8 +52,8 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 | SLVT share | at most 32% per level | slice 12.4%, spine 5.8% (S6, T8); slice 15.6% placed (V2) | `make check-layout-slice`, `make check-layout-top`, `make check-floorplan-slice` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | `signoff run --only mutants` |
-| static IR drop | 0.5% slice, 2.0% top | slice 0.87% (S6: 1.60%), top 10.0% (VDD), 12.5% (VSS) on T8 | V3 and T8 sign-off `ir` |
-| sign-off | SIGNOFF PASS at both levels | not signed off: slice OPEN with 3 checks (V3), top FAIL with 9 checks on the first outline (T8) | `signoff run` on V3 and T8 |
+| static IR drop | 0.5% slice, 2.0% top | slice 0.36% (VDD), 0.40% (VSS) (V3: 0.87%); top 10.0% (VDD), 12.5% (VSS) on T8, the first outline and grid | V4b and T8 sign-off `ir` (`runs/bpu_slice_ir.png`) |
+| sign-off | SIGNOFF PASS at both levels | not signed off: slice FAIL on the first repair round of V4b (slack, electrical, clocks, routing, LVS), top FAIL with 9 checks on the first outline (T8) | `signoff run` on V4b and T8 |
 
 ## Use
 
@@ -61,13 +63,15 @@ The project needs these installed tools: the `signoff` command (the project's si
 |---|---|
 | `make ci` | the test command (about 25 minutes): elaboration at 12, 16 and 20 positions, lock, design, bench, coverage and mutants at both levels, the four-state simulation, the slice through global placement with its checks and the pin check, the top's synthesis and the early sign-off runs |
 | `make signoff` | both levels from their sources to GDS, `signoff run` on each, then flat timing, scan shift, the four-state simulation and the layout targets (`scripts/signoff.sh`) |
-| `make slice-views`, `make top-final` | one level to GDS under `build/`; the slice's hand-off views in `build/bpu_slice/views` |
+| `make slice-views`, `make top-repair` | one level to GDS under `build/`, through the repair stage on the routed database (`make slice-repair`, `make top-repair`, final files in the flow variant `repair`); the slice's hand-off views in `build/bpu_slice/views` |
 | `make flat-timing`, `make scan-shift-slice`, `make scan-shift-top`, `make xcheck`, `make check-layout-slice`, `make check-layout-top` | the project's own checks |
 | `make test-flat-timing`, `make test-scan-shift`, `make test-xcheck`, `make test-check-layout` | each own check on its bad inputs in `tests/cases/`, which it must fail |
 | `make check-pin-access-slice`, `make check-cts-slice`, `make check-bump-sources` | macro pins on their tracks, the slice tree's targets, the committed bump sources against the final top |
 | `make test-check-pin-access`, `make test-check-cts`, `make test-scan-reorder`, `make test-bump-sources` | the same checks, and the scan reorder, on their bad inputs |
 | `make bump-sources` | the top's sign-off feed points under its bumps (`signoff/bpu.bumps.toml`) |
 | `make eco-sources`, `make eco-directed`, `make eco-signoff` | the aliasing ECO: patched copy of the sources under `build/eco`, its directed bench, and sign-off's function checks on it |
+| `make eco-diff`, `make test-eco-diff` | the ECO instance diff of the frozen and the ECO slice database, and its good case and bad inputs |
+| `make slice-ir-image`, `make top-ir-image` | a picture of sign-off's static drop per rail (`scripts/ir_map.py`) |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
 
