@@ -6,7 +6,7 @@ Totnes-BPU is a bias-free perceptron branch predictor for one performance core, 
 
 ## Status
 
-The design is being closed on its 4:5 outline. Neither level is signed off. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. The figures below come from the files of commit b634c47 unless a row names another commit. The slice run V4b (fences released before legalization, the power grids of the specification's section 9, the scan reorder's fix) routed to zero markers, and the repair stage on its routed database took setup at SS from -39.3 to -6.2 ps. Its whole `signoff run` on the first repair round gave SIGNOFF FAIL: IR drop, equivalence, gate-level simulation and 20 more checks pass, and setup, hold, slew, one clock pin's slew at TT, routing and LVS fail (the last two from a fault of the repair stage, fixed since). The top, run T13 on V4's routed views, placed, got its tree and routed globally without overflow, and its detailed routing went from 8,420 markers to 5 in six passes before it was stopped; it has no GDS or sign-off run on the 4:5 die. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed on b88bb92; the run on b634c47 is given in the closing commit.
+The design is being closed on its 4:5 outline. Neither level is signed off. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. The figures below come from the files of commit b634c47 unless a row names another commit. The slice run V4b (fences released before legalization, the power grids of the specification's section 9, the scan reorder's fix) routed to zero markers, and the repair stage on its routed database took setup at SS from -39.3 to -6.2 ps. Its whole `signoff run` on the first repair round gave SIGNOFF FAIL: IR drop, equivalence, gate-level simulation and 20 more checks pass, and setup, hold, slew, one clock pin's slew at TT, routing and LVS fail (the last two from a fault of the repair stage, fixed since). The top, run T13 on V4's routed views, placed, got its tree and routed globally without overflow, and its detailed routing went from 8,420 markers to 5 in six passes before it was stopped; it has no GDS or sign-off run on the 4:5 die. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 24 minutes on b634c47.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
