@@ -274,7 +274,17 @@ changed, on which the second round's detailed routing stopped. Both are
 fixed. A second round from the first round's database, which lacked the
 patches, counted 539,175 markers at 70% of its first routing pass and was
 stopped. The first round was then run again from V4b's routed database with
-the fixed script (setup margin 10 ps, slew and capacitance margin 20%).
+the fixed script (setup margin 10 ps, slew and capacitance margin 20%). It
+added 173 cells and resized 28 (+17.9 ps estimated, 2 slew misses left),
+and its detailed routing left 2,510 and 151 markers after passes 0 and 1,
+then stopped in pass 2:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_position\[17\].u_position/_365_/B does not have access point
+
+The stage now destroys the wires of every net on such a pin's cell and runs
+the router again, up to four times.
 Sign-off's clock checks were not run on V4b before the repair, so whether
 the repair caused the clock-pin slew at TT is not known, and its cause was
 not traced.

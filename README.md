@@ -18,7 +18,7 @@ Closed:
 - the slice clock tree of the specification (section 6.5), checked by `make check-cts-slice`
 - scan: 15 `clk` chains of 688 or 689 flops and one `hclk` chain of 72, reordered by clock leaf after the tree; the reorder no longer moves functional loads with a chain's end (a fault found by sign-off's equivalence check on V4)
 - constraints: `scan_en` gets a buffer tree and is timed in shift, slice outputs carry the top's extracted loads, inputs are held to 10 fF
-- the repair stage on the routed database (`make slice-repair`, `make top-repair`), in two rounds
+- the repair stage on the routed database (`make slice-repair`, `make top-repair`), in two rounds; its first version took V4b's setup at SS from -39.3 to -6.2 ps, and the version with its three faults fixed (patches, ports, pin access) has not yet run to the end
 - the aliasing ECO's RTL, model and testbench patches (`eco/`) with its directed bench; bench, coverage and mutants pass on the ECO sources at both levels; the ECO instance diff (`make eco-diff`) with its good case and bad inputs (`make test-eco-diff`)
 - the project's own checks with their bad cases: flat timing, scan shift with a chain-balance rule, four-state simulation, layout targets, pin access, clock tree, scan reorder, bump sources, ECO diff
 
