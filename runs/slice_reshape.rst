@@ -284,7 +284,9 @@ then stopped in pass 2:
    [ERROR DRT-1231] Pin g_position\[17\].u_position/_365_/B does not have access point
 
 The stage now destroys the wires of every net on such a pin's cell and runs
-the router again, up to four times.
+the router again, up to four times. On V4b the retry destroyed that cell's
+nets, and the second attempt's first pass left 6,142 markers, where the run
+stood when this was written. Whether the stage converges on V4b is open.
 Sign-off's clock checks were not run on V4b before the repair, so whether
 the repair caused the clock-pin slew at TT is not known, and its cause was
 not traced.
