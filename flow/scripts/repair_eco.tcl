@@ -170,54 +170,42 @@ append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # The router can stop on a pin that has no access point next to the kept
-# wires (DRT-1231, on V4b's repair). The wires of every net on that pin's
-# cell are then destroyed and the route is run again. The pin is read from
-# the run's log, since the error itself names only the message.
+# wires (DRT-1231). On V4b's repair this came in the third pass, on a cell
+# that the repair had not touched; destroying the wires of that cell's nets
+# and routing again gave 6,142 markers after the next first pass, against
+# 2,510 in the first attempt. The fallback is therefore to destroy every
+# signal wire and route again on the kept global-route guides, which is the
+# flow's own full detailed route. A second failure stops the stage.
 proc route_again_on_access {route_args} {
   set block [ord::get_db_block]
-  set log [file join $::env(LOG_DIR) "$::env(RUN_LOG_NAME_STEM).log"]
-  set cleared {}
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
-    if {![catch {detailed_route {*}$route_args} message]} {
-      return
-    }
-    set pins {}
-    if {[file exists $log]} {
-      set channel [open $log]
-      foreach line [split [read $channel] "\n"] {
-        if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
-          lappend pins $pin
-        }
-      }
-      close $channel
-    }
-    set fresh {}
-    foreach pin [lsort -unique $pins] {
-      if {$pin ni $cleared} {
-        lappend fresh $pin
-      }
-    }
-    if {[llength $fresh] == 0} {
-      utl::error FLW 1006 "Detailed routing failed ($message) and names no new pin without access"
-    }
-    foreach pin $fresh {
-      lappend cleared $pin
-      set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-      if {$inst eq "NULL"} {
-        utl::error FLW 1007 "No instance for the pin $pin without access"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      utl::info FLW 1008 "No access point at $pin: the wires of [$inst getName]'s nets are routed again"
-    }
-    global_route -start_incremental
-    global_route -end_incremental
+  if {![catch {detailed_route {*}$route_args} message]} {
+    return
   }
-  utl::error FLW 1009 "Detailed routing still fails after four attempts"
+  set log [file join $::env(LOG_DIR) "$::env(RUN_LOG_NAME_STEM).log"]
+  set pins {}
+  if {[file exists $log]} {
+    set channel [open $log]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+        lappend pins $pin
+      }
+    }
+    close $channel
+  }
+  if {[llength $pins] == 0} {
+    utl::error FLW 1006 "Detailed routing failed ($message) and names no pin without access"
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  utl::info FLW 1008 "No access point at [lsort -unique $pins]: the wires of all $destroyed routed nets are destroyed and routed again on the kept guides"
+  if {[catch {detailed_route {*}$route_args} message]} {
+    utl::error FLW 1009 "Detailed routing failed again after the full reroute: $message"
+  }
 }
 
 route_again_on_access $route_args
