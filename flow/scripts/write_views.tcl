@@ -29,7 +29,44 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(VIEW_DIR)
 write_timing_model $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$::env(CORNERS).lib
 if {[env_var_equals VIEW_LEF 1]} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  # Each occupied layer's obstruction is the bounding box of its shapes,
+  # which moved with the repair stage (V4's base and V4b's repaired views
+  # differed by 72 nm at the south edge), so that the top's inputs changed
+  # with every repair or ECO of the slice. Each obstruction is widened to
+  # the die outline: the layers, pins and size stay those of the layout.
+  set lef $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $lef
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] \
+    [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] \
+    [expr {[$die yMax] / double($dbu)}]]
+  set channel [open $lef]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set inside 0
+  set widened 0
+  set out {}
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set inside 1
+    } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$outline"
+      incr widened
+    } elseif {$inside && ![regexp {^\s*LAYER\s+\S+\s*;\s*$} $line]} {
+      utl::error FLW 974 "Unexpected obstruction line in $lef: $line"
+    }
+    lappend out $line
+  }
+  if {$widened == 0} {
+    utl::error FLW 975 "No obstruction in $lef"
+  }
+  set channel [open $lef w]
+  puts -nonewline $channel [join $out "\n"]
+  close $channel
+  utl::info FLW 976 "$widened obstruction rectangles widened to the die outline"
 }
 
 # ============================================================================
