@@ -108,13 +108,15 @@ REPAIR_SLEW_MARGIN  ?= 20
 # 60 ps at TT over the ratio of SS to TT slew on V4b's worst clock pin
 # (72.5 / 69.3 ps)
 REPAIR_CLOCK_SLEW   ?= 57
+# Buffer for registers that no nearer leaf can take
+REPAIR_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 
 # One round: $(1) ORFS call, $(2) round, $(3) database, $(4) parasitics,
 # $(5) constraints
 repair_round = $(1) FLOW_VARIANT=repair run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_repair_$(2) \
                  REPAIR_ODB=$(3) REPAIR_SPEF=$(4) REPAIR_SDC=$(5) \
                  REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) \
-                 REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) && \
+                 REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_CLOCK_BUFFER=$(REPAIR_CLOCK_BUFFER) && \
                $(1) FLOW_VARIANT=repair do-6_report
 
 # Two rounds, the second on the first one's extraction, which finds what
@@ -122,7 +124,7 @@ repair_round = $(1) FLOW_VARIANT=repair run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_
 # $(1) ORFS call, $(2) base results, $(3) repair results, $(4) constraints, $(5) configuration
 define repair_stage
 	@inputs="$(2)/6_1_fill.odb $(2)/6_final.spef $(4) $(REPAIR_SCRIPT) $(5)"; \
-	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW)) | sha1sum | cut -c1-40) || exit 1; \
+	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW) $(REPAIR_CLOCK_BUFFER)) | sha1sum | cut -c1-40) || exit 1; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/repair.inputs 2>/dev/null)" = "$$sum" ]; then \
 	  echo "repair: $(3) is up to date"; \
 	else \
@@ -283,6 +285,7 @@ TOP_CTS_HOOKS := $(ROOT)/flow/scripts/macro_clock_detach.tcl \
                  $(ROOT)/flow/bpu/cts_pre.tcl \
                  $(ROOT)/flow/bpu/cts.tcl \
                  $(ROOT)/flow/bpu/slice_trunk.tcl \
+                 $(ROOT)/flow/bpu/macro_clock_buffer.tcl \
                  $(ROOT)/flow/scripts/scan_reorder.tcl
 
 top-cts: top-place
@@ -298,8 +301,11 @@ top-final: top-route
 	$(TOP_ORFS) finish
 
 .PHONY: top-repair
+# The slice's views are inputs too: a repaired or ECO slice that keeps its
+# LEF gives the top new timing views without a new layout.
 top-repair: top-final
-	$(call repair_stage,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_FINAL),$(ROOT)/constraints/bpu.func.sdc,$(TOP_CONFIG))
+	$(call repair_stage,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_FINAL),$(ROOT)/constraints/bpu.func.sdc,$(TOP_CONFIG) \
+	  $(addprefix $(TOP_VIEWS)/bpu_slice,.lef .gds _slow.lib _fast.lib))
 
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/bpu/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 

@@ -499,8 +499,14 @@ The spine holds, from south to north, the fetch and prediction registers, the
 bias-detector and bias-weight macros, the stack and the final add at the
 centre, the per-tag table and the AHB-Lite register block, and the update path.
 The clock enters at the south edge and runs up the spine as a trunk to the
-centre, with one branch to each slice's clock pin. Each slice's tree is built
-in its own run, and the top balances against its clock-pin latency.
+centre, with repeaters at most 60 um apart, and from the centre to a buffer
+beside each slice's clock pin, so that no trunk net exceeds the clock-pin slew
+of 60 ps at TT (on T13 the trunk's two buffers left 146.8 ps at the centre and
+134.7 ps at the slice pins). Each slice's tree is built in its own run, and
+the top balances against its clock-pin latency. Each register file of the
+spine has a clock buffer of its own beside its clock pins, driven from the
+level above the register tree's leaves; on the leaves themselves two register
+files' clock pins had 109.4 and 163.3 ps on T13.
 
 8.3 RTL freeze
 --------------

@@ -126,6 +126,10 @@ export SLICE_TRUNK_BUFFER     = BUFx12f_ASAP7_75t_L
 export SLICE_TRUNK_DELAY      = BUFx4_ASAP7_75t_L
 export SLICE_TRUNK_STEP_PS    = 35
 export SLICE_TRUNK_TOLERANCE_PS = 20
+# Repeater spacing on the slice trunk: at most 60 um between buffers kept
+# each stage near 40 ps of slew at TT in the estimates of T13's tree
+export SLICE_TRUNK_REACH_UM   = 60
+export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
 export SLICE_TRUNK_CORNER     = slow
 export SLICE_TRUNK_LATENCY    = $(SLICE_VIEWS)/bpu_slice_slow.latency
 export BPU_SDC_FILE           = $(SDC_FILE)

@@ -3,6 +3,7 @@
 # Macro clocks and slice trunk, then repair on the tree
 # ----------------------------------------------------------------------------
 source $::env(BPU_SCRIPTS)/macro_clock_attach.tcl
+source $::env(BPU_FLOW)/macro_clock_buffer.tcl
 
 # Slice trunk, measured on propagated clocks before the budgets are read
 set_propagated_clock [all_clocks]

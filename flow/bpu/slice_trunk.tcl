@@ -3,8 +3,12 @@
 # Slice clock trunk balanced against the slices' latency
 # ----------------------------------------------------------------------------
 # The slices' clock pins, taken off before the tree, are driven from the
-# clock port by a trunk of two buffers: one at the port and one at the centre
-# of the slice pins. The trunk's arrival plus the clock latency of the
+# clock port by a trunk: a buffer at the port, repeaters at most
+# SLICE_TRUNK_REACH_UM apart up to a buffer at the centre of the slice pins,
+# and one buffer beside each slice's clock pin. On T13 the trunk had only
+# the port and centre buffers: 178 um of wire gave the centre buffer's input
+# 146.8 ps of slew at TT, and its 95 um net to the four pins 134.7 ps, against
+# 60 ps. The trunk's arrival plus the clock latency of the
 # slice's partial-sum registers must meet the mean arrival at the spine's
 # registers, because the partial sums into the F5 add are the top's tightest
 # paths. The side that
@@ -65,11 +69,50 @@ set trunk_net [odb::dbNet_create $block slice_clk_trunk]
 set slice_net [odb::dbNet_create $block slice_clk]
 $trunk_net setSigType CLOCK
 $slice_net setSigType CLOCK
-new_buffer $buffer_master slice_clk_root   $root      $trunk_net $port_x   $port_y
-new_buffer $buffer_master slice_clk_centre $trunk_net $slice_net $centre_x $centre_y
-foreach record $::bpu_slice_clocks {
-  [[$block findInst [lindex $record 0]] findITerm $::env(SLICE_CLOCK_PIN)] connect $slice_net
+new_buffer $buffer_master slice_clk_root $root $trunk_net $port_x $port_y
+
+# Repeaters along the trunk, up the die first and then across
+set dbu   [$block getDbUnitsPerMicron]
+set reach [expr {$::env(SLICE_TRUNK_REACH_UM) * $dbu}]
+set rise  [expr {abs($centre_y - $port_y)}]
+set run   [expr {abs($centre_x - $port_x)}]
+set count [expr {int(ceil(($rise + $run) / double($reach))) - 1}]
+set net $trunk_net
+for {set index 1} {$index <= $count} {incr index} {
+  set along [expr {($rise + $run) * $index / double($count + 1)}]
+  if {$along <= $rise} {
+    set x $port_x
+    set y [expr {$port_y + ($centre_y > $port_y ? $along : -$along)}]
+  } else {
+    set x [expr {$port_x + ($centre_x > $port_x ? 1 : -1) * ($along - $rise)}]
+    set y $centre_y
+  }
+  set next [odb::dbNet_create $block slice_clk_trunk_$index]
+  $next setSigType CLOCK
+  new_buffer $buffer_master slice_clk_repeater_$index $net $next $x $y
+  set net $next
 }
+new_buffer $buffer_master slice_clk_centre $net $slice_net $centre_x $centre_y
+
+# One buffer beside each slice's clock pin
+foreach record $::bpu_slice_clocks {
+  set pin [[$block findInst [lindex $record 0]] findITerm $::env(SLICE_CLOCK_PIN)]
+  set box [$pin getBBox]
+  set slice_box [[$block findInst [lindex $record 0]] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  # Just outside the slice, on the side of the pin
+  if {abs($x - [$slice_box xMax]) < abs($x - [$slice_box xMin])} {
+    set x [expr {[$slice_box xMax] + 2 * $dbu}]
+  } else {
+    set x [expr {[$slice_box xMin] - 4 * $dbu}]
+  }
+  set leaf [odb::dbNet_create $block slice_clk_[lindex $record 0]]
+  $leaf setSigType CLOCK
+  new_buffer $buffer_master slice_clk_buffer_[lindex $record 0] $slice_net $leaf $x $y
+  $pin connect $leaf
+}
+utl::info FLW 987 "Slice trunk: $count repeaters and [llength $::bpu_slice_clocks] pin buffers"
 
 # ============================================================================
 # Balance

@@ -22,6 +22,9 @@ foreach name {REPAIR_ODB REPAIR_SPEF REPAIR_SDC} {
     utl::error FLW 1001 "repair_eco.tcl needs $name, an existing file"
   }
 }
+if {![info exists ::env(REPAIR_CLOCK_BUFFER)]} {
+  utl::error FLW 1001 "repair_eco.tcl needs REPAIR_CLOCK_BUFFER, a buffer cell"
+}
 foreach name {REPAIR_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CLOCK_SLEW} {
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     utl::error FLW 1001 "repair_eco.tcl needs $name, a number"
@@ -128,6 +131,7 @@ proc manhattan {a b} {
   return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 set moved_sinks 0
+set moved_pins [dict create]
 set slow_sinks {}
 foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock==1"] {
   set iterm [sta::sta_to_db_pin $pin]
@@ -193,12 +197,60 @@ if {[llength $slow_sinks] > 0} {
     $pin disconnect
     $pin connect $best
     incr moved_sinks
+    dict set moved_pins [$inst getName] 1
     utl::info FLW 1011 [format "%s: clock slew %.1f ps at %.1f um from %s, moved to %s at %.1f um" \
       [$inst getName] $slew [expr {[manhattan $pin $driver] / 1000.0}] [[$driver getInst] getName] \
       [$best getName] [expr {$best_reach / 1000.0}]]
   }
 }
 utl::info FLW 1012 "$moved_sinks of [llength $slow_sinks] registers over $::env(REPAIR_CLOCK_SLEW) ps of clock slew moved to a nearer leaf"
+
+# Registers with no nearer leaf: on T14's tree, seven registers of the AHB
+# block in the channel between the east slices hung 86 um from their leaf
+# buffer (80.7 ps at TT), and six fetch-tag registers 86 um from theirs
+# (78.6 ps). Those of one leaf net get a buffer of their own at their
+# centre, driven from that net. Their clock comes one buffer later, which
+# the timing repair below sees.
+set master [[ord::get_db] findMaster $::env(REPAIR_CLOCK_BUFFER)]
+if {$master eq "NULL"} {
+  utl::error FLW 1013 "No clock buffer $::env(REPAIR_CLOCK_BUFFER)"
+}
+set groups [dict create]
+foreach sink $slow_sinks {
+  set pin [lindex $sink 0]
+  if {![dict exists $moved_pins [[$pin getInst] getName]]} {
+    dict lappend groups [[$pin getNet] getName] $pin
+  }
+}
+set split 0
+dict for {net_name pins} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] ok x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set x [expr {int($sum_x / [llength $pins])}]
+  set y [expr {int($sum_y / [llength $pins])}]
+  while {[$block findInst clock_split_buffer_$split] ne "NULL" || [$block findNet clock_split_$split] ne "NULL"} {
+    incr split
+  }
+  set net [odb::dbNet_create $block clock_split_$split]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block $master clock_split_buffer_$split]
+  [$buffer findITerm A] connect [$block findNet $net_name]
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  utl::info FLW 1014 [format "%d registers of %s moved to clock_split_buffer_%d at (%.1f, %.1f)" \
+    [llength $pins] $net_name $split [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  incr split
+}
 
 # Rerouted nets come out longer than estimated. On V4b the first round
 # left a buffer at 388 ps against the 320 ps limit, so slew and capacitance
