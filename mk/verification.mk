@@ -32,3 +32,17 @@ test-xcheck: xcheck
 	  grep -m 1 "is unknown" $(VER_WORK)/$$name.log | sed "s/^XCHECK FAIL /pass: $$name fails at /" | grep . || \
 	    { echo "FAIL: $$name failed, but not on an unknown output, see $(VER_WORK)/$$name.log"; exit 1; }; \
 	done
+
+# ============================================================================
+# Hold buffers by class
+# ============================================================================
+# The hold buffers of a level's database (HOLD_STAGE, default the tree
+# stage) counted by the endpoint that they serve (flow/scripts/hold_classes.tcl)
+HOLD_STAGE ?= 4_cts.odb
+.PHONY: hold-classes-slice hold-classes-top
+hold-classes-slice:
+	$(call SLICE_RUN,hold_classes,hold_classes) CORNERS=slow HOLD_SLICE_MASTER=bpu_slice \
+	  HOLD_ODB=$(call slice_db,$(HOLD_STAGE))
+hold-classes-top:
+	$(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/hold_classes.tcl RUN_LOG_NAME_STEM=hold_classes \
+	  CORNERS=slow HOLD_SLICE_MASTER=bpu_slice HOLD_ODB=$(call top_db,$(HOLD_STAGE))
