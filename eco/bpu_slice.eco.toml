@@ -6,8 +6,12 @@ include = "signoff/bpu_slice.limits.toml"
 design  = "build/eco/designs/bpu_slice.json"
 
 # The file list is made from the level's own by make eco-sources and names
-# the patched copy under build/eco. [files] and [frozen] need the ECO layout
-# and its start database, so they are left out until it is written.
+# the patched copy under build/eco. The layout is make eco-slice's, in the
+# slice's flow variant eco, and the ECO synthesis is proved against it.
+[files]
+synth = "build/bpu_slice/results/asap7/bpu_slice/eco/1_2_yosys.v"
+odb   = "build/bpu_slice/results/asap7/bpu_slice/eco/6_final.odb"
+gds   = "build/bpu_slice/results/asap7/bpu_slice/eco/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -65,3 +69,22 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the two chains stitched after synthesis"
+
+# ============================================================================
+# Frozen layout
+# ============================================================================
+# The ECO starts from the signed-off slice and folds the taken bit into row
+# bit 6, which every weight macro reads and every index store writes. Those
+# macros' input logic differs and is excepted from the logic check. Ports,
+# pins, outline, clock tree and the place of every start cell stay.
+[frozen]
+start  = "build/bpu_slice/results/asap7/bpu_slice/repair/6_final.odb"
+keep   = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+except = ["g_position[*].u_position.u_weights.u_macro", "g_store[*].u_store.u_macro"]
+reason = "the aliasing fix folds each stack entry's taken bit into bit 6 of its row, which every weight macro reads and every index store writes"
+
+# Spares serve the fold. New cells are for positions that no spare can
+# serve in time, with their taken-bit repeaters and antenna diodes.
+[[goal]]
+figure = "cells_added"
+max    = 20

@@ -74,7 +74,7 @@ reorder (flow log FLW-1990), and a late step from one leaf to the next needs
 a buffer where the skew exceeds the flop's clock-to-output and hold. The
 fetch registers and the AHB-Lite register block take 421 for the inputs from
 their ports, whose minimum input delays are the port budgets of the
-interface document. T8's 3,304 fell to 1,433 at T11 when the slice trunk was
-balanced on the slice's port registers and the register files were taken
-off the macro tree (runs/top_route.rst); T14's new slice trunk and register
-file buffers left the count about where T13's was (1,443 against 1,540).
+interface document. Between T8 and T11 the outline, the slice trunk and the
+macro tree all changed, and the fall from 3,304 to 1,433 has not been split
+among them. T14's slice trunk with repeaters and its register files' own
+clock buffers left the count near T13's (1,443 against 1,540).
