@@ -290,3 +290,44 @@ stood when this was written. Whether the stage converges on V4b is open.
 Sign-off's clock checks were not run on V4b before the repair, so whether
 the repair caused the clock-pin slew at TT is not known, and its cause was
 not traced.
+
+11. Clock-pin slew and the repair stage's second version
+========================================================
+
+The clock pin over 60 ps at TT was traced on V4b's routed database before
+the repair, with OpenSTA at TT and SS on the flow's extraction. It was
+already there: 69.3 ps at TT and 72.5 ps at SS on ``f4_column_sum[1][29]``.
+The tree builder had put that register on a leaf whose buffer stands
+26.7 um away, at x = 87.1 um, while the leaf's twelve other registers lie
+within 10 um of it and the register itself sits at x = 69.8 um. The next
+register pins were at 54.0 ps (SS). Two clock gates (``u_psum_gate``,
+``u_address_gate``) share a branch net whose buffer stands 60 um from the
+first; their clock pins read 65.3 and 55.2 ps at SS, but sign-off's slew
+check counts registers only (1,740 pins).
+
+The repair stage now moves a register whose clock slew at SS exceeds 57 ps
+(60 ps over the ratio of SS to TT slew on that pin, 72.5 / 69.3) to the
+nearest leaf of the same branch, and gives the registers of a leaf that no
+nearer leaf can take a buffer of their own at their centre. On V4b it moved
+``f4_column_sum[1][29]`` to a leaf 13.1 um away. When the router stops on a
+pin without access point, the stage now destroys every signal wire and
+routes again on the kept guides, as the flow's own detailed route does.
+
+Its first round on V4b (files of commit f45e25e) repaired as before (173
+cells added, 28 resized, +17.9 ps estimated) and stopped on the same pin in
+the same pass (DRT-1231 on ``g_position[17].u_position/_365_/B``), a cell
+whose neighbours the repair had not touched. The full route on the kept
+guides then left 5,938, 1,052, 700 and 154 markers after passes 0 to 3 and
+137 from pass 4 to pass 64. The 137 are M1 and M2 spacing of clock nets and
+their root nets' non-default wires against the rails, and cut spacing,
+around four BUFx24 tree buffers stacked in adjacent rows at x = 52.38 um
+(``clkbuf_2_3_0_clk_regs``, ``clkbuf_2_3_0_store_clk``,
+``clkbuf_3_6__f_step_clk``, ``clkbuf_3_6__f_pending_clk``) and the clock
+gates beside them; no cell within 1.5 um of them was added, moved or
+resized by the repair, and V4b's own route had cleared the same area in
+six passes. The full route also lengthened the taken-bit nets: the flow's
+report on the round gave setup at SS of -150.7 ps, from the taken-bit flop
+of position 7 through an INVx1 into 11.1 fF (123.7 ps of slew) to
+``f4_column_sum[1][78]``. The second round repaired that (35 cells added,
+29 resized, +11.0 ps estimated) and routed incrementally: 567 and 89
+markers after passes 0 and 1, where the run stood when this was written.

@@ -34,6 +34,10 @@ set_thread_count $::env(NUM_CORES)
 
 read_db $::env(REPAIR_ODB)
 set block [ord::get_db_block]
+# The flow's stages bar these cells themselves. Without them the first two
+# rounds on V4b took HB1xp67 delay cells as wire repeaters (172 to 196 ps of
+# slew on the worst path of the second round).
+set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
 read_sdc $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
