@@ -309,6 +309,23 @@ top-repair: top-final
 
 TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/bpu/$(1).tcl RUN_LOG_NAME_STEM=$(2)
 
+# Hand-off views of the top, one session a corner as the slice's, from its
+# sign-off constraints in the functional mode without a driving cell on the
+# clock (constraints/bpu.views.sdc)
+TOP_HANDOFF := $(TOP_WORK)/views
+TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=6_views_$(1) \
+               FLOW_VARIANT=repair CORNERS=$(1) VIEW_SDC=$(ROOT)/constraints/bpu.views.sdc VIEW_DIR=$(TOP_HANDOFF)
+
+.PHONY: top-views
+top-views: top-repair
+	$(call TOP_VIEW_RUN,slow) VIEW_LEF=1
+	$(call TOP_VIEW_RUN,typical)
+	$(call TOP_VIEW_RUN,fast)
+	cp $(TOP_FINAL)/6_final.gds $(TOP_HANDOFF)/bpu.gds
+	cp $(TOP_FINAL)/6_final.v $(TOP_HANDOFF)/bpu.v
+	cp $(TOP_FINAL)/6_final.spef $(TOP_HANDOFF)/bpu.spef
+	cp $(ROOT)/constraints/bpu.func.sdc $(ROOT)/constraints/bpu.shift.sdc $(TOP_HANDOFF)/
+
 # Sign-off modes at SS on the placed top, with ideal clocks
 top-place-timing: top-place
 	$(call TOP_RUN,report_timing,3_place_timing_func) TIMING_ODB=3_place.odb \

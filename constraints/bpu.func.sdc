@@ -30,7 +30,11 @@ if {!$flow} {
 # ----------------------------------------------------------------------------
 # Drivers, loads and derates
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off timing views are written without a driving cell, which the
+# view writer would count into every arc (constraints/bpu.views.sdc)
+if {![info exists top_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Each input may load its outside driver with at most the 10 fF that the

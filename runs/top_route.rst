@@ -154,3 +154,53 @@ last runs, so the top has no routed database, GDS or sign-off run on the
 4:5 die yet. The slice views that T13 was built on differ from V4b's
 final views in the abstract's obstruction boxes (72 nm at the south edge),
 so the top must be built again on the final views in any case.
+
+T14: clock slew of the top's tree
+=================================
+
+Sign-off's clock-slew limit of 60 ps at TT was checked on T13's tree-stage
+database with OpenSTA at TT and placement parasitics (clock pins of
+registers and register files, by leaf net). 34 of 3,532 pins were over, on
+five nets:
+
+=================================  =====  ======  =========  ==========
+Net                                Sinks  Macros  Span (um)  Slew (ps)
+=================================  =====  ======  =========  ==========
+``clknet_4_0__leaf_clk_regs``      8      2       54.2       163.3
+``slice_clk`` (trunk to slices)    4      4       95.0       134.7
+``clknet_4_1__leaf_clk_regs``      12     4       48.3       109.4
+``clknet_4_15__leaf_clk_regs``     7      0       4.9        79.9
+``clknet_2_3_0_u_fetch.f0_clk``    8      0       120.5      78.4
+=================================  =====  ======  =========  ==========
+
+The slice trunk had only a buffer at the clock port and one at the centre
+of the slice pins: 178 um of wire gave the centre buffer's input 146.8 ps,
+and its 95 um net to the four slice pins 134.7 ps. The register files' clock
+pins hung on the nearest leaves of the register tree. T14 (V4b's base
+views with the abstract's obstructions widened to the outline; files of
+commit 7307b81) adds repeaters at most 60 um apart on the trunk and a buffer
+beside each slice's clock pin (``slice_trunk.tcl``), and a buffer of its own
+beside each register file's clock pins, driven from the net above its leaf
+(``macro_clock_buffer.tcl``). On T14's tree-stage database the register
+files' nets read 34.5 to 35.3 ps, the trunk left the top five, and two
+nets stayed over:
+
+=================================  =====  =========  ==========
+Net                                Sinks  Span (um)  Slew (ps)
+=================================  =====  =========  ==========
+``clknet_4_15__leaf_clk_regs``     7      86 from    80.7
+                                          its buffer
+``clknet_2_3_0_u_fetch.f0_clk``    8      122.6      78.6
+=================================  =====  =========  ==========
+
+The first leaf's buffer stands at x = 160.1 um in the spine and its seven
+registers, of the AHB-Lite register block, at x = 246 um in the channel
+between the east slices; the second drives two fetch-mask registers at
+y = 7 um and six fetch-tag registers at y = 118 to 127 um. The repair stage
+now moves such registers to a nearer leaf of their branch, or gives them a
+buffer of their own at their centre; on T14's tree-stage database that
+moved the seven to ``clknet_leaf_18_clk`` (11 um) and put the six behind a
+new buffer. T14's tree inserted 1,443 hold buffers (T13: 1,540) and its
+repair after the tree left -2.9 ps of setup and +10.1 ps of hold with
+estimated wires; global routing had no overflow (9.35%) and added 77 hold
+buffers.

@@ -35,6 +35,8 @@ export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIBS) $(SLICE_VIEWS)/bpu_slice_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIBS) $(SLICE_VIEWS)/bpu_slice_fast.lib
+# Typical corner, for the hand-off views only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(REGFILE_LIBS) $(SLICE_VIEWS)/bpu_slice_typical.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis
