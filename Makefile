@@ -83,7 +83,7 @@ slice-cts: slice-place
 	@$(call restart,$(SLICE_RESULTS)/4_1_cts.odb,$(SLICE_CTS_HOOKS),$(SLICE_ORFS) clean_cts)
 	$(SLICE_ORFS) cts
 
-SLICE_ROUTE_HOOKS := $(ROOT)/flow/bpu_slice/route.mk
+SLICE_ROUTE_HOOKS := $(ROOT)/flow/bpu_slice/route.mk $(ROOT)/flow/scripts/grt_margins.tcl
 
 slice-route: slice-cts
 	@$(call restart,$(SLICE_RESULTS)/5_1_grt.odb,$(SLICE_ROUTE_HOOKS),$(SLICE_ORFS) clean_route)

@@ -171,6 +171,12 @@ export MACRO_CLOCK_PINS       = rclk wclk
 export POST_CTS_TCL           = $(FLOW_SHARED)/cts_post.tcl
 export BPU_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
+# Repair after global routing to a margin over the detailed route's longer
+# wires (flow/scripts/grt_margins.tcl): V4b met setup at global routing and
+# missed it by 39.3 ps after extraction, with 28 slew misses
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SHARED)/grt_margins.tcl
+export GRT_SETUP_MARGIN     = 40
+export GRT_SLEW_MARGIN      = 20
 export LAYER_PARASITICS_FILE  = $(FLOW_SHARED)/set_rc.tcl
 
 # ============================================================================
