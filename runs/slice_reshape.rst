@@ -329,5 +329,49 @@ six passes. The full route also lengthened the taken-bit nets: the flow's
 report on the round gave setup at SS of -150.7 ps, from the taken-bit flop
 of position 7 through an INVx1 into 11.1 fF (123.7 ps of slew) to
 ``f4_column_sum[1][78]``. The second round repaired that (35 cells added,
-29 resized, +11.0 ps estimated) and routed incrementally: 567 and 89
-markers after passes 0 and 1, where the run stood when this was written.
+29 resized, +11.0 ps estimated) and routed incrementally to zero markers
+(567, 89, 86, 8, 6 and 6, then 0). Sign-off's layout, deck and timing groups
+on the result (``--only layout,decks,timing``) passed routing, DRC, LVS, IR
+drop, hold at every corner and the clock checks, the clock pin included,
+and left setup at SS at -56.6 ps on 9 of 6,568 endpoints and one output's
+slew at 80.26 ps against 80 ps (``psum_value[66]``):
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.056618 ns (at least 0), f4_column_sum[4][43]$_DFF_P_/QN
+        to psum_value[47]$_DFF_P_/D; 9 of 6568 endpoints miss, by 0.191 ns in all
+   fail slew/func/SS: 1 pins over; worst psum_value[66] 0.08026 ns (at most 0.08)
+
+The worst path ran through three HB1xp67 cells that the repair had put in
+as wire repeaters (``wire4284``, ``wire4283``, ``wire4158``, 172 to 196 ps
+of slew). The flow bars every ``*xp*`` cell and the SLVT buffers on its
+command line, and each stage applies the list itself; the repair stage read
+the database without it and had taken 157 HB delay cells and 11 SLVT
+buffers in its two rounds. It now applies the same list.
+
+12. Run V4c: repair margins at global routing
+=============================================
+
+V4b met setup at global routing and missed it by 39.3 ps after extraction,
+so the estimate that global routing's repair works on is about 40 ps
+optimistic on this layout. V4c took V4b's tree-stage database and ran
+global routing, detailed routing and the final steps again with the repair
+after global routing working to 40 ps of setup and to 20% margins on slew
+and capacitance (``grt_margins.tcl`` as the pre-global-routing hook, files
+of the commit that adds it), on six threads.
+
+=============================  ==================  ==================
+Figure                         V4b                 V4c
+=============================  ==================  ==================
+setup after GR repair (est.)   about 0 ps          +40.5 ps
+cells resized, added there                         32 resized, 5
+                                                   added, 122 slew
+                                                   buffers
+detailed routing               0 markers,          0 markers,
+                               6 passes            4 passes
+setup at SS, flow's report     -39.3 ps            -7.9 ps (TNS -10.4)
+slew violations, flow's report 28                  5
+=============================  ==================  ==================
+
+V4c's detailed routing left 5,643, 872, 575 and 16 markers after passes 0
+to 3. The repair stage then runs on V4c's routed database.
