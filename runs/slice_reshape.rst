@@ -368,7 +368,7 @@ cells resized, added there                         32 resized, 5
                                                    added, 122 slew
                                                    buffers
 detailed routing               0 markers,          0 markers,
-                               6 passes            4 passes
+                               7 passes            5 passes
 setup at SS, flow's report     -39.3 ps            -7.9 ps (TNS -10.4)
 slew violations, flow's report 28                  5
 =============================  ==================  ==================
