@@ -322,8 +322,13 @@ foreach net [$block getNets] {
       }
     }
   }
-  if {$dirty && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  # Reconnecting a pin already drops the net's wire (V4c's second round:
+  # all 18 nets of its 9 hold buffers had none left), so every dirty net
+  # is counted, and the wires that are left are destroyed
+  if {$dirty} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
     incr rerouted
   }
 }
