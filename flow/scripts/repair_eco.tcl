@@ -260,6 +260,44 @@ dict for {net_name pins} $groups {
 # left a buffer at 388 ps against the 320 ps limit, so slew and capacitance
 # are repaired with a margin.
 repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
+
+# repair_design leaves a port buffer's size: on V4c psum_value[66]'s BUFx6f
+# stands 11 um from its pin and gave the port 80.24 ps against 80 ps after
+# both rounds. Each output port over its transition limit has its buffer
+# stepped up through PORT_DRIVE_BUFFERS, as at placement (port_drive.tcl).
+proc outputs_over_limit {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000
+  set over {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend over [lindex $line 0]
+    }
+  }
+  set outputs [lmap port [all_outputs] {get_full_name $port}]
+  return [lsort -unique [lmap name $over {expr {$name in $outputs ? $name : [continue]}}]]
+}
+if {[info exists ::env(PORT_DRIVE_BUFFERS)]} {
+  set sizes $::env(PORT_DRIVE_BUFFERS)
+  set stepped_ports {}
+  for {set step 0} {$step < [llength $sizes]} {incr step} {
+    set stepped 0
+    foreach name [outputs_over_limit] {
+      set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+      set inst [get_cells -of_objects $driver]
+      set size [lsearch -exact $sizes [get_property $inst ref_name]]
+      if {$size >= 0 && $size + 1 < [llength $sizes]} {
+        replace_cell $inst [lindex $sizes [expr {$size + 1}]]
+        lappend stepped_ports $name
+        incr stepped
+      }
+    }
+    if {$stepped == 0} {
+      break
+    }
+  }
+  utl::info FLW 1015 "[llength [lsort -unique $stepped_ports]] output port buffers stepped up"
+}
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_summary "After the repair, before routing"
