@@ -46,6 +46,10 @@ V4     slice  GDS          -44.8                            0         0         
 V4b    slice  repair       -6.2      -6.2        -0.5       0         0                     ``slice_reshape.rst``
 T12    top    det. route   -20.8 (tree)          +10.0      0         8,523                 ``top_route.rst``
 T13    top    det. route   +2.6 (tree)           +10.0      0         5                     ``top_route.rst``
+V4b-2  slice  repair       -56.6     -191        +10.1      0         0                     ``slice_reshape.rst``
+V4c    slice  GDS          -7.9      -10.4                  0         0                     ``slice_reshape.rst``
+V4c-R  slice  repair       +22.0     0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
+T14    top    det. route   -2.9 (tree)           +10.1      0         8                     ``top_route.rst``
 =====  =====  ===========  ========  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
@@ -56,4 +60,8 @@ table was written. V3 later routed to zero markers (its sign-off is in the
 run record). V4 and V4b give the flow's final report at SS; V4b's row is
 its first repair round, and its routed database before the repair missed
 setup by 39.3 ps. T12's DRC figure is after its first pass and T13's after
-its sixth, where each was stopped.
+its sixth, where each was stopped. V4b-2 is V4b with the repair stage's
+second version (sign-off's layout, deck and timing groups only), V4c is V4c's
+own flow report, V4c-R its whole sign-off run after the repair stage, and
+T14's DRC figure is after its sixth pass, where it stood when this table was
+written.

@@ -375,3 +375,60 @@ slew violations, flow's report 28                  5
 
 V4c's detailed routing left 5,643, 872, 575 and 16 markers after passes 0
 to 3. The repair stage then runs on V4c's routed database.
+
+13. Repair stage on V4c and sign-off
+====================================
+
+The repair stage ran on V4c's routed database with the files of commit
+c9ade97 (barred cells applied, clock-slew moves), on eight threads.
+
+=============================  ==========================  ==========================
+Figure                         first round                 second round
+=============================  ==========================  ==========================
+before (on the last            setup -7.9 ps, hold         setup +20.2 ps, hold
+extraction, flow's corners)    -5.0 ps, 5 slew misses      +3.6 ps, 1 slew miss
+changes                        42 slew buffers, 77 hold    9 hold buffers
+                               buffers, 2 cells resized,
+                               f4_column_sum[1][29] moved
+                               to a leaf 13.1 um away
+detailed routing               1,196, 134, 0 markers       56, 33, 36, 7, 7, 0
+pin without access point       none                        none
+=============================  ==========================  ==========================
+
+The second round's log counted 0 nets routed again for its 9 hold buffers:
+reconnecting a pin already drops the net's wire, and the count took only
+the wires that the stage destroyed itself. The router routed those nets;
+the count now takes every net with changed pins.
+
+``signoff run signoff/bpu_slice.toml -j 8 --record`` on the result
+(``build/signoff/bpu_slice``, figures in ``runs/signoff.csv``) passed 22
+checks and every item of slack, clocks, routing, DRC and LVS; its failures
+were the pending rows that no longer had anything to hold, since removed.
+The one item that fails is an output's slew:
+
+.. code-block:: text
+
+   pass setup/func/SS: 0.021972 ns, g_position[16].u_position/f3_taken$_DFF_P_/QN
+        to f4_column_sum[4][58]$_DFF_P_/D
+   pass slew/func/TT: 48.481 ps (at most 60); 0 of 1740 pins over
+   pass drop/VDD: 0.34314 % (at most 0.5); drop/VSS: 0.401 % (at most 0.5)
+   fail slew/func/SS: 1 pins over; worst psum_value[66] 0.08024 ns (at most 0.08)
+
+=============================  ==========================
+Figure                         V4c with the repair stage
+=============================  ==========================
+setup at SS                    +22.0 ps
+hold, worst corner             +9.6 ps at FF
+clock-pin slew at TT           48.5 ps
+port skew at SS                38.7 ps (at most 62.5)
+IR drop                        0.34% VDD, 0.40% VSS
+wire                           284,261 um
+power (workload, TT)           143.3 mW
+=============================  ==========================
+
+``psum_value[66]`` is driven by a BUFx6f 11 um from its pin into the top's
+24 fF; repair_design does not resize a port buffer, since a repeater on a
+two-pin net cannot help. The repair stage now steps such buffers up through
+the placement's port-buffer sizes (commit c4c9e64); on V4c's final
+database with its extraction that made it a BUFx8 and left no output over
+its limit. The stage has not been run again with it.

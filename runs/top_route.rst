@@ -204,3 +204,23 @@ new buffer. T14's tree inserted 1,443 hold buffers (T13: 1,540) and its
 repair after the tree left -2.9 ps of setup and +10.1 ps of hold with
 estimated wires; global routing had no overflow (9.35%) and added 77 hold
 buffers.
+
+T14's detailed routing, on six threads beside the slice's runs, left 8,553,
+1,221, 834, 45, 9 and 8 markers after passes 0 to 5 (T13: 8,420, 1,337,
+853, 44, 5 and 5); pass 0 took 34 minutes and pass 1 about 50. From pass 4
+on, a pass ran on one thread for about ten minutes. The router's report
+after pass 5 holds the same kind of marker as T13's: M3 wires of
+scan-enable leaf nets (17 pins each, no non-default rule) and of three
+signal nets against the supply via stacks of the spine's M5 straps.
+
+.. code-block:: text
+
+   violation type: Metal Spacing
+           srcs: net:scan_enable_0_183022 net:VSS
+           bbox = (115.8480, 93.1190) - (115.8660, 93.1330) on Layer M3
+   violation type: Short
+           srcs: net:net3364 net:VDD
+           bbox = (267.1680, 156.0430) - (267.1740, 156.0770) on Layer M3
+
+The run was still in its seventh pass when this was written, so T14 has no
+final database, repair stage or sign-off run yet.

@@ -2,30 +2,34 @@
 
 Totnes-BPU is a bias-free perceptron branch predictor for one performance core, in ASAP7 at 800 MHz. Each cycle it takes one 32-byte fetch block and, six cycles after the fetch input register, returns the block's tag with a one-hot vector of the first predicted-taken slot. A bias detector predicts the branches that have only gone one way; the others are predicted by the sign of a perceptron sum over an 80-deep deduplicated recency stack. The design is a top level (the spine) around four identical hardened slices, each holding the weight tables of 20 stack positions.
 
-![Routed slice V4b on the 4:5 outline: five macro columns of four against the south edge, index-store macros at the spine edge](runs/bpu_slice_final.png)
+![Routed slice V4c after the repair stage, on the 4:5 outline: five macro columns of four against the south edge, index-store macros at the spine edge](runs/bpu_slice_final.png)
 
 ## Status
 
-The design is being closed on its 4:5 outline. Neither level is signed off. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. The figures below come from the files of commit b634c47 unless a row names another commit. The slice run V4b (fences released before legalization, the power grids of the specification's section 9, the scan reorder's fix) routed to zero markers, and the repair stage on its routed database took setup at SS from -39.3 to -6.2 ps. Its whole `signoff run` on the first repair round gave SIGNOFF FAIL: IR drop, equivalence, gate-level simulation and 20 more checks pass, and setup, hold, slew, one clock pin's slew at TT, routing and LVS fail (the last two from a fault of the repair stage, fixed since). The top, run T13 on V4's routed views, placed, got its tree and routed globally without overflow, and its detailed routing went from 8,420 markers to 5 in six passes before it was stopped; it has no GDS or sign-off run on the 4:5 die. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 24 minutes on b634c47.
+The design is being closed on its 4:5 outline. Neither level is signed off. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Each figure below names its run and the commit of the files that made it; `runs/README.rst` lists the runs.
+
+The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8): routed to zero markers, it missed setup at SS by 7.9 ps where V4b had missed by 39.3. The repair stage on its routed database (two rounds, files of c9ade97) routed to zero markers again, and the whole `signoff run` on the result passed setup (+22.0 ps at SS) and hold (+9.6 ps at FF) at every corner, the clock checks (48.5 ps of clock-pin slew at TT), routing, DRC, LVS and IR drop (0.34% and 0.40%), 22 checks in all; its verdict was SIGNOFF FAIL only through pending rows that no longer held anything, since removed, and the one failing item is the slew of one output, `psum_value[66]`, at 80.24 ps against 80 ps behind a BUFx6f 11 um from its pin, which the repair stage now repairs (c4c9e64) and has not yet rerun. The top run T14 (the slice trunk with repeaters and a buffer at each slice pin, a clock buffer for each register file; files of 7307b81) was placed and clocked on V4b's views, whose LEF is byte for byte that of V4c's final views now that the abstract's obstructions are the outline; its detailed routing stood at 8 markers after six passes (M3 wires against the spine's supply via stacks, as on T13) and had not finished, so the top has no final database, repair stage or sign-off run on the 4:5 die. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) CI_RESULT.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
 - reference model, RTL of both levels, self-checking testbench with twelve runs; bench, coverage (100% of lines and branches at both levels) and mutants in CI (`make ci`)
 - the 4:5 outline: slice 110.7 x 151.2 um (16,737.8 um2 against the limit of 16,800), die 270 x 338 um (91,260 um2 against 92,000, aspect 0.80); macro columns against the south edge of the core, index stores against the north edge, pins every third M4 track on the 151.2 um spine-facing edge
-- index-store pin access: the stores stand on the M4 pitch (`make check-pin-access-slice`); V3 and V4 route to zero markers
-- slice placement: the column fences are released before legalization, which had moved the fenced cells 116,650 um and added 46% to V3's wire; V4's global routing used M3 at 55.1% (V3: 74.7%) and needed 324,801 um of wire (V3: 471,486)
-- the power grids designed from their current (specification, section 9); slice IR drop at sign-off 0.36% on VDD and 0.40% on VSS against 0.5% (V4b; V3: 0.87%)
-- the slice clock tree of the specification (section 6.5), checked by `make check-cts-slice`
-- scan: 15 `clk` chains of 688 or 689 flops and one `hclk` chain of 72, reordered by clock leaf after the tree; the reorder no longer moves functional loads with a chain's end (a fault found by sign-off's equivalence check on V4)
+- index-store pin access: the stores stand on the M4 pitch (`make check-pin-access-slice`); V3, V4, V4b and V4c route to zero markers
+- slice placement: the column fences are released before legalization, which had moved the fenced cells 116,650 um and added 46% to V3's wire
+- the power grids designed from their current (specification, section 9); slice IR drop at sign-off 0.36% on VDD and 0.40% on VSS against 0.5% (V4b)
+- the slice clock tree of the specification (section 6.5); the one register over 60 ps of clock slew at TT (69.3 ps, a register 26.7 um from its leaf buffer) is moved to a nearer leaf by the repair stage, and the clock checks pass on V4c
+- slice timing: repair after global routing to a margin over the detailed route's longer wires, then the repair stage on the routed database (`make slice-repair`, `make top-repair`), which bars the flow's barred cells, moves or buffers registers over the clock-slew limit, steps up port buffers and, when the router stops on a pin without access point, routes every net again on the kept guides
+- scan: 15 `clk` chains of 688 or 689 flops and one `hclk` chain of 72, reordered by clock leaf after the tree
 - constraints: `scan_en` gets a buffer tree and is timed in shift, slice outputs carry the top's extracted loads, inputs are held to 10 fF
-- the repair stage on the routed database (`make slice-repair`, `make top-repair`), in two rounds; its first version took V4b's setup at SS from -39.3 to -6.2 ps, and the version with its three faults fixed (patches, ports, pin access) has not yet run to the end
+- the slice abstract keeps its LEF through repair and ECO (obstructions widened to the outline), so the top's placement and routing stand on a repaired or ECO slice
+- hold buffers counted by the endpoints they serve (`make hold-classes-slice`, `make hold-classes-top`, `runs/hold_buffers.rst`)
 - the aliasing ECO's RTL, model and testbench patches (`eco/`) with its directed bench; bench, coverage and mutants pass on the ECO sources at both levels; the ECO instance diff (`make eco-diff`) with its good case and bad inputs (`make test-eco-diff`)
 - the project's own checks with their bad cases: flat timing, scan shift with a chain-balance rule, four-state simulation, layout targets, pin access, clock tree, scan reorder, bump sources, ECO diff
 
 Open (each is a row of `signoff/pending`):
-- slice: after the first repair round, setup -6.2 ps at SS and hold -0.5 ps at FF on one endpoint each, slew up to 388 ps on 12 pins, clock-pin slew 69.3 ps at TT on one flop, and routing and LVS from the repair stage's fault; the second round runs with the fault fixed and is not signed off
-- top: no routed database on the 4:5 die (T13 stopped at 5 markers, M3 wires against the spine's supply via stacks); T8's figures stand for setup, clock slew, input slew, LVS, DRC and IR; the top must be built again on the final slice views, whose abstract differs from V4's in its obstruction boxes (`macros`)
-- flat timing and scan shift on the reshaped layouts, the database ECO of the aliasing fix, an end-to-end `make signoff`
+- slice: the output slew above, until the repair stage is run again
+- top: no routed database on the 4:5 die (T14's detailed routing at 8 markers); T8's figures stand for setup, input slew, LVS, DRC and IR, and T14's tree-stage estimates for clock slew
+- flat timing and scan shift on the reshaped layouts, the database ECO of the aliasing fix, the hand-off views, an end-to-end `make signoff`
 
 ## Targets and results
 
@@ -35,13 +39,13 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 |---|---|---|---|
 | throughput | at least 1.0 block per non-training cycle | 1.0 | bench `workload`, slice sign-off on 15e53dc |
 | latency | 6 cycles from the fetch input register | 6, every prediction compared with the model | bench, 15e53dc |
-| slice setup at SS | 0 ps or better | -6.2 ps, 1 of 6,568 endpoints after the first repair round (before it -39.3 ps; V3: -127.0 ps) | V4b sign-off on the first repair round, b634c47 (`runs/slice_reshape.rst`) |
-| slice hold | 0 ps or better | -0.5 ps at FF, 1 scan input (V3: +5.2 ps) | V4b sign-off, first repair round |
-| slice routing, DRC, LVS | no markers, no class of error beyond a stock block's, clean | router 0 markers; sign-off routing and LVS fail on the first repair round (min-area and corner spacing without the router's patches, 2 wires missing from the GDS), a fault of the repair stage since fixed; V3 passed | V4b sign-off, first repair round |
+| slice setup at SS | 0 ps or better | +22.0 ps (V4c before the repair stage -7.9 ps; V4b routed -39.3 ps; V3 -127.0 ps) | V4c with the repair stage, sign-off, c9ade97 (`runs/slice_reshape.rst`, sections 12 and 13) |
+| slice hold | 0 ps or better | +9.6 ps at FF | V4c with the repair stage, sign-off |
+| slice routing, DRC, LVS | no markers, no class of error beyond a stock block's, clean | router 0 markers; sign-off routing, DRC (39 of 192 windows, as the deck draws them) and LVS pass | V4c with the repair stage, sign-off |
 | top setup at SS | 0 ps or better | -72.8 ps, 455 of 8,595 endpoints (flat: -40.3 ps, 95) | T8 sign-off, `runs/top_route.rst`; `make flat-timing` |
 | top hold at FF | 0 ps or better | -7.4 ps, 11 scan inputs (flat: -27.1 ps inside the slices) | T8 sign-off |
-| slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | V3: 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires) and sign-off's clock checks pass; V4b after the first repair round: clock-pin slew 69.3 ps at TT on one flop | V3, `make check-cts-slice` and sign-off, be16c10; V4b sign-off |
-| hold buffers | | slice 1,230 (S6), 899 (V3), 1,149 (V4b); top 3,304 (T8), 1,433 (T11), 1,540 (T13) | flow logs, `runs/slice_reshape.rst`, `runs/top_route.rst` |
+| slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | clock-pin slew 48.5 ps at TT, port skew 38.7 ps at SS (at most 62.5); V3: 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires) | V4c with the repair stage, sign-off; V3, `make check-cts-slice`, be16c10 |
+| hold buffers | | slice 1,230 (S6), 899 (V3), 1,152 + 131 after global routing (V4b tree, V4c); top 3,304 (T8), 1,433 (T11), 1,540 (T13), 1,443 + 77 (T14); 89% of the slice's and 12% of the top's on register-file inputs, 47% of the top's on shift paths | flow logs, `make hold-classes-slice`, `make hold-classes-top`, `runs/hold_buffers.rst` |
 | slice cells | 19,000 planned, 38,000 ceiling | 16,698 synthesized, 24,474 routed, taps and fill aside | S6 sign-off |
 | spine cells | 17,000 planned, 34,000 ceiling | 22,707 synthesized, 25,399 routed with 3,505 hold buffers, taps and fill aside | T8 sign-off |
 | slice utilization | 54% | 53.98% at floorplan, 56.9% placed | slice floorplan notes; V2, `make check-floorplan-slice` |
@@ -52,8 +56,8 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 | SLVT share | at most 32% per level | slice 12.4%, spine 5.8% (S6, T8); slice 15.6% placed (V2) | `make check-layout-slice`, `make check-layout-top`, `make check-floorplan-slice` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | `signoff run --only mutants` |
-| static IR drop | 0.5% slice, 2.0% top | slice 0.36% (VDD), 0.40% (VSS) (V3: 0.87%); top 10.0% (VDD), 12.5% (VSS) on T8, the first outline and grid | V4b and T8 sign-off `ir` (`runs/bpu_slice_ir.png`) |
-| sign-off | SIGNOFF PASS at both levels | not signed off: slice FAIL on the first repair round of V4b (slack, electrical, clocks, routing, LVS), top FAIL with 9 checks on the first outline (T8) | `signoff run` on V4b and T8 |
+| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 10.0% (VDD), 12.5% (VSS) on T8, the first outline and grid | V4c with the repair stage and T8 sign-off `ir` (`runs/bpu_slice_ir.png` from V4b) |
+| sign-off | SIGNOFF PASS at both levels | not signed off: slice OPEN on one output's slew (80.24 ps against 80 ps, `psum_value[66]`), all else passing; top not yet routed on the 4:5 die (T8 FAIL with 9 checks on the first outline) | `signoff run` on V4c with the repair stage, c9ade97; T8 |
 
 ## Use
 
