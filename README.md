@@ -56,7 +56,7 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 | SLVT share | at most 32% per level | slice 12.4%, spine 5.8% (S6, T8); slice 15.6% placed (V2) | `make check-layout-slice`, `make check-layout-top`, `make check-floorplan-slice` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | `signoff run --only mutants` |
-| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 10.0% (VDD), 12.5% (VSS) on T8, the first outline and grid | V4c with the repair stage and T8 sign-off `ir` (`runs/bpu_slice_ir.png` from V4b) |
+| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 10.0% (VDD), 12.5% (VSS) on T8, the first outline and grid | V4c with the repair stage and T8 sign-off `ir` (`runs/bpu_slice_ir.png`, V4c) |
 | sign-off | SIGNOFF PASS at both levels | not signed off: slice OPEN on one output's slew (80.24 ps against 80 ps, `psum_value[66]`), all else passing; top not yet routed on the 4:5 die (T8 FAIL with 9 checks on the first outline) | `signoff run` on V4c with the repair stage, c9ade97; T8 |
 
 ## Use
