@@ -98,6 +98,17 @@ inverted                                    bank during reset, whose sums are ne
 * The ECO instance diff (section 9) looks through buffers only, not through
   pairs of inverters. Its good case is built by script and is neither routed
   nor filled, and its diode and tap classes have not met a case.
+* The repair stage on the routed database repairs on the flow's extraction
+  for unchanged nets and on estimates for the nets that it changes, which the
+  detailed route then lengthens: on V4b a round estimated at +11.0 ps came
+  out at -56.6 ps (with barred delay cells, since barred in the stage too),
+  and on V4c the rounds came out at +20.2 and +22.0 ps. Its fallback for a pin
+  without access point (every wire routed again on the kept guides) left 137
+  markers on V4b after 64 passes; the next round's incremental route cleared
+  them. Neither behaviour has a bad case of its own; sign-off's routing, LVS
+  and slack checks are what judge the stage's result.
+* ``make hold-classes-slice`` and ``make hold-classes-top`` are reports, not
+  checks: they stop on a database without hold buffers, and have no bad case.
 
 5. Layout checks
 ================
