@@ -8,7 +8,7 @@ Totnes-BPU is a bias-free perceptron branch predictor for one performance core, 
 
 The design is being closed on its 4:5 outline. Neither level is signed off. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Each figure below names its run and the commit of the files that made it; `runs/README.rst` lists the runs.
 
-The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8): routed to zero markers, it missed setup at SS by 7.9 ps where V4b had missed by 39.3. The repair stage on its routed database (two rounds, files of c9ade97) routed to zero markers again, and the whole `signoff run` on the result passed setup (+22.0 ps at SS) and hold (+9.6 ps at FF) at every corner, the clock checks (48.5 ps of clock-pin slew at TT), routing, DRC, LVS and IR drop (0.34% and 0.40%), 22 checks in all; its verdict was SIGNOFF FAIL only through pending rows that no longer held anything, since removed, and the one failing item is the slew of one output, `psum_value[66]`, at 80.24 ps against 80 ps behind a BUFx6f 11 um from its pin, which the repair stage now repairs (c4c9e64) and has not yet rerun. The top run T14 (the slice trunk with repeaters and a buffer at each slice pin, a clock buffer for each register file; files of 7307b81) was placed and clocked on V4b's views, whose LEF is byte for byte that of V4c's final views now that the abstract's obstructions are the outline; its detailed routing stood at 8 markers after six passes (M3 wires against the spine's supply via stacks, as on T13) and had not finished, so the top has no final database, repair stage or sign-off run on the 4:5 die. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) CI_RESULT.
+The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8): routed to zero markers, it missed setup at SS by 7.9 ps where V4b had missed by 39.3. The repair stage on its routed database (two rounds, files of c9ade97) routed to zero markers again, and the whole `signoff run` on the result passed setup (+22.0 ps at SS) and hold (+9.6 ps at FF) at every corner, the clock checks (48.5 ps of clock-pin slew at TT), routing, DRC, LVS and IR drop (0.34% and 0.40%), 22 checks in all; its verdict was SIGNOFF FAIL only through pending rows that no longer held anything, since removed, and the one failing item is the slew of one output, `psum_value[66]`, at 80.24 ps against 80 ps behind a BUFx6f 11 um from its pin, which the repair stage now repairs (c4c9e64) and has not yet rerun. The top run T14 (the slice trunk with repeaters and a buffer at each slice pin, a clock buffer for each register file; files of 7307b81) was placed and clocked on V4b's views, whose LEF is byte for byte that of V4c's final views now that the abstract's obstructions are the outline; its detailed routing stood at 8 markers after six passes (M3 wires against the spine's supply via stacks, as on T13) and had not finished, so the top has no final database, repair stage or sign-off run on the 4:5 die. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 25 minutes on ac3a9e9.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
