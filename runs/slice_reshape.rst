@@ -432,3 +432,9 @@ two-pin net cannot help. The repair stage now steps such buffers up through
 the placement's port-buffer sizes (commit c4c9e64); on V4c's final
 database with its extraction that made it a BUFx8 and left no output over
 its limit. The stage has not been run again with it.
+
+The project's own checks on the same database (build/bpu_slice pointing at
+V4c): ``make scan-shift-slice`` PASS (3 chains of 580 flops, 1,176 cycles),
+``make check-layout-slice`` PASS with 13.9% SLVT cells (3,013 of 21,668) and
+every pin and wire on M6 or below, and ``make check-cts-slice`` on V4c's
+tree (V4b's) PASS: 33.8 ps of skew, 18.5 ps of port spread, 27.2 ps of slew.
