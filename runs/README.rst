@@ -49,7 +49,7 @@ T13    top    det. route   +2.6 (tree)           +10.0      0         5         
 V4b-2  slice  repair       -56.6     -191        +10.1      0         0                     ``slice_reshape.rst``
 V4c    slice  GDS          -7.9      -10.4                  0         0                     ``slice_reshape.rst``
 V4c-R  slice  repair       +22.0     0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
-T14    top    det. route   -2.9 (tree)           +10.1      0         8                     ``top_route.rst``
+T14    top    GDS          -19.4     -241        +5.1       0         0                     ``top_route.rst``
 =====  =====  ===========  ========  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
@@ -63,5 +63,6 @@ setup by 39.3 ps. T12's DRC figure is after its first pass and T13's after
 its sixth, where each was stopped. V4b-2 is V4b with the repair stage's
 second version (sign-off's layout, deck and timing groups only), V4c is V4c's
 own flow report, V4c-R its whole sign-off run after the repair stage, and
-T14's DRC figure is after its sixth pass, where it stood when this table was
-written.
+T14 its base database (before the repair stage) in sign-off's timing group
+on V4b's base views of the slice, where its tree's own figures were -2.9 ps
+and +10.1 ps.

@@ -222,5 +222,33 @@ signal nets against the supply via stacks of the spine's M5 straps.
            srcs: net:net3364 net:VDD
            bbox = (267.1680, 156.0430) - (267.1740, 156.0770) on Layer M3
 
-The run was still in its seventh pass when this was written, so T14 has no
-final database, repair stage or sign-off run yet.
+The run went on after this was first written: pass 6 left 8 markers again
+and pass 7 cleared them, so T14 routed to zero markers in 4 hours 29 minutes
+(16,143 s, 444% CPU on four threads, 18.6 GB peak), and the flow wrote its
+final database and GDS. The markers of passes 4 to 6 were therefore a slow
+end of the search, not a fault of the grid, and the spine's via stacks were
+left as they are.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 19:30:46, elapsed time = 04:22:57, memory = 16987.79 (MB), peak = 18577.18 (MB)
+
+Sign-off's timing group on T14's base database, with V4b's base views of
+the slice (``signoff run --only timing``), gave the figures below; the
+flow's own final report read -19.93 ps of setup (TNS -285.3 ps).
+
+==========================  ============================================================
+Item                        T14 base, sign-off timing
+==========================  ============================================================
+setup at SS                 -19.35 ps, 39 of 8,599 endpoints, slice partial sums to
+                            the per-tag entries (``u_slice2/psum_value[14]``)
+output setup at SS          -17.3 ps, ``scan_out[5]`` from ``u_slice1/scan_out[2]``
+hold                        +5.1 ps
+clock-pin slew at TT        70.0 ps on 7 of 3,438 pins (the AHB-Lite registers in the
+                            east channel)
+data slew at SS             0.363 ns on 4 scan inputs of the per-tag entries (0.32 ns)
+==========================  ============================================================
+
+The repair stage takes these on the routed database (section below).
