@@ -110,13 +110,17 @@ REPAIR_SLEW_MARGIN  ?= 20
 REPAIR_CLOCK_SLEW   ?= 57
 # Buffer for registers that no nearer leaf can take
 REPAIR_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
+# Reach in um around a pin without access point whose cells' nets are
+# routed again, and whose new cells are moved away from it
+REPAIR_ACCESS_WINDOW ?= 2
 
 # One round: $(1) ORFS call, $(2) round, $(3) database, $(4) parasitics,
 # $(5) constraints
 repair_round = $(1) FLOW_VARIANT=repair run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_repair_$(2) \
                  REPAIR_ODB=$(3) REPAIR_SPEF=$(4) REPAIR_SDC=$(5) \
                  REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) \
-                 REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_CLOCK_BUFFER=$(REPAIR_CLOCK_BUFFER) && \
+                 REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_CLOCK_BUFFER=$(REPAIR_CLOCK_BUFFER) \
+                 REPAIR_ACCESS_WINDOW=$(REPAIR_ACCESS_WINDOW) && \
                $(1) FLOW_VARIANT=repair do-6_report
 
 # Two rounds, the second on the first one's extraction, which finds what
@@ -124,7 +128,7 @@ repair_round = $(1) FLOW_VARIANT=repair run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_
 # $(1) ORFS call, $(2) base results, $(3) repair results, $(4) constraints, $(5) configuration
 define repair_stage
 	@inputs="$(2)/6_1_fill.odb $(2)/6_final.spef $(4) $(REPAIR_SCRIPT) $(5)"; \
-	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW) $(REPAIR_CLOCK_BUFFER)) | sha1sum | cut -c1-40) || exit 1; \
+	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW) $(REPAIR_CLOCK_BUFFER) $(REPAIR_ACCESS_WINDOW)) | sha1sum | cut -c1-40) || exit 1; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/repair.inputs 2>/dev/null)" = "$$sum" ]; then \
 	  echo "repair: $(3) is up to date"; \
 	else \

@@ -25,7 +25,7 @@ foreach name {REPAIR_ODB REPAIR_SPEF REPAIR_SDC} {
 if {![info exists ::env(REPAIR_CLOCK_BUFFER)]} {
   utl::error FLW 1001 "repair_eco.tcl needs REPAIR_CLOCK_BUFFER, a buffer cell"
 }
-foreach name {REPAIR_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CLOCK_SLEW} {
+foreach name {REPAIR_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CLOCK_SLEW REPAIR_ACCESS_WINDOW} {
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     utl::error FLW 1001 "repair_eco.tcl needs $name, a number"
   }
@@ -390,18 +390,19 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/6_repair_drc.rpt -verbose 1
 append_env_var route_args OR_SEED -or_seed 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-# The router can stop on a pin that has no access point next to the kept
-# wires (DRT-1231). On V4b's repair this came in the third pass, on a cell
-# that the repair had not touched; destroying the wires of that cell's nets
-# and routing again gave 6,142 markers after the next first pass, against
-# 2,510 in the first attempt. The fallback is therefore to destroy every
-# signal wire and route again on the kept global-route guides, which is the
-# flow's own full detailed route. A second failure stops the stage.
-proc route_again_on_access {route_args} {
-  set block [ord::get_db_block]
-  if {![catch {detailed_route {*}$route_args} message]} {
-    return
-  }
+# The router can stop on a pin that has no access point (DRT-1231). On
+# V4b's repair this came in the third pass, on a cell that the repair had
+# not touched; destroying the wires of that cell's nets and routing again
+# gave 6,142 markers after the next first pass, against 2,510 in the first
+# attempt, and destroying every signal wire and routing again on the kept
+# guides routed clean. On T14 the pin was a register's D behind a new hold
+# buffer, and the full reroute of the top takes over four hours. The new
+# and resized cells within REPAIR_ACCESS_WINDOW um of each such pin's cell
+# are therefore first moved away from it (two sites of padding, all other
+# cells locked), and the nets of every cell in that window are routed
+# again. The full reroute is the second step, and a third failure stops
+# the stage.
+proc access_failures {} {
   set log [file join $::env(LOG_DIR) "$::env(RUN_LOG_NAME_STEM).log"]
   set pins {}
   if {[file exists $log]} {
@@ -413,8 +414,99 @@ proc route_again_on_access {route_args} {
     }
     close $channel
   }
+  return [lsort -unique $pins]
+}
+
+proc clear_access {pins} {
+  set block [ord::get_db_block]
+  set window [expr {int($::env(REPAIR_ACCESS_WINDOW) * [$block getDbUnitsPerMicron])}]
+  set near {}
+  set nets {}
+  foreach name $pins {
+    set slash [string last / $name]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL"} {
+      utl::warn FLW 1016 "Pin $name without access is not in the database"
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+    foreach inst [$block getInsts] {
+      set other [$inst getBBox]
+      if {[$other xMax] + $window < [$box xMin] || [$other xMin] - $window > [$box xMax] ||
+          [$other yMax] + $window < [$box yMin] || [$other yMin] - $window > [$box yMax]} {
+        continue
+      }
+      foreach other_iterm [$inst getITerms] {
+        if {[$other_iterm getNet] ne "NULL" && ![[$other_iterm getNet] isSpecial]} {
+          lappend nets [$other_iterm getNet]
+        }
+      }
+      if {[dict exists $::changed_insts [$inst getName]]} {
+        lappend near $inst
+        utl::info FLW 1017 [format "%s: %s (%s) at (%.3f, %.3f) is moved away" $name [$inst getName] \
+          [[$inst getMaster] getName] [expr {[$other xMin] / double([$block getDbUnitsPerMicron])}] \
+          [expr {[$other yMin] / double([$block getDbUnitsPerMicron])}]]
+      }
+    }
+  }
+  set near [lsort -unique $near]
+  global_route -start_incremental
+  if {[llength $near] > 0} {
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $near} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    foreach inst $near {
+      dpl::set_padding_inst $inst 2 2
+    }
+    detailed_placement
+    foreach inst $near {
+      dpl::set_padding_inst $inst 0 0
+    }
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $near {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  utl::info FLW 1018 "[llength $near] cells moved away from [llength $pins] pins without access; [llength $nets] nets routed again"
+}
+
+proc route_again_on_access {route_args} {
+  set block [ord::get_db_block]
+  if {![catch {detailed_route {*}$route_args} message]} {
+    return
+  }
+  set pins [access_failures]
   if {[llength $pins] == 0} {
     utl::error FLW 1006 "Detailed routing failed ($message) and names no pin without access"
+  }
+  clear_access $pins
+  if {![catch {detailed_route {*}$route_args} message]} {
+    return
   }
   set destroyed 0
   foreach net [$block getNets] {
@@ -423,7 +515,7 @@ proc route_again_on_access {route_args} {
       incr destroyed
     }
   }
-  utl::info FLW 1008 "No access point at [lsort -unique $pins]: the wires of all $destroyed routed nets are destroyed and routed again on the kept guides"
+  utl::info FLW 1008 "No access point at [access_failures] after the move: the wires of all $destroyed routed nets are destroyed and routed again on the kept guides"
   if {[catch {detailed_route {*}$route_args} message]} {
     utl::error FLW 1009 "Detailed routing failed again after the full reroute: $message"
   }
