@@ -14,43 +14,44 @@ slice-final-image`` and ``make top-final-image`` (all with
 ``flow/scripts/layout_image.tcl``), and scaled down. ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level.
 
-=====  =====  ===========  ========  ==========  =========  ========  =====  =============  ========================
-Run    Level  Stage        WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)     Record
-=====  =====  ===========  ========  ==========  =========  ========  =====  =============  ========================
-P16    slice  synthesis                                                      6,717 (16)     ``synthesis_size.rst``
-P20    slice  synthesis                                                      8,500 (20)     ``synthesis_size.rst``
-S1     slice  placement    -206.2    -5,602                                                 ``slice_place.rst``
-S2     slice  placement    -108.2    -4,586.8    +15.6                                      ``slice_place.rst``
-S3     slice  placement    +49.7     0           +15.4                       2,723 cells    ``slice_place.rst``
-T1     top    placement    -1,332.7  -1,030,000                                             ``top_place.rst``
-T2     top    placement    -89.0     -21,000                                                ``top_place.rst``
-T3     top    placement    -43.6     -10,800                                                ``top_place.rst``
-T4     top    placement    -4.1      -73.8       -54                                        ``top_place.rst``
-T5     top    placement    -32.9                                                            ``top_place.rst``
-T6     top    placement    -8.6      -410.1                                                 ``top_place.rst``
-T7     top    placement    -28.1     -2,885.2    -43.2                                      ``top_place.rst``
-S4     slice  det. route   stopped                          0         2,703                 ``slice_route.rst``
-S5     slice  det. route   stopped                          0         2,951                 ``slice_route.rst``
-S6     slice  GDS          -22.5     -22.8       -27.1      0         2,757  3,209.7        ``slice_route.rst``
-T8     top    GDS          -72.8     -9,232      -7.4       0         7,636  3,527.8        ``top_route.rst``
-S7a    slice  placement    -34.5                                                            ``slice_reshape.rst``
-S7b    slice  placement    +35.0                                                            ``slice_reshape.rst``
-S9     slice  global route                                  301                             ``slice_reshape.rst``
-V1     slice  placement                                                                     ``slice_reshape.rst``
-V2     slice  global route                                                                  ``slice_reshape.rst``
-V3     slice  det. route   +4.5 (tree)           +10.0      0         3,769                 ``slice_reshape.rst``
-T9     top    placement    failed                                                           ``slice_reshape.rst``
-T10    top    clock tree   +0.0 (tree)           +10.0                                      ``slice_reshape.rst``
-T11    top    det. route   +3.2 (tree)           +9.6       0         7,322                 ``slice_reshape.rst``
-V4     slice  GDS          -44.8                            0         0                     ``slice_reshape.rst``
-V4b    slice  repair       -6.2      -6.2        -0.5       0         0                     ``slice_reshape.rst``
-T12    top    det. route   -20.8 (tree)          +10.0      0         8,523                 ``top_route.rst``
-T13    top    det. route   +2.6 (tree)           +10.0      0         5                     ``top_route.rst``
-V4b-2  slice  repair       -56.6     -191        +10.1      0         0                     ``slice_reshape.rst``
-V4c    slice  GDS          -7.9      -10.4                  0         0                     ``slice_reshape.rst``
-V4c-R  slice  repair       +22.0     0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
-T14    top    GDS          -19.4     -241        +5.1       0         0                     ``top_route.rst``
-=====  =====  ===========  ========  ==========  =========  ========  =====  =============  ========================
+======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
+Run     Level  Stage         WNS (ps)      TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)     Record
+======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
+P16     slice  synthesis                                                           6,717 (16)     ``synthesis_size.rst``
+P20     slice  synthesis                                                           8,500 (20)     ``synthesis_size.rst``
+S1      slice  placement     -206.2        -5,602                                                 ``slice_place.rst``
+S2      slice  placement     -108.2        -4,586.8    +15.6                                      ``slice_place.rst``
+S3      slice  placement     +49.7         0           +15.4                       2,723 cells    ``slice_place.rst``
+T1      top    placement     -1,332.7      -1,030,000                                             ``top_place.rst``
+T2      top    placement     -89.0         -21,000                                                ``top_place.rst``
+T3      top    placement     -43.6         -10,800                                                ``top_place.rst``
+T4      top    placement     -4.1          -73.8       -54                                        ``top_place.rst``
+T5      top    placement     -32.9                                                                ``top_place.rst``
+T6      top    placement     -8.6          -410.1                                                 ``top_place.rst``
+T7      top    placement     -28.1         -2,885.2    -43.2                                      ``top_place.rst``
+S4      slice  det. route    stopped                              0         2,703                 ``slice_route.rst``
+S5      slice  det. route    stopped                              0         2,951                 ``slice_route.rst``
+S6      slice  GDS           -22.5         -22.8       -27.1      0         2,757  3,209.7        ``slice_route.rst``
+T8      top    GDS           -72.8         -9,232      -7.4       0         7,636  3,527.8        ``top_route.rst``
+S7a     slice  placement     -34.5                                                                ``slice_reshape.rst``
+S7b     slice  placement     +35.0                                                                ``slice_reshape.rst``
+S9      slice  global route                                       301                             ``slice_reshape.rst``
+V1      slice  placement                                                                          ``slice_reshape.rst``
+V2      slice  global route                                                                       ``slice_reshape.rst``
+V3      slice  det. route    +4.5 (tree)               +10.0      0         3,769                 ``slice_reshape.rst``
+T9      top    placement     failed                                                               ``slice_reshape.rst``
+T10     top    clock tree    +0.0 (tree)               +10.0                                      ``slice_reshape.rst``
+T11     top    det. route    +3.2 (tree)               +9.6       0         7,322                 ``slice_reshape.rst``
+V4      slice  GDS           -44.8                                0         0                     ``slice_reshape.rst``
+V4b     slice  repair        -6.2          -6.2        -0.5       0         0                     ``slice_reshape.rst``
+T12     top    det. route    -20.8 (tree)              +10.0      0         8,523                 ``top_route.rst``
+T13     top    det. route    +2.6 (tree)               +10.0      0         5                     ``top_route.rst``
+V4b-2   slice  repair        -56.6         -191        +10.1      0         0                     ``slice_reshape.rst``
+V4c     slice  GDS           -7.9          -10.4                  0         0                     ``slice_reshape.rst``
+V4c-R   slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
+V4c-R2  slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
+T14     top    GDS           -19.4         -241        +5.1       0         0                     ``top_route.rst``
+======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
 the flow's own figures after the repair that follows the clock tree, with
@@ -62,7 +63,8 @@ its first repair round, and its routed database before the repair missed
 setup by 39.3 ps. T12's DRC figure is after its first pass and T13's after
 its sixth, where each was stopped. V4b-2 is V4b with the repair stage's
 second version (sign-off's layout, deck and timing groups only), V4c is V4c's
-own flow report, V4c-R its whole sign-off run after the repair stage, and
+own flow report, V4c-R its whole sign-off run after the repair stage,
+V4c-R2 that after the stage's second version (SIGNOFF PASS), and
 T14 its base database (before the repair stage) in sign-off's timing group
 on V4b's base views of the slice, where its tree's own figures were -2.9 ps
 and +10.1 ps.

@@ -16,7 +16,7 @@ bpu,timed_endpoints,17323
 bpu,wire_length_um,157779
 bpu_slice,bench_block_rate,1
 bpu_slice,bench_cycles,4404
-bpu_slice,cell_area_um2,3068.3
+bpu_slice,cell_area_um2,3068.33
 bpu_slice,core_area_um2,16176.8
 bpu_slice,die_area_um2,16737.8
 bpu_slice,excepted_endpoints,0
@@ -27,4 +27,4 @@ bpu_slice,power_mw,143.306
 bpu_slice,setup_slack_ns,0.021972
 bpu_slice,synth_cells,16699
 bpu_slice,timed_endpoints,15090
-bpu_slice,wire_length_um,284261
+bpu_slice,wire_length_um,284260

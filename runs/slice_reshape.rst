@@ -189,18 +189,18 @@ V4 took the fences' release and the power grid of the specification
 (section 9) from the floorplan on, with ``make slice-views`` on six threads
 from the files of commit 712f183. The table below sets it against V3.
 
-=============================  ==================  ==================
-Figure                         V3                  V4
-=============================  ==================  ==================
-HPWL after legalization        343,238 um (+46%)   247,250 um (+3%)
-setup after the tree's repair  +4.5 ps             +1.9 ps
-hold buffers after the tree    899                 1,149
-global routing, M3             74.7%               55.1%
-global routing, wire           471,486 um          324,801 um
-detailed routing               0 markers, 51 min   0 markers, 52 min
-setup at SS, flow's report     -127.0 ps           -44.8 ps
-slew violations, flow's report 193                 26 (worst 347.9 ps)
-=============================  ==================  ==================
+==================================  ==================  ===================
+Figure                              V3                  V4
+==================================  ==================  ===================
+HPWL after legalization             343,238 um (+46%)   247,250 um (+3%)
+setup after the tree's repair       +4.5 ps             +1.9 ps
+hold buffers after the tree         899                 1,149
+global routing, M3                  74.7%               55.1%
+global routing, wire                471,486 um          324,801 um
+detailed routing                    0 markers, 51 min   0 markers, 52 min
+setup at SS, flow's report          -127.0 ps           -44.8 ps
+slew violations, flow's report      193                 26 (worst 347.9 ps)
+==================================  ==================  ===================
 
 The detailed router's passes left 5,900 and 896 markers after passes 0 and
 1 (V3: 12,933 and 4,079). Both runs shared the machine with other runs, so
@@ -360,18 +360,18 @@ after global routing working to 40 ps of setup and to 20% margins on slew
 and capacitance (``grt_margins.tcl`` as the pre-global-routing hook, files
 of the commit that adds it), on six threads.
 
-=============================  ==================  ==================
-Figure                         V4b                 V4c
-=============================  ==================  ==================
-setup after GR repair (est.)   about 0 ps          +40.5 ps
-cells resized, added there                         32 resized, 5
-                                                   added, 122 slew
-                                                   buffers
-detailed routing               0 markers,          0 markers,
-                               7 passes            5 passes
-setup at SS, flow's report     -39.3 ps            -7.9 ps (TNS -10.4)
-slew violations, flow's report 28                  5
-=============================  ==================  ==================
+=================================  ==================  ===================
+Figure                             V4b                 V4c
+=================================  ==================  ===================
+setup after GR repair (est.)       about 0 ps          +40.5 ps
+cells resized, added there                             32 resized, 5
+                                                       added, 122 slew
+                                                       buffers
+detailed routing                   0 markers,          0 markers,
+                                   7 passes            5 passes
+setup at SS, flow's report         -39.3 ps            -7.9 ps (TNS -10.4)
+slew violations, flow's report     28                  5
+=================================  ==================  ===================
 
 V4c's detailed routing left 5,643, 872, 575 and 16 markers after passes 0
 to 3. The repair stage then runs on V4c's routed database.
@@ -438,3 +438,59 @@ V4c): ``make scan-shift-slice`` PASS (3 chains of 580 flops, 1,176 cycles),
 ``make check-layout-slice`` PASS with 13.9% SLVT cells (3,013 of 21,668) and
 every pin and wire on M6 or below, and ``make check-cts-slice`` on V4c's
 tree (V4b's) PASS: 33.8 ps of skew, 18.5 ps of port spread, 27.2 ps of slew.
+
+14. Second repair of V4c: SIGNOFF PASS
+======================================
+
+The repair stage ran again on V4c's routed database with the files of
+commit aaf5390, which step up a port buffer whose output is over its
+transition limit (``PORT_DRIVE_BUFFERS``), on eight threads in 78 minutes
+(``make slice-repair``, build/bpu_slice pointing at V4c). The slice's views
+were then written one corner a session (``make slice-views``).
+
+=============================  ==========================  ==========================
+Figure                         first round                 second round
+=============================  ==========================  ==========================
+before (on the last            setup -7.9 ps, hold         setup +20.2 ps, hold
+extraction, flow's corners)    -5.0 ps, 5 slew misses      +3.6 ps, no slew miss
+changes                        42 slew buffers, 77 hold    9 hold buffers
+                               buffers, 1 port buffer
+                               stepped up,
+                               f4_column_sum[1][29] moved
+                               to a leaf 13.1 um away
+detailed routing               1,196, 147, 134, 0          56, 33, 36, 7, 7, 0
+                               markers
+pin without access point       none                        none
+=============================  ==========================  ==========================
+
+``signoff run signoff/bpu_slice.toml -j 8 --record`` on the result gave
+SIGNOFF PASS: 28 checks passed and six had nothing to judge (frozen,
+antenna, rebuilt, levels, faults, record). Its figures are in
+``runs/signoff.csv``.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 98 s
+   PASS  slack        36 of 36 items passed, 102 s
+   PASS  ir           2 of 2 items passed, 664 s
+   PASS  drc          3 of 3 items passed, 664 s
+   figures: ... cell_area_um2=3068.3 wire_length_um=2.8426e+05 power_mw=143.31
+            period_ns=1.25 setup_slack_ns=0.021972 hold_slack_ns=0.00962
+   SIGNOFF PASS bpu_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  ==========================  ==========================
+Figure                         V4c, first repair           V4c, second repair
+=============================  ==========================  ==========================
+setup at SS                    +22.0 ps                    +22.0 ps
+hold, worst corner             +9.6 ps at FF               +9.6 ps at FF
+output slew at SS              80.24 ps at psum_value[66]  79.62 ps at psum_value[20]
+                               (fails, at most 80)
+clock-pin slew at TT           48.5 ps                     48.5 ps
+port skew at SS                38.7 ps                     38.7 ps (at most 62.5)
+IR drop                        0.34% VDD, 0.40% VSS        0.34% VDD, 0.40% VSS
+power (workload, TT)           143.3 mW                    143.3 mW
+verdict                        one item fails              SIGNOFF PASS
+=============================  ==========================  ==========================
+
+The worst output now stands 0.38 ps inside its limit, so the slice's
+output slew has almost no margin for a change in the top's loads.

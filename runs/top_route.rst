@@ -185,13 +185,13 @@ beside each register file's clock pins, driven from the net above its leaf
 files' nets read 34.5 to 35.3 ps, the trunk left the top five, and two
 nets stayed over:
 
-=================================  =====  =========  ==========
-Net                                Sinks  Span (um)  Slew (ps)
-=================================  =====  =========  ==========
-``clknet_4_15__leaf_clk_regs``     7      86 from    80.7
+=================================  =====  ==========  ==========
+Net                                Sinks  Span (um)   Slew (ps)
+=================================  =====  ==========  ==========
+``clknet_4_15__leaf_clk_regs``     7      86 from     80.7
                                           its buffer
-``clknet_2_3_0_u_fetch.f0_clk``    8      122.6      78.6
-=================================  =====  =========  ==========
+``clknet_2_3_0_u_fetch.f0_clk``    8      122.6       78.6
+=================================  =====  ==========  ==========
 
 The first leaf's buffer stands at x = 160.1 um in the spine and its seven
 registers, of the AHB-Lite register block, at x = 246 um in the channel

@@ -6,9 +6,9 @@ Totnes-BPU is a bias-free perceptron branch predictor for one performance core, 
 
 ## Status
 
-The design is being closed on its 4:5 outline. Neither level is signed off. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Each figure below names its run and the commit of the files that made it; `runs/README.rst` lists the runs.
+The design is being closed on its 4:5 outline. The slice `bpu_slice` is signed off; the top `bpu` is not. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Each figure below names its run and the commit of the files that made it; `runs/README.rst` lists the runs.
 
-The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8): routed to zero markers, it missed setup at SS by 7.9 ps where V4b had missed by 39.3. The repair stage on its routed database (two rounds, files of c9ade97) routed to zero markers again, and the whole `signoff run` on the result passed setup (+22.0 ps at SS) and hold (+9.6 ps at FF) at every corner, the clock checks (48.5 ps of clock-pin slew at TT), routing, DRC, LVS and IR drop (0.34% and 0.40%), 22 checks in all; its verdict was SIGNOFF FAIL only through pending rows that no longer held anything, since removed, and the one failing item is the slew of one output, `psum_value[66]`, at 80.24 ps against 80 ps behind a BUFx6f 11 um from its pin, which the repair stage now repairs (c4c9e64) and has not yet rerun. The top run T14 (the slice trunk with repeaters and a buffer at each slice pin, a clock buffer for each register file; files of 7307b81) was placed and clocked on V4b's views, whose LEF is byte for byte that of V4c's final views now that the abstract's obstructions are the outline; its detailed routing stood at 8 markers after six passes (M3 wires against the spine's supply via stacks, as on T13) and had not finished, so the top has no final database, repair stage or sign-off run on the 4:5 die. `make signoff` has not been run end to end. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 25 minutes on ac3a9e9.
+The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8): routed to zero markers, it missed setup at SS by 7.9 ps. The repair stage on its routed database (two rounds, files of aaf5390) routed to zero markers again, and the whole `signoff run signoff/bpu_slice.toml` on the result gave SIGNOFF PASS: 28 checks passed, six had nothing to judge, setup +22.0 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps at TT, port skew 38.7 ps, the worst output slew 79.6 ps against 80 ps, IR drop 0.34% and 0.40%. This was run stage by stage on one build folder, not by one end-to-end `make signoff` on a clean checkout. The top run T14 (files of 7307b81, placed and routed on V4b's views, whose LEF is byte for byte that of V4c's final views) routed to zero markers in 4.5 hours; on its base database sign-off's timing group read -19.4 ps of setup at SS and +5.1 ps of hold, with 7 clock pins over 60 ps at TT and 4 scan inputs over their slew limit. Its repair stage, on V4c's final views, has not finished, so the top has no sign-off run on the 4:5 die. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 25 minutes on ac3a9e9.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
@@ -24,11 +24,11 @@ Closed:
 - the slice abstract keeps its LEF through repair and ECO (obstructions widened to the outline), so the top's placement and routing stand on a repaired or ECO slice
 - hold buffers counted by the endpoints they serve (`make hold-classes-slice`, `make hold-classes-top`, `runs/hold_buffers.rst`)
 - the aliasing ECO's RTL, model and testbench patches (`eco/`) with its directed bench; bench, coverage and mutants pass on the ECO sources at both levels; the ECO instance diff (`make eco-diff`) with its good case and bad inputs (`make test-eco-diff`)
+- the slice `bpu_slice`: SIGNOFF PASS on V4c with the repair stage (files of aaf5390)
 - the project's own checks with their bad cases: flat timing, scan shift with a chain-balance rule, four-state simulation, layout targets, pin access, clock tree, scan reorder, bump sources, ECO diff
 
 Open (each is a row of `signoff/pending`):
-- slice: the output slew above, until the repair stage is run again
-- top: no routed database on the 4:5 die (T14's detailed routing at 8 markers); T8's figures stand for setup, input slew, LVS, DRC and IR, and T14's tree-stage estimates for clock slew
+- top: no sign-off run on the 4:5 die; T14 is routed and its repair stage not finished; T8's figures stand for LVS, DRC and IR, and T14's base database for setup, hold, clock slew and data slew
 - flat timing and scan shift on the reshaped layouts, the database ECO of the aliasing fix, the hand-off views, an end-to-end `make signoff`
 
 ## Targets and results
@@ -39,12 +39,12 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 |---|---|---|---|
 | throughput | at least 1.0 block per non-training cycle | 1.0 | bench `workload`, slice sign-off on 15e53dc |
 | latency | 6 cycles from the fetch input register | 6, every prediction compared with the model | bench, 15e53dc |
-| slice setup at SS | 0 ps or better | +22.0 ps (V4c before the repair stage -7.9 ps; V4b routed -39.3 ps; V3 -127.0 ps) | V4c with the repair stage, sign-off, c9ade97 (`runs/slice_reshape.rst`, sections 12 and 13) |
-| slice hold | 0 ps or better | +9.6 ps at FF | V4c with the repair stage, sign-off |
-| slice routing, DRC, LVS | no markers, no class of error beyond a stock block's, clean | router 0 markers; sign-off routing, DRC (39 of 192 windows, as the deck draws them) and LVS pass | V4c with the repair stage, sign-off |
-| top setup at SS | 0 ps or better | -72.8 ps, 455 of 8,595 endpoints (flat: -40.3 ps, 95) | T8 sign-off, `runs/top_route.rst`; `make flat-timing` |
-| top hold at FF | 0 ps or better | -7.4 ps, 11 scan inputs (flat: -27.1 ps inside the slices) | T8 sign-off |
-| slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | clock-pin slew 48.5 ps at TT, port skew 38.7 ps at SS (at most 62.5); V3: 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires) | V4c with the repair stage, sign-off; V3, `make check-cts-slice`, be16c10 |
+| slice setup at SS | 0 ps or better | +22.0 ps (V4c before the repair stage -7.9 ps; V4b routed -39.3 ps; V3 -127.0 ps) | V4c with the repair stage, sign-off, aaf5390 (`runs/slice_reshape.rst`, sections 12 to 14) |
+| slice hold | 0 ps or better | +9.6 ps at FF | V4c with the repair stage, sign-off, aaf5390 |
+| slice routing, DRC, LVS | no markers, no class of error beyond a stock block's, clean | router 0 markers; sign-off routing, DRC (39 of 192 windows, as the deck draws them) and LVS pass | V4c with the repair stage, sign-off, aaf5390 |
+| top setup at SS | 0 ps or better | T14 base database (before its repair stage): -19.4 ps, 39 of 8,599 endpoints; T8: -72.8 ps (flat: -40.3 ps) | T14 sign-off timing group, 7307b81, `runs/top_route.rst`; T8 |
+| top hold at FF | 0 ps or better | T14 base database: +5.1 ps; T8: -7.4 ps (flat: -27.1 ps inside the slices) | T14 sign-off timing group, 7307b81; T8 |
+| slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | clock-pin slew 48.5 ps at TT, port skew 38.7 ps at SS (at most 62.5); V3: 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires) | V4c with the repair stage, sign-off, aaf5390; V3, `make check-cts-slice`, be16c10 |
 | hold buffers | | slice 1,230 (S6), 899 (V3), 1,152 + 131 after global routing (V4b tree, V4c); top 3,304 (T8), 1,433 (T11), 1,540 (T13), 1,443 + 77 (T14); 89% of the slice's and 12% of the top's on register-file inputs, 47% of the top's on shift paths | flow logs, `make hold-classes-slice`, `make hold-classes-top`, `runs/hold_buffers.rst` |
 | slice cells | 19,000 planned, 38,000 ceiling | 16,698 synthesized, 24,474 routed, taps and fill aside | S6 sign-off |
 | spine cells | 17,000 planned, 34,000 ceiling | 22,707 synthesized, 25,399 routed with 3,505 hold buffers, taps and fill aside | T8 sign-off |
@@ -56,8 +56,8 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 | SLVT share | at most 32% per level | slice 12.4%, spine 5.8% (S6, T8); slice 15.6% placed (V2) | `make check-layout-slice`, `make check-layout-top`, `make check-floorplan-slice` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | `signoff run --only mutants` |
-| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 10.0% (VDD), 12.5% (VSS) on T8, the first outline and grid | V4c with the repair stage and T8 sign-off `ir` (`runs/bpu_slice_ir.png`, V4c) |
-| sign-off | SIGNOFF PASS at both levels | not signed off: slice OPEN on one output's slew (80.24 ps against 80 ps, `psum_value[66]`), all else passing; top not yet routed on the 4:5 die (T8 FAIL with 9 checks on the first outline) | `signoff run` on V4c with the repair stage, c9ade97; T8 |
+| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 10.0% (VDD), 12.5% (VSS) on T8, the first outline and grid | V4c with the repair stage (aaf5390) and T8 sign-off `ir` (`runs/bpu_slice_ir.png`, V4c) |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 checks passed, 6 not applicable); top not signed off: routed (T14) but its repair stage and sign-off not run to the end on the 4:5 die (T8 FAIL with 9 checks on the first outline) | `signoff run` on V4c with the repair stage, aaf5390; T14; T8 |
 
 ## Use
 
