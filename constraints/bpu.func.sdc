@@ -47,12 +47,13 @@ set_timing_derate -late  -cell_delay 1.05
 set_timing_derate -early -net_delay  0.95
 set_timing_derate -late  -net_delay  1.05
 
-# The register files have a typical view only, and the slice views are held
-# to the same margin.
+# The register files have a typical view only. The slice's views are per
+# corner and already hold the slice's own derates (clk to psum_value[14]
+# at 23 fF: 448.4 ps in the slow view, 449.6 ps derated and 428.2 ps
+# without derates in the slice's timing), so the slice takes the 5% of
+# every cell above and no more.
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */bpu_slice]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */bpu_slice]
 
 # ----------------------------------------------------------------------------
 # Core clock ports

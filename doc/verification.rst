@@ -403,10 +403,9 @@ Check            Passes when
 
 A driver whose net has no load needs no parasitics. Such drivers are unused
 input bits, spare gates and unused register-file outputs, and they are
-counted apart. The derates that the constraints set on the Liberty view of
-``bpu_slice`` find no cell in the flat design, so the two warnings about them
-are expected. The slice's cells take the 5% derates there, and its register
-files the 10%.
+counted apart. The slice's cells take the 5% derates, and its register files
+the 10%, as in the slice's own timing. Any warning of ``read_sdc`` stops the
+session.
 
 The report gives setup and hold slack, TNS and failing endpoints for each
 capture clock, the worst paths across a slice boundary, the worst path

@@ -293,14 +293,7 @@ if {[catch {set text [captured [list read_sdc $sdc_file]]} message]} {
   stop constraints "read_sdc failed: $message"
 }
 
-# The derates on the Liberty view of bpu_slice find no cell here, because
-# the slice is a module whose own cells carry the derates
-set sdc_warnings {}
-foreach line [warnings $text] {
-  if {![regexp {cell 'bpu_slice' not found} $line]} {
-    lappend sdc_warnings $line
-  }
-}
+set sdc_warnings [warnings $text]
 if {[llength $sdc_warnings] > 0} {
   stop constraints "[llength $sdc_warnings] warnings in read_sdc, first: [lindex $sdc_warnings 0]"
 }

@@ -18,5 +18,3 @@ set_timing_derate -late  -net_delay  1.05
 
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
-set_timing_derate -early -cell_delay 0.90 [get_lib_cells */bpu_slice]
-set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */bpu_slice]
