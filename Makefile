@@ -115,12 +115,17 @@ REPAIR_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 REPAIR_ACCESS_WINDOW ?= 2
 
 # One round: $(1) ORFS call, $(2) round, $(3) database, $(4) parasitics,
-# $(5) constraints
-repair_round = $(1) FLOW_VARIANT=repair run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_repair_$(2) \
-                 REPAIR_ODB=$(3) REPAIR_SPEF=$(4) REPAIR_SDC=$(5) \
-                 REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) \
-                 REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_CLOCK_BUFFER=$(REPAIR_CLOCK_BUFFER) \
-                 REPAIR_ACCESS_WINDOW=$(REPAIR_ACCESS_WINDOW) && \
+# $(5) constraints, $(6) results. A round that stops on pins without access
+# point (FLW-1019) has written them, and runs once more in a new session.
+repair_session = $(1) FLOW_VARIANT=repair run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_repair_$(2) \
+                   REPAIR_ODB=$(3) REPAIR_SPEF=$(4) REPAIR_SDC=$(5) REPAIR_ACCESS_PINS=$(6)/6_repair_$(2).access \
+                   REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) \
+                   REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_CLOCK_BUFFER=$(REPAIR_CLOCK_BUFFER) \
+                   REPAIR_ACCESS_WINDOW=$(REPAIR_ACCESS_WINDOW)
+repair_round = { $(call repair_session,$(1),$(2),$(3),$(4),$(5),$(6)) || \
+                 { test -s $(6)/6_repair_$(2).access && \
+                   cp $(subst /results/,/logs/,$(6))/6_repair_$(2).log $(subst /results/,/logs/,$(6))/6_repair_$(2)_access.log && \
+                   $(call repair_session,$(1),$(2),$(3),$(4),$(5),$(6)); }; } && \
                $(1) FLOW_VARIANT=repair do-6_report
 
 # Two rounds, the second on the first one's extraction, which finds what
@@ -133,9 +138,9 @@ define repair_stage
 	  echo "repair: $(3) is up to date"; \
 	else \
 	  rm -rf $(3) && \
-	  $(call repair_round,$(1),1,$(2)/6_1_fill.odb,$(2)/6_final.spef,$(4)) && \
+	  $(call repair_round,$(1),1,$(2)/6_1_fill.odb,$(2)/6_final.spef,$(4),$(3)) && \
 	  cp $(3)/6_1_fill.odb $(3)/6_1_fill_round1.odb && cp $(3)/6_final.spef $(3)/6_final_round1.spef && \
-	  $(call repair_round,$(1),2,$(3)/6_1_fill_round1.odb,$(3)/6_final_round1.spef,$(4)) && \
+	  $(call repair_round,$(1),2,$(3)/6_1_fill_round1.odb,$(3)/6_final_round1.spef,$(4),$(3)) && \
 	  $(1) FLOW_VARIANT=repair do-gds && \
 	  echo $$sum > $(3)/repair.inputs; \
 	fi

@@ -25,6 +25,9 @@ foreach name {REPAIR_ODB REPAIR_SPEF REPAIR_SDC} {
 if {![info exists ::env(REPAIR_CLOCK_BUFFER)]} {
   utl::error FLW 1001 "repair_eco.tcl needs REPAIR_CLOCK_BUFFER, a buffer cell"
 }
+if {![info exists ::env(REPAIR_ACCESS_PINS)]} {
+  utl::error FLW 1001 "repair_eco.tcl needs REPAIR_ACCESS_PINS, a file for pins without access"
+}
 foreach name {REPAIR_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CLOCK_SLEW REPAIR_ACCESS_WINDOW} {
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     utl::error FLW 1001 "repair_eco.tcl needs $name, a number"
@@ -375,33 +378,17 @@ utl::info FLW 1003 "Repair added $added cells, removed $removed, resized $resize
 # ============================================================================
 # Routing
 # ============================================================================
-# With nothing changed, the routed database stands as it was read
-global_route -end_incremental
-if {$added + $removed + $resized + $moved + $rerouted == 0} {
-  utl::info FLW 1005 "Nothing to route again"
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  write_db $::env(RESULTS_DIR)/6_1_fill.odb
-  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-  exit
-}
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_repair_drc.rpt -verbose 1]
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # The router can stop on a pin that has no access point (DRT-1231). On
 # V4b's repair this came in the third pass, on a cell that the repair had
-# not touched; destroying the wires of that cell's nets and routing again
-# gave 6,142 markers after the next first pass, against 2,510 in the first
-# attempt, and destroying every signal wire and routing again on the kept
-# guides routed clean. On T14 the pin was a register's D behind a new hold
-# buffer, and the full reroute of the top takes over four hours. The new
-# and resized cells within REPAIR_ACCESS_WINDOW um of each such pin's cell
-# are therefore first moved away from it (two sites of padding, all other
-# cells locked), and the nets of every cell in that window are routed
-# again. The full reroute is the second step, and a third failure stops
-# the stage.
+# not touched, and on T14 on a register's D behind a new hold buffer. A
+# second detailed_route in the same session then routed the whole design
+# again (T14: 8,535 markers after its first pass, as the base's full route),
+# so the round stops instead and writes the pins to REPAIR_ACCESS_PINS. The
+# stage runs the round again in a new session, which routes again the nets
+# of every cell within REPAIR_ACCESS_WINDOW um of those pins and moves new
+# cells away from them before the first detailed_route. A pin that fails
+# again has every signal wire destroyed and routed on the kept guides, the
+# flow's own full detailed route.
 proc access_failures {} {
   set log [file join $::env(LOG_DIR) "$::env(RUN_LOG_NAME_STEM).log"]
   set pins {}
@@ -420,8 +407,7 @@ proc access_failures {} {
 proc clear_access {pins} {
   set block [ord::get_db_block]
   set window [expr {int($::env(REPAIR_ACCESS_WINDOW) * [$block getDbUnitsPerMicron])}]
-  set near {}
-  set nets {}
+  set boxes {}
   foreach name $pins {
     set slash [string last / $name]
     set inst_name [string range $name 0 [expr {$slash - 1}]]
@@ -431,34 +417,32 @@ proc clear_access {pins} {
     }
     set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
     if {$iterm eq "NULL"} {
-      utl::warn FLW 1016 "Pin $name without access is not in the database"
-      continue
+      utl::error FLW 1016 "Pin $name without access is not in the database"
     }
-    set box [[$iterm getInst] getBBox]
-    if {[$iterm getNet] ne "NULL"} {
-      lappend nets [$iterm getNet]
-    }
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] + $window < [$box xMin] || [$other xMin] - $window > [$box xMax] ||
-          [$other yMax] + $window < [$box yMin] || [$other yMin] - $window > [$box yMax]} {
+    set box [$inst getBBox]
+    lappend boxes [list $name [expr {[$box xMin] - $window}] [expr {[$box yMin] - $window}] \
+      [expr {[$box xMax] + $window}] [expr {[$box yMax] + $window}]]
+  }
+  set near {}
+  set nets {}
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    foreach box $boxes {
+      lassign $box name x0 y0 x1 y1
+      if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} {
         continue
       }
-      foreach other_iterm [$inst getITerms] {
-        if {[$other_iterm getNet] ne "NULL" && ![[$other_iterm getNet] isSpecial]} {
-          lappend nets [$other_iterm getNet]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [$iterm getNet]
         }
       }
-      if {[dict exists $::changed_insts [$inst getName]]} {
+      if {[dict exists $::changed_insts [$inst getName]] && $inst ni $near} {
         lappend near $inst
-        utl::info FLW 1017 [format "%s: %s (%s) at (%.3f, %.3f) is moved away" $name [$inst getName] \
-          [[$inst getMaster] getName] [expr {[$other xMin] / double([$block getDbUnitsPerMicron])}] \
-          [expr {[$other yMin] / double([$block getDbUnitsPerMicron])}]]
+        utl::info FLW 1017 [format "%s: %s (%s) is moved away" $name [$inst getName] [[$inst getMaster] getName]]
       }
     }
   }
-  set near [lsort -unique $near]
-  global_route -start_incremental
   if {[llength $near] > 0} {
     set locked {}
     foreach inst [$block getInsts] {
@@ -470,9 +454,13 @@ proc clear_access {pins} {
     foreach inst $near {
       dpl::set_padding_inst $inst 2 2
     }
-    detailed_placement
+    set padded [expr {![catch {detailed_placement} message]}]
     foreach inst $near {
       dpl::set_padding_inst $inst 0 0
+    }
+    if {!$padded} {
+      utl::warn FLW 1020 "No room to move the cells away ($message); their nets are routed again in place"
+      detailed_placement
     }
     foreach inst $locked {
       $inst setPlacementStatus PLACED
@@ -491,8 +479,7 @@ proc clear_access {pins} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
-  utl::info FLW 1018 "[llength $near] cells moved away from [llength $pins] pins without access; [llength $nets] nets routed again"
+  utl::info FLW 1018 "[llength $pins] pins without access: [llength $near] new or resized cells near them, [llength $nets] nets routed again"
 }
 
 proc route_again_on_access {route_args} {
@@ -504,9 +491,18 @@ proc route_again_on_access {route_args} {
   if {[llength $pins] == 0} {
     utl::error FLW 1006 "Detailed routing failed ($message) and names no pin without access"
   }
-  clear_access $pins
-  if {![catch {detailed_route {*}$route_args} message]} {
-    return
+  set known {}
+  if {[file exists $::env(REPAIR_ACCESS_PINS)]} {
+    set channel [open $::env(REPAIR_ACCESS_PINS)]
+    set known [read $channel]
+    close $channel
+  }
+  set new_pins [lmap pin $pins {expr {$pin in $known ? [continue] : $pin}}]
+  if {[llength $new_pins] > 0 && [llength $known] == 0} {
+    set channel [open $::env(REPAIR_ACCESS_PINS) w]
+    puts $channel [join $pins "\n"]
+    close $channel
+    utl::error FLW 1019 "No access point at $pins: written to $::env(REPAIR_ACCESS_PINS) for a new session"
   }
   set destroyed 0
   foreach net [$block getNets] {
@@ -515,12 +511,37 @@ proc route_again_on_access {route_args} {
       incr destroyed
     }
   }
-  utl::info FLW 1008 "No access point at [access_failures] after the move: the wires of all $destroyed routed nets are destroyed and routed again on the kept guides"
+  utl::info FLW 1008 "No access point at $pins after a new session: the wires of all $destroyed routed nets are destroyed and routed again on the kept guides"
   if {[catch {detailed_route {*}$route_args} message]} {
     utl::error FLW 1009 "Detailed routing failed again after the full reroute: $message"
   }
 }
 
+# Pins that stopped the router in the round's last session
+if {[file exists $::env(REPAIR_ACCESS_PINS)]} {
+  set channel [open $::env(REPAIR_ACCESS_PINS)]
+  set access_pins [split [string trim [read $channel]] "\n"]
+  close $channel
+  if {[llength $access_pins] > 0} {
+    clear_access $access_pins
+  }
+}
+
+# With nothing changed, the routed database stands as it was read
+global_route -end_incremental
+if {$added + $removed + $resized + $moved + $rerouted == 0} {
+  utl::info FLW 1005 "Nothing to route again"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  exit
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_repair_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 route_again_on_access $route_args
 
 set rounds 0
