@@ -670,3 +670,25 @@ runs, so the bench sees the fold. No mutant was drawn on the new line. The
 ECO's sign-off configurations have no ``[files]`` or ``[frozen]`` table yet,
 because the layout ECO needs the signed-off database, and the top's ECO
 configuration still reads the frozen slice's views.
+
+10. Nested DRC markers
+======================
+
+Sign-off's DRC at the top draws the LEF pins of black-box macros only where
+they are instances of the top, so the register files inside the slices have
+no supply bars in the top's DRC input. The slice's vias from M4 to M5 over
+those bars then stand alone, and their 96 nm M4 enclosures break M4.W.3,
+which the slice's own run, with the bars drawn, does not report.
+
+``make check-nested-drc`` reads the top's and the slice's final databases
+and the top's ``drc/violations.txt``, places every register file's M4 supply
+bars through both levels, and passes only when each M4.W.3 marker touches one
+of them. A missing file, an unparsed line, a slice or register file that is
+not found, or an orientation other than R0, MX, MY and R180 fails it.
+``make test-check-nested-drc`` runs it on ``tests/cases/nested_drc_off_bar.txt``,
+which adds a marker in the spine, and requires it to fail on that marker.
+
+On T14's base database (sign-off with the files of 47a3707) it passed: 4,789
+markers, each on one of the 1,871 bars of the 23 register files of each of
+the four slices. It says nothing of the bars' own layout, which the slice's
+DRC judges, nor of any other rule.

@@ -12,7 +12,9 @@ marker count. The pictures ``bpu_slice_place.png`` and
 top-place-image``, ``bpu_slice_final.png`` and ``bpu_final.png`` by ``make
 slice-final-image`` and ``make top-final-image`` (all with
 ``flow/scripts/layout_image.tcl``), and scaled down. ``signoff.csv`` holds the
-figures of the last recorded sign-off run of each level.
+figures of the last recorded sign-off run of each level, and
+``bpu_slice_ir.png`` and ``bpu_ir.png`` the static drop of a level's sign-off
+run (``make slice-ir-image``, ``make top-ir-image``).
 
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 Run     Level  Stage         WNS (ps)      TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)     Record
@@ -50,7 +52,7 @@ V4b-2   slice  repair        -56.6         -191        +10.1      0         0   
 V4c     slice  GDS           -7.9          -10.4                  0         0                     ``slice_reshape.rst``
 V4c-R   slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
 V4c-R2  slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
-T14     top    GDS           -19.4         -241        +5.1       0         0                     ``top_route.rst``
+T14     top    GDS           +2.4          0           +5.1       0         0                     ``top_route.rst``
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
@@ -65,6 +67,6 @@ its sixth, where each was stopped. V4b-2 is V4b with the repair stage's
 second version (sign-off's layout, deck and timing groups only), V4c is V4c's
 own flow report, V4c-R its whole sign-off run after the repair stage,
 V4c-R2 that after the stage's second version (SIGNOFF PASS), and
-T14 its base database (before the repair stage) in sign-off's timing group
-on V4b's base views of the slice, where its tree's own figures were -2.9 ps
-and +10.1 ps.
+T14 its base database (before the repair stage) in sign-off with V4c's final
+views of the slice and the constraints of 47a3707, where its tree's own
+figures were -2.9 ps and +10.1 ps.

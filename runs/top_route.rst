@@ -252,3 +252,94 @@ data slew at SS             0.363 ns on 4 scan inputs of the per-tag entries (0.
 ==========================  ============================================================
 
 The repair stage takes these on the routed database (section below).
+
+T14: repair stage and the pin without access point
+==================================================
+
+The repair stage ran on T14's routed database with V4c's final views of
+the slice. Its first round (files of aaf5390, four threads) moved the
+seven AHB-Lite registers in the east channel to ``clknet_leaf_18_clk``
+(9.9 to 12.3 um from its buffer, from about 90 um), added 11 slew buffers
+and 50 hold buffers and resized 19 cells, and estimated +10.5 ps of setup
+and +10.0 ps of hold before routing. Its detailed route stopped in the
+first pass:
+
+.. code-block:: text
+
+   [INFO FLW-1003] Repair added 61 cells, removed 0, resized 19 and moved 0; 149 routed nets are routed again
+   [ERROR DRT-1231] Pin u_tag_table.g_entry\[46\].entry_data\[10\]$_DFF_P_/D does not have access point
+
+The register's D input is on a net that the round had changed; no new or
+resized cell stood within 2 um of it. The stage's fallback then destroyed
+every signal wire (24,010 nets) for a full detailed route, which takes
+over four hours at the top, and the run was stopped. A second version
+(files of f86865d) routed again, in the same session, only the 195 nets of
+the cells within 2 um of the pin. The router passed the pin, but its first
+pass took 51.7 minutes and left 8,535 markers, as many as the base's full
+route (8,553): a second ``detailed_route`` in the session that failed
+routed the whole top again, and that run was stopped too. The stage now
+ends the round when a pin has no access point, writes the pins to a file
+and runs the round again in a new session, which routes again the nets of
+every cell within 2 um of those pins before its first detailed route
+(files of b251fff).
+
+T14: sign-off of the base database
+==================================
+
+The whole ``signoff run`` of the top on T14's base database (before the
+repair stage), with V4c's final views of the slice (V4c-R2) and the
+constraints of commit 47a3707, failed on the items in the table below.
+Its GDS was merged again with V4c-R2's slice GDS first (``do-gds``), so
+that the top's GDS holds the slice that the views describe.
+
+=================================  ==============================================
+Item                               T14 base, sign-off
+=================================  ==============================================
+setup at SS                        +2.4 ps (``u_slice2/psum_value[14]`` to the
+                                   per-tag entry 35)
+hold at FF                         +5.1 ps (a training register into the bias
+                                   detector's register file)
+clock-pin slew at TT               70.0 ps on 7 of 3,438 pins (fails, at most 60)
+data slew at SS                    0.363 ns on 4 scan inputs of the per-tag
+                                   entries (fails, at most 0.32)
+IR drop                            1.25% VDD, 1.37% VSS (at most 2.0)
+routing, LVS, macros, grid         pass
+crossings                          1,238 unlisted crossings in shift mode (fails)
+DRC                                4,789 M4.W.3 markers (fails)
+power (workload, TT)               596.2 mW
+die                                270 x 338 um, aspect 0.799
+=================================  ==============================================
+
+The setup figure is the first one with the constraints of 47a3707, which
+give the slice's views the 5% derate of every cell in place of 10%. The
+views already hold the slice's own 5%: the slow view's arc from ``clk`` to
+``psum_value[14]`` at 23 fF reads 448.4 ps, the slice's own timing 449.6 ps
+with its derates and 428.2 ps without them. With 10% on top, the same
+database read -19.4 ps (section above), and ``make flat-timing``, which
+times the slices' own cells with the 5% derates, +14.9 ps on the same path.
+
+In shift mode ``test_mode`` bypasses the reset synchronizer, so ``rst_n``
+reaches the resets of the clk domain directly; the configuration's reset
+crossings were listed for the functional mode only. Each now has its entry
+for shift mode (``rst_n`` under the scheme ``other`` with its reason, the
+fabric reset under ``reset``), and ``signoff run --only crossings`` on the
+same database passed (10 of 10 items).
+
+Every M4.W.3 marker lies on a slice's via from M4 to M5 over a register
+file's M4 supply bar. The slice's own DRC run (V4c-R2) draws the register
+files' LEF pins, which merge with these vias, and finds no M4.W.3 marker;
+the top's run draws no LEF pins for the register files inside the slices,
+and leaves the vias' 96 nm M4 enclosures standing alone. The item is a
+pending row of the tool, and ``make check-nested-drc`` stands in: it places
+each register file's M4 supply bars through both levels and requires every
+marker of the rule to touch one. On T14 it passed:
+
+.. code-block:: text
+
+   PASS: nested DRC: 4789 M4.W.3 markers, each on a M4 supply bar of fakeregfile_* inside 4 slices (23 macros, 1871 bars a slice)
+
+``make scan-shift-top`` on the same database passed (16 chains, 10,398
+flops, 1,394 cycles; the 15 ``clk`` chains within 0.1% of each other), and
+``make flat-timing`` passed all four sessions (setup +14.9 ps at SS, hold
++5.1 ps at FF). The IR picture of this run is ``runs/bpu_ir.png``, and the
+layout picture ``runs/bpu_final.png``.

@@ -61,6 +61,7 @@ step layout-top      make check-layout-top
 step bump-sources    make check-bump-sources
 step pin-access      make check-pin-access-slice
 step cts-slice       make check-cts-slice
+step nested-drc      make check-nested-drc
 
 # Each own check on its bad inputs, which it must fail
 step test-flat       make test-flat-timing
@@ -71,6 +72,7 @@ step test-bumps      make test-bump-sources
 step test-pin-access make test-check-pin-access
 step test-cts        make test-check-cts
 step test-reorder    make test-scan-reorder
+step test-nested-drc make test-check-nested-drc
 
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]

@@ -8,7 +8,7 @@ Totnes-BPU is a bias-free perceptron branch predictor for one performance core, 
 
 The design is being closed on its 4:5 outline. The slice `bpu_slice` is signed off; the top `bpu` is not. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Each figure below names its run and the commit of the files that made it; `runs/README.rst` lists the runs.
 
-The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8): routed to zero markers, it missed setup at SS by 7.9 ps. The repair stage on its routed database (two rounds, files of aaf5390) routed to zero markers again, and the whole `signoff run signoff/bpu_slice.toml` on the result gave SIGNOFF PASS: 28 checks passed, six had nothing to judge, setup +22.0 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps at TT, port skew 38.7 ps, the worst output slew 79.6 ps against 80 ps, IR drop 0.34% and 0.40%. This was run stage by stage on one build folder, not by one end-to-end `make signoff` on a clean checkout. The top run T14 (files of 7307b81, placed and routed on V4b's views, whose LEF is byte for byte that of V4c's final views) routed to zero markers in 4.5 hours; on its base database sign-off's timing group read -19.4 ps of setup at SS and +5.1 ps of hold, with 7 clock pins over 60 ps at TT and 4 scan inputs over their slew limit. Its repair stage, on V4c's final views, has not finished, so the top has no sign-off run on the 4:5 die. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 25 minutes on ac3a9e9.
+The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8): routed to zero markers, it missed setup at SS by 7.9 ps. The repair stage on its routed database (two rounds, files of aaf5390) routed to zero markers again, and the whole `signoff run signoff/bpu_slice.toml` on the result gave SIGNOFF PASS: 28 checks passed, six had nothing to judge, setup +22.0 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps at TT, port skew 38.7 ps, the worst output slew 79.6 ps against 80 ps, IR drop 0.34% and 0.40%. This was run stage by stage on one build folder, not by one end-to-end `make signoff` on a clean checkout. The top run T14 (files of 7307b81, placed and routed on V4b's views, whose LEF is byte for byte that of V4c's final views) routed to zero markers in 4.5 hours. The whole `signoff run` of the top on its base database, before the repair stage, with V4c's final slice views and the constraints of 47a3707, passed setup (+2.4 ps at SS), hold (+5.1 ps at FF), routing, LVS, the macros, the grid and IR drop (1.25% and 1.37% against 2.0%), and failed on 7 clock pins at 70.0 ps against 60 ps at TT, 4 scan inputs at 0.363 ns against 0.32 ns, the shift mode's reset crossings (listed since, and passing) and 4,789 DRC markers that the top's DRC makes on the register files' supply vias inside the slices (a pending row of the tool, with `make check-nested-drc` in its place). The repair stage, which moves those registers and repairs the slew, stopped at the top on a pin without access point; it now runs such a round again in a new session, and that run had not finished at the stop, so the top is not signed off. Flat timing and scan shift pass on T14's base database with V4c's final slices. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 25 minutes on ac3a9e9.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
@@ -28,8 +28,8 @@ Closed:
 - the project's own checks with their bad cases: flat timing, scan shift with a chain-balance rule, four-state simulation, layout targets, pin access, clock tree, scan reorder, bump sources, ECO diff
 
 Open (each is a row of `signoff/pending`):
-- top: no sign-off run on the 4:5 die; T14 is routed and its repair stage not finished; T8's figures stand for LVS, DRC and IR, and T14's base database for setup, hold, clock slew and data slew
-- flat timing and scan shift on the reshaped layouts, the database ECO of the aliasing fix, the hand-off views, an end-to-end `make signoff`
+- top: clock-pin slew and data slew on T14's base database, for its repair stage, which has not finished; DRC, which stands on `make check-nested-drc` while the top's DRC draws no register-file pins inside the slices
+- flat timing on the top's final database, the database ECO of the aliasing fix, the top's hand-off views, an end-to-end `make signoff`
 
 ## Targets and results
 
@@ -42,8 +42,8 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 | slice setup at SS | 0 ps or better | +22.0 ps (V4c before the repair stage -7.9 ps; V4b routed -39.3 ps; V3 -127.0 ps) | V4c with the repair stage, sign-off, aaf5390 (`runs/slice_reshape.rst`, sections 12 to 14) |
 | slice hold | 0 ps or better | +9.6 ps at FF | V4c with the repair stage, sign-off, aaf5390 |
 | slice routing, DRC, LVS | no markers, no class of error beyond a stock block's, clean | router 0 markers; sign-off routing, DRC (39 of 192 windows, as the deck draws them) and LVS pass | V4c with the repair stage, sign-off, aaf5390 |
-| top setup at SS | 0 ps or better | T14 base database (before its repair stage): -19.4 ps, 39 of 8,599 endpoints; T8: -72.8 ps (flat: -40.3 ps) | T14 sign-off timing group, 7307b81, `runs/top_route.rst`; T8 |
-| top hold at FF | 0 ps or better | T14 base database: +5.1 ps; T8: -7.4 ps (flat: -27.1 ps inside the slices) | T14 sign-off timing group, 7307b81; T8 |
+| top setup at SS | 0 ps or better | +2.4 ps on T14's base database (flat: +14.9 ps); T8: -72.8 ps | T14 base sign-off on 47a3707's constraints, `runs/top_route.rst`; `make flat-timing` |
+| top hold at FF | 0 ps or better | +5.1 ps on T14's base database (flat: +5.1 ps); T8: -7.4 ps | T14 base sign-off, 47a3707; `make flat-timing` |
 | slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | clock-pin slew 48.5 ps at TT, port skew 38.7 ps at SS (at most 62.5); V3: 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires) | V4c with the repair stage, sign-off, aaf5390; V3, `make check-cts-slice`, be16c10 |
 | hold buffers | | slice 1,230 (S6), 899 (V3), 1,152 + 131 after global routing (V4b tree, V4c); top 3,304 (T8), 1,433 (T11), 1,540 (T13), 1,443 + 77 (T14); 89% of the slice's and 12% of the top's on register-file inputs, 47% of the top's on shift paths | flow logs, `make hold-classes-slice`, `make hold-classes-top`, `runs/hold_buffers.rst` |
 | slice cells | 19,000 planned, 38,000 ceiling | 16,698 synthesized, 24,474 routed, taps and fill aside | S6 sign-off |
@@ -56,8 +56,8 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 | SLVT share | at most 32% per level | slice 12.4%, spine 5.8% (S6, T8); slice 15.6% placed (V2) | `make check-layout-slice`, `make check-layout-top`, `make check-floorplan-slice` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | `signoff run --only mutants` |
-| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 10.0% (VDD), 12.5% (VSS) on T8, the first outline and grid | V4c with the repair stage (aaf5390) and T8 sign-off `ir` (`runs/bpu_slice_ir.png`, V4c) |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 checks passed, 6 not applicable); top not signed off: routed (T14) but its repair stage and sign-off not run to the end on the 4:5 die (T8 FAIL with 9 checks on the first outline) | `signoff run` on V4c with the repair stage, aaf5390; T14; T8 |
+| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 1.25% (VDD), 1.37% (VSS) (T8, first outline and grid: 10.0%, 12.5%) | V4c with the repair stage (aaf5390), T14 base sign-off `ir` (`runs/bpu_slice_ir.png`, `runs/bpu_ir.png`) |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 checks passed, 6 not applicable); top not signed off: T14's base database fails clock slew, data slew and DRC (the last a pending row of the tool), and its repair stage has not finished | `signoff run` on V4c with the repair stage, aaf5390; on T14's base database, 47a3707 |
 
 ## Use
 
@@ -70,8 +70,8 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make slice-views`, `make top-repair` | one level to GDS under `build/`, through the repair stage on the routed database (`make slice-repair`, `make top-repair`, final files in the flow variant `repair`); the slice's hand-off views in `build/bpu_slice/views` |
 | `make flat-timing`, `make scan-shift-slice`, `make scan-shift-top`, `make xcheck`, `make check-layout-slice`, `make check-layout-top` | the project's own checks |
 | `make test-flat-timing`, `make test-scan-shift`, `make test-xcheck`, `make test-check-layout` | each own check on its bad inputs in `tests/cases/`, which it must fail |
-| `make check-pin-access-slice`, `make check-cts-slice`, `make check-bump-sources` | macro pins on their tracks, the slice tree's targets, the committed bump sources against the final top |
-| `make test-check-pin-access`, `make test-check-cts`, `make test-scan-reorder`, `make test-bump-sources` | the same checks, and the scan reorder, on their bad inputs |
+| `make check-pin-access-slice`, `make check-cts-slice`, `make check-bump-sources`, `make check-nested-drc` | macro pins on their tracks, the slice tree's targets, the committed bump sources against the final top, the top's DRC markers on the register files' bars inside the slices |
+| `make test-check-pin-access`, `make test-check-cts`, `make test-scan-reorder`, `make test-bump-sources`, `make test-check-nested-drc` | the same checks, and the scan reorder, on their bad inputs |
 | `make bump-sources` | the top's sign-off feed points under its bumps (`signoff/bpu.bumps.toml`) |
 | `make eco-sources`, `make eco-directed`, `make eco-signoff` | the aliasing ECO: patched copy of the sources under `build/eco`, its directed bench, and sign-off's function checks on it |
 | `make eco-diff`, `make test-eco-diff` | the ECO instance diff of the frozen and the ECO slice database, and its good case and bad inputs |
