@@ -91,8 +91,14 @@ reason = "rst_n is asynchronous and reaches the clk domain only through its rese
 [[crossing]]
 scheme = "reset"
 from   = ["u_registers.u_ahb_slave.fabric_reset"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "the fabric reset reaches the clk domain only through its reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, so rst_n drives the resets of the clk domain straight from the tester, which holds it inactive while the chains shift"
 
 [[crossing]]
 scheme = "qualified"

@@ -61,6 +61,17 @@ name    = "*"
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Loads of the specification (section 7.2), from the top's extracted wires
+[[timing.port]]
+name    = "psum_*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 24
+
+[[timing.port]]
+name    = "scan_out*"
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 20
+
 # ============================================================================
 # Scan
 # ============================================================================
@@ -68,23 +79,26 @@ load_ff = 10
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the two chains stitched after synthesis"
+reason = "scan flops are swapped in and the three chains stitched after synthesis"
 
 # ============================================================================
 # Frozen layout
 # ============================================================================
 # The ECO starts from the signed-off slice and folds the taken bit into row
 # bit 6, which every weight macro reads and every index store writes. Those
-# macros' input logic differs and is excepted from the logic check. Ports,
-# pins, outline, clock tree and the place of every start cell stay.
+# 23 macros' input logic differs and is excepted from the logic check. Ports,
+# pins, outline, clock tree and the place of every start cell stay. The
+# netlist and the base layers are not kept, because the fold rewires spares
+# and the stage adds hold buffers, for which fill gives way.
 [frozen]
 start  = "build/bpu_slice/results/asap7/bpu_slice/repair/6_final.odb"
 keep   = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
 except = ["g_position[*].u_position.u_weights.u_macro", "g_store[*].u_store.u_macro"]
 reason = "the aliasing fix folds each stack entry's taken bit into bit 6 of its row, which every weight macro reads and every index store writes"
 
-# Spares serve the fold. New cells are for positions that no spare can
-# serve in time, with their taken-bit repeaters and antenna diodes.
+# Spares serve the fold. New cells are the hold buffers and slew repeaters
+# that its routing calls for (seven on V4b, four on V4c), antenna diodes,
+# and fold gates and taken-bit repeaters where no spare can serve in time.
 [[goal]]
 figure = "cells_added"
 max    = 20

@@ -48,6 +48,20 @@ changes = ["removed", "resized", "moved", "rewired"]
 reason  = "index logic of a position"
 
 [[instance]]
+class   = "fold"
+masters = ['^XN?OR2x\d+_ASAP7_75t_(R|L|SL)$']
+names   = ['^g_position\[\d+\]\.u_position/taken_fold_6$']
+changes = ["added"]
+reason  = "a new fold gate beside the row gate of a position whose spare would leave too little setup"
+
+[[instance]]
+class   = "repeater"
+masters = ['^BUFx\w+_ASAP7_75t_(R|L|SL)$']
+names   = ['^g_position\[\d+\]\.u_position/taken_repeater$']
+changes = ["added"]
+reason  = "a buffer at the taken pin that drives a new fold gate alone, where the taken bit would reach it late"
+
+[[instance]]
 class   = "fill"
 types   = ["CORE_SPACER"]
 changes = ["added", "removed", "resized", "moved"]
@@ -82,7 +96,7 @@ reason  = "buffers of the resizer's repair steps, named by the step"
 [[net]]
 class  = "index"
 traced = true
-pins   = ["spare", "index", "buffer", "diode"]
+pins   = ["spare", "index", "fold", "repeater", "buffer", "diode"]
 reason = "nets of the index logic and the nets that feed it"
 
 [[net]]
@@ -94,14 +108,14 @@ reason = "tie nets of the spare gates, which lose the inputs of the gates taken"
 [[net]]
 class  = "supply"
 types  = ["POWER", "GROUND"]
-pins   = ["spare", "index", "fill", "tap", "diode", "buffer"]
+pins   = ["spare", "index", "fold", "repeater", "fill", "tap", "diode", "buffer"]
 reason = "supply pins of every cell the ECO may add or remove"
 
 [[net]]
 class  = "new"
 added  = true
-pins   = ["spare", "index", "buffer", "diode"]
-reason = "nets the ECO creates, such as the output of a spare gate"
+pins   = ["spare", "index", "fold", "repeater", "buffer", "diode"]
+reason = "nets the ECO creates, such as the output of a spare or fold gate"
 
 [[net]]
 class  = "other"

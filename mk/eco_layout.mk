@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------------------
+# eco_layout.mk
+# Aliasing ECO on the routed slice database
+# ----------------------------------------------------------------------------
+# The start database, its parasitics and the work folder can be named on the
+# command line, for a trial on a copy of another run. The repair stage is
+# made first only when its own results are the start.
+ECO_SLICE_WORK    ?= $(SLICE_WORK)
+ECO_SLICE_ODB     ?= $(SLICE_FINAL)/6_final.odb
+ECO_SLICE_SPEF    ?= $(SLICE_FINAL)/6_final.spef
+ECO_SLICE_CORES   ?= 4
+ECO_SLICE_SCRIPT  := $(ROOT)/flow/scripts/eco_taken_fold.tcl
+ECO_SLICE_ORFS     = $(SLICE_ORFS) NUM_CORES=$(ECO_SLICE_CORES) WORK_HOME=$(ECO_SLICE_WORK) FLOW_VARIANT=eco
+ECO_SLICE_RESULTS  = $(ECO_SLICE_WORK)/results/asap7/bpu_slice/eco
+ECO_SLICE_OBJECTS  = $(ECO_SLICE_WORK)/objects/asap7/bpu_slice/eco
+
+# Setup slack in ps that a fold gate must leave on its row path, as
+# projected before routing. On V3 the routed slack of a spare came out up to
+# 52 ps below its projection.
+ECO_SLICE_SETUP_MARGIN ?= 60
+
+# Cell of the taken-bit repeaters and of the repeaters on nets of the fold
+# that go over their slew limit
+ECO_SLICE_REPEATER ?= BUFx4f_ASAP7_75t_R
+
+# The slice's own file list, taken from the patched copy
+ECO_SLICE_RTL = $(addprefix $(ECO_WORK)/rtl/,bpu_pkg.sv bpu_clock_gate.sv bpu_ram_128x64.sv bpu_ram_64x64.sv \
+                  $(notdir $(sort $(wildcard $(ROOT)/rtl/bpu_slice*.sv))))
+
+ECO_SLICE_INPUTS = $(ECO_SLICE_ODB) $(ECO_SLICE_SPEF) $(SLICE_SDC_FLOW) $(ECO_SLICE_SCRIPT) \
+                   $(SLICE_CONFIG) $(ECO_SLICE_RTL)
+
+# $(1) ORFS call, $(2) round, $(3) start database, $(4) its parasitics,
+# $(5) log name
+eco_slice_run = $(1) run RUN_SCRIPT=$(ECO_SLICE_SCRIPT) RUN_LOG_NAME_STEM=$(5) ECO_ROUND=$(2) \
+                  ECO_START_ODB=$(3) ECO_START_SPEF=$(4) ECO_START_SDC=$(SLICE_SDC_FLOW) \
+                  ECO_SETUP_MARGIN=$(ECO_SLICE_SETUP_MARGIN) ECO_TAKEN_BUFFER=$(ECO_SLICE_REPEATER)
+
+.PHONY: eco-slice test-eco-slice
+
+# ============================================================================
+# ECO stage
+# ============================================================================
+# The patched RTL is synthesized in the variant too, as the netlist that
+# sign-off proves the ECO layout against. The fold round's database is kept
+# beside the hold round's. The stage is redone when the content of an input
+# changes, and a new date alone redoes nothing.
+eco-slice: eco-sources $(if $(filter $(SLICE_FINAL)/%,$(ECO_SLICE_ODB)),slice-repair)
+	@for file in $(ECO_SLICE_INPUTS); do \
+	  test -f $$file || { echo "FAIL: no $$file for the slice ECO"; exit 1; }; \
+	done; \
+	sum=$$({ cat $(ECO_SLICE_INPUTS); echo $(ECO_SLICE_SETUP_MARGIN) $(ECO_SLICE_REPEATER); } | sha1sum | cut -c1-40); \
+	if [ -f $(ECO_SLICE_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_SLICE_RESULTS)/eco.inputs 2>/dev/null)" = "$$sum" ]; then \
+	  echo "eco: $(ECO_SLICE_RESULTS) is up to date"; \
+	else \
+	  rm -rf $(ECO_SLICE_RESULTS) $(subst /results/,/logs/,$(ECO_SLICE_RESULTS)) \
+	    $(subst /results/,/reports/,$(ECO_SLICE_RESULTS)) && \
+	  $(ECO_SLICE_ORFS) VERILOG_FILES='$(ECO_SLICE_RTL)' synth && \
+	  $(call eco_slice_run,$(ECO_SLICE_ORFS),fold,$(ECO_SLICE_ODB),$(ECO_SLICE_SPEF),6_eco_fold) && \
+	  cp $(ECO_SLICE_RESULTS)/6_1_fill.odb $(ECO_SLICE_RESULTS)/6_1_fill_fold.odb && \
+	  $(call eco_slice_run,$(ECO_SLICE_ORFS),hold,$(ECO_SLICE_RESULTS)/6_1_fill_fold.odb,$(ECO_SLICE_OBJECTS)/6_eco_fold.spef,6_eco_hold) && \
+	  cp $(ECO_SLICE_RESULTS)/6_1_fill.sdc $(ECO_SLICE_RESULTS)/6_final.sdc && \
+	  $(ECO_SLICE_ORFS) do-6_report do-gds && \
+	  echo $$sum > $(ECO_SLICE_RESULTS)/eco.inputs; \
+	fi
+
+# ============================================================================
+# Bad case
+# ============================================================================
+# One XOR2 spare of the first column is taken before the ECO, which leaves
+# three for its four positions. The stage must stop before it changes
+# anything, with its own error.
+ECO_SLICE_CASES      = $(ECO_SLICE_WORK)/cases
+ECO_SLICE_CASE_ORFS  = $(SLICE_ORFS) NUM_CORES=$(ECO_SLICE_CORES) WORK_HOME=$(ECO_SLICE_CASES) FLOW_VARIANT=eco
+ECO_SLICE_CASE_LOGS  = $(ECO_SLICE_CASES)/logs/asap7/bpu_slice/eco
+
+test-eco-slice:
+	@test -f $(ECO_SLICE_ODB) || { echo "FAIL: no start database $(ECO_SLICE_ODB)"; exit 1; }
+	@mkdir -p $(ECO_SLICE_CASES)
+	@rm -f $(ECO_SLICE_CASES)/spare_taken.odb $(ECO_SLICE_CASE_LOGS)/eco_spare_taken.log \
+	  $(ECO_SLICE_CASES)/results/asap7/bpu_slice/eco/6_1_fill.odb
+	@ODB_FILE=$(ECO_SLICE_ODB) CASE_ODB=$(ECO_SLICE_CASES)/spare_taken.odb $(ECO_SLICE_CASE_ORFS) \
+	  RUN_SCRIPT=$(ROOT)/tests/cases/eco_spare_taken.tcl RUN_LOG_NAME_STEM=case_spare_taken run > /dev/null && \
+	  test -f $(ECO_SLICE_CASES)/spare_taken.odb || \
+	  { echo "FAIL: the bad case was not written, see $(ECO_SLICE_CASE_LOGS)/case_spare_taken.log"; exit 1; }
+	@if $(call eco_slice_run,$(ECO_SLICE_CASE_ORFS),fold,$(ECO_SLICE_CASES)/spare_taken.odb,$(ECO_SLICE_SPEF),eco_spare_taken) \
+	      > /dev/null 2>&1; then \
+	  echo "FAIL: the slice ECO ran with a spare short"; exit 1; fi
+	@grep -m 1 "ERROR FLW-1110" $(ECO_SLICE_CASE_LOGS)/eco_spare_taken.log | sed 's/^.*ERROR FLW-1110\] /pass: /' | grep . || \
+	  { echo "FAIL: the slice ECO stopped, but not for the spares, see $(ECO_SLICE_CASE_LOGS)/eco_spare_taken.log"; exit 1; }
+	@! test -e $(ECO_SLICE_CASES)/results/asap7/bpu_slice/eco/6_1_fill.odb || \
+	  { echo "FAIL: the slice ECO wrote a database with a spare short"; exit 1; }
