@@ -667,9 +667,10 @@ top ``bench``, ``coverage``, ``mutants``        12 runs pass, 100% lines and bra
 
 The ECO bench and model against the frozen position file fail 7 of the 12
 runs, so the bench sees the fold. No mutant was drawn on the new line. The
-ECO's sign-off configurations have no ``[files]`` or ``[frozen]`` table yet,
-because the layout ECO needs the signed-off database, and the top's ECO
-configuration still reads the frozen slice's views.
+slice's ECO configuration names the ECO layout under ``[files]`` and the
+repaired slice under ``[frozen]``; its trial on V4c is in the run record
+of the database ECO. The top's ECO configuration still reads the frozen
+slice's views.
 
 10. Nested DRC markers
 ======================

@@ -29,7 +29,8 @@ Closed:
 
 Open (each is a row of `signoff/pending`):
 - top: clock-pin slew and data slew on T14's base database, for its repair stage, which has not finished; DRC, which stands on `make check-nested-drc` while the top's DRC draws no register-file pins inside the slices
-- flat timing on the top's final database, the database ECO of the aliasing fix, the top's hand-off views, an end-to-end `make signoff`
+- flat timing on the top's final database, the top's hand-off views, an end-to-end `make signoff`
+- the aliasing ECO: the database stage is written and was tried on V4c's repaired database (20 spares, 4 cells added; sign-off's equiv, rtl and frozen, and `make eco-diff`, pass; the whole ECO sign-off of that trial failed only its record item, setup +18.5 ps and hold +9.3 ps; `runs/eco_slice_db.rst`), but not run end to end by `make eco-slice` with its final script, nor at the top
 
 ## Targets and results
 
@@ -75,6 +76,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make bump-sources` | the top's sign-off feed points under its bumps (`signoff/bpu.bumps.toml`) |
 | `make eco-sources`, `make eco-directed`, `make eco-signoff` | the aliasing ECO: patched copy of the sources under `build/eco`, its directed bench, and sign-off's function checks on it |
 | `make eco-diff`, `make test-eco-diff` | the ECO instance diff of the frozen and the ECO slice database, and its good case and bad inputs |
+| `make eco-slice`, `make test-eco-slice` | the aliasing ECO on the repaired slice database (flow variant `eco`: fold round on the spares, hold round, report, GDS), and the stage on a database with a spare short, which it must refuse |
 | `make slice-ir-image`, `make top-ir-image` | a picture of sign-off's static drop per rail (`scripts/ir_map.py`) |
 | `make top-views` | the top's hand-off views under `build/bpu/views`: LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and both modes' SDC |
 | `make hold-classes-slice`, `make hold-classes-top` | the hold buffers of a level's tree-stage database counted by the endpoint they serve |
