@@ -343,3 +343,29 @@ flops, 1,394 cycles; the 15 ``clk`` chains within 0.1% of each other), and
 ``make flat-timing`` passed all four sessions (setup +14.9 ps at SS, hold
 +5.1 ps at FF). The IR picture of this run is ``runs/bpu_ir.png``, and the
 layout picture ``runs/bpu_final.png``.
+
+The third version (files of b251fff, eight threads, with the constraints
+of 47a3707) stopped in its first session on the same pin, wrote it, and
+ran the round again in a new session. That session routed again the 195
+nets of the cells around the pin (no new or resized cell stood within
+2 um), and its router passed the pin: 1,565 markers after the first pass
+(47 minutes) and 556 after the second (37 minutes). In the third pass it
+stopped on another register's pin, which the round had not named:
+
+.. code-block:: text
+
+   [INFO FLW-1018] 1 pins without access: 0 new or resized cells near them, 195 nets routed again
+   [INFO DRT-0199]   Number of violations = 1565.
+   [INFO DRT-0199]   Number of violations = 556.
+   [ERROR DRT-1231] Pin u_train.u2_index\[5\]$_DFF_P_/SI does not have access point
+
+The stage's last step, a full detailed route, would have taken longer
+than the session had left, so the run was stopped. Pins lose their access
+points in the router's own later passes at the top, so its incremental
+detailed routing does not serve the top's repair here. The top's repairs
+are to move ahead of detailed routing: the clock-slew move of the seven
+AHB-Lite registers into the top's tree stage, and a slew margin in the
+top's repair after global routing (the slice's ``GRT_SLEW_MARGIN``) for
+the four scan inputs, so that the top's base database passes without a
+repair stage. The other way is the repair stage with a full detailed route,
+about 2.5 to 3 hours on eight threads.
