@@ -132,7 +132,7 @@ repair_round = { $(call repair_session,$(1),$(2),$(3),$(4),$(5),$(6)) || \
 # the first round's estimates missed. Each round's database is kept.
 # $(1) ORFS call, $(2) base results, $(3) repair results, $(4) constraints, $(5) configuration
 define repair_stage
-	@inputs="$(2)/6_1_fill.odb $(2)/6_final.spef $(4) $(REPAIR_SCRIPT) $(5)"; \
+	@inputs="$(2)/6_1_fill.odb $(2)/6_final.spef $(4) $(REPAIR_SCRIPT) $(ROOT)/flow/scripts/clock_sinks.tcl $(5)"; \
 	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW) $(REPAIR_CLOCK_BUFFER) $(REPAIR_ACCESS_WINDOW)) | sha1sum | cut -c1-40) || exit 1; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/repair.inputs 2>/dev/null)" = "$$sum" ]; then \
 	  echo "repair: $(3) is up to date"; \
@@ -295,6 +295,7 @@ TOP_CTS_HOOKS := $(ROOT)/flow/scripts/macro_clock_detach.tcl \
                  $(ROOT)/flow/bpu/cts.tcl \
                  $(ROOT)/flow/bpu/slice_trunk.tcl \
                  $(ROOT)/flow/bpu/macro_clock_buffer.tcl \
+                 $(ROOT)/flow/scripts/clock_sinks.tcl \
                  $(ROOT)/flow/scripts/scan_reorder.tcl
 
 top-cts: top-place

@@ -369,3 +369,24 @@ top's repair after global routing (the slice's ``GRT_SLEW_MARGIN``) for
 the four scan inputs, so that the top's base database passes without a
 repair stage. The other way is the repair stage with a full detailed route,
 about 2.5 to 3 hours on eight threads.
+
+T15: the clock-slew move in the top's tree stage
+================================================
+
+The repair stage's move of registers over the clock-slew limit is now a
+script of its own (``flow/scripts/clock_sinks.tcl``), which the repair stage
+and the top's tree stage (``flow/bpu/cts.tcl``, after the slice trunk and
+before the scan reorder) both source. T15 is T14's placement with the files
+of the commit that adds it and the constraints of 47a3707, built again from
+the tree on eight threads. The tree stage moved the seven AHB-Lite
+registers and gave the six fetch-tag registers a buffer of their own:
+
+.. code-block:: text
+
+   [INFO FLW-1011] u_registers.u_register_file.acknowledge$_SDFF_PP0_: clock slew 81.8 ps at 90.8 um from clkbuf_4_15__f_clk_regs, moved to clknet_leaf_18_clk at 11.0 um
+   [INFO FLW-1012] 7 of 13 registers over 57 ps of clock slew moved to a nearer leaf
+   [INFO FLW-1014] 6 registers of clknet_2_3_0_u_fetch.f0_clk moved to clock_split_buffer_0 at (121.3, 123.7)
+
+Its repair after the tree left +4.8 ps of setup and +10.1 ps of hold with
+estimated wires (T14: -2.9 ps and +10.1 ps), with 1,445 hold buffers (T14:
+1,443). Global routing was started at the stop; T15 has no routed database.

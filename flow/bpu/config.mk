@@ -118,6 +118,11 @@ export POST_DETAIL_PLACE_TCL = $(BPU_FLOW)/detail_place.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BPU_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(BPU_FLOW)/cts.tcl
+# Clock slew at SS above which the tree stage moves a register to a nearer
+# leaf, and the buffer for registers that no nearer leaf can take (as the
+# repair stage's, set in the Makefile)
+export REPAIR_CLOCK_SLEW      ?= 57
+export REPAIR_CLOCK_BUFFER    ?= BUFx12f_ASAP7_75t_L
 export BPU_FLOW
 export MACRO_CLOCK_MASTERS    = fakeregfile_*
 export MACRO_CLOCK_PINS       = rclk wclk

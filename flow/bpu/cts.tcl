@@ -16,6 +16,12 @@ set ::clock_tree_built 1
 read_sdc $::env(BPU_SDC_FILE)
 estimate_parasitics -placement
 
+# Registers over the clock-slew limit, before the chains follow the leaves.
+# On T14 seven AHB-Lite registers in the east channel hung 90 um from their
+# leaf buffer, at 70.0 ps of clock slew at TT after routing.
+source $::env(BPU_SCRIPTS)/clock_sinks.tcl
+estimate_parasitics -placement
+
 # Scan chains by clock leaf, before hold repair
 source $::env(BPU_SCRIPTS)/scan_reorder.tcl
 
