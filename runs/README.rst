@@ -53,7 +53,7 @@ V4c     slice  GDS           -7.9          -10.4                  0         0   
 V4c-R   slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
 V4c-R2  slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
 T14     top    GDS           +2.4          0           +5.1       0         0                     ``top_route.rst``
-T15     top    clock tree    +4.8 (tree)               +10.1                                     ``top_route.rst``
+T15     top    clock tree    +4.8 (tree)               +10.1                                      ``top_route.rst``
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
