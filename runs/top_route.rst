@@ -387,6 +387,12 @@ registers and gave the six fetch-tag registers a buffer of their own:
    [INFO FLW-1012] 7 of 13 registers over 57 ps of clock slew moved to a nearer leaf
    [INFO FLW-1014] 6 registers of clknet_2_3_0_u_fetch.f0_clk moved to clock_split_buffer_0 at (121.3, 123.7)
 
-Its repair after the tree left +4.8 ps of setup and +10.1 ps of hold with
-estimated wires (T14: -2.9 ps and +10.1 ps), with 1,445 hold buffers (T14:
-1,443). Global routing was started at the stop; T15 has no routed database.
+The scan reorder had left the first register of two chains 131 and 168 um
+from its scan-input buffer on T14 (0.363 ns of slew at SS after routing),
+and the top had no margin in its repair after global routing, where the
+slice had 40 ps and 20%. T15's tree stage therefore repairs slew and
+capacitance after the reorder to a 20% margin (14 nets, 13 buffers), and
+the top's global-routing repair takes the slice's margins. Its repair after
+the tree left +4.8 ps of setup and +10.1 ps of hold with estimated wires
+(T14: -2.9 ps and +10.1 ps), with 1,445 hold buffers (T14: 1,443). Global
+routing was started at the stop; T15 has no routed database.

@@ -141,6 +141,13 @@ export SLICE_TRUNK_CORNER     = slow
 export SLICE_TRUNK_LATENCY    = $(SLICE_VIEWS)/bpu_slice_slow.latency
 export BPU_SDC_FILE           = $(SDC_FILE)
 export HOLD_SLACK_MARGIN      = 10
+# Repair after global routing to the slice's margins over the detailed
+# route's longer wires (flow/scripts/grt_margins.tcl). T14 repaired there to
+# no margin and left 4 scan inputs at 0.363 ns against 0.32 ns after routing.
+# The tree stage repairs slew to the same margin after the scan reorder.
+export PRE_GLOBAL_ROUTE_TCL   = $(BPU_SCRIPTS)/grt_margins.tcl
+export GRT_SETUP_MARGIN       = 40
+export GRT_SLEW_MARGIN        = 20
 
 # ----------------------------------------------------------------------------
 # Routing

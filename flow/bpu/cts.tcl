@@ -25,6 +25,14 @@ estimate_parasitics -placement
 # Scan chains by clock leaf, before hold repair
 source $::env(BPU_SCRIPTS)/scan_reorder.tcl
 
+# The reorder can move a chain's first register far from its scan-input
+# buffer: on T14 two stood 131 and 168 um from their BUFx2, at 0.363 ns of
+# slew at SS against 0.32 ns after routing. Slew and capacitance are
+# therefore repaired once the chains are final, with the margin of the
+# repair after global routing, since the routed wire is the longer.
+estimate_parasitics -placement
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_SLEW_MARGIN)
+
 report_worst_slack -max
 report_worst_slack -min
 
