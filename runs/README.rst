@@ -53,7 +53,7 @@ V4c     slice  GDS           -7.9          -10.4                  0         0   
 V4c-R   slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
 V4c-R2  slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
 T14     top    GDS           +2.4          0           +5.1       0         0                     ``top_route.rst``
-T15     top    clock tree    +4.8 (tree)               +10.1                                      ``top_route.rst``
+T15     top    global route  +38.7 (GR)                +8.4       0                               ``top_route.rst``
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
@@ -70,4 +70,5 @@ own flow report, V4c-R its whole sign-off run after the repair stage,
 V4c-R2 that after the stage's second version (SIGNOFF PASS), and
 T14 its base database (before the repair stage) in sign-off with V4c's final
 views of the slice and the constraints of 47a3707, where its tree's own
-figures were -2.9 ps and +10.1 ps.
+figures were -2.9 ps and +10.1 ps. T15's figures (GR) are the flow's after
+the repair that follows global routing, on its parasitics.

@@ -395,4 +395,15 @@ capacitance after the reorder to a 20% margin (14 nets, 13 buffers), and
 the top's global-routing repair takes the slice's margins. Its repair after
 the tree left +4.8 ps of setup and +10.1 ps of hold with estimated wires
 (T14: -2.9 ps and +10.1 ps), with 1,445 hold buffers (T14: 1,443). Global
-routing was started at the stop; T15 has no routed database.
+routing had no overflow (9.36% of the resources, 198,649 um), repaired 17
+slew misses to the 20% margin with 4 buffers, and repaired setup towards
+the 40 ps margin (445 endpoints inside it, the worst from -35.2 ps on
+global-routing parasitics) to +38.7 ps, with 82 hold buffers and +8.4 ps of
+hold. T15 was not routed in detail before the stop.
+
+.. code-block:: text
+
+   [INFO FLW-1302] Global-routing repair to 40 ps of setup and 20% of slew and capacitance
+   [INFO RSZ-0034] Found 17 slew violations.
+   [INFO RSZ-0094] Found 445 endpoints with setup violations.
+   worst slack max 38.69
