@@ -8,7 +8,7 @@ Totnes-BPU is a bias-free perceptron branch predictor for one performance core, 
 
 The design is being closed on its 4:5 outline. The slice `bpu_slice` is signed off; the top `bpu` is not. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Each figure below names its run and the commit of the files that made it; `runs/README.rst` lists the runs.
 
-The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8): routed to zero markers, it missed setup at SS by 7.9 ps. The repair stage on its routed database (two rounds, files of aaf5390) routed to zero markers again, and the whole `signoff run signoff/bpu_slice.toml` on the result gave SIGNOFF PASS: 28 checks passed, six had nothing to judge, setup +22.0 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps at TT, port skew 38.7 ps, the worst output slew 79.6 ps against 80 ps, IR drop 0.34% and 0.40%. This was run stage by stage on one build folder, not by one end-to-end `make signoff` on a clean checkout. The top run T14 (files of 7307b81, placed and routed on V4b's views, whose LEF is byte for byte that of V4c's final views) routed to zero markers in 4.5 hours. The whole `signoff run` of the top on its base database, before the repair stage, with V4c's final slice views and the constraints of 47a3707, passed setup (+2.4 ps at SS), hold (+5.1 ps at FF), routing, LVS, the macros, the grid and IR drop (1.25% and 1.37% against 2.0%), and failed on 7 clock pins at 70.0 ps against 60 ps at TT, 4 scan inputs at 0.363 ns against 0.32 ns, the shift mode's reset crossings (listed since, and passing) and 4,789 DRC markers that the top's DRC makes on the register files' supply vias inside the slices (a pending row of the tool, with `make check-nested-drc` in its place). The repair stage, which moves those registers and repairs the slew, could not route at the top: its incremental detailed route stopped on a pin without access point, and in a new session, past that pin, on another one in its third pass, so there is no repaired top and the top is not signed off. The top's tree stage now moves those registers itself and repairs slew after the scan reorder, and the top's repair after global routing takes the slice's margins: run T15, T14's placement built again from the tree (files of bd41cc9), moved the seven registers, repaired 14 nets' slew and left +4.8 ps of setup and +10.1 ps of hold with estimated wires; it has no routed database yet. Flat timing and scan shift pass on T14's base database with V4c's final slices. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 25 minutes on ac3a9e9.
+The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8): routed to zero markers, it missed setup at SS by 7.9 ps. The repair stage on its routed database (two rounds, files of aaf5390) routed to zero markers again, and the whole `signoff run signoff/bpu_slice.toml` on the result gave SIGNOFF PASS: 28 checks passed, six had nothing to judge, setup +22.0 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps at TT, port skew 38.7 ps, the worst output slew 79.6 ps against 80 ps, IR drop 0.34% and 0.40%. This was run stage by stage on one build folder, not by one end-to-end `make signoff` on a clean checkout. The top run T14 (files of 7307b81, placed and routed on V4b's views, whose LEF is byte for byte that of V4c's final views) routed to zero markers in 4.5 hours. The whole `signoff run` of the top on its base database, before the repair stage, with V4c's final slice views and the constraints of 47a3707, passed setup (+2.4 ps at SS), hold (+5.1 ps at FF), routing, LVS, the macros, the grid and IR drop (1.25% and 1.37% against 2.0%), and failed on 7 clock pins at 70.0 ps against 60 ps at TT, 4 scan inputs at 0.363 ns against 0.32 ns, the shift mode's reset crossings (listed since, and passing) and 4,789 DRC markers that the top's DRC makes on the register files' supply vias inside the slices (a pending row of the tool, with `make check-nested-drc` in its place). The repair stage, which moves those registers and repairs the slew, could not route at the top: its incremental detailed route stopped on a pin without access point, and in a new session, past that pin, on another one in its third pass, so there is no repaired top and the top is not signed off. The top's tree stage now moves those registers itself and repairs slew after the scan reorder, and the top's repair after global routing takes the slice's margins: run T15, T14's placement built again from the tree (files of bd41cc9), moved the seven registers, repaired 14 nets' slew and left +4.8 ps of setup and +10.1 ps of hold with estimated wires; it has no routed database yet. Flat timing and scan shift pass on T14's base database with V4c's final slices. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 28 minutes on bd41cc9; later commits change documents and `signoff/pending` only.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
