@@ -114,34 +114,47 @@ REPAIR_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 # routed again, and whose new cells are moved away from it
 REPAIR_ACCESS_WINDOW ?= 2
 
+# The hold margin is the configuration's HOLD_SLACK_MARGIN unless
+# REPAIR_HOLD_MARGIN is set, and the stage writes to the flow variant
+# REPAIR_VARIANT. Both can be set for a target of its own.
+REPAIR_HOLD_MARGIN ?=
+REPAIR_VARIANT     ?= repair
+
 # One round: $(1) ORFS call, $(2) round, $(3) database, $(4) parasitics,
 # $(5) constraints, $(6) results. A round that stops on pins without access
 # point (FLW-1019) has written them, and runs once more in a new session.
-repair_session = $(1) FLOW_VARIANT=repair run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_repair_$(2) \
+repair_session = $(1) FLOW_VARIANT=$(REPAIR_VARIANT) run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_repair_$(2) \
                    REPAIR_ODB=$(3) REPAIR_SPEF=$(4) REPAIR_SDC=$(5) REPAIR_ACCESS_PINS=$(6)/6_repair_$(2).access \
                    REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) \
                    REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_CLOCK_BUFFER=$(REPAIR_CLOCK_BUFFER) \
-                   REPAIR_ACCESS_WINDOW=$(REPAIR_ACCESS_WINDOW)
+                   REPAIR_ACCESS_WINDOW=$(REPAIR_ACCESS_WINDOW) \
+                   $(if $(REPAIR_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(REPAIR_HOLD_MARGIN))
 repair_round = { $(call repair_session,$(1),$(2),$(3),$(4),$(5),$(6)) || \
                  { test -s $(6)/6_repair_$(2).access && \
                    cp $(subst /results/,/logs/,$(6))/6_repair_$(2).log $(subst /results/,/logs/,$(6))/6_repair_$(2)_access.log && \
                    $(call repair_session,$(1),$(2),$(3),$(4),$(5),$(6)); }; } && \
-               $(1) FLOW_VARIANT=repair do-6_report
+               $(1) FLOW_VARIANT=$(REPAIR_VARIANT) do-6_report
 
 # Two rounds, the second on the first one's extraction, which finds what
-# the first round's estimates missed. Each round's database is kept.
+# the first round's estimates missed. Each round's database is kept. A first
+# round that changed nothing (FLW-1005) leaves nothing for the second, which
+# is then not run.
 # $(1) ORFS call, $(2) base results, $(3) repair results, $(4) constraints, $(5) configuration
 define repair_stage
 	@inputs="$(2)/6_1_fill.odb $(2)/6_final.spef $(4) $(REPAIR_SCRIPT) $(ROOT)/flow/scripts/clock_sinks.tcl $(5)"; \
-	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW) $(REPAIR_CLOCK_BUFFER) $(REPAIR_ACCESS_WINDOW)) | sha1sum | cut -c1-40) || exit 1; \
+	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW) $(REPAIR_CLOCK_BUFFER) $(REPAIR_ACCESS_WINDOW) $(REPAIR_HOLD_MARGIN)) | sha1sum | cut -c1-40) || exit 1; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/repair.inputs 2>/dev/null)" = "$$sum" ]; then \
 	  echo "repair: $(3) is up to date"; \
 	else \
 	  rm -rf $(3) && \
 	  $(call repair_round,$(1),1,$(2)/6_1_fill.odb,$(2)/6_final.spef,$(4),$(3)) && \
 	  cp $(3)/6_1_fill.odb $(3)/6_1_fill_round1.odb && cp $(3)/6_final.spef $(3)/6_final_round1.spef && \
-	  $(call repair_round,$(1),2,$(3)/6_1_fill_round1.odb,$(3)/6_final_round1.spef,$(4),$(3)) && \
-	  $(1) FLOW_VARIANT=repair do-gds && \
+	  if grep -q "FLW-1005" $(subst /results/,/logs/,$(3))/6_repair_1.log; then \
+	    echo "repair: the first round changed nothing, no second round"; \
+	  else \
+	    $(call repair_round,$(1),2,$(3)/6_1_fill_round1.odb,$(3)/6_final_round1.spef,$(4),$(3)); \
+	  fi && \
+	  $(1) FLOW_VARIANT=$(REPAIR_VARIANT) do-gds && \
 	  echo $$sum > $(3)/repair.inputs; \
 	fi
 endef
@@ -312,7 +325,15 @@ top-final: top-route
 
 .PHONY: top-repair
 # The slice's views are inputs too: a repaired or ECO slice that keeps its
-# LEF gives the top new timing views without a new layout.
+# LEF gives the top new timing views without a new layout. The top repairs
+# with the slice's margins before detailed routing, in its tree stage and
+# after global routing, because on T14 its incremental detailed route after
+# a repair stopped twice on pins without access point (runs/top_route.rst).
+# After routing it repairs only what misses a limit in the flow's own
+# timing, so that a routed top that meets them stands as it is.
+top-repair: REPAIR_SETUP_MARGIN = 0
+top-repair: REPAIR_SLEW_MARGIN  = 0
+top-repair: REPAIR_HOLD_MARGIN  = 0
 top-repair: top-final
 	$(call repair_stage,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_FINAL),$(ROOT)/constraints/bpu.func.sdc,$(TOP_CONFIG) \
 	  $(addprefix $(TOP_VIEWS)/bpu_slice,.lef .gds _slow.lib _fast.lib))

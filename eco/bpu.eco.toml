@@ -7,8 +7,15 @@ design  = "build/eco/designs/bpu.json"
 patience = 4
 
 # The file list is made from the level's own by make eco-sources and names
-# the patched copy under build/eco. [files] and [frozen] need the ECO layout
-# and its start database, so they are left out until it is written.
+# the patched copy under build/eco. The layout is make eco-top's, in the
+# top's flow variant eco: the frozen top's routed database timed again on
+# the ECO slice's views, with repair cells only where the flow's timing
+# misses a limit, and merged with the ECO slice's GDS. The top's own logic
+# is not changed by the ECO, so its synthesis is the frozen top's.
+[files]
+synth = "build/bpu/results/asap7/bpu/base/1_2_yosys.v"
+odb   = "build/bpu/results/asap7/bpu/eco/6_final.odb"
+gds   = "build/bpu/results/asap7/bpu/eco/6_final.gds"
 
 # ============================================================================
 # Modes
@@ -32,22 +39,22 @@ model = ["macros/fakeregfile_128x64.sv"]
 name  = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.sv"]
 
-# The frozen slice's hand-off views stand in until the slice's ECO layout
-# writes its own
+# The ECO slice's hand-off views (make eco-slice-views). Its LEF is the
+# frozen slice's.
 [[macro]]
 name = "bpu_slice"
-lef  = "build/bpu_slice/views/bpu_slice.lef"
-gds  = "build/bpu_slice/views/bpu_slice.gds"
-lib  = { slow = "build/bpu_slice/views/bpu_slice_slow.lib", typical = "build/bpu_slice/views/bpu_slice_typical.lib", fast = "build/bpu_slice/views/bpu_slice_fast.lib" }
+lef  = "build/bpu_slice/views_eco/bpu_slice.lef"
+gds  = "build/bpu_slice/views_eco/bpu_slice.gds"
+lib  = { slow = "build/bpu_slice/views_eco/bpu_slice_slow.lib", typical = "build/bpu_slice/views_eco/bpu_slice_typical.lib", fast = "build/bpu_slice/views_eco/bpu_slice_fast.lib" }
 
 # ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_slice*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the spine's chains stitched after synthesis"
+reason = "scan flops are swapped in and the chains stitched after synthesis, and the stitch drives the slices' scan inputs, which the RTL ties to 0 and which reach no slice state while scan_en is 0"
 
 # ============================================================================
 # Power
@@ -127,3 +134,20 @@ reason = "the slave takes NONSEQ and SEQ alike and ignores IDLE and BUSY, which 
 what   = "unread_input"
 names  = ["hwdata[14]", "hwdata[15]", "hwdata[16]", "hwdata[17]", "hwdata[18]", "hwdata[19]", "hwdata[20]", "hwdata[21]", "hwdata[22]", "hwdata[23]", "hwdata[24]", "hwdata[25]", "hwdata[26]", "hwdata[27]", "hwdata[28]", "hwdata[29]", "hwdata[30]", "hwdata[31]"]
 reason = "no writable register field reaches above bit 13, so the upper write-data bits are ignored"
+
+# ============================================================================
+# Frozen layout
+# ============================================================================
+# The ECO changes only the slices' inside. The top's ports, pins, outline,
+# clock tree and the place of every start cell stay; its logic may differ
+# only by repair cells, which the top takes only where its timing on the ECO
+# slice's views misses a limit.
+[frozen]
+start  = "build/bpu/results/asap7/bpu/repair/6_final.odb"
+keep   = ["ports", "clock_tree", "logic", "placement", "pins", "pin_order", "outline"]
+reason = "the aliasing fix changes the index logic inside each slice, and the slice keeps its outline and pins"
+
+# Repair cells at the top where the ECO slice's timing asks for them
+[[goal]]
+figure = "cells_added"
+max    = 50

@@ -90,3 +90,76 @@ test-eco-slice:
 	  { echo "FAIL: the slice ECO stopped, but not for the spares, see $(ECO_SLICE_CASE_LOGS)/eco_spare_taken.log"; exit 1; }
 	@! test -e $(ECO_SLICE_CASES)/results/asap7/bpu_slice/eco/6_1_fill.odb || \
 	  { echo "FAIL: the slice ECO wrote a database with a spare short"; exit 1; }
+
+# ============================================================================
+# Hand-off views of the ECO slice
+# ============================================================================
+# As the frozen slice's: one session a corner, from constraints without a
+# driving cell. The LEF must be the frozen slice's, since the outline and
+# the pins are kept, so that the top keeps its layout.
+ECO_SLICE_VIEWS    = $(ECO_SLICE_WORK)/views_eco
+ECO_SLICE_VIEW_RUN = $(ECO_SLICE_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl \
+                     RUN_LOG_NAME_STEM=6_views_$(1) CORNERS=$(1) $(SLICE_VIEW_PORTS) \
+                     VIEW_SDC=$(ROOT)/constraints/bpu_slice.views.sdc VIEW_DIR=$(ECO_SLICE_VIEWS)
+
+.PHONY: eco-slice-views
+eco-slice-views: eco-slice slice-views
+	$(call ECO_SLICE_VIEW_RUN,slow) VIEW_LEF=1
+	$(call ECO_SLICE_VIEW_RUN,typical)
+	$(call ECO_SLICE_VIEW_RUN,fast)
+	@cmp -s $(ECO_SLICE_VIEWS)/bpu_slice.lef $(SLICE_VIEWS)/bpu_slice.lef || \
+	  { diff $(SLICE_VIEWS)/bpu_slice.lef $(ECO_SLICE_VIEWS)/bpu_slice.lef | head -20; \
+	    echo "FAIL: the ECO slice's LEF differs from the frozen slice's"; exit 1; }
+	cp $(ECO_SLICE_RESULTS)/6_final.gds $(ECO_SLICE_VIEWS)/bpu_slice.gds
+	cp $(ECO_SLICE_RESULTS)/6_final.v $(ECO_SLICE_VIEWS)/bpu_slice.v
+	cp $(ECO_SLICE_RESULTS)/6_final.spef $(ECO_SLICE_VIEWS)/bpu_slice.spef
+	cp $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) $(ECO_SLICE_VIEWS)/
+
+# ============================================================================
+# ECO top
+# ============================================================================
+# The top keeps its routed database and is timed again on the ECO slice's
+# views. Its repair stage runs in the flow variant eco and repairs only what
+# misses a limit in the flow's own timing; a first round that changes
+# nothing leaves the database as it was, and the GDS is merged with the ECO
+# slice's. A sub-make runs the stage, so that its variant and margins are
+# not passed on to the frozen top's targets.
+ECO_TOP_ORFS    = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
+                  SLICE_VIEWS=$(ECO_SLICE_VIEWS)
+ECO_TOP_RESULTS = $(TOP_WORK)/results/asap7/bpu/eco
+ECO_TOP_VIEWS   = $(TOP_WORK)/views_eco
+
+.PHONY: eco-top eco-top-stage eco-top-views
+eco-top: eco-slice-views top-repair
+	$(MAKE) --no-print-directory eco-top-stage
+
+eco-top-stage: REPAIR_VARIANT      = eco
+eco-top-stage: REPAIR_SETUP_MARGIN = 0
+eco-top-stage: REPAIR_SLEW_MARGIN  = 0
+eco-top-stage: REPAIR_HOLD_MARGIN  = 0
+eco-top-stage:
+	$(call repair_stage,$(ECO_TOP_ORFS),$(TOP_FINAL),$(ECO_TOP_RESULTS),$(ROOT)/constraints/bpu.func.sdc,$(TOP_CONFIG) \
+	  $(addprefix $(ECO_SLICE_VIEWS)/bpu_slice,.lef .gds _slow.lib _fast.lib))
+
+# Hand-off views of the ECO top, as the frozen top's
+ECO_TOP_VIEW_RUN = $(ECO_TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=6_views_$(1) \
+                   FLOW_VARIANT=eco CORNERS=$(1) VIEW_SDC=$(ROOT)/constraints/bpu.views.sdc VIEW_DIR=$(ECO_TOP_VIEWS)
+
+eco-top-views: eco-top
+	$(call ECO_TOP_VIEW_RUN,slow) VIEW_LEF=1
+	$(call ECO_TOP_VIEW_RUN,typical)
+	$(call ECO_TOP_VIEW_RUN,fast)
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_VIEWS)/bpu.gds
+	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_VIEWS)/bpu.v
+	cp $(ECO_TOP_RESULTS)/6_final.spef $(ECO_TOP_VIEWS)/bpu.spef
+	cp $(ROOT)/constraints/bpu.func.sdc $(ROOT)/constraints/bpu.shift.sdc $(ECO_TOP_VIEWS)/
+
+# ============================================================================
+# Flat timing of the ECO
+# ============================================================================
+# The ECO top with its ECO slices, in a folder of its own
+.PHONY: eco-flat-timing
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_WORK=$(ROOT)/build/flat_eco \
+	  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
+	  FLAT_SLICE_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(ECO_SLICE_RESULTS)/6_final.spef

@@ -41,13 +41,24 @@ build() {
 # Layouts
 # ============================================================================
 build slice-layout   make slice-views
-build top-layout     make top-repair
+build top-layout     make top-views
 
 # ============================================================================
 # Sign-off command
 # ============================================================================
 step signoff-slice   signoff run signoff/bpu_slice.toml -j 8
 step signoff-top     signoff run signoff/bpu.toml -j 8
+
+# ============================================================================
+# ECO: the aliasing fix on the frozen databases
+# ============================================================================
+build eco-slice      make eco-slice-views
+build eco-top        make eco-top-views
+step signoff-eco-slice signoff run eco/bpu_slice.eco.toml -j 8 --out build/signoff/bpu_slice_eco
+step signoff-eco-top   signoff run eco/bpu.eco.toml -j 8 --out build/signoff/bpu_eco
+step eco-diff        make eco-diff
+step eco-flat        make eco-flat-timing
+step eco-directed    make eco-directed
 
 # ============================================================================
 # Own checks
@@ -73,6 +84,10 @@ step test-pin-access make test-check-pin-access
 step test-cts        make test-check-cts
 step test-reorder    make test-scan-reorder
 step test-nested-drc make test-check-nested-drc
+step test-eco-diff   make test-eco-diff
+step test-eco-slice  make test-eco-slice
+step test-eco-src    make test-eco-sources
+step test-eco-dir    make test-eco-directed
 
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]
