@@ -176,7 +176,7 @@ slice-views: slice-repair
 	cp $(SLICE_FINAL)/6_final.gds $(SLICE_VIEWS)/bpu_slice.gds
 	cp $(SLICE_FINAL)/6_final.v $(SLICE_VIEWS)/bpu_slice.v
 	cp $(SLICE_FINAL)/6_final.spef $(SLICE_VIEWS)/bpu_slice.spef
-	cp $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) $(SLICE_VIEWS)/
+	cp $(SLICE_SDC_FLOW) $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) $(SLICE_VIEWS)/
 
 SLICE_VIEWS := $(SLICE_WORK)/views
 

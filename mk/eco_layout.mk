@@ -113,7 +113,7 @@ eco-slice-views: eco-slice slice-views
 	cp $(ECO_SLICE_RESULTS)/6_final.gds $(ECO_SLICE_VIEWS)/bpu_slice.gds
 	cp $(ECO_SLICE_RESULTS)/6_final.v $(ECO_SLICE_VIEWS)/bpu_slice.v
 	cp $(ECO_SLICE_RESULTS)/6_final.spef $(ECO_SLICE_VIEWS)/bpu_slice.spef
-	cp $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) $(ECO_SLICE_VIEWS)/
+	cp $(SLICE_SDC_FLOW) $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) $(ECO_SLICE_VIEWS)/
 
 # ============================================================================
 # ECO top
