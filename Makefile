@@ -349,7 +349,7 @@ TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl R
 
 .PHONY: top-views
 top-views: top-repair
-	$(call TOP_VIEW_RUN,slow) VIEW_LEF=1
+	$(call TOP_VIEW_RUN,slow) VIEW_LEF=1 VIEW_LEF_KEEPOUT=1
 	$(call TOP_VIEW_RUN,typical)
 	$(call TOP_VIEW_RUN,fast)
 	cp $(TOP_FINAL)/6_final.gds $(TOP_HANDOFF)/bpu.gds

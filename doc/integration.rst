@@ -351,8 +351,8 @@ launch ``psum_value``, on which the top balances its trunk.
 
 In each LEF the obstruction of every occupied layer covers the whole
 outline, so that the abstract keeps its layers, pins and size through a
-repair or an ECO. Note that the top's LEF therefore obstructs the keep-out of
-section 6.1 too. The ECO slice's LEF must equal the frozen slice's, and
+repair or an ECO. The top's LEF leaves the keep-out of section 6.1 out of its
+M1 to M7 obstructions (two rectangles a layer), so that the chip can use it. The ECO slice's LEF must equal the frozen slice's, and
 ``make eco-slice-views`` stops otherwise, because the top keeps its layout.
 The ECO top is the frozen top's routed database timed again on the ECO
 slice's views, repaired only where it misses a limit, with the ECO slice's

@@ -146,7 +146,7 @@ ECO_TOP_VIEW_RUN = $(ECO_TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_vie
                    FLOW_VARIANT=eco CORNERS=$(1) VIEW_SDC=$(ROOT)/constraints/bpu.views.sdc VIEW_DIR=$(ECO_TOP_VIEWS)
 
 eco-top-views: eco-top
-	$(call ECO_TOP_VIEW_RUN,slow) VIEW_LEF=1
+	$(call ECO_TOP_VIEW_RUN,slow) VIEW_LEF=1 VIEW_LEF_KEEPOUT=1
 	$(call ECO_TOP_VIEW_RUN,typical)
 	$(call ECO_TOP_VIEW_RUN,fast)
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_VIEWS)/bpu.gds

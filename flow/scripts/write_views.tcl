@@ -41,21 +41,59 @@ if {[env_var_equals VIEW_LEF 1]} {
   set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / double($dbu)}] \
     [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] \
     [expr {[$die yMax] / double($dbu)}]]
+
+  # A keep-out that the layout leaves free, such as the top's droop-monitor
+  # corner, stays out of the widened obstruction, so that the chip sees it.
+  # It is taken from the block's own obstructions of at least 10 um a side.
+  set keepouts [dict create]
+  if {[env_var_equals VIEW_LEF_KEEPOUT 1]} {
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+      set box [$obstruction getBBox]
+      if {[$box getDX] >= 10 * $dbu && [$box getDY] >= 10 * $dbu} {
+        dict lappend keepouts [[$box getTechLayer] getName] \
+          [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+      }
+    }
+    if {[dict size $keepouts] == 0} {
+      utl::error FLW 977 "VIEW_LEF_KEEPOUT is set, and the block has no keep-out obstruction"
+    }
+  }
+  lassign [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}] \
+    die_x0 die_y0 die_x1 die_y1
+
   set channel [open $lef]
   set lines [split [read $channel] "\n"]
   close $channel
   set inside 0
   set widened 0
+  set layer ""
   set out {}
   foreach line $lines {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set inside 1
     } elseif {$inside && [regexp {^\s*END\s*$} $line]} {
       set inside 0
+    } elseif {$inside && [regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> layer]} {
+    } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent] && [dict exists $keepouts $layer]} {
+      if {[llength [dict get $keepouts $layer]] != 1} {
+        utl::error FLW 978 "More than one keep-out on $layer"
+      }
+      lassign [lindex [dict get $keepouts $layer] 0] x0 y0 x1 y1
+      set pieces [list [list $die_x0 $die_y0 $die_x1 $y0] [list $die_x0 $y1 $die_x1 $die_y1] \
+                       [list $die_x0 $y0 $x0 $y1] [list $x1 $y0 $die_x1 $y1]]
+      set rects {}
+      foreach piece $pieces {
+        lassign $piece px0 py0 px1 py1
+        if {$px1 > $px0 && $py1 > $py0} {
+          lappend rects [format "%sRECT  %g %g %g %g ;" $indent $px0 $py0 $px1 $py1]
+        }
+      }
+      set line [join $rects "\n"]
+      incr widened
     } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
       set line "$indent$outline"
       incr widened
-    } elseif {$inside && ![regexp {^\s*LAYER\s+\S+\s*;\s*$} $line]} {
+    } elseif {$inside} {
       utl::error FLW 974 "Unexpected obstruction line in $lef: $line"
     }
     lappend out $line
