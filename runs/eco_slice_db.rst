@@ -326,15 +326,77 @@ gained the spare's input and was routed again, it came out at 16.8 fF with
 brought it to 34.0 ps, and three more endpoints on the taken nets of
 positions 10, 11 and 15 took one to three buffers each.
 
-7. Open points
+7. Run for the record
+=====================
+
+``make eco-slice`` then ran end to end with the files of 1fdecae, on the
+signed-off slice database itself (V4c with the repair stage, files of
+aaf5390), in the slice's own build folder. The start was named on the
+command line (``ECO_SLICE_ODB`` and ``ECO_SLICE_SPEF`` at
+``repair/6_final.*``), because the repair stage's script has changed since
+V4c was repaired, and ``make slice-repair`` would otherwise have repaired the
+slice again first. ``make eco-slice-views`` followed with the same start,
+and the LEF that it wrote equals the frozen slice's. The stage made the
+trial's changes exactly: 20 spares, 4 cells added, the same markers in each
+pass, and the same slack after each round.
+
+.. code-block:: text
+
+   [INFO FLW-1111] Before the change: setup 22.0 ps, hold 9.6 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-1113] The fold used 20 spares, added 0 cells, resized 0 and moved 0; 45 routed nets are routed again
+   [INFO FLW-1111] After the fold, extracted: setup 18.8 ps, hold 4.1 ps, 3 slew and 0 capacitance violations
+   [INFO FLW-1113] The hold round added 4 cells; 2 routed nets are routed again
+   [INFO FLW-1111] After the hold round, extracted: setup 18.5 ps, hold 9.3 ps, 0 slew and 0 capacitance violations
+
+``make eco-diff`` between the signed-off database and the ECO layout passed
+129 changes, each in the index logic, a spare, a repair buffer or fill:
+
+.. code-block:: text
+
+   PASS  instance  added    buffer         4
+   PASS  instance  rewired  index         20
+   PASS  instance  rewired  rebuffer       3
+   PASS  instance  rewired  spare         20
+   PASS  net       added    new           24
+   PASS  net       rewired  index         40
+   info  index logic changed in 20 of 20 positions
+   PASS: 129 changes, every one allowed (13.3 s)
+
+The whole sign-off, ``signoff run eco/bpu_slice.eco.toml -j 6 --record``,
+took 13.2 minutes beside the top's detailed route and gave SIGNOFF PASS
+under the frozen slice's locked limits, with its figures written to
+``runs/signoff.csv`` as ``bpu_slice.eco``:
+
+.. code-block:: text
+
+   PASS  frozen       8 of 8 items passed, 131 s
+   PASS  equiv        6 of 6 items passed, 205 s
+   PASS  rtl          7 of 7 items passed, 742 s
+   PASS  drc          3 of 3 items passed, 784 s
+   PASS  mutants      2 of 2 items passed, 792 s
+   figures: ... power_mw=143.31 period_ns=1.25 setup_slack_ns=0.018497 hold_slack_ns=0.009277 ...
+   SIGNOFF PASS bpu_slice.eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures of the frozen slice and its ECO are compared in the table below.
+
+=======================  ==================  ==================
+Figure                   Frozen (V4c-R2)     ECO
+=======================  ==================  ==================
+setup at SS              +22.0 ps            +18.5 ps
+hold at FF               +9.6 ps             +9.3 ps
+synthesized cells        16,699              16,803
+cells added                                  4 (at most 20)
+wire length              284,260 um          285,369 um
+power                    143.3 mW            143.3 mW
+=======================  ==================  ==================
+
+8. Open points
 ==============
 
-- The stage has not run end to end with its final script. On V4c the fold
-  round ran before the slew step was added. Its slew list was written by the
-  same code on the round's own database and extraction, without routing, and
-  the hold round, report and GDS were then run by hand with the commands of
-  ``make eco-slice``. The stage's stamp ``eco.inputs`` was not written, so
-  ``make eco-slice`` on the same inputs redoes the whole stage.
+- The record run started from the signed-off database by name, not through
+  ``make slice-repair``, whose stamp no longer matches the committed repair
+  script. A run of ``make signoff`` from a clean checkout repairs the slice
+  with the committed script and runs the ECO on that result.
 - The slew repeater has mended one net. Its place halfway between driver and
   loads is a rule of thumb, and the driver itself is never resized.
 - The trial used all 20 XOR2 spares. A later change of this kind on the ECO
@@ -361,6 +423,5 @@ positions 10, 11 and 15 took one to three buffers each.
   run on V4b or V4c. The repair stage has since left the same approach,
   which routed all of T14 again (8,535 markers after pass 0), for a new
   session that routes the nets around the pins first.
-- The whole sign-off of the trial failed only its ``record`` item. It was
-  not run with ``--record``, since that writes the project's
-  ``runs/signoff.csv``.
+- The whole sign-off of the trial failed only its ``record`` item. The run
+  for the record (section 7) wrote its own rows.

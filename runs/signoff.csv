@@ -28,3 +28,17 @@ bpu_slice,setup_slack_ns,0.021972
 bpu_slice,synth_cells,16699
 bpu_slice,timed_endpoints,15090
 bpu_slice,wire_length_um,284260
+bpu_slice.eco,bench_block_rate,1
+bpu_slice.eco,bench_cycles,4404
+bpu_slice.eco,cell_area_um2,3068.67
+bpu_slice.eco,core_area_um2,16176.8
+bpu_slice.eco,die_area_um2,16737.8
+bpu_slice.eco,excepted_endpoints,0
+bpu_slice.eco,exceptions,3
+bpu_slice.eco,hold_slack_ns,0.009277
+bpu_slice.eco,period_ns,1.25
+bpu_slice.eco,power_mw,143.307
+bpu_slice.eco,setup_slack_ns,0.018497
+bpu_slice.eco,synth_cells,16803
+bpu_slice.eco,timed_endpoints,15090
+bpu_slice.eco,wire_length_um,285369
