@@ -119,6 +119,7 @@ REPAIR_ACCESS_WINDOW ?= 2
 # REPAIR_VARIANT. Both can be set for a target of its own.
 REPAIR_HOLD_MARGIN ?=
 REPAIR_VARIANT     ?= repair
+REPAIR_ROUNDS      ?= 2
 
 # One round: $(1) ORFS call, $(2) round, $(3) database, $(4) parasitics,
 # $(5) constraints, $(6) results. A round that stops on pins without access
@@ -138,11 +139,11 @@ repair_round = { $(call repair_session,$(1),$(2),$(3),$(4),$(5),$(6)) || \
 # Two rounds, the second on the first one's extraction, which finds what
 # the first round's estimates missed. Each round's database is kept. A first
 # round that changed nothing (FLW-1005) leaves nothing for the second, which
-# is then not run.
+# is then not run, and REPAIR_ROUNDS = 1 runs the first alone.
 # $(1) ORFS call, $(2) base results, $(3) repair results, $(4) constraints, $(5) configuration
 define repair_stage
 	@inputs="$(2)/6_1_fill.odb $(2)/6_final.spef $(4) $(REPAIR_SCRIPT) $(ROOT)/flow/scripts/clock_sinks.tcl $(5)"; \
-	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW) $(REPAIR_CLOCK_BUFFER) $(REPAIR_ACCESS_WINDOW) $(REPAIR_HOLD_MARGIN)) | sha1sum | cut -c1-40) || exit 1; \
+	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW) $(REPAIR_CLOCK_BUFFER) $(REPAIR_ACCESS_WINDOW) $(REPAIR_HOLD_MARGIN) $(REPAIR_ROUNDS)) | sha1sum | cut -c1-40) || exit 1; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/repair.inputs 2>/dev/null)" = "$$sum" ]; then \
 	  echo "repair: $(3) is up to date"; \
 	else \
@@ -151,6 +152,8 @@ define repair_stage
 	  cp $(3)/6_1_fill.odb $(3)/6_1_fill_round1.odb && cp $(3)/6_final.spef $(3)/6_final_round1.spef && \
 	  if grep -q "FLW-1005" $(subst /results/,/logs/,$(3))/6_repair_1.log; then \
 	    echo "repair: the first round changed nothing, no second round"; \
+	  elif [ "$(REPAIR_ROUNDS)" = 1 ]; then \
+	    echo "repair: one round"; \
 	  else \
 	    $(call repair_round,$(1),2,$(3)/6_1_fill_round1.odb,$(3)/6_final_round1.spef,$(4),$(3)); \
 	  fi && \
@@ -330,10 +333,14 @@ top-final: top-route
 # after global routing, because on T14 its incremental detailed route after
 # a repair stopped twice on pins without access point (runs/top_route.rst).
 # After routing it repairs only what misses a limit in the flow's own
-# timing, so that a routed top that meets them stands as it is.
+# timing, so that a routed top that meets them stands as it is, in one
+# round, since each round costs a detailed route of the whole top. Hold
+# keeps 5 ps over the flow's own timing, which read a scan input of T15's
+# base 1.4 ps apart from flat timing (-14.8 against -13.4 ps at SS).
 top-repair: REPAIR_SETUP_MARGIN = 0
 top-repair: REPAIR_SLEW_MARGIN  = 0
-top-repair: REPAIR_HOLD_MARGIN  = 0
+top-repair: REPAIR_HOLD_MARGIN  = 5
+top-repair: REPAIR_ROUNDS       = 1
 top-repair: top-final
 	$(call repair_stage,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_FINAL),$(ROOT)/constraints/bpu.func.sdc,$(TOP_CONFIG) \
 	  $(addprefix $(TOP_VIEWS)/bpu_slice,.lef .gds _slow.lib _fast.lib))

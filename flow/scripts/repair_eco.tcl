@@ -41,13 +41,16 @@ set block [ord::get_db_block]
 # rounds on V4b took HB1xp67 delay cells as wire repeaters (172 to 196 ps of
 # slew on the worst path of the second round).
 set_dont_use $::env(DONT_USE_CELLS)
-set ::clock_tree_built 1
-read_sdc $::env(REPAIR_SDC)
-set_propagated_clock [all_clocks]
+# The parasitics come first: the constraints take each clock's mean arrival
+# at the port registers as they are read, and on T15 without wires they took
+# a register 34 ps late, which hid a 15 ps hold miss on a scan input.
 source $::env(LAYER_PARASITICS_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(REPAIR_SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(REPAIR_SDC)
+set_propagated_clock [all_clocks]
 
 proc repair_summary {label} {
   set wns [sta::worst_slack_cmd max]
