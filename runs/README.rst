@@ -53,7 +53,8 @@ V4c     slice  GDS           -7.9          -10.4                  0         0   
 V4c-R   slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
 V4c-R2  slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
 T14     top    GDS           +2.4          0           +5.1       0         0                     ``top_route.rst``
-T15     top    global route  +38.7 (GR)                +8.4       0                               ``top_route.rst``
+T15     top    GDS           +41.9         0           -17.0      0         0      3,412.3        ``top_route.rst``
+V4c-E   slice  ECO           +18.5         0           +9.3       0         0      3,068.7        ``eco_slice_db.rst``
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
@@ -70,5 +71,8 @@ own flow report, V4c-R its whole sign-off run after the repair stage,
 V4c-R2 that after the stage's second version (SIGNOFF PASS), and
 T14 its base database (before the repair stage) in sign-off with V4c's final
 views of the slice and the constraints of 47a3707, where its tree's own
-figures were -2.9 ps and +10.1 ps. T15's figures (GR) are the flow's after
-the repair that follows global routing, on its parasitics.
+figures were -2.9 ps and +10.1 ps. T15's row is its base database in
+sign-off with the same slice views and the files of efa3652 (one scan
+input's hold and two scan inputs' slew missed). Its global routing had given
++38.7 ps and +8.4 ps on the flow's parasitics. V4c-E is the aliasing ECO
+on V4c-R2's database, run by ``make eco-slice`` (SIGNOFF PASS).

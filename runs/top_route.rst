@@ -399,7 +399,94 @@ routing had no overflow (9.36% of the resources, 198,649 um), repaired 17
 slew misses to the 20% margin with 4 buffers, and repaired setup towards
 the 40 ps margin (445 endpoints inside it, the worst from -35.2 ps on
 global-routing parasitics) to +38.7 ps, with 82 hold buffers and +8.4 ps of
-hold. T15 was not routed in detail before the stop.
+hold.
+
+T15's detailed route, on eight threads from T15's global routing, reached
+zero markers in 2 h 48 min with a peak of 20.4 GB (T14: 4 h 29 min on four
+threads). The markers after each pass are given in the table below.
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+Run    0      1      2      3      4      5      6      7
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+T14    8,553  1,221  834    45     9      8      8      0
+T15    8,555  1,075  735    35     7      7      0
+=====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The flow's final report on T15's base database gave +20.5 ps of setup at
+SS, two slew misses on scan inputs of the per-tag entries
+(``u_tag_table.g_entry[5].entry_data[13]/SI`` at 417 ps and
+``g_entry[15].entry_data[0]/SI`` at 332 ps against 320 ps), and -19.8 ps of
+hold at SS from ``scan_in[8]`` to ``g_entry[11].entry_data[20]/SI``, whose
+register is clocked 92 ps after the port register that the input's outside
+delay counts from. ``make flat-timing`` on the base database with V4c's
+final slices agreed on that path (files of 50ee211):
+
+.. code-block:: text
+
+   PASS  flat slow func setup: WNS 26.9 ps, TNS 0.0 ps, 0 failing endpoints
+   FAIL  flat slow func hold: WNS -13.4 ps, TNS -13.4 ps, 1 failing endpoints
+   FAIL  flat fast func hold: WNS -5.1 ps, TNS -5.1 ps, 1 failing endpoints
+
+The repair stage read +6.5 ps of hold on the same database. The top's
+constraints give each clock's inputs an outside delay from the port
+register nearest the clock's mean arrival (``at_mean_arrival``), chosen as
+the constraints are read. The stage read them before its parasitics, with
+no wires, and took ``u_fetch.f0_tag[0]``, clocked at 423.7 ps, where the
+final report took ``u_fetch.pred_taken[4]`` at 389.5 ps, so it saw the
+path 34 ps better (+14.3 ps against -19.8 ps). With the parasitics read
+first, as sign-off and flat timing do, it took a register at 394.5 ps and
+read -14.8 ps. The stage now reads them first, and the top's repair after
+routing keeps 5 ps of hold and no other margin, in one round.
+
+The whole ``signoff run`` of T15's base database, with V4c's final slice
+views and the files of efa3652 (a copy of ``signoff/bpu.toml`` whose [files]
+name the base database, ``-j 6``, 56 minutes beside the repair stage), passed
+25 checks and failed or left open the ones in the table below.
+
+==============  ==========================================================
+Check           T15's base database
+==============  ==========================================================
+slack           setup +41.9 ps at SS; hold -17.0 ps at SS, -15.4 ps at TT
+                and -15.5 ps at FF on the one endpoint of the flat run
+electrical      two scan inputs at 0.417 and 0.332 ns at SS (limit 0.32 ns)
+drc             4,723 M4.W.3 markers on the register files' bars inside
+                the slices (the pending row of the tool); ``make
+                check-nested-drc`` passes on them
+clocks          every item passed; the pending row of T14's clock slew had
+                nothing left to hold, which fails the check until removed
+record          figures differ from T8's recorded ones
+==============  ==========================================================
+
+The clock pins came out at 49.1 ps at TT (T14: 70.0 ps), the port skew at
+34.2 ps at SS against 62.5 ps, the drop at 1.25% on VDD and 1.37% on VSS,
+and routing, LVS, the macros, the grid, the levels and the goals passed.
+The top's DRC still draws no pins for the register files inside the
+slices, as on T14, so the tool's row stays.
+
+The repair stage on T15's base, with the files of efa3652, found the two
+slew misses and three hold endpoints and added 10 cells:
+
+.. code-block:: text
+
+   [INFO FLW-1002] Before the repair: setup 41.9 ps, hold -16.2 ps, 2 slew and 0 capacitance violations
+   [INFO RSZ-0038] Inserted 2 buffers in 2 nets.
+   [INFO RSZ-0046] Found 3 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 8 hold buffers.
+   [INFO FLW-1002] After the repair, before routing: setup 41.9 ps, hold 5.3 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-1003] Repair added 10 cells, removed 0, resized 0 and moved 0; 18 routed nets are routed again
+   [ERROR DRT-1231] Pin u_tag_table.g_entry\[46\].entry_data\[10\]$_DFF_P_/D does not have access point
+
+The router stopped on a pin that the repair had not touched, as on T14,
+and the stage's new session routed again the 195 nets within 2 um of that
+register before its first pass:
+
+.. code-block:: text
+
+   [INFO FLW-1018] 1 pins without access: 0 new or resized cells near them, 195 nets routed again
+   [INFO DRT-0199]   Number of violations = 1391.
+   [INFO DRT-0199]   Number of violations = 566.
+
+Each pass sweeps the whole top, 22 to 25 minutes on eight threads.
 
 .. code-block:: text
 
