@@ -6,9 +6,13 @@ Totnes-BPU is a bias-free perceptron branch predictor for one performance core, 
 
 ## Status
 
-The design is being closed on its 4:5 outline. The slice `bpu_slice` is signed off; the top `bpu` is not. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Each figure below names its run and the commit of the files that made it; `runs/README.rst` lists the runs.
+The design is being closed on its 4:5 outline. The slice `bpu_slice` and its aliasing ECO are signed off; the top `bpu` is not. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Each figure below names its run and the commit of the files that made it; `runs/README.rst` lists the runs.
 
-The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8): routed to zero markers, it missed setup at SS by 7.9 ps. The repair stage on its routed database (two rounds, files of aaf5390) routed to zero markers again, and the whole `signoff run signoff/bpu_slice.toml` on the result gave SIGNOFF PASS: 28 checks passed, six had nothing to judge, setup +22.0 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps at TT, port skew 38.7 ps, the worst output slew 79.6 ps against 80 ps, IR drop 0.34% and 0.40%. This was run stage by stage on one build folder, not by one end-to-end `make signoff` on a clean checkout. The top run T14 (files of 7307b81, placed and routed on V4b's views, whose LEF is byte for byte that of V4c's final views) routed to zero markers in 4.5 hours. The whole `signoff run` of the top on its base database, before the repair stage, with V4c's final slice views and the constraints of 47a3707, passed setup (+2.4 ps at SS), hold (+5.1 ps at FF), routing, LVS, the macros, the grid and IR drop (1.25% and 1.37% against 2.0%), and failed on 7 clock pins at 70.0 ps against 60 ps at TT, 4 scan inputs at 0.363 ns against 0.32 ns, the shift mode's reset crossings (listed since, and passing) and 4,789 DRC markers that the top's DRC makes on the register files' supply vias inside the slices (a pending row of the tool, with `make check-nested-drc` in its place). The repair stage, which moves those registers and repairs the slew, could not route at the top: its incremental detailed route stopped on a pin without access point, and in a new session, past that pin, on another one in its third pass, so there is no repaired top and the top is not signed off. The top's tree stage now moves those registers itself and repairs slew after the scan reorder, and the top's repair after global routing takes the slice's margins: run T15, T14's placement built again from the tree (files of bd41cc9), moved the seven registers, repaired 14 nets' slew and left +4.8 ps of setup and +10.1 ps of hold with estimated wires; it has no routed database yet. Flat timing and scan shift pass on T14's base database with V4c's final slices. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 28 minutes on bd41cc9; later commits change documents and `signoff/pending` only.
+The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8). The repair stage on its routed database (two rounds, files of aaf5390) routed to zero markers, and the whole `signoff run signoff/bpu_slice.toml` on the result (V4c-R2) gave SIGNOFF PASS: setup +22.0 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps at TT, port skew 38.7 ps, the worst output slew 79.6 ps against 80 ps, IR drop 0.34% and 0.40%. This was run stage by stage on one build folder, not by one end-to-end `make signoff` on a clean checkout.
+
+The aliasing ECO ran end to end by `make eco-slice` on that signed-off database (files of 1fdecae): 20 spares, 4 cells added, outline and pins kept, and its LEF equal to the frozen slice's. `make eco-diff` passed 129 changes, and `signoff run eco/bpu_slice.eco.toml` gave SIGNOFF PASS under the frozen limits: setup +18.5 ps at SS, hold +9.3 ps at FF (`runs/eco_slice_db.rst`, section 7). The start was named on the command line, because the committed repair script has changed since V4c-R2 and `make slice-repair` would otherwise have repaired the slice again.
+
+The top run T15 (T14's placement built again from the tree with the files of bd41cc9, whose tree stage moves registers over the clock-slew limit and repairs slew after the scan reorder) routed to zero markers in 2 h 48 min on eight threads. The whole `signoff run` of its base database with V4c's final slice views (files of efa3652) passed 25 checks, clock-pin slew at 49.1 ps at TT (T14: 70.0 ps), setup +41.9 ps at SS and IR drop 1.25% and 1.37% among them, and missed hold on one scan input (-17.0 ps at SS, `scan_in[8]`), slew on two scan inputs (0.417 and 0.332 ns against 0.32 ns), and DRC, which stays a pending row of the tool (4,723 markers on the register files' supply bars inside the slices, which the top's DRC does not draw; `make check-nested-drc` passes on them). The repair stage had read that hold path 34 ps too well, because it read its constraints before its parasitics; it now reads them after. Its run on T15 added 2 slew buffers and 8 hold buffers and is routing them (`runs/top_route.rst`). Flat timing on T15's base misses the same hold path (-13.4 ps at SS, -5.1 ps at FF).
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
@@ -25,12 +29,19 @@ Closed:
 - hold buffers counted by the endpoints they serve (`make hold-classes-slice`, `make hold-classes-top`, `runs/hold_buffers.rst`)
 - the aliasing ECO's RTL, model and testbench patches (`eco/`) with its directed bench; bench, coverage and mutants pass on the ECO sources at both levels; the ECO instance diff (`make eco-diff`) with its good case and bad inputs (`make test-eco-diff`)
 - the slice `bpu_slice`: SIGNOFF PASS on V4c with the repair stage (files of aaf5390)
+- the slice's aliasing ECO: SIGNOFF PASS of `eco/bpu_slice.eco.toml` on `make eco-slice`'s layout of the signed-off slice (files of 1fdecae), its views by `make eco-slice-views`
+- the top's clock tree: clock-pin slew 49.1 ps at TT and port skew 34.2 ps at SS on T15, whose tree stage moves registers over the clock-slew limit (T14: 70.0 ps)
+- integration notes with the port budgets of both levels, clocks and resets, scan, supplies and bumps, and the hand-off views (`doc/integration.rst`); the top's LEF leaves the droop-monitor keep-out free
 - the project's own checks with their bad cases: flat timing, scan shift with a chain-balance rule, four-state simulation, layout targets, pin access, clock tree, scan reorder, bump sources, ECO diff
 
 Open (each is a row of `signoff/pending`):
-- top: clock-pin slew and data slew on T14's base database, which its repair stage could not route; DRC, which stands on `make check-nested-drc` while the top's DRC draws no register-file pins inside the slices
-- flat timing on the top's final database, the top's hand-off views, an end-to-end `make signoff`
-- the aliasing ECO: the database stage is written and was tried on V4c's repaired database (20 spares, 4 cells added; sign-off's equiv, rtl and frozen, and `make eco-diff`, pass; the whole ECO sign-off of that trial failed only its record item, setup +18.5 ps and hold +9.3 ps; `runs/eco_slice_db.rst`), but not run end to end by `make eco-slice` with its final script, nor at the top
+- top: hold on one scan input (`scan_in[8]`, -17.0 ps at SS) and slew on two scan inputs on T15's base database, which its repair stage mends and is routing; DRC, which stands on `make check-nested-drc` while the top's DRC draws no register-file pins inside the slices
+- flat timing on the top's final database (T15's base misses the same hold path)
+
+Open beyond the pending list:
+- the ECO top (`make eco-top`: the frozen top timed again on the ECO slice's views, with `eco/bpu.eco.toml`), the hand-off views of the top and the ECO top, and release 1.0 wait for a signed-off top
+- an end-to-end `make signoff` on a clean checkout, which takes about 10 hours on 15 cores, more than a working session, so it has to resume from the saved stages
+- the ECO stage still reads its constraints before its parasitics, as the repair stage did before efa3652; its sign-off passed, but its own hold view can be off by the spread of the port registers' clock arrival
 
 ## Targets and results
 
@@ -43,9 +54,10 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 | slice setup at SS | 0 ps or better | +22.0 ps (V4c before the repair stage -7.9 ps; V4b routed -39.3 ps; V3 -127.0 ps) | V4c with the repair stage, sign-off, aaf5390 (`runs/slice_reshape.rst`, sections 12 to 14) |
 | slice hold | 0 ps or better | +9.6 ps at FF | V4c with the repair stage, sign-off, aaf5390 |
 | slice routing, DRC, LVS | no markers, no class of error beyond a stock block's, clean | router 0 markers; sign-off routing, DRC (39 of 192 windows, as the deck draws them) and LVS pass | V4c with the repair stage, sign-off, aaf5390 |
-| top setup at SS | 0 ps or better | +2.4 ps on T14's base database (flat: +14.9 ps); T8: -72.8 ps | T14 base sign-off on 47a3707's constraints, `runs/top_route.rst`; `make flat-timing` |
-| top hold at FF | 0 ps or better | +5.1 ps on T14's base database (flat: +5.1 ps); T8: -7.4 ps | T14 base sign-off, 47a3707; `make flat-timing` |
+| top setup at SS | 0 ps or better | +41.9 ps on T15's base database (flat: +26.9 ps); T14: +2.4 ps; T8: -72.8 ps | T15 base sign-off, efa3652, `runs/top_route.rst`; `make flat-timing` on 50ee211 |
+| top hold | 0 ps or better at every corner | -17.0 ps at SS and -15.5 ps at FF on T15's base database, one scan input (flat: -13.4 and -5.1 ps); T14: +5.1 ps at FF; T8: -7.4 ps | T15 base sign-off, efa3652; `make flat-timing` on 50ee211 |
 | slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | clock-pin slew 48.5 ps at TT, port skew 38.7 ps at SS (at most 62.5); V3: 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires) | V4c with the repair stage, sign-off, aaf5390; V3, `make check-cts-slice`, be16c10 |
+| top clock tree | 60 ps slew, port skew within the budget | clock-pin slew 49.1 ps at TT (T14: 70.0 ps), port skew 34.2 ps at SS (at most 62.5 ps) | T15 base sign-off, efa3652 |
 | hold buffers | | slice 1,230 (S6), 899 (V3), 1,152 + 131 after global routing (V4b tree, V4c); top 3,304 (T8), 1,433 (T11), 1,540 (T13), 1,443 + 77 (T14); 89% of the slice's and 12% of the top's on register-file inputs, 47% of the top's on shift paths | flow logs, `make hold-classes-slice`, `make hold-classes-top`, `runs/hold_buffers.rst` |
 | slice cells | 19,000 planned, 38,000 ceiling | 16,698 synthesized, 24,474 routed, taps and fill aside | S6 sign-off |
 | spine cells | 17,000 planned, 34,000 ceiling | 22,707 synthesized, 25,399 routed with 3,505 hold buffers, taps and fill aside | T8 sign-off |
@@ -57,8 +69,8 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 | SLVT share | at most 32% per level | slice 12.4%, spine 5.8% (S6, T8); slice 15.6% placed (V2) | `make check-layout-slice`, `make check-layout-top`, `make check-floorplan-slice` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | `signoff run --only mutants` |
-| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 1.25% (VDD), 1.37% (VSS) (T8, first outline and grid: 10.0%, 12.5%) | V4c with the repair stage (aaf5390), T14 base sign-off `ir` (`runs/bpu_slice_ir.png`, `runs/bpu_ir.png`) |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 checks passed, 6 not applicable); top not signed off: T14's base database fails clock slew, data slew and DRC (the last a pending row of the tool), and its repair stage has not finished | `signoff run` on V4c with the repair stage, aaf5390; on T14's base database, 47a3707 |
+| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 1.25% (VDD), 1.37% (VSS) on T15 and T14 (T8, first outline and grid: 10.0%, 12.5%) | V4c with the repair stage (aaf5390), T15 base sign-off `ir` (efa3652); pictures of V4c-R2 and T14 (`runs/bpu_slice_ir.png`, `runs/bpu_ir.png`) |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 checks passed, 6 not applicable), slice ECO SIGNOFF PASS (29 passed); top not signed off: T15's base database misses hold on one scan input, slew on two and DRC (the last a pending row of the tool), and its repair stage is routing | `signoff run` on V4c with the repair stage, aaf5390; ECO on 1fdecae; T15's base database, efa3652 |
 
 ## Use
 
@@ -67,7 +79,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (about 25 minutes): elaboration at 12, 16 and 20 positions, lock, design, bench, coverage and mutants at both levels, the four-state simulation, the slice through global placement with its checks and the pin check, the top's synthesis and the early sign-off runs |
-| `make signoff` | both levels from their sources to GDS, `signoff run` on each, then flat timing, scan shift, the four-state simulation and the layout targets (`scripts/signoff.sh`) |
+| `make signoff` | both levels from their sources to GDS and their hand-off views, `signoff run` on each, the ECO of both levels with its sign-off, diff and flat timing, then the project's own checks and their bad cases (`scripts/signoff.sh`) |
 | `make slice-views`, `make top-repair` | one level to GDS under `build/`, through the repair stage on the routed database (`make slice-repair`, `make top-repair`, final files in the flow variant `repair`); the slice's hand-off views in `build/bpu_slice/views` |
 | `make flat-timing`, `make scan-shift-slice`, `make scan-shift-top`, `make xcheck`, `make check-layout-slice`, `make check-layout-top` | the project's own checks |
 | `make test-flat-timing`, `make test-scan-shift`, `make test-xcheck`, `make test-check-layout` | each own check on its bad inputs in `tests/cases/`, which it must fail |
@@ -79,6 +91,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make eco-slice`, `make test-eco-slice` | the aliasing ECO on the repaired slice database (flow variant `eco`: fold round on the spares, hold round, report, GDS), and the stage on a database with a spare short, which it must refuse |
 | `make slice-ir-image`, `make top-ir-image` | a picture of sign-off's static drop per rail (`scripts/ir_map.py`) |
 | `make top-views` | the top's hand-off views under `build/bpu/views`: LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and both modes' SDC |
+| `make eco-slice-views`, `make eco-top`, `make eco-top-views`, `make eco-flat-timing` | the ECO slice's views under `build/bpu_slice/views_eco` (its LEF must equal the frozen one), the ECO top (the frozen top timed again on them in the flow variant `eco`, repaired only where it misses a limit, with the ECO slice's GDS), its views under `build/bpu/views_eco`, and flat timing of the ECO |
 | `make hold-classes-slice`, `make hold-classes-top` | the hold buffers of a level's tree-stage database counted by the endpoint they serve |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
