@@ -14,7 +14,8 @@ slice-final-image`` and ``make top-final-image`` (all with
 ``flow/scripts/layout_image.tcl``), and scaled down. ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level, and
 ``bpu_slice_ir.png`` and ``bpu_ir.png`` the static drop of a level's sign-off
-run (``make slice-ir-image``, ``make top-ir-image``).
+run (``make slice-ir-image``, ``make top-ir-image``). The slice's pictures
+show V4c-R2 and the top's T15's base database.
 
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 Run     Level  Stage         WNS (ps)      TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)     Record

@@ -69,7 +69,7 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 | SLVT share | at most 32% per level | slice 12.4%, spine 5.8% (S6, T8); slice 15.6% placed (V2) | `make check-layout-slice`, `make check-layout-top`, `make check-floorplan-slice` |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | `signoff run --only mutants` |
-| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 1.25% (VDD), 1.37% (VSS) on T15 and T14 (T8, first outline and grid: 10.0%, 12.5%) | V4c with the repair stage (aaf5390), T15 base sign-off `ir` (efa3652); pictures of V4c-R2 and T14 (`runs/bpu_slice_ir.png`, `runs/bpu_ir.png`) |
+| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 1.25% (VDD), 1.37% (VSS) on T15 and T14 (T8, first outline and grid: 10.0%, 12.5%) | V4c with the repair stage (aaf5390), T15 base sign-off `ir` (efa3652); pictures of V4c-R2 and T15's base (`runs/bpu_slice_ir.png`, `runs/bpu_ir.png`) |
 | sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 checks passed, 6 not applicable), slice ECO SIGNOFF PASS (29 passed); top not signed off: T15's base database misses hold on one scan input, slew on two and DRC (the last a pending row of the tool), and its repair stage is routing | `signoff run` on V4c with the repair stage, aaf5390; ECO on 1fdecae; T15's base database, efa3652 |
 
 ## Use
