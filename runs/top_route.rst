@@ -486,7 +486,39 @@ register before its first pass:
    [INFO DRT-0199]   Number of violations = 1391.
    [INFO DRT-0199]   Number of violations = 566.
 
-Each pass sweeps the whole top, 22 to 25 minutes on eight threads.
+Each pass sweeps the whole top, 22 to 25 minutes on eight threads. In its
+third pass the router stopped again, on two other scan inputs that the
+repair had not touched, and the stage's last resort destroyed the wires of
+all 23,927 routed nets to route the top again on the kept guides:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_final.f3_block\[49\]$_DFF_P_/SI does not have access point
+   [ERROR DRT-1231] Pin u_tag_table.g_entry\[4\].entry_data\[13\]$_DFF_P_/SI does not have access point
+   [INFO FLW-1008] No access point at ... after a new session: the wires of all 23927 routed nets are destroyed and routed again on the kept guides
+
+That is a full detailed route of about three hours, and the run was
+stopped there. This is the third repair of a routed top that the router
+could not finish (T14's two sessions, T15's), so T15's base database is the
+best top, and its hold and slew misses stay in ``signoff/pending``.
+
+The cause of the hold miss lies before routing. ORFS reads the constraints
+when it loads a stage's database, before any parasitics, and the top's tree
+stage reads them again before it estimates its wires
+(``flow/bpu/cts.tcl``). The outside delay of every input is counted from
+the port register nearest the clock's mean arrival, chosen as the
+constraints are read, so every hold repair of the flow on an input path
+counted from a register chosen without wires. In the repair stage on T15
+that was ``u_fetch.f0_tag[0]``, clocked at 423.7 ps at SS, where the
+register nearest the mean with the extracted wires is clocked at 394.5 ps.
+The flow's stages before routing were not probed for their choice, but they
+read the constraints in the same order, and the flow left ``scan_in[8]``
+short although its hold repairs after the tree and after global routing
+met their margins.
+The next run reads the constraints after the parasitics in the tree stage
+and again after global routing, ahead of the repair there, so that the
+flow repairs the input paths on the same reference as sign-off, and keeps
+the repair stage at the top for cell swaps that need no new routing.
 
 .. code-block:: text
 
