@@ -12,7 +12,7 @@ The slice run V4c took V4b's tree and repaired after global routing to a 40 ps s
 
 The aliasing ECO ran end to end by `make eco-slice` on that signed-off database (files of 1fdecae): 20 spares, 4 cells added, outline and pins kept, and its LEF equal to the frozen slice's. `make eco-diff` passed 129 changes, and `signoff run eco/bpu_slice.eco.toml` gave SIGNOFF PASS under the frozen limits: setup +18.5 ps at SS, hold +9.3 ps at FF (`runs/eco_slice_db.rst`, section 7). The start was named on the command line, because the committed repair script has changed since V4c-R2 and `make slice-repair` would otherwise have repaired the slice again.
 
-The top run T15 (T14's placement built again from the tree with the files of bd41cc9, whose tree stage moves registers over the clock-slew limit and repairs slew after the scan reorder) routed to zero markers in 2 h 48 min on eight threads. The whole `signoff run` of its base database with V4c's final slice views (files of efa3652) passed 25 checks, clock-pin slew at 49.1 ps at TT (T14: 70.0 ps), setup +41.9 ps at SS and IR drop 1.25% and 1.37% among them, and missed hold on one scan input (-17.0 ps at SS, `scan_in[8]`), slew on two scan inputs (0.417 and 0.332 ns against 0.32 ns), and DRC, which stays a pending row of the tool (4,723 markers on the register files' supply bars inside the slices, which the top's DRC does not draw; `make check-nested-drc` passes on them). The repair stage had read that hold path 34 ps too well, because it read its constraints before its parasitics; it now reads them after. Its run on T15 added 2 slew buffers and 8 hold buffers and is routing them (`runs/top_route.rst`). Flat timing on T15's base misses the same hold path (-13.4 ps at SS, -5.1 ps at FF).
+The top run T15 (T14's placement built again from the tree with the files of bd41cc9, whose tree stage moves registers over the clock-slew limit and repairs slew after the scan reorder) routed to zero markers in 2 h 48 min on eight threads. The whole `signoff run` of its base database with V4c's final slice views (files of efa3652) passed 25 checks, clock-pin slew at 49.1 ps at TT (T14: 70.0 ps), setup +41.9 ps at SS and IR drop 1.25% and 1.37% among them, and missed hold on one scan input (-17.0 ps at SS, `scan_in[8]`), slew on two scan inputs (0.417 and 0.332 ns against 0.32 ns), and DRC, which stays a pending row of the tool (4,723 markers on the register files' supply bars inside the slices, which the top's DRC does not draw; `make check-nested-drc` passes on them). The repair stage had read that hold path 34 ps too well, because it read its constraints before its parasitics; it now reads them after (efa3652). Its run on T15 added 2 slew buffers and 8 hold buffers, but the router stopped on pins without access point that the repair had not touched, in a new session too, and the stage fell back to a full route of about three hours, which was stopped. It is the third repair of a routed top that did not route (T14's two sessions, T15's; `runs/top_route.rst`), so T15's base database is the best top and the top is not signed off. The flow's own hold repairs read the constraints before any wires, so they counted the inputs' outside delay from a port register about 30 ps late; the next run reads them after the parasitics in the tree stage and after global routing, to repair these paths before detailed routing. Flat timing on T15's base misses the same hold path (-13.4 ps at SS, -5.1 ps at FF).
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
@@ -35,7 +35,7 @@ Closed:
 - the project's own checks with their bad cases: flat timing, scan shift with a chain-balance rule, four-state simulation, layout targets, pin access, clock tree, scan reorder, bump sources, ECO diff
 
 Open (each is a row of `signoff/pending`):
-- top: hold on one scan input (`scan_in[8]`, -17.0 ps at SS) and slew on two scan inputs on T15's base database, which its repair stage mends and is routing; DRC, which stands on `make check-nested-drc` while the top's DRC draws no register-file pins inside the slices
+- top: hold on one scan input (`scan_in[8]`, -17.0 ps at SS) and slew on two scan inputs on T15's base database, which three repairs of a routed top could not route; DRC, which stands on `make check-nested-drc` while the top's DRC draws no register-file pins inside the slices
 - flat timing on the top's final database (T15's base misses the same hold path)
 
 Open beyond the pending list:
@@ -70,7 +70,7 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 | coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | `signoff run --only mutants` |
 | static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 1.25% (VDD), 1.37% (VSS) on T15 and T14 (T8, first outline and grid: 10.0%, 12.5%) | V4c with the repair stage (aaf5390), T15 base sign-off `ir` (efa3652); pictures of V4c-R2 and T15's base (`runs/bpu_slice_ir.png`, `runs/bpu_ir.png`) |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 checks passed, 6 not applicable), slice ECO SIGNOFF PASS (29 passed); top not signed off: T15's base database misses hold on one scan input, slew on two and DRC (the last a pending row of the tool), and its repair stage is routing | `signoff run` on V4c with the repair stage, aaf5390; ECO on 1fdecae; T15's base database, efa3652 |
+| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 checks passed, 6 not applicable), slice ECO SIGNOFF PASS (29 passed); top not signed off: T15's base database misses hold on one scan input, slew on two and DRC (the last a pending row of the tool), and its repair stage could not route | `signoff run` on V4c with the repair stage, aaf5390; ECO on 1fdecae; T15's base database, efa3652 |
 
 ## Use
 
