@@ -502,23 +502,18 @@ stopped there. This is the third repair of a routed top that the router
 could not finish (T14's two sessions, T15's), so T15's base database is the
 best top, and its hold and slew misses stay in ``signoff/pending``.
 
-The cause of the hold miss lies before routing. ORFS reads the constraints
-when it loads a stage's database, before any parasitics, and the top's tree
-stage reads them again before it estimates its wires
-(``flow/bpu/cts.tcl``). The outside delay of every input is counted from
-the port register nearest the clock's mean arrival, chosen as the
-constraints are read, so every hold repair of the flow on an input path
-counted from a register chosen without wires. In the repair stage on T15
-that was ``u_fetch.f0_tag[0]``, clocked at 423.7 ps at SS, where the
-register nearest the mean with the extracted wires is clocked at 394.5 ps.
-The flow's stages before routing were not probed for their choice, but they
-read the constraints in the same order, and the flow left ``scan_in[8]``
-short although its hold repairs after the tree and after global routing
-met their margins.
-The next run reads the constraints after the parasitics in the tree stage
-and again after global routing, ahead of the repair there, so that the
-flow repairs the input paths on the same reference as sign-off, and keeps
-the repair stage at the top for cell swaps that need no new routing.
+The flow's own stages did not share the repair stage's fault. The tree
+stage reads the constraints once the tree is built, and the constraints it
+writes (``4_cts.sdc``, kept through global routing and the final report)
+count every ``clk`` input from ``u_fetch.pred_taken[4]``, clocked at
+389.5 ps at SS after routing, 5 ps before the register that the extracted
+wires give. The flow's hold repairs after the tree and after global routing
+(+10.1 ps and +8.4 ps on their estimates) were therefore, if anything,
+pessimistic on the inputs, and ``scan_in[8]`` lost its hold between global
+and detailed routing, as the two scan inputs lost their slew. That path's
+slack at global routing was not read. The next run must either give the
+scan inputs' paths more margin before detailed routing, or route the
+repair's few nets without sweeping the whole top.
 
 .. code-block:: text
 
