@@ -510,10 +510,26 @@ count every ``clk`` input from ``u_fetch.pred_taken[4]``, clocked at
 wires give. The flow's hold repairs after the tree and after global routing
 (+10.1 ps and +8.4 ps on their estimates) were therefore, if anything,
 pessimistic on the inputs, and ``scan_in[8]`` lost its hold between global
-and detailed routing, as the two scan inputs lost their slew. That path's
-slack at global routing was not read. The next run must either give the
-scan inputs' paths more margin before detailed routing, or route the
-repair's few nets without sweeping the whole top.
+and detailed routing, as the two scan inputs lost their slew. T15's global
+routing, read again from its guides with global-routing parasitics, shows
+why: the wire from each scan-input buffer at the south pins to its chain's
+first register, 130 to 170 um up in the per-tag entries, came out quite
+different once routed. The figures are given in the table below.
+
+==========================================  ===================  =================
+Net                                         Global routing       Routed (SS)
+==========================================  ===================  =================
+``scan_in_buffer_8`` to ``g_entry[11]``     21.7 fF, hold        11.1 fF, hold
+                                            +59.8 ps at FF       -17.0 ps
+``scan_in_buffer_7`` to ``g_entry[5]``      254 ps at SS         417 ps
+==========================================  ===================  =================
+
+The probe's worst hold over the whole top (-46.9 ps) was not traced and may
+come from its own setup, so only these two paths are taken from it. A
+``BUFx2`` at the pin cannot drive such a wire with a known delay. The next
+run starts each chain at the register nearest its scan-input pin, or puts a
+repeater halfway, before detailed routing, so that neither the slew nor the
+hold of the chain head rests on the router's choice.
 
 .. code-block:: text
 
