@@ -524,6 +524,12 @@ Net                                         Global routing       Routed (SS)
 ``scan_in_buffer_7`` to ``g_entry[5]``      254 ps at SS         417 ps
 ==========================================  ===================  =================
 
+On T15's base database ``make scan-shift-top`` passed (16 chains, 10,398
+flops, 1,394 cycles, the 15 ``clk`` chains within 0.1% of each other), and
+``make check-layout-top`` met every target (SLVT 6.2% of the spine's cells,
+keep-out empty on M1 to M7), both run with ``TOP_FINAL`` pointing at the
+base database.
+
 The probe's worst hold over the whole top (-46.9 ps) was not traced and may
 come from its own setup, so only these two paths are taken from it. A
 ``BUFx2`` at the pin cannot drive such a wire with a known delay. The next
