@@ -401,6 +401,13 @@ the 40 ps margin (445 endpoints inside it, the worst from -35.2 ps on
 global-routing parasitics) to +38.7 ps, with 82 hold buffers and +8.4 ps of
 hold.
 
+.. code-block:: text
+
+   [INFO FLW-1302] Global-routing repair to 40 ps of setup and 20% of slew and capacitance
+   [INFO RSZ-0034] Found 17 slew violations.
+   [INFO RSZ-0094] Found 445 endpoints with setup violations.
+   worst slack max 38.69
+
 T15's detailed route, on eight threads from T15's global routing, reached
 zero markers in 2 h 48 min with a peak of 20.4 GB (T14: 4 h 29 min on four
 threads). The markers after each pass are given in the table below.
@@ -524,12 +531,6 @@ Net                                         Global routing       Routed (SS)
 ``scan_in_buffer_7`` to ``g_entry[5]``      254 ps at SS         417 ps
 ==========================================  ===================  =================
 
-On T15's base database ``make scan-shift-top`` passed (16 chains, 10,398
-flops, 1,394 cycles, the 15 ``clk`` chains within 0.1% of each other), and
-``make check-layout-top`` met every target (SLVT 6.2% of the spine's cells,
-keep-out empty on M1 to M7), both run with ``TOP_FINAL`` pointing at the
-base database.
-
 The probe's worst hold over the whole top (-46.9 ps) was not traced and may
 come from its own setup, so only these two paths are taken from it. A
 ``BUFx2`` at the pin cannot drive such a wire with a known delay. The next
@@ -537,9 +538,8 @@ run starts each chain at the register nearest its scan-input pin, or puts a
 repeater halfway, before detailed routing, so that neither the slew nor the
 hold of the chain head rests on the router's choice.
 
-.. code-block:: text
-
-   [INFO FLW-1302] Global-routing repair to 40 ps of setup and 20% of slew and capacitance
-   [INFO RSZ-0034] Found 17 slew violations.
-   [INFO RSZ-0094] Found 445 endpoints with setup violations.
-   worst slack max 38.69
+On T15's base database ``make scan-shift-top`` passed (16 chains, 10,398
+flops, 1,394 cycles, the 15 ``clk`` chains within 0.1% of each other), and
+``make check-layout-top`` met every target (SLVT 6.2% of the spine's cells,
+keep-out empty on M1 to M7), both run with ``TOP_FINAL`` pointing at the
+base database.
