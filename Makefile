@@ -312,7 +312,8 @@ TOP_CTS_HOOKS := $(ROOT)/flow/scripts/macro_clock_detach.tcl \
                  $(ROOT)/flow/bpu/slice_trunk.tcl \
                  $(ROOT)/flow/bpu/macro_clock_buffer.tcl \
                  $(ROOT)/flow/scripts/clock_sinks.tcl \
-                 $(ROOT)/flow/scripts/scan_reorder.tcl
+                 $(ROOT)/flow/scripts/scan_reorder.tcl \
+                 $(ROOT)/flow/bpu/scan_head.tcl
 
 top-cts: top-place
 	@$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_HOOKS),$(TOP_ORFS) clean_cts)

@@ -56,6 +56,7 @@ V4c-R2  slice  repair        +22.0         0           +9.6       0         0   
 T14     top    GDS           +2.4          0           +5.1       0         0                     ``top_route.rst``
 T15     top    GDS           +41.9         0           -17.0      0         0      3,412.3        ``top_route.rst``
 V4c-E   slice  ECO           +18.5         0           +9.3       0         0      3,068.7        ``eco_slice_db.rst``
+T16     top    global route  +40.6 (GR)                +10.1      0                               ``top_route.rst``
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
@@ -76,4 +77,5 @@ figures were -2.9 ps and +10.1 ps. T15's row is its base database in
 sign-off with the same slice views and the files of efa3652 (one scan
 input's hold and two scan inputs' slew missed). Its global routing had given
 +38.7 ps and +8.4 ps on the flow's parasitics. V4c-E is the aliasing ECO
-on V4c-R2's database, run by ``make eco-slice`` (SIGNOFF PASS).
+on V4c-R2's database, run by ``make eco-slice`` (SIGNOFF PASS). T16's
+figures (GR) are the flow's after its repair at global routing.

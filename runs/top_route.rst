@@ -543,3 +543,29 @@ flops, 1,394 cycles, the 15 ``clk`` chains within 0.1% of each other), and
 ``make check-layout-top`` met every target (SLVT 6.2% of the spine's cells,
 keep-out empty on M1 to M7), both run with ``TOP_FINAL`` pointing at the
 base database.
+
+T16: repeaters at the chain heads
+=================================
+
+T16 is T15's placement built again from the tree with the files of the
+commit that adds ``flow/bpu/scan_head.tcl``. After the scan reorder, every
+scan-input net that spans more than 60 um gets a ``BUFx4f`` halfway to its
+chain's first register, so that neither half of the wire sets the chain
+head's slew or hold alone. The tree stage put one on 11 of the 16 nets:
+
+.. code-block:: text
+
+   [INFO FLW-1403] scan_in_buffered_8: 135.0 um to u_tag_table.g_entry[11].entry_data[20]$_DFF_P_/SI, repeater at (115.2, 66.3)
+   [INFO FLW-1403] scan_in_buffered_7: 153.4 um to u_tag_table.g_entry[5].entry_data[13]$_DFF_P_/SI, repeater at (121.5, 69.8)
+   [INFO FLW-1405] 11 of 16 scan-input wires over 60 um got a repeater halfway
+
+The tree stage otherwise matched T15's (+4.8 ps and +10.1 ps after its
+repair, 1,445 hold buffers). Global routing had no overflow (9.36%,
+198,709 um) and its repair left +40.6 ps of setup and +10.1 ps of hold on
+its parasitics, with 76 hold buffers. Read again from its guides, the hold
+of the scan inputs at FF now lies between +8.7 ps (``g_entry[10]``) and
++9.1 ps (``g_entry[11]``, T15: +59.8 ps) at the low end. The repeater made
+the chain heads faster, so their hold now rests on the flow's 10 ps margin
+rather than on a long wire, and the routed halves are short. Whether that
+margin holds through detailed routing is what T16's detailed route must
+show; it was not routed before the stop.

@@ -87,6 +87,10 @@ export SCAN_IN_PORT     = scan_in
 export SCAN_OUT_PORT    = scan_out
 export SCAN_CHAINS      = 0:clk 1:clk 2:clk 3:clk 4:clk 5:clk 6:clk 7:clk 8:clk 9:clk 10:clk 11:clk 12:clk 13:clk 14:clk 15:hclk
 export SCAN_BLOCK_FLOPS = 580
+# A scan-input wire longer than this gets a repeater halfway after the
+# reorder (flow/bpu/scan_head.tcl)
+export SCAN_HEAD_SPAN   = 60
+export SCAN_HEAD_BUFFER = BUFx4f_ASAP7_75t_R
 export SCAN_AVOID_LAST  = *stage1*
 
 # The platform's cell choices are erased after synthesis, so the stitch gets

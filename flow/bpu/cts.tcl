@@ -24,6 +24,7 @@ estimate_parasitics -placement
 
 # Scan chains by clock leaf, before hold repair
 source $::env(BPU_SCRIPTS)/scan_reorder.tcl
+source $::env(BPU_FLOW)/scan_head.tcl
 
 # The reorder can move a chain's first register far from its scan-input
 # buffer: on T14 two stood 131 and 168 um from their BUFx2, at 0.363 ns of
