@@ -12,7 +12,7 @@ The slice run V4c took V4b's tree and repaired after global routing to a 40 ps s
 
 The aliasing ECO ran end to end by `make eco-slice` on that signed-off database (files of 1fdecae): 20 spares, 4 cells added, outline and pins kept, and its LEF equal to the frozen slice's. `make eco-diff` passed 129 changes, and `signoff run eco/bpu_slice.eco.toml` gave SIGNOFF PASS under the frozen limits: setup +18.5 ps at SS, hold +9.3 ps at FF (`runs/eco_slice_db.rst`, section 7). The start was named on the command line, because the committed repair script has changed since V4c-R2 and `make slice-repair` would otherwise have repaired the slice again.
 
-The top run T15 (T14's placement built again from the tree with the files of bd41cc9, whose tree stage moves registers over the clock-slew limit and repairs slew after the scan reorder) routed to zero markers in 2 h 48 min on eight threads. The whole `signoff run` of its base database with V4c's final slice views (files of efa3652) passed 25 checks, clock-pin slew at 49.1 ps at TT (T14: 70.0 ps), setup +41.9 ps at SS and IR drop 1.25% and 1.37% among them, and missed hold on one scan input (-17.0 ps at SS, `scan_in[8]`), slew on two scan inputs (0.417 and 0.332 ns against 0.32 ns), and DRC, which stays a pending row of the tool (4,723 markers on the register files' supply bars inside the slices, which the top's DRC does not draw; `make check-nested-drc` passes on them). The repair stage had read that hold path 34 ps too well, because it read its constraints before its parasitics; it now reads them after (efa3652). Its run on T15 added 2 slew buffers and 8 hold buffers, but the router stopped on pins without access point that the repair had not touched, in a new session too, and the stage fell back to a full route of about three hours, which was stopped. It is the third repair of a routed top that did not route (T14's two sessions, T15's; `runs/top_route.rst`), so T15's base database is the best top and the top is not signed off. The flow's own hold repairs counted from a port register 5 ps early, so the path lost its hold between global and detailed routing, as two scan inputs lost their slew; the next run must give those paths more margin before detailed routing, or route a repair without sweeping the whole top. Flat timing on T15's base misses the same hold path (-13.4 ps at SS, -5.1 ps at FF). The top's tree stage now puts a repeater halfway on each scan-input wire over 60 um: run T16, T15's placement built again from the tree (files of 3967117), repeated 11 of 16 such wires and left +40.6 ps of setup and +10.1 ps of hold after global routing, without overflow; it has not been routed in detail.
+The top run T15 (T14's placement built again from the tree with the files of bd41cc9, whose tree stage moves registers over the clock-slew limit and repairs slew after the scan reorder) routed to zero markers in 2 h 48 min on eight threads. The whole `signoff run` of its base database with V4c's final slice views (files of efa3652) passed 25 checks, clock-pin slew at 49.1 ps at TT (T14: 70.0 ps), setup +41.9 ps at SS and IR drop 1.25% and 1.37% among them, and missed hold on one scan input (-17.0 ps at SS, `scan_in[8]`), slew on two scan inputs (0.417 and 0.332 ns against 0.32 ns), and DRC, which stays a pending row of the tool (4,723 markers on the register files' supply bars inside the slices, which the top's DRC does not draw; `make check-nested-drc` passes on them). The repair stage had read that hold path 34 ps too well, because it read its constraints before its parasitics; it now reads them after (efa3652). Its run on T15 added 2 slew buffers and 8 hold buffers, but the router stopped on pins without access point that the repair had not touched, in a new session too, and the stage fell back to a full route of about three hours, which was stopped. It is the third repair of a routed top that did not route (T14's two sessions, T15's; `runs/top_route.rst`), so T15's base database is the best top and the top is not signed off. The flow's own hold repairs counted from a port register 5 ps early, so the path lost its hold between global and detailed routing, as two scan inputs lost their slew; the next run must give those paths more margin before detailed routing, or route a repair without sweeping the whole top. Flat timing on T15's base misses the same hold path (-13.4 ps at SS, -5.1 ps at FF). The top's tree stage now puts a repeater halfway on each scan-input wire over 60 um: run T16, T15's placement built again from the tree (files of 3967117), repeated 11 of 16 such wires and left +40.6 ps of setup and +10.1 ps of hold after global routing, without overflow; it has not been routed in detail. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 22 minutes on b45c42b.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
