@@ -113,6 +113,11 @@ REPAIR_CLOCK_BUFFER ?= BUFx12f_ASAP7_75t_L
 # Reach in um around a pin without access point whose cells' nets are
 # routed again, and whose new cells are moved away from it
 REPAIR_ACCESS_WINDOW ?= 2
+# Sessions of a round that may stop on new pins without access point
+REPAIR_ACCESS_SESSIONS ?= 5
+# Threshold-voltage flavours of the platform's cells, fast to slow, by
+# which the stage slows a hold path in place before it adds buffers
+REPAIR_VT_FLAVOURS ?= _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R
 
 # The hold margin is the configuration's HOLD_SLACK_MARGIN unless
 # REPAIR_HOLD_MARGIN is set, and the stage writes to the flow variant
@@ -122,28 +127,37 @@ REPAIR_VARIANT     ?= repair
 REPAIR_ROUNDS      ?= 2
 
 # One round: $(1) ORFS call, $(2) round, $(3) database, $(4) parasitics,
-# $(5) constraints, $(6) results. A round that stops on pins without access
-# point (FLW-1019) has written them, and runs once more in a new session.
+# $(5) constraints, $(6) results, $(7) session. A session that stops on new
+# pins without access point (FLW-1019) has written them, and the round runs
+# again in a new session, up to REPAIR_ACCESS_SESSIONS; each stopped
+# session's log is kept as 6_repair_ROUND_accessN.log.
 repair_session = $(1) FLOW_VARIANT=$(REPAIR_VARIANT) run RUN_SCRIPT=$(REPAIR_SCRIPT) RUN_LOG_NAME_STEM=6_repair_$(2) \
                    REPAIR_ODB=$(3) REPAIR_SPEF=$(4) REPAIR_SDC=$(5) REPAIR_ACCESS_PINS=$(6)/6_repair_$(2).access \
                    REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) REPAIR_SLEW_MARGIN=$(REPAIR_SLEW_MARGIN) \
                    REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_CLOCK_BUFFER=$(REPAIR_CLOCK_BUFFER) \
                    REPAIR_ACCESS_WINDOW=$(REPAIR_ACCESS_WINDOW) \
+                   REPAIR_ACCESS_SESSION=$(7) REPAIR_ACCESS_SESSIONS=$(REPAIR_ACCESS_SESSIONS) \
+                   REPAIR_VT_FLAVOURS='$(REPAIR_VT_FLAVOURS)' \
                    $(if $(REPAIR_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(REPAIR_HOLD_MARGIN))
-repair_round = { $(call repair_session,$(1),$(2),$(3),$(4),$(5),$(6)) || \
-                 { test -s $(6)/6_repair_$(2).access && \
-                   cp $(subst /results/,/logs/,$(6))/6_repair_$(2).log $(subst /results/,/logs/,$(6))/6_repair_$(2)_access.log && \
-                   $(call repair_session,$(1),$(2),$(3),$(4),$(5),$(6)); }; } && \
+repair_log = $(subst /results/,/logs/,$(1))/6_repair_$(2)
+repair_round = { session=1; \
+                 until $(call repair_session,$(1),$(2),$(3),$(4),$(5),$(6),$$session); do \
+                   grep -q "FLW-1019" $(call repair_log,$(6),$(2)).log && [ $$session -lt $(REPAIR_ACCESS_SESSIONS) ] || exit 1; \
+                   cp $(call repair_log,$(6),$(2)).log $(call repair_log,$(6),$(2))_access$$session.log; \
+                   session=$$((session + 1)); \
+                 done; } && \
                $(1) FLOW_VARIANT=$(REPAIR_VARIANT) do-6_report
 
 # Two rounds, the second on the first one's extraction, which finds what
 # the first round's estimates missed. Each round's database is kept. A first
-# round that changed nothing (FLW-1005) leaves nothing for the second, which
-# is then not run, and REPAIR_ROUNDS = 1 runs the first alone.
+# round that routed nothing (FLW-1005: nothing changed, or only cells set to
+# a slower flavour in place, whose wires and parasitics stand) leaves
+# nothing for the second, which is then not run, and REPAIR_ROUNDS = 1 runs
+# the first alone.
 # $(1) ORFS call, $(2) base results, $(3) repair results, $(4) constraints, $(5) configuration
 define repair_stage
 	@inputs="$(2)/6_1_fill.odb $(2)/6_final.spef $(4) $(REPAIR_SCRIPT) $(ROOT)/flow/scripts/clock_sinks.tcl $(5)"; \
-	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW) $(REPAIR_CLOCK_BUFFER) $(REPAIR_ACCESS_WINDOW) $(REPAIR_HOLD_MARGIN) $(REPAIR_ROUNDS)) | sha1sum | cut -c1-40) || exit 1; \
+	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW) $(REPAIR_CLOCK_BUFFER) $(REPAIR_ACCESS_WINDOW) $(REPAIR_ACCESS_SESSIONS) $(REPAIR_VT_FLAVOURS) $(REPAIR_HOLD_MARGIN) $(REPAIR_ROUNDS)) | sha1sum | cut -c1-40) || exit 1; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/repair.inputs 2>/dev/null)" = "$$sum" ]; then \
 	  echo "repair: $(3) is up to date"; \
 	else \
@@ -151,7 +165,7 @@ define repair_stage
 	  $(call repair_round,$(1),1,$(2)/6_1_fill.odb,$(2)/6_final.spef,$(4),$(3)) && \
 	  cp $(3)/6_1_fill.odb $(3)/6_1_fill_round1.odb && cp $(3)/6_final.spef $(3)/6_final_round1.spef && \
 	  if grep -q "FLW-1005" $(subst /results/,/logs/,$(3))/6_repair_1.log; then \
-	    echo "repair: the first round changed nothing, no second round"; \
+	    echo "repair: the first round routed nothing, no second round"; \
 	  elif [ "$(REPAIR_ROUNDS)" = 1 ]; then \
 	    echo "repair: one round"; \
 	  else \
@@ -335,12 +349,16 @@ top-final: top-route
 # a repair stopped twice on pins without access point (runs/top_route.rst).
 # After routing it repairs only what misses a limit in the flow's own
 # timing, so that a routed top that meets them stands as it is, in one
-# round, since each round costs a detailed route of the whole top. Hold
-# keeps 5 ps over the flow's own timing, which read a scan input of T15's
-# base 1.4 ps apart from flat timing (-14.8 against -13.4 ps at SS).
+# round, since each round costs a detailed route of the whole top, which
+# took 80 minutes a session on T15 and stopped on pins without access point
+# in each. Hold keeps 1 ps over the flow's own timing: sign-off read T15's
+# worst hold path 0.8 ps worse than the flow (-17.0 against -16.2 ps) and
+# T16's 0.1 ps better (-2.2 against -2.4 ps), and flat timing read T15's
+# 1.4 ps better. Cells set to a slower flavour in place come first and need
+# no routing.
 top-repair: REPAIR_SETUP_MARGIN = 0
 top-repair: REPAIR_SLEW_MARGIN  = 0
-top-repair: REPAIR_HOLD_MARGIN  = 5
+top-repair: REPAIR_HOLD_MARGIN  = 1
 top-repair: REPAIR_ROUNDS       = 1
 top-repair: top-final
 	$(call repair_stage,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_FINAL),$(ROOT)/constraints/bpu.func.sdc,$(TOP_CONFIG) \

@@ -136,7 +136,7 @@ eco-top: eco-slice-views top-repair
 eco-top-stage: REPAIR_VARIANT      = eco
 eco-top-stage: REPAIR_SETUP_MARGIN = 0
 eco-top-stage: REPAIR_SLEW_MARGIN  = 0
-eco-top-stage: REPAIR_HOLD_MARGIN  = 5
+eco-top-stage: REPAIR_HOLD_MARGIN  = 1
 eco-top-stage: REPAIR_ROUNDS       = 1
 eco-top-stage:
 	$(call repair_stage,$(ECO_TOP_ORFS),$(TOP_FINAL),$(ECO_TOP_RESULTS),$(ROOT)/constraints/bpu.func.sdc,$(TOP_CONFIG) \

@@ -313,13 +313,15 @@ if {$round eq "hold"} {
   # any insertion or repair. Repair rounds without the bar took 157 HB delay
   # cells as repeaters and lost 56 ps.
   set_dont_use $::env(DONT_USE_CELLS)
-  set ::clock_tree_built 1
-  read_sdc $::env(ECO_START_SDC)
-  set_propagated_clock [all_clocks]
+  # Parasitics before constraints, as in the repair stage: the constraints
+  # take each clock's mean arrival at the port registers as they are read
   source $::env(LAYER_PARASITICS_FILE)
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_START_SPEF)
   }
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_START_SDC)
+  set_propagated_clock [all_clocks]
   eco_summary "Before the hold round"
   set hold_before  [endpoint_slacks min $slack_window]
   set setup_before [endpoint_slacks max $slack_window]
@@ -610,13 +612,15 @@ foreach position $positions {
 # ============================================================================
 # Timing before the change
 # ============================================================================
-set ::clock_tree_built 1
-read_sdc $::env(ECO_START_SDC)
-set_propagated_clock [all_clocks]
+# Parasitics before constraints, as in the repair stage: the constraints
+# take each clock's mean arrival at the port registers as they are read
 source $::env(LAYER_PARASITICS_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_START_SPEF)
 }
+set ::clock_tree_built 1
+read_sdc $::env(ECO_START_SDC)
+set_propagated_clock [all_clocks]
 eco_summary "Before the change"
 
 set hold_before  [endpoint_slacks min $slack_window]

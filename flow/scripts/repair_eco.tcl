@@ -22,13 +22,16 @@ foreach name {REPAIR_ODB REPAIR_SPEF REPAIR_SDC} {
     utl::error FLW 1001 "repair_eco.tcl needs $name, an existing file"
   }
 }
+if {![info exists ::env(REPAIR_VT_FLAVOURS)] || [llength $::env(REPAIR_VT_FLAVOURS)] < 2} {
+  utl::error FLW 1001 "repair_eco.tcl needs REPAIR_VT_FLAVOURS, cell name endings from fast to slow"
+}
 if {![info exists ::env(REPAIR_CLOCK_BUFFER)]} {
   utl::error FLW 1001 "repair_eco.tcl needs REPAIR_CLOCK_BUFFER, a buffer cell"
 }
 if {![info exists ::env(REPAIR_ACCESS_PINS)]} {
   utl::error FLW 1001 "repair_eco.tcl needs REPAIR_ACCESS_PINS, a file for pins without access"
 }
-foreach name {REPAIR_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CLOCK_SLEW REPAIR_ACCESS_WINDOW} {
+foreach name {REPAIR_SETUP_MARGIN REPAIR_SLEW_MARGIN REPAIR_CLOCK_SLEW REPAIR_ACCESS_WINDOW REPAIR_ACCESS_SESSION REPAIR_ACCESS_SESSIONS} {
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     utl::error FLW 1001 "repair_eco.tcl needs $name, a number"
   }
@@ -142,17 +145,141 @@ if {[info exists ::env(PORT_DRIVE_BUFFERS)]} {
   utl::info FLW 1015 "[llength [lsort -unique $stepped_ports]] output port buffers stepped up"
 }
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
+
+# ============================================================================
+# Hold by threshold voltage
+# ============================================================================
+# A hold buffer needs a detailed route of the changed nets, which on the top
+# sweeps the whole die (runs/top_route.rst). A cell of the same function in
+# a slower threshold-voltage flavour whose layout differs only in its
+# implant layers keeps every pin and wire where it is, so each endpoint
+# below the hold margin first has the cells of its data path, from the
+# endpoint back, set to the next slower flavour (REPAIR_VT_FLAVOURS, fast to
+# slow), one at a time, as long as the cell's output keeps the setup margin
+# and the endpoint gains; registers keep theirs. Buffers then serve what is
+# left. A swap that fails either test is taken back.
+proc same_footprint {a b} {
+  if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
+    return 0
+  }
+  foreach mterm [$a getMTerms] {
+    set other [$b findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return 0
+    }
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set other_shapes {}
+    foreach mpin [$other getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend other_shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {[lsort $shapes] ne [lsort $other_shapes]} {
+      return 0
+    }
+  }
+  return [expr {[llength [$a getMTerms]] == [llength [$b getMTerms]]}]
+}
+
+proc slower_flavour {name} {
+  set flavours $::env(REPAIR_VT_FLAVOURS)
+  for {set i 0} {$i + 1 < [llength $flavours]} {incr i} {
+    set suffix [lindex $flavours $i]
+    if {[string match "*$suffix" $name]} {
+      set slower "[string range $name 0 end-[string length $suffix]][lindex $flavours [expr {$i + 1}]]"
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $slower]} {
+          return ""
+        }
+      }
+      set master [[ord::get_db] findMaster $slower]
+      if {$master eq "NULL" || [llength [get_lib_cells -quiet */$slower]] == 0
+          || ![same_footprint [[ord::get_db] findMaster $name] $master]} {
+        return ""
+      }
+      return $slower
+    }
+  }
+  return ""
+}
+
+set vt_swapped [dict create]
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set setup_margin $::env(REPAIR_SETUP_MARGIN)
+# Names first: a timing query in between would invalidate the paths
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  set pins {}
+  foreach point [get_property $path points] {
+    lappend pins [get_full_name [get_property $point pin]]
+  }
+  lappend endpoints [list [get_full_name [get_property $path endpoint]] $pins]
+}
+set endpoints [lmap entry $endpoints {
+  lassign $entry endpoint pins
+  set cells {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0 || [get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]] == 0} {
+      lappend cells [get_full_name $cell]
+    }
+  }
+  list $endpoint [lreverse $cells]
+}]
+foreach entry $endpoints {
+  lassign $entry endpoint cells
+  set pin [get_pins $endpoint]
+  foreach name $cells {
+    set slack [get_property $pin slack_min]
+    if {$slack >= $hold_margin} {
+      break
+    }
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set slower [slower_flavour $master]
+    if {$slower eq ""} {
+      continue
+    }
+    replace_cell $cell $slower
+    set setup {}
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      lappend setup [get_property $output slack_max]
+    }
+    set gained [get_property $pin slack_min]
+    if {$gained <= $slack || [llength $setup] == 0 || [tcl::mathfunc::min {*}$setup] < $setup_margin} {
+      replace_cell $cell $master
+      continue
+    }
+    if {![dict exists $vt_swapped $name]} {
+      dict set vt_swapped $name $master
+    }
+    utl::info FLW 1021 [format "%s: %s from %s to %s, hold %.2f to %.2f ps" \
+      $endpoint $name $master $slower $slack $gained]
+  }
+}
+utl::info FLW 1022 "[dict size $vt_swapped] cells set to a slower threshold-voltage flavour for hold"
+
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_summary "After the repair, before routing"
 
-# Only new and resized cells move in legalization
+# Only new and resized cells move in legalization; a cell set to a slower
+# flavour has the same outline and stays
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_inst $name]} {
     continue
   }
-  if {[lindex [dict get $before_inst $name] 0] eq [[$inst getMaster] getName]} {
+  if {[lindex [dict get $before_inst $name] 0] eq [[$inst getMaster] getName] || [dict exists $vt_swapped $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -168,6 +295,7 @@ check_placement -verbose
 # ============================================================================
 set added 0
 set resized 0
+set swapped 0
 set moved 0
 set changed_insts [dict create]
 foreach inst [$block getInsts] {
@@ -178,7 +306,12 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $before_inst $name] master location orient
-  if {$master ne [[$inst getMaster] getName]} {
+  set now [[$inst getMaster] getName]
+  if {$master ne $now && [dict exists $vt_swapped $name] && [dict get $vt_swapped $name] eq $master
+      && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+    # Same pins and place: its wires stand
+    incr swapped
+  } elseif {$master ne $now} {
     incr resized
     dict set changed_insts $name 1
   } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
@@ -213,7 +346,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-utl::info FLW 1003 "Repair added $added cells, removed $removed, resized $resized and moved $moved; $rerouted routed nets are routed again"
+utl::info FLW 1003 "Repair added $added cells, removed $removed, resized $resized, set $swapped to a slower flavour in place and moved $moved; $rerouted routed nets are routed again"
 
 # ============================================================================
 # Routing
@@ -226,9 +359,14 @@ utl::info FLW 1003 "Repair added $added cells, removed $removed, resized $resize
 # so the round stops instead and writes the pins to REPAIR_ACCESS_PINS. The
 # stage runs the round again in a new session, which routes again the nets
 # of every cell within REPAIR_ACCESS_WINDOW um of those pins and moves new
-# cells away from them before the first detailed_route. A pin that fails
-# again has every signal wire destroyed and routed on the kept guides, the
-# flow's own full detailed route.
+# cells away from them before the first detailed_route. On T15's repair the
+# second session stopped on two other pins, untouched scan inputs near the
+# rerouted scan-input wires, so each session adds the pins that stopped it
+# to those of the sessions before, up to REPAIR_ACCESS_SESSIONS sessions
+# (REPAIR_ACCESS_SESSION is this one's number). A pin that fails again
+# after its nets were routed again, or a failure in the last session, has
+# every signal wire destroyed and routed on the kept guides, the flow's own
+# full detailed route.
 proc access_failures {} {
   set log [file join $::env(LOG_DIR) "$::env(RUN_LOG_NAME_STEM).log"]
   set pins {}
@@ -337,12 +475,14 @@ proc route_again_on_access {route_args} {
     set known [read $channel]
     close $channel
   }
+  set known [split [string trim $known] "\n"]
   set new_pins [lmap pin $pins {expr {$pin in $known ? [continue] : $pin}}]
-  if {[llength $new_pins] > 0 && [llength $known] == 0} {
+  set again [lmap pin $pins {expr {$pin in $known ? $pin : [continue]}}]
+  if {[llength $new_pins] > 0 && [llength $again] == 0 && $::env(REPAIR_ACCESS_SESSION) < $::env(REPAIR_ACCESS_SESSIONS)} {
     set channel [open $::env(REPAIR_ACCESS_PINS) w]
-    puts $channel [join $pins "\n"]
+    puts $channel [join [concat $known $new_pins] "\n"]
     close $channel
-    utl::error FLW 1019 "No access point at $pins: written to $::env(REPAIR_ACCESS_PINS) for a new session"
+    utl::error FLW 1019 "Session $::env(REPAIR_ACCESS_SESSION): no access point at $new_pins, written to $::env(REPAIR_ACCESS_PINS) with those of the sessions before for a new session"
   }
   set destroyed 0
   foreach net [$block getNets] {
@@ -351,7 +491,7 @@ proc route_again_on_access {route_args} {
       incr destroyed
     }
   }
-  utl::info FLW 1008 "No access point at $pins after a new session: the wires of all $destroyed routed nets are destroyed and routed again on the kept guides"
+  utl::info FLW 1008 "No access point at $pins in session $::env(REPAIR_ACCESS_SESSION) of $::env(REPAIR_ACCESS_SESSIONS): the wires of all $destroyed routed nets are destroyed and routed again on the kept guides"
   if {[catch {detailed_route {*}$route_args} message]} {
     utl::error FLW 1009 "Detailed routing failed again after the full reroute: $message"
   }
@@ -370,7 +510,7 @@ if {[file exists $::env(REPAIR_ACCESS_PINS)]} {
 # With nothing changed, the routed database stands as it was read
 global_route -end_incremental
 if {$added + $removed + $resized + $moved + $rerouted == 0} {
-  utl::info FLW 1005 "Nothing to route again"
+  utl::info FLW 1005 "Nothing to route again ($swapped cells set to a slower flavour in place)"
   filler_placement $::env(FILL_CELLS)
   global_connect
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
