@@ -569,3 +569,71 @@ the chain heads faster, so their hold now rests on the flow's 10 ps margin
 rather than on a long wire, and the routed halves are short. Whether that
 margin holds through detailed routing is what T16's detailed route must
 show; it was not routed before the stop.
+
+T16 was then routed in detail with the files of 3967117 (2 h 39 min on
+eight threads, zero markers after the sixth pass, no antenna violation).
+The hold of the chain heads did not keep its margin: the flow's final
+timing read -2.4 ps and the base database's sign-off run (stopped after its
+timing checks) gave one miss, with the two slews of T15 gone:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 14 items passed
+   OPEN  slack        34 of 36 items passed
+         fail hold/func/FF: -0.002208 ns (at least 0), scan_in[11] to u_tag_table.g_entry[10].entry_data[13]$_DFF_P_/SI; 1 of 8593 endpoints miss
+         fail hold/shift/FF: -0.002208 ns (at least 0), scan_in[11] to u_tag_table.g_entry[10].entry_data[13]$_DFF_P_/SI; 1 of 12031 endpoints miss
+
+The path at FF, from the flow's timing of the routed database with the
+extracted parasitics read before the constraints:
+
+.. code-block:: text
+
+   247.78 v scan_in[11] (in)
+   259.99 v hold3999/Y (BUFx2_ASAP7_75t_R)
+   275.82 v scan_in_buffer_11/Y (BUFx2_ASAP7_75t_L)
+   306.18 v scan_head_73287/Y (BUFx4f_ASAP7_75t_R)
+   313.16 v u_tag_table.g_entry[10].entry_data[13]$_DFF_P_/SI (SDFHx1_ASAP7_75t_L)
+   302.80   clock network delay of the capture register (input reference: 246.73)
+   -2.35    slack (VIOLATED)
+
+The chain head is clocked 56 ps after the register that the inputs are
+referred to, and the path lost 11 ps between global routing (+8.7 ps on its
+guides) and detailed routing; where those 11 ps come from was not traced.
+
+Repair without routing
+----------------------
+
+A hold buffer needs the changed nets routed again, and on the top that has
+not worked. T15's repair was run again with the stage's new sessions (each
+session adds the pins that stopped it to those before): its second session
+stopped, 80 minutes in, on the same two scan inputs as before, and its
+third, with 582 nets routed again around three pins, had 2,292 violations
+after its first pass (T15's first session: 1,247) and was stopped. A
+repair session of the top costs as much as its full route, pass for pass.
+
+The repair stage therefore first slows a hold path in place: each data-path
+cell of an endpoint below the margin, from the endpoint back, goes to the
+next slower threshold-voltage flavour when its layout differs from the
+faster one only in the implant layers (checked on the cells' pins and
+outline), when its output keeps the setup margin and when the endpoint
+gains; registers keep their flavour. Such a cell keeps its place and its
+wires, so nothing is routed again. The ASAP7 cells of the three flavours
+differ only in their ``RVTN``/``LVTN``/``SLVTN`` and ``P`` obstruction
+layers, which was checked on all 212 cells of each library. The top now
+keeps 1 ps of hold over the flow's timing in this stage: sign-off read
+T15's worst hold path 0.8 ps worse than the flow (-17.0 against -16.2 ps)
+and T16's 0.1 ps better (-2.2 against -2.4 ps). T16's repair (files of
+c59dd1b):
+
+.. code-block:: text
+
+   [INFO FLW-1002] Before the repair: setup 42.1 ps, hold -2.4 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-1021] u_tag_table.g_entry[10].entry_data[13]$_DFF_P_/SI: scan_in_buffer_11 from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, hold -2.35 to 1.19 ps
+   [INFO FLW-1021] u_tag_table.g_entry[15].entry_data[0]$_DFF_P_/SI: scan_in_buffer_9 from BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R, hold 0.34 to 3.33 ps
+   [INFO FLW-1022] 2 cells set to a slower threshold-voltage flavour for hold
+   [INFO FLW-1002] After the repair, before routing: setup 42.1 ps, hold 1.2 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-1005] Nothing to route again (2 cells set to a slower flavour in place)
+
+A trial in a separate session also set the chain head's register to RVT:
+its hold rose by another 1.7 ps, but the whole top's setup fell to
+-3.9 ns, which was not traced; registers are left out of the swap.
