@@ -95,58 +95,6 @@ foreach net [$block getNets] {
 }
 
 # ============================================================================
-# Repair
-# ============================================================================
-global_route -start_incremental
-
-# Registers over the clock-slew limit
-source $::env(BPU_SCRIPTS)/clock_sinks.tcl
-
-# Rerouted nets come out longer than estimated. On V4b the first round
-# left a buffer at 388 ps against the 320 ps limit, so slew and capacitance
-# are repaired with a margin.
-repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
-
-# repair_design leaves a port buffer's size: on V4c psum_value[66]'s BUFx6f
-# stands 11 um from its pin and gave the port 80.24 ps against 80 ps after
-# both rounds. Each output port over its transition limit has its buffer
-# stepped up through PORT_DRIVE_BUFFERS, as at placement (port_drive.tcl).
-proc outputs_over_limit {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -max_count 100000
-  set over {}
-  foreach line [split [sta::redirect_string_end] \n] {
-    if {[string match *VIOLATED* $line]} {
-      lappend over [lindex $line 0]
-    }
-  }
-  set outputs [lmap port [all_outputs] {get_full_name $port}]
-  return [lsort -unique [lmap name $over {expr {$name in $outputs ? $name : [continue]}}]]
-}
-if {[info exists ::env(PORT_DRIVE_BUFFERS)]} {
-  set sizes $::env(PORT_DRIVE_BUFFERS)
-  set stepped_ports {}
-  for {set step 0} {$step < [llength $sizes]} {incr step} {
-    set stepped 0
-    foreach name [outputs_over_limit] {
-      set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
-      set inst [get_cells -of_objects $driver]
-      set size [lsearch -exact $sizes [get_property $inst ref_name]]
-      if {$size >= 0 && $size + 1 < [llength $sizes]} {
-        replace_cell $inst [lindex $sizes [expr {$size + 1}]]
-        lappend stepped_ports $name
-        incr stepped
-      }
-    }
-    if {$stepped == 0} {
-      break
-    }
-  }
-  utl::info FLW 1015 "[llength [lsort -unique $stepped_ports]] output port buffers stepped up"
-}
-repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
-
-# ============================================================================
 # Hold by threshold voltage
 # ============================================================================
 # A hold buffer needs a detailed route of the changed nets, which on the top
@@ -157,7 +105,10 @@ repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 # endpoint back, set to the next slower flavour (REPAIR_VT_FLAVOURS, fast to
 # slow), one at a time, as long as the cell's output keeps the setup margin
 # and the endpoint gains; registers keep theirs. Buffers then serve what is
-# left. A swap that fails either test is taken back.
+# left. A swap that fails either test is taken back. The swaps come before
+# the incremental global routing: every net that a cell touches inside it
+# loses its wires when it ends (T16's first repair left the four nets of its
+# two swapped buffers unrouted).
 proc same_footprint {a b} {
   if {[$a getWidth] != [$b getWidth] || [$a getHeight] != [$b getHeight]} {
     return 0
@@ -267,6 +218,58 @@ foreach entry $endpoints {
   }
 }
 utl::info FLW 1022 "[dict size $vt_swapped] cells set to a slower threshold-voltage flavour for hold"
+
+# ============================================================================
+# Repair
+# ============================================================================
+global_route -start_incremental
+
+# Registers over the clock-slew limit
+source $::env(BPU_SCRIPTS)/clock_sinks.tcl
+
+# Rerouted nets come out longer than estimated. On V4b the first round
+# left a buffer at 388 ps against the 320 ps limit, so slew and capacitance
+# are repaired with a margin.
+repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_SLEW_MARGIN)
+
+# repair_design leaves a port buffer's size: on V4c psum_value[66]'s BUFx6f
+# stands 11 um from its pin and gave the port 80.24 ps against 80 ps after
+# both rounds. Each output port over its transition limit has its buffer
+# stepped up through PORT_DRIVE_BUFFERS, as at placement (port_drive.tcl).
+proc outputs_over_limit {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000
+  set over {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend over [lindex $line 0]
+    }
+  }
+  set outputs [lmap port [all_outputs] {get_full_name $port}]
+  return [lsort -unique [lmap name $over {expr {$name in $outputs ? $name : [continue]}}]]
+}
+if {[info exists ::env(PORT_DRIVE_BUFFERS)]} {
+  set sizes $::env(PORT_DRIVE_BUFFERS)
+  set stepped_ports {}
+  for {set step 0} {$step < [llength $sizes]} {incr step} {
+    set stepped 0
+    foreach name [outputs_over_limit] {
+      set driver [get_pins -of_objects [get_nets $name] -filter "direction == output"]
+      set inst [get_cells -of_objects $driver]
+      set size [lsearch -exact $sizes [get_property $inst ref_name]]
+      if {$size >= 0 && $size + 1 < [llength $sizes]} {
+        replace_cell $inst [lindex $sizes [expr {$size + 1}]]
+        lappend stepped_ports $name
+        incr stepped
+      }
+    }
+    if {$stepped == 0} {
+      break
+    }
+  }
+  utl::info FLW 1015 "[llength [lsort -unique $stepped_ports]] output port buffers stepped up"
+}
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_summary "After the repair, before routing"
@@ -511,6 +514,9 @@ if {[file exists $::env(REPAIR_ACCESS_PINS)]} {
 global_route -end_incremental
 if {$added + $removed + $resized + $moved + $rerouted == 0} {
   utl::info FLW 1005 "Nothing to route again ($swapped cells set to a slower flavour in place)"
+  if {![design_is_routed]} {
+    utl::error FLW 1004 "Nets are left unrouted by the repair"
+  }
   filler_placement $::env(FILL_CELLS)
   global_connect
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
