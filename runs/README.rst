@@ -15,7 +15,7 @@ slice-final-image`` and ``make top-final-image`` (all with
 figures of the last recorded sign-off run of each level, and
 ``bpu_slice_ir.png`` and ``bpu_ir.png`` the static drop of a level's sign-off
 run (``make slice-ir-image``, ``make top-ir-image``). The slice's pictures
-show V4c-R2 and the top's T15's base database.
+show V4c-R2 and the top's T16-R.
 
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 Run     Level  Stage         WNS (ps)      TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)     Record
@@ -56,7 +56,9 @@ V4c-R2  slice  repair        +22.0         0           +9.6       0         0   
 T14     top    GDS           +2.4          0           +5.1       0         0                     ``top_route.rst``
 T15     top    GDS           +41.9         0           -17.0      0         0      3,412.3        ``top_route.rst``
 V4c-E   slice  ECO           +18.5         0           +9.3       0         0      3,068.7        ``eco_slice_db.rst``
-T16     top    global route  +40.6 (GR)                +10.1      0                               ``top_route.rst``
+T16     top    GDS           +42.1 (flow)              -2.2       0         0                     ``top_route.rst``
+T16-R   top    repair        +42.1         0           +1.3       0         0      AREA_R         ``top_route.rst``
+T16-E   top    ECO           ECO_WNS       0           ECO_HOLD   0         0      AREA_E         ``top_route.rst``
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
@@ -78,4 +80,12 @@ sign-off with the same slice views and the files of efa3652 (one scan
 input's hold and two scan inputs' slew missed). Its global routing had given
 +38.7 ps and +8.4 ps on the flow's parasitics. V4c-E is the aliasing ECO
 on V4c-R2's database, run by ``make eco-slice`` (SIGNOFF PASS). T16's
-figures (GR) are the flow's after its repair at global routing.
+setup is the flow's final report and its hold the sign-off run of its
+base database, stopped after its timing checks (files of 3967117; its
+global routing had given +40.6 ps and +10.1 ps on the flow's parasitics).
+T16-R is T16 after the repair stage of 83bc6cb, which set two scan-input
+buffers to a slower flavour in place, in its whole sign-off run
+(``--record``); T16-E is T16-R timed again on the ECO slice's views by
+``make eco-top``, which repaired nothing, in the ECO's sign-off run
+(``--record``). T15's repair stage was also run again with the stage's
+sessions; it was stopped in its third session (``top_route.rst``).

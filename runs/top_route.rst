@@ -618,12 +618,13 @@ faster one only in the implant layers (checked on the cells' pins and
 outline), when its output keeps the setup margin and when the endpoint
 gains; registers keep their flavour. Such a cell keeps its place and its
 wires, so nothing is routed again. The ASAP7 cells of the three flavours
-differ only in their ``RVTN``/``LVTN``/``SLVTN`` and ``P`` obstruction
-layers, which was checked on all 212 cells of each library. The top now
+differ only in the names of their threshold-voltage implant obstruction
+layers (``RVTN``, ``LVTN``, ``SLVTN`` and their ``P`` twins), which was
+checked on all 212 cells of each library's LEF. The top now
 keeps 1 ps of hold over the flow's timing in this stage: sign-off read
 T15's worst hold path 0.8 ps worse than the flow (-17.0 against -16.2 ps)
-and T16's 0.1 ps better (-2.2 against -2.4 ps). T16's repair (files of
-c59dd1b):
+and T16's 0.1 ps better (-2.2 against -2.4 ps). T16's repair, T16-R
+(files of 83bc6cb):
 
 .. code-block:: text
 
@@ -633,6 +634,20 @@ c59dd1b):
    [INFO FLW-1022] 2 cells set to a slower threshold-voltage flavour for hold
    [INFO FLW-1002] After the repair, before routing: setup 42.1 ps, hold 1.2 ps, 0 slew and 0 capacitance violations
    [INFO FLW-1005] Nothing to route again (2 cells set to a slower flavour in place)
+
+The first version of this step made the swaps inside the repair's
+incremental global routing, whose end dropped the wires of every net that
+a swapped cell touches: the database that it wrote (files of c59dd1b) had
+the four nets of the two buffers unrouted. Flat timing found them
+(``4 drivers not or partly annotated, first: hold3999/Y``), as did the
+ECO top's stage, which read -24.7 ps of hold on them, and both runs were
+stopped with the sign-off run of that database. A probe in one session
+showed the cause: after ``replace_cell`` the nets kept their wires, and
+after ``global_route -end_incremental`` they had none. The swaps now come
+before the incremental routing, and a round that routes nothing checks
+that every net is routed (files of 83bc6cb); the repair of T16 with them
+gave the same two swaps and figures, and a read of its database found no
+unrouted net.
 
 A trial in a separate session also set the chain head's register to RVT:
 its hold rose by another 1.7 ps, but the whole top's setup fell to
