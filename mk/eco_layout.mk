@@ -164,3 +164,26 @@ eco-flat-timing:
 	$(MAKE) --no-print-directory flat-timing FLAT_WORK=$(ROOT)/build/flat_eco \
 	  FLAT_TOP_NETLIST=$(ECO_TOP_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_TOP_RESULTS)/6_final.spef \
 	  FLAT_SLICE_NETLIST=$(ECO_SLICE_RESULTS)/6_final.v FLAT_SLICE_SPEF=$(ECO_SLICE_RESULTS)/6_final.spef
+
+# ============================================================================
+# ECO top unchanged
+# ============================================================================
+# An ECO top that repairs nothing is the frozen top's database byte for
+# byte, on which sign-off's frozen check cannot run, nor measure the cells
+# added (T16-E). This check stands in for both: it passes only on equal
+# files. Its cases: two files that differ, and a missing one, must fail.
+.PHONY: check-eco-top-unchanged test-check-eco-top-unchanged
+check-eco-top-unchanged:
+	@$(ROOT)/scripts/same_database.sh $(TOP_FINAL)/6_final.odb $(ECO_TOP_RESULTS)/6_final.odb
+
+test-check-eco-top-unchanged:
+	@if $(ROOT)/scripts/same_database.sh $(ROOT)/tests/cases/same_database_frozen.txt \
+	    $(ROOT)/tests/cases/same_database_changed.txt; then \
+	  echo "FAIL: the check passed two files that differ"; exit 1; fi
+	@if $(ROOT)/scripts/same_database.sh $(ROOT)/tests/cases/same_database_frozen.txt \
+	    $(ROOT)/tests/cases/same_database_missing.txt; then \
+	  echo "FAIL: the check passed a missing file"; exit 1; fi
+	@$(ROOT)/scripts/same_database.sh $(ROOT)/tests/cases/same_database_frozen.txt \
+	  $(ROOT)/tests/cases/same_database_frozen.txt > /dev/null || \
+	  { echo "FAIL: the check failed a file against itself"; exit 1; }
+	@echo "pass: the unchanged-database check failed both bad cases"

@@ -57,6 +57,10 @@ build eco-top        make eco-top-views
 step signoff-eco-slice signoff run eco/bpu_slice.eco.toml -j 8 --out build/signoff/bpu_slice_eco
 step signoff-eco-top   signoff run eco/bpu.eco.toml -j 8 --out build/signoff/bpu_eco
 step eco-diff        make eco-diff
+# Stands in for sign-off's frozen check and cells_added goal of the ECO top
+# while the ECO top repairs nothing (signoff/pending, tool rows)
+step eco-top-same    make check-eco-top-unchanged
+step eco-nested-drc  make check-nested-drc NESTED_DRC_RUN=build/signoff/bpu_eco NESTED_DRC_TOP_ODB=build/bpu/results/asap7/bpu/eco/6_final.odb NESTED_DRC_SLICE_ODB=build/bpu_slice/results/asap7/bpu_slice/eco/6_final.odb
 step eco-flat        make eco-flat-timing
 step eco-directed    make eco-directed
 
@@ -85,6 +89,7 @@ step test-cts        make test-check-cts
 step test-reorder    make test-scan-reorder
 step test-nested-drc make test-check-nested-drc
 step test-eco-diff   make test-eco-diff
+step test-eco-same   make test-check-eco-top-unchanged
 step test-eco-slice  make test-eco-slice
 step test-eco-src    make test-eco-sources
 step test-eco-dir    make test-eco-directed
