@@ -57,8 +57,8 @@ T14     top    GDS           +2.4          0           +5.1       0         0   
 T15     top    GDS           +41.9         0           -17.0      0         0      3,412.3        ``top_route.rst``
 V4c-E   slice  ECO           +18.5         0           +9.3       0         0      3,068.7        ``eco_slice_db.rst``
 T16     top    GDS           +42.1 (flow)              -2.2       0         0                     ``top_route.rst``
-T16-R   top    repair        +42.1         0           +1.3       0         0      AREA_R         ``top_route.rst``
-T16-E   top    ECO           ECO_WNS       0           ECO_HOLD   0         0      AREA_E         ``top_route.rst``
+T16-R   top    repair        +42.1         0           +1.3       0         0      3,412.1        ``top_route.rst``
+T16-E   top    ECO           +41.4         0           +1.3       0         0      3,412.1        ``top_route.rst``
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are

@@ -1,19 +1,36 @@
 name,figure,value
 bpu,bench_block_rate,1
 bpu,bench_cycles,4404
-bpu,cell_area_um2,3527.79
-bpu,core_area_um2,90611.2
-bpu,die_area_um2,90830
-bpu,excepted_endpoints,2806
-bpu,exceptions,16
-bpu,hold_slack_ns,-0.007352
-bpu,max_delays_ns,1.25
+bpu,cell_area_um2,3412.06
+bpu,core_area_um2,91015.7
+bpu,die_area_um2,91260
+bpu,die_aspect,0.798817
+bpu,excepted_endpoints,13132
+bpu,exceptions,17
+bpu,hold_slack_ns,0.001332
+bpu,max_delays_ns,11.25
 bpu,period_ns,1.25
-bpu,power_mw,593.273
-bpu,setup_slack_ns,-0.07282
-bpu,synth_cells,22707
-bpu,timed_endpoints,17323
-bpu,wire_length_um,157779
+bpu,power_mw,596.197
+bpu,setup_slack_ns,0.042131
+bpu,synth_cells,22703
+bpu,timed_endpoints,20773
+bpu,wire_length_um,158916
+bpu.eco,bench_block_rate,1
+bpu.eco,bench_cycles,4404
+bpu.eco,cell_area_um2,3412.06
+bpu.eco,core_area_um2,91015.7
+bpu.eco,die_area_um2,91260
+bpu.eco,die_aspect,0.798817
+bpu.eco,excepted_endpoints,13132
+bpu.eco,exceptions,17
+bpu.eco,hold_slack_ns,0.001332
+bpu.eco,max_delays_ns,11.25
+bpu.eco,period_ns,1.25
+bpu.eco,power_mw,596.203
+bpu.eco,setup_slack_ns,0.041422
+bpu.eco,synth_cells,22703
+bpu.eco,timed_endpoints,20773
+bpu.eco,wire_length_um,158916
 bpu_slice,bench_block_rate,1
 bpu_slice,bench_cycles,4404
 bpu_slice,cell_area_um2,3068.33

@@ -652,3 +652,74 @@ unrouted net.
 A trial in a separate session also set the chain head's register to RVT:
 its hold rose by another 1.7 ps, but the whole top's setup fell to
 -3.9 ns, which was not traced; registers are left out of the swap.
+
+Sign-off of T16-R and of the ECO top
+------------------------------------
+
+``signoff run signoff/bpu.toml --record`` on T16-R, with V4c-R2's final
+slice views:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  drc          3 of 4 items passed
+         fail rule/M4.W.3: 4789 of 'M4 vertical width may not be an even integer multiple of its minimum width' at (262.25, 149.40) in bpu, ... [open: tool: ...]
+   SIGNOFF OPEN bpu (not signed off): 28 passed; open: drc
+
+Worst slack by mode and corner (sign-off's ``timing/MODE/CORNER/sta.tsv``):
+
+=====  =======  ======  ======
+Mode   Check    SS      FF
+=====  =======  ======  ======
+func   setup    +42.1   +271.6
+func   hold     +26.8   +1.3
+shift  setup    +447.7  +801.1
+shift  hold     +26.8   +1.3
+=====  =======  ======  ======
+
+TT gives +12.4 ps of hold. The static drop is 8.78 mV (1.25%) on VDD and
+9.59 mV (1.37%) on VSS against 14 mV (``runs/bpu_ir.png``).
+``make check-nested-drc`` places each of the 4,789 DRC markers on a
+register file's M4 supply bar inside a slice (the pending row of the tool).
+On T16-R, ``make flat-timing`` passed all four sessions (setup +26.9 ps at
+SS, hold +29.3 ps at SS and +6.2 ps at FF), ``make scan-shift-top`` passed
+(16 chains, 10,398 flops, 1,394 cycles), ``make check-layout-top`` met every
+target (SLVT 6.2% of the spine's cells, keep-out empty on M1 to M7), and
+``make top-views`` wrote the top's LEF, Liberty at SS, TT and FF, GDS,
+netlist, SPEF and both modes' constraints.
+
+``make eco-top`` timed T16-R again on the ECO slice's views and repaired
+nothing, so the ECO top T16-E is T16-R's database with the ECO slice's GDS
+merged in:
+
+.. code-block:: text
+
+   [INFO FLW-1002] Before the repair: setup 41.4 ps, hold 1.2 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-1005] Nothing to route again (0 cells set to a slower flavour in place)
+
+``signoff run eco/bpu.eco.toml --record`` on it passed 27 checks (setup
++41.4 ps at SS, hold +1.3 ps at FF) and failed three, each for the tool:
+DRC with the same 4,789 markers (no pending row for the ECO top existed
+yet), and the frozen check with the cells-added goal that reads its figure:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed
+         error run: frozen.start is the final layout itself
+   ERROR goals        4 of 5 items passed
+         error cells_added: this run measured no figure cells_added
+   SIGNOFF FAIL bpu.eco (not signed off): 27 passed; failed: frozen, drc, goals
+
+The ECO top's database is the frozen one byte for byte, on which the
+frozen check does not run. ``make check-eco-top-unchanged`` now stands in
+for it and for the goal, and passes only on equal databases (it passed:
+73,274,493 bytes each); ``signoff/pending`` lists the three as rows of the
+tool, and a run of ``--only frozen,goals`` reads both as open under them.
+``make check-nested-drc`` on the ECO run and databases passed, and ``make
+eco-flat-timing`` passed all four sessions (setup +23.5 ps at SS, hold
++6.2 ps at FF). The whole ECO sign-off was not run again with the rows.
