@@ -363,7 +363,11 @@ two files set the mode and read ``bpu_slice.sdc``, which is delivered beside
 them.
 The files of both levels take the mean clock arrival at the port registers
 from the sign-off tool's SDC helpers, which they source. The run that
-built each view is recorded in the run table (Totnes-BPU runs).
+built each view is recorded in the run table (Totnes-BPU runs): the frozen
+slice's views come from V4c-R2, the ECO slice's from V4c-E, the top's from
+T16-R and the ECO top's from T16-E, each built by the make target above,
+the top's two with the files of 83bc6cb. An end-to-end ``make signoff``
+builds all four again from the sources.
 
 8. Figures on the register-file model
 =====================================
