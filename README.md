@@ -16,7 +16,7 @@ The top run T16 is T15's placement built again from the tree with the files of 3
 
 The ECO top (`make eco-top`: T16-R timed again on the ECO slice's views in the flow variant `eco`) needed no repair (hold +1.2 ps, setup +41.4 ps in the flow's timing, nothing routed). `signoff run eco/bpu.eco.toml --record` on it: 27 checks pass (setup +41.4 ps, hold +1.3 ps); DRC, the frozen check and its cells-added goal failed, each for the tool: the DRC markers are the frozen top's, and the frozen check cannot run on a database that equals the frozen one byte for byte (`frozen.start is the final layout itself`). `make check-eco-top-unchanged` now stands in for the frozen check and the goal and passes; the three stand as rows of the tool in `signoff/pending`, added after that run, so the ECO top is not signed off either. `make eco-flat-timing` passes (setup +23.5 ps, hold +6.2 ps), and `make eco-top-views` wrote its views.
 
-An end-to-end `make signoff` on a clean clone of 83bc6cb with an empty build folder started at 07:41 UTC on 27 December 2026; it takes about ten hours, longer than a working session, and had reached the slice's repair stage when this README was written. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 32 minutes on f9d1c7f; the commits after it add the ECO top's stand-in check, its make targets and documents.
+An end-to-end `make signoff` on a clean clone of 83bc6cb with an empty build folder started at 07:41 UTC on 27 December 2026; it takes about ten hours, longer than a working session, and had reached the slice's repair stage when this README was written. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 24 minutes on 3e53111 (and on f9d1c7f before it); the last commit changes this README only.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
