@@ -465,10 +465,11 @@ include $(sort $(wildcard $(ROOT)/mk/*.mk))
 # Sign-off
 # ============================================================================
 # Both levels from their sources to GDS, the sign-off command on each, and
-# the project's own checks
+# the project's own checks. The top's layout runs beside the slice's
+# sign-off and ECO. RELEASE=1 gives each sign-off run the release bars.
 .PHONY: signoff
 signoff:
-	scripts/signoff.sh
+	RELEASE=$(RELEASE) scripts/signoff.sh
 
 # ============================================================================
 # CI

@@ -19,43 +19,92 @@ step() {
   if "$@" > "$out/$name.log" 2>&1; then
     tail -n 2 "$out/$name.log"
     echo "pass: $name"
-    passed=$((passed + 1))
+    echo pass > "$out/$name.status"
   else
     tail -n 30 "$out/$name.log"
     echo "FAIL: $name"
-    failed=$((failed + 1))
-    failures+=("$name")
+    echo FAIL > "$out/$name.status"
   fi
 }
 
 # A level that does not reach GDS leaves nothing to judge
 build() {
   step "$@"
-  if [ "${failures[-1]:-}" = "$1" ]; then
+  if [ "$(cat "$out/$1.status")" != pass ]; then
     echo "signoff: $1 failed, nothing further is run"
     exit 1
   fi
 }
 
-# ============================================================================
-# Layouts
-# ============================================================================
-build slice-layout   make slice-views
-build top-layout     make top-views
+# Steps in a branch run one after another, and the branch beside others.
+# A branch's output goes to its own file and is printed when it ends.
+# $1 branch name, then a function name
+branch() {
+  "$2" > "$out/branch-$1.out" 2>&1 &
+  pids+=($!)
+}
+join() {
+  wait "${pids[@]}"
+  pids=()
+  for file in "$out"/branch-*.out; do
+    cat "$file"
+    rm -f "$file"
+  done
+}
+
+# With RELEASE=1, each sign-off run applies the release bars, under which
+# an open item fails.
+release=${RELEASE:+--release}
+rm -f "$out"/*.status "$out"/branch-*.out
+pids=()
+started=$(date -u +%FT%TZ)
+echo "signoff: started $started on $(git rev-parse --short HEAD 2>/dev/null || echo 'no commit')${release:+, release bars}"
 
 # ============================================================================
-# Sign-off command
+# Layouts and sign-off runs
 # ============================================================================
-step signoff-slice   signoff run signoff/bpu_slice.toml -j 8
-step signoff-top     signoff run signoff/bpu.toml -j 8
+# The slice first. The top's layout (8 threads) then runs beside the slice's
+# sign-off and ECO (4 cores each); the top's sign-off beside the ECO top and
+# its sign-off. Each later make is told that the views it does not build are
+# made, so that no two makes write the same files.
+build slice-layout   make slice-views
+
+frozen_top() {
+  step top-layout    make -o slice-views top-views
+}
+slice_and_eco() {
+  step signoff-slice signoff run signoff/bpu_slice.toml -j 4 $release
+  step eco-slice     make -o slice-views ECO_SLICE_CORES=4 eco-slice-views
+  if [ "$(cat "$out/eco-slice.status")" = pass ]; then
+    step signoff-eco-slice signoff run eco/bpu_slice.eco.toml -j 4 $release --out build/signoff/bpu_slice_eco
+  fi
+}
+branch top frozen_top
+branch slice slice_and_eco
+join
+if [ "$(cat "$out/top-layout.status")" != pass ]; then
+  echo "signoff: top-layout failed, nothing further is run"
+  exit 1
+fi
+
+signoff_top() {
+  step signoff-top   signoff run signoff/bpu.toml -j 7 $release
+}
+eco_top() {
+  if [ "$(cat "$out/eco-slice.status")" = pass ]; then
+    step eco-top     make -o slice-views -o eco-slice-views -o top-repair eco-top-views
+  fi
+  if [ "$(cat "$out/eco-top.status" 2>/dev/null)" = pass ]; then
+    step signoff-eco-top signoff run eco/bpu.eco.toml -j 7 $release --out build/signoff/bpu_eco
+  fi
+}
+branch top signoff_top
+branch eco eco_top
+join
 
 # ============================================================================
 # ECO: the aliasing fix on the frozen databases
 # ============================================================================
-build eco-slice      make eco-slice-views
-build eco-top        make eco-top-views
-step signoff-eco-slice signoff run eco/bpu_slice.eco.toml -j 8 --out build/signoff/bpu_slice_eco
-step signoff-eco-top   signoff run eco/bpu.eco.toml -j 8 --out build/signoff/bpu_eco
 step eco-diff        make eco-diff
 # Stands in for sign-off's frozen check and cells_added goal of the ECO top
 # while the ECO top repairs nothing (signoff/pending, tool rows)
@@ -94,5 +143,24 @@ step test-eco-slice  make test-eco-slice
 step test-eco-src    make test-eco-sources
 step test-eco-dir    make test-eco-directed
 
+# ============================================================================
+# Summary
+# ============================================================================
+# Every step that was expected and left no status counts as failed.
+passed=0
+failed=0
+failures=()
+for name in slice-layout top-layout signoff-slice eco-slice signoff-eco-slice signoff-top eco-top \
+            signoff-eco-top $(sed -n 's/^step \([a-z-]*\) .*/\1/p' "$0"); do
+  case " ${counted:-} " in *" $name "*) continue ;; esac
+  counted="${counted:-} $name"
+  if [ "$(cat "$out/$name.status" 2>/dev/null)" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+done
+echo "signoff: started $started, ended $(date -u +%FT%TZ)"
 echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
 [ "$failed" -eq 0 ]
