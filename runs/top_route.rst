@@ -651,7 +651,18 @@ unrouted net.
 
 A trial in a separate session also set the chain head's register to RVT:
 its hold rose by another 1.7 ps, but the whole top's setup fell to
--3.9 ns, which was not traced; registers are left out of the swap.
+-3.9 ns. Traced later on T16's database (files of e46ad33, OpenROAD's
+timing with the flow's parasitics, four sessions): after the register's
+``replace_cell``, the session's worst setup slack read -3,878.7 ps and its
+total negative slack -62,042.8 ps, while no path came out of
+``find_timing_paths -slack_max 0``, ``report_checks`` gave +42.1 ps as its
+worst path, and no input pin of the whole top, registers, slice pins and
+outputs included, had a negative setup slack. The database written after
+the two swaps and read in a fresh session gave +42.1 ps of setup, no
+negative slack and +0.3 ps of hold at FF. The -3.9 ns is thus a figure of
+the session's slack summary after a register changes its cell, not a
+path of the layout. Registers stay out of the swap all the same, since
+the stage's decisions read that summary in the same session.
 
 Sign-off of T16-R and of the ECO top
 ------------------------------------
