@@ -598,7 +598,31 @@ extracted parasitics read before the constraints:
 
 The chain head is clocked 56 ps after the register that the inputs are
 referred to, and the path lost 11 ps between global routing (+8.7 ps on its
-guides) and detailed routing; where those 11 ps come from was not traced.
+guides in the flow's report) and detailed routing. Traced later (files of
+e46ad33) by timing the same path in OpenROAD at FF with the functional
+constraints, once on T16's global-route database with the global-route
+estimates and once on its routed database with the extraction:
+
+.. code-block:: text
+
+                                          global route   routed   change
+   input reference (launch) latency         269.08       246.73   -22.35
+   capture register's clock latency         325.42       302.80   -22.62
+   data path, scan_in[11] to SI              81.50        66.43   -15.07
+     scan_in_buffer_11/Y load (fF)           14.84         9.10
+     its slew at the repeater input          52.95        35.35
+   slack                                    +12.51        -2.35   -14.86
+
+Both clock latencies fell by the same 22 ps, so the skew moved by 0.3 ps
+only. The loss is in the data path: the 60 um scan-input wire behind
+``scan_in_buffer_11`` carries 9.1 fF once extracted against 14.8 fF
+estimated from its guides, so its buffer, wire and repeater are 15 ps
+faster. The estimate from the platform's per-layer resistance and
+capacitance is pessimistic for setup and optimistic for hold on long
+wires, and a hold margin at global routing must cover it. This probe
+gives +12.5 ps at global routing where the flow's report gave +8.7 ps;
+the difference (the flow's report times several modes and reads its own
+constraints) was not traced.
 
 Repair without routing
 ----------------------
