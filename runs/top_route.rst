@@ -614,7 +614,7 @@ estimates and once on its routed database with the extraction:
    slack                                    +12.51        -2.35   -14.86
 
 Both clock latencies fell by the same 22 ps, so the skew moved by 0.3 ps
-only. The loss is in the data path: the 60 um scan-input wire behind
+only. The loss is in the data path: the scan-input wire behind
 ``scan_in_buffer_11`` carries 9.1 fF once extracted against 14.8 fF
 estimated from its guides, so its buffer, wire and repeater are 15 ps
 faster. The estimate from the platform's per-layer resistance and
