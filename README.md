@@ -103,6 +103,22 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
 
+## Deliverables
+
+`make signoff` builds every deliverable from the committed files into `build/`, which is a link to a folder under `/var/cache`:
+
+| Deliverable | Where `make signoff` puts it | Made by |
+|---|---|---|
+| slice hand-off views, frozen: GDS, LEF and Liberty at SS, TT and FF (the partition abstracts), netlist, SPEF, SDC of both modes, port-register latency | `build/bpu_slice/views/` | `make slice-views` |
+| slice hand-off views, ECO (LEF equal to the frozen one) | `build/bpu_slice/views_eco/` | `make eco-slice-views` |
+| top hand-off views, frozen: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of both modes | `build/bpu/views/` | `make top-views` |
+| top hand-off views, ECO | `build/bpu/views_eco/` | `make eco-top-views` |
+| ECO instance diff of the frozen and ECO slice databases | `build/bpu_slice/eco_diff/bpu_slice.eco_diff.txt` | `make eco-diff` |
+| sign-off reports (`report.json` and each tool's log) | `build/signoff/bpu_slice/`, `build/signoff/bpu/`, `build/signoff/bpu_slice_eco/`, `build/signoff/bpu_eco/` | `signoff run`, from `make signoff` |
+| each step's log and the run's verdicts | `build/signoff-logs/` | `make signoff` |
+
+The integration notes (`doc/integration.rst`, section 7) describe each view, the run that built it and which figures rest on the register files' typical-only model.
+
 ## Documents
 
 | Document | Contents |
