@@ -118,6 +118,9 @@ REPAIR_ACCESS_SESSIONS ?= 5
 # Threshold-voltage flavours of the platform's cells, fast to slow, by
 # which the stage slows a hold path in place before it adds buffers
 REPAIR_VT_FLAVOURS ?= _ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_R
+# 1: the driver of a net over its slew limit is first set to a faster
+# flavour in place, before repair_design buffers what is left (the top)
+REPAIR_SLEW_VT ?= 0
 
 # The hold margin is the configuration's HOLD_SLACK_MARGIN unless
 # REPAIR_HOLD_MARGIN is set, and the stage writes to the flow variant
@@ -137,7 +140,7 @@ repair_session = $(1) FLOW_VARIANT=$(REPAIR_VARIANT) run RUN_SCRIPT=$(REPAIR_SCR
                    REPAIR_CLOCK_SLEW=$(REPAIR_CLOCK_SLEW) REPAIR_CLOCK_BUFFER=$(REPAIR_CLOCK_BUFFER) \
                    REPAIR_ACCESS_WINDOW=$(REPAIR_ACCESS_WINDOW) \
                    REPAIR_ACCESS_SESSION=$(7) REPAIR_ACCESS_SESSIONS=$(REPAIR_ACCESS_SESSIONS) \
-                   REPAIR_VT_FLAVOURS='$(REPAIR_VT_FLAVOURS)' \
+                   REPAIR_VT_FLAVOURS='$(REPAIR_VT_FLAVOURS)' REPAIR_SLEW_VT=$(REPAIR_SLEW_VT) \
                    $(if $(REPAIR_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(REPAIR_HOLD_MARGIN))
 repair_log = $(subst /results/,/logs/,$(1))/6_repair_$(2)
 repair_round = { session=1; \
@@ -157,7 +160,7 @@ repair_round = { session=1; \
 # $(1) ORFS call, $(2) base results, $(3) repair results, $(4) constraints, $(5) configuration
 define repair_stage
 	@inputs="$(2)/6_1_fill.odb $(2)/6_final.spef $(4) $(REPAIR_SCRIPT) $(ROOT)/flow/scripts/clock_sinks.tcl $(5)"; \
-	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW) $(REPAIR_CLOCK_BUFFER) $(REPAIR_ACCESS_WINDOW) $(REPAIR_ACCESS_SESSIONS) $(REPAIR_VT_FLAVOURS) $(REPAIR_HOLD_MARGIN) $(REPAIR_ROUNDS)) | sha1sum | cut -c1-40) || exit 1; \
+	sum=$$( (cat $$inputs; echo $(REPAIR_SETUP_MARGIN) $(REPAIR_SLEW_MARGIN) $(REPAIR_CLOCK_SLEW) $(REPAIR_CLOCK_BUFFER) $(REPAIR_ACCESS_WINDOW) $(REPAIR_ACCESS_SESSIONS) $(REPAIR_VT_FLAVOURS) $(REPAIR_SLEW_VT) $(REPAIR_HOLD_MARGIN) $(REPAIR_ROUNDS)) | sha1sum | cut -c1-40) || exit 1; \
 	if [ -f $(3)/6_final.gds ] && [ "$$(cat $(3)/repair.inputs 2>/dev/null)" = "$$sum" ]; then \
 	  echo "repair: $(3) is up to date"; \
 	else \
@@ -354,12 +357,13 @@ top-final: top-route
 # in each. Hold keeps 1 ps over the flow's own timing: sign-off read T15's
 # worst hold path 0.8 ps worse than the flow (-17.0 against -16.2 ps) and
 # T16's 0.1 ps better (-2.2 against -2.4 ps), and flat timing read T15's
-# 1.4 ps better. Cells set to a slower flavour in place come first and need
-# no routing.
+# 1.4 ps better. Cells set to a slower flavour in place for hold, and
+# drivers set to a faster one for slew, come first and need no routing.
 top-repair: REPAIR_SETUP_MARGIN = 0
 top-repair: REPAIR_SLEW_MARGIN  = 0
 top-repair: REPAIR_HOLD_MARGIN  = 1
 top-repair: REPAIR_ROUNDS       = 1
+top-repair: REPAIR_SLEW_VT      = 1
 top-repair: top-final
 	$(call repair_stage,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_FINAL),$(ROOT)/constraints/bpu.func.sdc,$(TOP_CONFIG) \
 	  $(addprefix $(TOP_VIEWS)/bpu_slice,.lef .gds _slow.lib _fast.lib))

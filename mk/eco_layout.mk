@@ -138,6 +138,7 @@ eco-top-stage: REPAIR_SETUP_MARGIN = 0
 eco-top-stage: REPAIR_SLEW_MARGIN  = 0
 eco-top-stage: REPAIR_HOLD_MARGIN  = 1
 eco-top-stage: REPAIR_ROUNDS       = 1
+eco-top-stage: REPAIR_SLEW_VT      = 1
 eco-top-stage:
 	$(call repair_stage,$(ECO_TOP_ORFS),$(TOP_FINAL),$(ECO_TOP_RESULTS),$(ROOT)/constraints/bpu.func.sdc,$(TOP_CONFIG) \
 	  $(addprefix $(ECO_SLICE_VIEWS)/bpu_slice,.lef .gds _slow.lib _fast.lib))

@@ -137,26 +137,37 @@ proc same_footprint {a b} {
   return [expr {[llength [$a getMTerms]] == [llength [$b getMTerms]]}]
 }
 
-proc slower_flavour {name} {
+# The flavour next to a cell's in REPAIR_VT_FLAVOURS, one step slower (+1)
+# or faster (-1), if the platform has it with the same footprint and the
+# flow does not bar it; else ""
+proc next_flavour {name step} {
   set flavours $::env(REPAIR_VT_FLAVOURS)
-  for {set i 0} {$i + 1 < [llength $flavours]} {incr i} {
+  for {set i 0} {$i < [llength $flavours]} {incr i} {
     set suffix [lindex $flavours $i]
-    if {[string match "*$suffix" $name]} {
-      set slower "[string range $name 0 end-[string length $suffix]][lindex $flavours [expr {$i + 1}]]"
-      foreach pattern $::env(DONT_USE_CELLS) {
-        if {[string match $pattern $slower]} {
-          return ""
-        }
-      }
-      set master [[ord::get_db] findMaster $slower]
-      if {$master eq "NULL" || [llength [get_lib_cells -quiet */$slower]] == 0
-          || ![same_footprint [[ord::get_db] findMaster $name] $master]} {
+    if {![string match "*$suffix" $name]} {
+      continue
+    }
+    set k [expr {$i + $step}]
+    if {$k < 0 || $k >= [llength $flavours]} {
+      return ""
+    }
+    set other "[string range $name 0 end-[string length $suffix]][lindex $flavours $k]"
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $other]} {
         return ""
       }
-      return $slower
     }
+    set master [[ord::get_db] findMaster $other]
+    if {$master eq "NULL" || [llength [get_lib_cells -quiet */$other]] == 0
+        || ![same_footprint [[ord::get_db] findMaster $name] $master]} {
+      return ""
+    }
+    return $other
   }
   return ""
+}
+proc slower_flavour {name} {
+  return [next_flavour $name 1]
 }
 
 set vt_swapped [dict create]
@@ -220,6 +231,91 @@ foreach entry $endpoints {
 utl::info FLW 1022 "[dict size $vt_swapped] cells set to a slower threshold-voltage flavour for hold"
 
 # ============================================================================
+# Slew by threshold voltage
+# ============================================================================
+# With REPAIR_SLEW_VT = 1, the driver of each net over its slew limit is set
+# to the next faster flavour in place, as far as the fastest one that the
+# flow allows, as long as its outputs keep the hold margin; registers keep
+# theirs. repair_design, which follows, buffers what is left, and those
+# buffers need the nets routed again. The top sets it: repair_design reads
+# no wires of its own on the routed database (EST-0027), and left the
+# init_row[5] inverter, whose net runs to all four slices, at 321.4 ps
+# against 320 ps at SS on the end-to-end run's top, without a change.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -max_count 100000
+  set over {}
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[string match *VIOLATED* $line]} {
+      lappend over [lindex $line 0]
+    }
+  }
+  return [lsort -unique $over]
+}
+proc slew_driver {name} {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    return ""
+  }
+  if {[get_property $pin direction] ne "output"} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 0} {
+      return ""
+    }
+    set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $pin] != 1} {
+      return ""
+    }
+  }
+  set cell [get_cells -of_objects $pin]
+  if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]] > 0} {
+    return ""
+  }
+  return [get_full_name $cell]
+}
+set slew_swapped [dict create]
+if {[env_var_equals REPAIR_SLEW_VT 1]} {
+  set drivers {}
+  foreach name [slew_violators] {
+    set driver [slew_driver $name]
+    if {$driver ne ""} {
+      lappend drivers $driver
+    }
+  }
+  foreach name [lsort -unique $drivers] {
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    set net_pins [lmap pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]] {get_full_name $pin}]
+    set current $master
+    set met 0
+    while {[set faster [next_flavour $current -1]] ne ""} {
+      replace_cell $cell $faster
+      set hold {}
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        lappend hold [get_property $output slack_min]
+      }
+      if {[llength $hold] == 0 || [tcl::mathfunc::min {*}$hold] < $hold_margin} {
+        break
+      }
+      set current $faster
+      set over [slew_violators]
+      if {[llength [lmap pin $net_pins {expr {$pin in $over ? $pin : [continue]}}]] == 0} {
+        set met 1
+        break
+      }
+    }
+    if {!$met} {
+      replace_cell $cell $master
+      utl::info FLW 1024 "$name ($master): no faster flavour meets the slew limit and the hold margin"
+      continue
+    }
+    dict set slew_swapped $name $master
+    utl::info FLW 1023 "$name: from $master to $current for slew"
+  }
+  utl::info FLW 1025 "[dict size $slew_swapped] cells set to a faster threshold-voltage flavour for slew"
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 global_route -start_incremental
@@ -274,15 +370,16 @@ repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_summary "After the repair, before routing"
 
-# Only new and resized cells move in legalization; a cell set to a slower
-# flavour has the same outline and stays
+# Only new and resized cells move in legalization; a cell set to another
+# flavour in place has the same outline and stays
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before_inst $name]} {
     continue
   }
-  if {[lindex [dict get $before_inst $name] 0] eq [[$inst getMaster] getName] || [dict exists $vt_swapped $name]} {
+  if {[lindex [dict get $before_inst $name] 0] eq [[$inst getMaster] getName] || [dict exists $vt_swapped $name]
+      || [dict exists $slew_swapped $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -310,7 +407,9 @@ foreach inst [$block getInsts] {
   }
   lassign [dict get $before_inst $name] master location orient
   set now [[$inst getMaster] getName]
-  if {$master ne $now && [dict exists $vt_swapped $name] && [dict get $vt_swapped $name] eq $master
+  set in_place [expr {([dict exists $vt_swapped $name] && [dict get $vt_swapped $name] eq $master)
+                      || ([dict exists $slew_swapped $name] && [dict get $slew_swapped $name] eq $master)}]
+  if {$master ne $now && $in_place && [same_footprint [[ord::get_db] findMaster $master] [$inst getMaster]]
       && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
     # Same pins and place: its wires stand
     incr swapped
@@ -349,7 +448,7 @@ foreach net [$block getNets] {
     incr rerouted
   }
 }
-utl::info FLW 1003 "Repair added $added cells, removed $removed, resized $resized, set $swapped to a slower flavour in place and moved $moved; $rerouted routed nets are routed again"
+utl::info FLW 1003 "Repair added $added cells, removed $removed, resized $resized, set $swapped to another flavour in place and moved $moved; $rerouted routed nets are routed again"
 
 # ============================================================================
 # Routing
@@ -513,7 +612,7 @@ if {[file exists $::env(REPAIR_ACCESS_PINS)]} {
 # With nothing changed, the routed database stands as it was read
 global_route -end_incremental
 if {$added + $removed + $resized + $moved + $rerouted == 0} {
-  utl::info FLW 1005 "Nothing to route again ($swapped cells set to a slower flavour in place)"
+  utl::info FLW 1005 "Nothing to route again ($swapped cells set to another flavour in place)"
   if {![design_is_routed]} {
     utl::error FLW 1004 "Nets are left unrouted by the repair"
   }
