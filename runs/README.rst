@@ -59,6 +59,9 @@ V4c-E   slice  ECO           +18.5         0           +9.3       0         0   
 T16     top    GDS           +42.1 (flow)              -2.2       0         0                     ``top_route.rst``
 T16-R   top    repair        +42.1         0           +1.3       0         0      3,412.1        ``top_route.rst``
 T16-E   top    ECO           +41.4         0           +1.3       0         0      3,412.1        ``top_route.rst``
+E2E-S   slice  repair        +22.2         0           +9.6       0         0      3,066.2        ``top_route.rst``
+E2E-SE  slice  ECO           +18.3         0           +9.3       0         0                     ``top_route.rst``
+E2E-T   top    repair        +27.3         0           +0.4       0         0                     ``top_route.rst``
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
@@ -89,3 +92,10 @@ buffers to a slower flavour in place, in its whole sign-off run
 ``make eco-top``, which repaired nothing, in the ECO's sign-off run
 (``--record``). T15's repair stage was also run again with the stage's
 sessions; it was stopped in its third session (``top_route.rst``).
+E2E-S, E2E-SE and E2E-T are the end-to-end ``make signoff`` on a clean
+clone (files of e46ad33, ``RELEASE=1``): the slice's and the ECO slice's
+rows are their sign-off runs under the release bars (SIGNOFF PASS); the
+top's row is its repair stage's database in sign-off, whose electrical
+check failed on one slew (321.4 ps against 320 ps), and its setup and hold
+are those of ``--only electrical,slack`` on a copy of it after the repair
+stage of 83c0db4 (both pass).

@@ -758,3 +758,72 @@ tool, and a run of ``--only frozen,goals`` reads both as open under them.
 ``make check-nested-drc`` on the ECO run and databases passed, and ``make
 eco-flat-timing`` passed all four sessions (setup +23.5 ps at SS, hold
 +6.2 ps at FF). The whole ECO sign-off was not run again with the rows.
+
+End-to-end run (E2E)
+--------------------
+
+``make signoff`` on a clean clone with an empty build folder, started on
+83bc6cb at 07:41 UTC on 27 December 2026 and stopped with its session in
+the slice's repair stage, then resumed on e46ad33 at 10:20 UTC with
+``TOP_CORES=8 RELEASE=1`` (each sign-off run with the release bars). The
+commits in between change documents, pending rows, ``scripts/signoff.sh``
+(the top's layout beside the slice's sign-off and ECO) and add an own
+check; no input of a layout stage. The lock check compares from the
+second part's top sign-off on (the clone had no locked files beside it
+before).
+
+Slice (E2E-S). The repair stage ran two rounds (first: setup -7.9 to
++11.5 ps, hold -0.9 to +10.0 ps, 5 slew misses to none, 94 cells added, 10
+cells set to a slower flavour; second: 5 cells added, 3 set slower), and
+``signoff run signoff/bpu_slice.toml --release`` gave SIGNOFF PASS: 28
+passed, setup +22.2 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps,
+port skew 38.8 ps, IR drop 0.40%, no DRC marker. Lock was not applicable in
+that run (no locked files beside the clone yet).
+
+ECO slice (E2E-SE). ``make eco-slice-views``: the fold used 20 spares and
+no new cell, the hold round added 3 cells; ``signoff run
+eco/bpu_slice.eco.toml --release`` gave SIGNOFF PASS: 30 passed, setup
++18.3 ps, hold +9.3 ps, 3 cells added.
+
+Top (E2E-T). A new placement on E2E-S's views (the slice's repair had set
+other cells than V4c-R2's, and its latency came out 0.2 ps later), so the
+top is not T16. Detailed routing: 8,224 markers after the first pass, 1,184,
+738, 44, 14, 13, 13, 13, 2, 0, in 2 h 40 min on eight threads. The repair
+stage set two scan-input buffers to RVT for hold (-2.1 to +1.3 ps) and
+routed nothing, but left one slew miss:
+
+.. code-block:: text
+
+   [INFO FLW-1002] Before the repair: setup 27.3 ps, hold -2.1 ps, 1 slew and 0 capacitance violations
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO FLW-1002] After the repair, before routing: setup 27.3 ps, hold 1.3 ps, 1 slew and 0 capacitance violations
+
+``repair_design`` reads no wires of its own on the routed database
+(EST-0027) and changed nothing. The pin is ``_21870_/Y``, the
+``INVx2_ASAP7_75t_R`` that drives ``init_row[5]`` to all four slices: 321.4
+ps against 320 ps at SS (T16-R's sign-off read the same inverter at 318.2
+ps). The top's sign-off run failed electrical on it (``slew/func/SS`` and
+``slew/shift/SS``: 1 pin over, 0.3214 ns).
+
+Fix (83c0db4): with ``REPAIR_SLEW_VT = 1``, which the top and the ECO top
+set, the stage first sets the driver of each net over its slew limit to
+the next faster flavour in place, as long as its outputs keep the hold
+margin, before ``repair_design`` buffers what is left; nothing is routed.
+The stage of 83c0db4 on a copy of E2E-T's base database:
+
+.. code-block:: text
+
+   [INFO FLW-1023] _21870_: from INVx2_ASAP7_75t_R to INVx2_ASAP7_75t_L for slew
+   [INFO FLW-1002] After the repair, before routing: setup 27.3 ps, hold 1.3 ps, 0 slew and 0 capacitance violations
+   [INFO FLW-1005] Nothing to route again (3 cells set to another flavour in place)
+
+The slice's stage keeps ``REPAIR_SLEW_VT = 0``, where the buffers route
+clean, but the script's new content makes its repair run again when the
+end-to-end run resumes.
+
+``signoff run signoff/bpu.toml --only electrical,slack`` on that copy
+passed both (electrical 13 of 13, slack 36 of 36: setup +27.3 ps at SS,
+hold +0.4 ps at FF). The end-to-end run's own sign-off of E2E-T, without
+the fix, read the same slacks; its worst hold is the chain head
+``u_tag_table.g_entry[13].entry_data[22]`` behind ``scan_in[8]``, whose
+input buffer the stage had set to RVT, 0.9 ps below the flow's +1.3 ps.
