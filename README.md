@@ -6,7 +6,7 @@ Totnes-BPU is a bias-free perceptron branch predictor for one performance core, 
 
 ## Status
 
-The design is closed on its 4:5 outline except where the sign-off command cannot judge it. The slice `bpu_slice` and its aliasing ECO are signed off (SIGNOFF PASS). The top `bpu` passes every check of `signoff run` but DRC, which stays a pending row of the tool, so the top is not signed off; its ECO also leaves the frozen check and one goal open, which the tool cannot run on an ECO top that needed no change. No end-to-end `make signoff` on a clean checkout has finished yet, and release 1.0 is not named. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Each figure below names its run and the commit of the files that made it; `runs/README.rst` lists the runs.
+The design is closed on its 4:5 outline except where the sign-off command cannot judge it. The slice `bpu_slice` and its aliasing ECO are signed off (SIGNOFF PASS). The top `bpu` run T16-R passes every check of `signoff run` but DRC, which stays a pending row of the tool, so the top is not signed off (the end-to-end run's own top, E2E-T, failed one slew, now mended by the repair stage but not yet run again end to end); its ECO also leaves the frozen check and one goal open, which the tool cannot run on an ECO top that needed no change. No end-to-end `make signoff` on a clean checkout has finished yet, and release 1.0 is not named. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Each figure below names its run and the commit of the files that made it; `runs/README.rst` lists the runs.
 
 The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8). The repair stage on its routed database (two rounds, files of aaf5390) routed to zero markers, and the whole `signoff run signoff/bpu_slice.toml` on the result (V4c-R2) gave SIGNOFF PASS: setup +22.0 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps at TT, port skew 38.7 ps, the worst output slew 79.6 ps against 80 ps, IR drop 0.34% and 0.40%. This was run stage by stage on one build folder, not by one end-to-end `make signoff` on a clean checkout.
 
@@ -46,7 +46,7 @@ Open (each is a row of `signoff/pending`, all of the tool):
 
 Open beyond the pending list:
 - an end-to-end `make signoff` on a clean checkout: run E2E (started on 83bc6cb, resumed on e46ad33) gave SIGNOFF PASS for the slice and the ECO slice under the release bars, and its top failed electrical on one slew (321.4 ps against 320 ps), which the repair stage of 83c0db4 mends in place; it has to resume on that commit, and the top figures above still come from runs built stage by stage (T16-R, T16-E)
-- release 1.0 (`signoff run --release` at each level, release notes), which waits for that run
+- release 1.0, which waits for that run: its sign-off runs with `RELEASE=1` are the release-bar runs at each level, and the deliverables table below lists what it hands off
 - the ECO slice of record (V4c-E, files of 1fdecae) predates the ECO stage reading its parasitics before its constraints (83bc6cb); the end-to-end run rebuilt it on e46ad33 (E2E-SE, SIGNOFF PASS under the release bars), but that run is not complete
 - the top's hold margin at FF: +1.3 ps on T16-R and +0.4 ps on E2E-T, on a scan chain head whose input buffer is already at the slowest flavour; sign-off read E2E-T's 0.9 ps below the flow's timing, which keeps 1 ps
 
