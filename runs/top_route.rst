@@ -827,3 +827,19 @@ hold +0.4 ps at FF). The end-to-end run's own sign-off of E2E-T, without
 the fix, read the same slacks; its worst hold is the chain head
 ``u_tag_table.g_entry[13].entry_data[22]`` behind ``scan_in[8]``, whose
 input buffer the stage had set to RVT, 0.9 ps below the flow's +1.3 ps.
+
+The end-to-end run's whole ``signoff run signoff/bpu.toml --release`` on
+E2E-T (without the fix) ended:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed
+         fail slew/func/SS: 1 pins over; worst _21870_/Y 0.3214 ns (at most 0.32)
+   FAIL  drc          3 of 4 items passed
+         fail rule/M4.W.3: 4705 of 'M4 vertical width may not be an even integer multiple of its minimum width' ... [open: tool: ...]
+   PASS  record       18 of 18 items passed
+   SIGNOFF FAIL bpu (not signed off): 28 passed; failed: drc, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars the pending DRC row of the tool fails rather than
+stays open. Its 4,705 markers are of the same class as T16-R's 4,789; make
+check-nested-drc was not run on E2E-T.

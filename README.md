@@ -16,7 +16,7 @@ The top run T16 is T15's placement built again from the tree with the files of 3
 
 The ECO top (`make eco-top`: T16-R timed again on the ECO slice's views in the flow variant `eco`) needed no repair (hold +1.2 ps, setup +41.4 ps in the flow's timing, nothing routed). `signoff run eco/bpu.eco.toml --record` on it: 27 checks pass (setup +41.4 ps, hold +1.3 ps); DRC, the frozen check and its cells-added goal failed, each for the tool: the DRC markers are the frozen top's, and the frozen check cannot run on a database that equals the frozen one byte for byte (`frozen.start is the final layout itself`). `make check-eco-top-unchanged` now stands in for the frozen check and the goal and passes; the three stand as rows of the tool in `signoff/pending`, added after that run, so the ECO top is not signed off either. `make eco-flat-timing` passes (setup +23.5 ps, hold +6.2 ps), and `make eco-top-views` wrote its views.
 
-The end-to-end `make signoff` on a clean clone with an empty build folder (run E2E, `runs/top_route.rst`, last section) started on 83bc6cb at 07:41 UTC on 27 December 2026, stopped with its session, and was resumed on e46ad33 at 10:20 UTC with `RELEASE=1`, which gives each sign-off run the release bars; `make signoff` now runs the top's layout beside the slice's sign-off and ECO. Its slice and ECO slice gave SIGNOFF PASS under the release bars (slice: setup +22.2 ps, hold +9.6 ps; ECO slice: setup +18.3 ps, hold +9.3 ps, 3 cells added). Its top, a new layout on those slice views, routed to zero markers, and its sign-off run failed electrical on one pin: the inverter that drives `init_row[5]` to the four slices, at 321.4 ps against 320 ps at SS, which the repair stage's `repair_design` had left unchanged. The repair stage now first sets such a driver to a faster flavour in place at the top (83c0db4); on a copy of that top it set the inverter to LVT, routed nothing, and `signoff run --only electrical,slack` then passed (setup +27.3 ps, hold +0.4 ps at FF). The run must resume on 83c0db4 or later, which repeats the slice's repair stage (its script changed) and the top's, and every sign-off run after them; release 1.0 is named only after it. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 31 minutes on 83c0db4 (and in 25 minutes on 6880d19); the commits after it change records and documents only.
+The end-to-end `make signoff` on a clean clone with an empty build folder (run E2E, `runs/top_route.rst`, last section) started on 83bc6cb at 07:41 UTC on 27 December 2026, stopped with its session, and was resumed on e46ad33 at 10:20 UTC with `RELEASE=1`, which gives each sign-off run the release bars; `make signoff` now runs the top's layout beside the slice's sign-off and ECO. Its slice and ECO slice gave SIGNOFF PASS under the release bars (slice: setup +22.2 ps, hold +9.6 ps; ECO slice: setup +18.3 ps, hold +9.3 ps, 3 cells added). Its top, a new layout on those slice views, routed to zero markers, and its sign-off run under the release bars gave SIGNOFF FAIL with 28 checks passed, failing DRC (the pending row of the tool, 4,705 markers of the same class, which the release bars fail) and electrical on one pin: the inverter that drives `init_row[5]` to the four slices, at 321.4 ps against 320 ps at SS, which the repair stage's `repair_design` had left unchanged. The repair stage now first sets such a driver to a faster flavour in place at the top (83c0db4); on a copy of that top it set the inverter to LVT, routed nothing, and `signoff run --only electrical,slack` then passed (setup +27.3 ps, hold +0.4 ps at FF). The run must resume on 83c0db4 or later, which repeats the slice's repair stage (its script changed) and the top's, and every sign-off run after them; release 1.0 is named only after it. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 31 minutes on 83c0db4 (and in 25 minutes on 6880d19); the commits after it change records and documents only.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
