@@ -109,6 +109,16 @@ inverted                                    bank during reset, whose sums are ne
   and slack checks are what judge the stage's result.
 * ``make hold-classes-slice`` and ``make hold-classes-top`` are reports, not
   checks: they stop on a database without hold buffers, and have no bad case.
+* The repair stage's in-place flavour changes (slower for a hold path, faster
+  for a slew miss with ``REPAIR_SLEW_VT=1``) have met three cells: two
+  scan-input buffers set to RVT on T16 and E2E-T, and the inverter of
+  ``init_row[5]`` set to LVT on a copy of E2E-T. Neither direction has a bad
+  case of its own; sign-off's slack and electrical checks judge the result.
+* The top's hold margin at FF is small: +1.3 ps on T16-R and +0.4 ps on
+  E2E-T, on the head of a scan chain whose input buffer is already at the
+  slowest flavour. Sign-off read E2E-T's margin 0.9 ps below the flow's own
+  timing, whose repair keeps 1 ps, so a layout that the flow passes could fail
+  sign-off's hold by less than a picosecond.
 
 5. Layout checks
 ================
