@@ -8,8 +8,9 @@
 #   swap    two flops ten places apart on one chain exchange their SI nets,
 #           which shortens the chain and closes the flops between them in a loop
 #   cut     one flop's SI is left open
-#   move    the last 100 flops of chain 0 move to the end of chain 2, which
-#           leaves both chains whole but out of balance
+#   move    the last 100 flops of chain 0, with any buffers between them,
+#           move to the end of chain 2, which leaves both chains whole but
+#           out of balance
 # The top cases are:
 #   bypass  u_slice0's scan_in[0] takes the net that enters the spine segment
 #           ahead of it, so the segment hangs off the chain
@@ -46,23 +47,33 @@ def with_pin(match, pin, net):
     return match.start(2), match.end(2), body
 
 
-# Flops whose QN drives the next SI directly, ending at a net
-def run_before(net, count):
+# Each buffer's output net, with the buffer and its input net
+buffers = {}
+for match in BUFFER.finditer(text):
+    source = re.search(PIN % "A", match.group(2))
+    sink = re.search(PIN % "Y", match.group(2))
+    if source and sink:
+        buffers[sink.group(1).strip()] = (match, source.group(1).strip())
+
+
+# Flops whose QN drives the next SI directly, ending at a net. With
+# through_buffers, a buffer between two flops (a hold buffer of the repair
+# stage on a scan path, as in E2E-S's chain 0) is passed and stays in the run.
+def run_before(net, count, through_buffers=False):
     run = []
-    while len(run) < count and net in driven_by:
-        run.insert(0, driven_by[net])
-        net = flops[run[0]][1]
+    while len(run) < count:
+        if net in driven_by:
+            run.insert(0, driven_by[net])
+            net = flops[run[0]][1]
+        elif through_buffers and run and net in buffers:
+            net = buffers[net][1]
+        else:
+            break
     return run
 
 
 # The buffer nearest the last flop on the way to a scan output, and its input
 def buffer_input(index):
-    buffers = {}
-    for match in BUFFER.finditer(text):
-        source = re.search(PIN % "A", match.group(2))
-        sink = re.search(PIN % "Y", match.group(2))
-        if source and sink:
-            buffers[sink.group(1).strip()] = (match, source.group(1).strip())
     net = f"scan_out[{index}]"
     while net in buffers:
         match, net = buffers[net]
@@ -105,9 +116,9 @@ if case in ("swap", "cut"):
 elif case == "move":
     first_buffer, first_end = buffer_input(0)
     last_buffer, last_end = buffer_input(2)
-    moved = run_before(first_end, 100)
+    moved = run_before(first_end, 100, through_buffers=True)
     if len(moved) < 100:
-        fail(f"chain 0 ends in {len(moved)} directly stitched flops, not 100")
+        fail(f"chain 0 ends in {len(moved)} stitched flops, not 100")
     edits = [with_pin(first_buffer, "A", flops[moved[0]][1] + " "),
              with_pin(flops[moved[0]][0], "SI", last_end + " "),
              with_pin(last_buffer, "A", first_end + " ")]
