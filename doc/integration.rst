@@ -363,11 +363,11 @@ two files set the mode and read ``bpu_slice.sdc``, which is delivered beside
 them.
 The files of both levels take the mean clock arrival at the port registers
 from the sign-off tool's SDC helpers, which they source. The run that
-built each view is recorded in the run table (Totnes-BPU runs): the frozen
-slice's views come from V4c-R2, the ECO slice's from V4c-E, the top's from
-T16-R and the ECO top's from T16-E, each built by the make target above,
-the top's two with the files of 83bc6cb. An end-to-end ``make signoff``
-builds all four again from the sources.
+built each view is recorded in the run table (Totnes-BPU runs): release
+1.0's views come from the end-to-end ``make signoff`` on commit cefe0d0, the
+frozen slice's from E2E-S, the ECO slice's from E2E-SE, the top's from E2E-T
+and the ECO top's from E2E-TE, each built by the make target above. Earlier
+views were built stage by stage (V4c-R2, V4c-E, T16-R, T16-E).
 
 8. Figures on the register-file model
 =====================================

@@ -14,8 +14,9 @@ slice-final-image`` and ``make top-final-image`` (all with
 ``flow/scripts/layout_image.tcl``), and scaled down. ``signoff.csv`` holds the
 figures of the last recorded sign-off run of each level, and
 ``bpu_slice_ir.png`` and ``bpu_ir.png`` the static drop of a level's sign-off
-run (``make slice-ir-image``, ``make top-ir-image``). The slice's pictures
-show V4c-R2 and the top's T16-R.
+run (``make slice-ir-image``, ``make top-ir-image``). The slice's routed and
+IR pictures show E2E-S and the top's E2E-T (the IR pictures from the
+``--record`` runs on their databases).
 
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 Run     Level  Stage         WNS (ps)      TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)     Record
@@ -60,8 +61,9 @@ T16     top    GDS           +42.1 (flow)              -2.2       0         0   
 T16-R   top    repair        +42.1         0           +1.3       0         0      3,412.1        ``top_route.rst``
 T16-E   top    ECO           +41.4         0           +1.3       0         0      3,412.1        ``top_route.rst``
 E2E-S   slice  repair        +22.2         0           +9.6       0         0      3,066.2        ``top_route.rst``
-E2E-SE  slice  ECO           +18.3         0           +9.3       0         0                     ``top_route.rst``
-E2E-T   top    repair        +27.3         0           +0.4       0         0                     ``top_route.rst``
+E2E-SE  slice  ECO           +18.3         0           +9.3       0         0      3,066.5        ``top_route.rst``
+E2E-T   top    repair        +27.3         0           +0.4       0         0      3,401.7        ``top_route.rst``
+E2E-TE  top    ECO           +27.2         0           +0.4       0         0      3,401.7        ``top_route.rst``
 ======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
@@ -92,10 +94,12 @@ buffers to a slower flavour in place, in its whole sign-off run
 ``make eco-top``, which repaired nothing, in the ECO's sign-off run
 (``--record``). T15's repair stage was also run again with the stage's
 sessions; it was stopped in its third session (``top_route.rst``).
-E2E-S, E2E-SE and E2E-T are the end-to-end ``make signoff`` on a clean
-clone (files of e46ad33, ``RELEASE=1``): the slice's and the ECO slice's
-rows are their sign-off runs under the release bars (SIGNOFF PASS); the
-top's row is its repair stage's database in sign-off, whose electrical
-check failed on one slew (321.4 ps against 320 ps), and its setup and hold
-are those of ``--only electrical,slack`` on a copy of it after the repair
-stage of 83c0db4 (both pass).
+E2E-S, E2E-SE, E2E-T and E2E-TE are the end-to-end ``make signoff`` on a
+clean clone with ``RELEASE=1``, which started on 83bc6cb and was resumed on
+e46ad33 and on cefe0d0 (release 1.0); each row is the level's sign-off run
+of the last part, on cefe0d0. The slice and the ECO slice gave SIGNOFF PASS
+under the release bars. The top and the ECO top failed only the pending rows
+of the tool under the release bars, and the top's run without them gave
+SIGNOFF OPEN. In the second part, on e46ad33, the top's sign-off had failed
+electrical on one slew (321.4 ps against 320 ps), which the repair stage of
+83c0db4 set right in the third part by an in-place flavour change.

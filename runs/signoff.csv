@@ -1,20 +1,20 @@
 name,figure,value
 bpu,bench_block_rate,1
 bpu,bench_cycles,4404
-bpu,cell_area_um2,3412.06
+bpu,cell_area_um2,3401.66
 bpu,core_area_um2,91015.7
 bpu,die_area_um2,91260
 bpu,die_aspect,0.798817
 bpu,excepted_endpoints,13132
 bpu,exceptions,17
-bpu,hold_slack_ns,0.001332
+bpu,hold_slack_ns,0.000401
 bpu,max_delays_ns,11.25
 bpu,period_ns,1.25
-bpu,power_mw,596.197
-bpu,setup_slack_ns,0.042131
+bpu,power_mw,596.154
+bpu,setup_slack_ns,0.027261
 bpu,synth_cells,22703
 bpu,timed_endpoints,20773
-bpu,wire_length_um,158916
+bpu,wire_length_um,158859
 bpu.eco,bench_block_rate,1
 bpu.eco,bench_cycles,4404
 bpu.eco,cell_area_um2,3412.06
@@ -33,29 +33,29 @@ bpu.eco,timed_endpoints,20773
 bpu.eco,wire_length_um,158916
 bpu_slice,bench_block_rate,1
 bpu_slice,bench_cycles,4404
-bpu_slice,cell_area_um2,3068.33
+bpu_slice,cell_area_um2,3066.22
 bpu_slice,core_area_um2,16176.8
 bpu_slice,die_area_um2,16737.8
 bpu_slice,excepted_endpoints,0
 bpu_slice,exceptions,3
-bpu_slice,hold_slack_ns,0.00962
+bpu_slice,hold_slack_ns,0.009646
 bpu_slice,period_ns,1.25
-bpu_slice,power_mw,143.306
-bpu_slice,setup_slack_ns,0.021972
+bpu_slice,power_mw,143.304
+bpu_slice,setup_slack_ns,0.022226
 bpu_slice,synth_cells,16699
 bpu_slice,timed_endpoints,15090
-bpu_slice,wire_length_um,284260
+bpu_slice,wire_length_um,284232
 bpu_slice.eco,bench_block_rate,1
 bpu_slice.eco,bench_cycles,4404
-bpu_slice.eco,cell_area_um2,3068.67
+bpu_slice.eco,cell_area_um2,3066.48
 bpu_slice.eco,core_area_um2,16176.8
 bpu_slice.eco,die_area_um2,16737.8
 bpu_slice.eco,excepted_endpoints,0
 bpu_slice.eco,exceptions,3
-bpu_slice.eco,hold_slack_ns,0.009277
+bpu_slice.eco,hold_slack_ns,0.009299
 bpu_slice.eco,period_ns,1.25
-bpu_slice.eco,power_mw,143.307
-bpu_slice.eco,setup_slack_ns,0.018497
+bpu_slice.eco,power_mw,143.304
+bpu_slice.eco,setup_slack_ns,0.018293
 bpu_slice.eco,synth_cells,16803
 bpu_slice.eco,timed_endpoints,15090
-bpu_slice.eco,wire_length_um,285369
+bpu_slice.eco,wire_length_um,285364

@@ -2,82 +2,87 @@
 
 Totnes-BPU is a bias-free perceptron branch predictor for one performance core, in ASAP7 at 800 MHz. Each cycle it takes one 32-byte fetch block and, six cycles after the fetch input register, returns the block's tag with a one-hot vector of the first predicted-taken slot. A bias detector predicts the branches that have only gone one way; the others are predicted by the sign of a perceptron sum over an 80-deep deduplicated recency stack. The design is a top level (the spine) around four identical hardened slices, each holding the weight tables of 20 stack positions.
 
-![Routed slice V4c after the repair stage, on the 4:5 outline: five macro columns of four against the south edge, index-store macros at the spine edge](runs/bpu_slice_final.png)
+This is release 1.0. Its figures come from the end-to-end `make signoff` on a clean clone of commit cefe0d0 (run E2E) unless a row names another run. The commits after cefe0d0, up to the one that names the release here, change records, documents, the reasons of the pending rows and the scan check's bad-case builder (bbf0a6c) only. The slice and its aliasing ECO are signed off; the top and the ECO top are not, because of the rows of the tool listed under Status.
+
+![Routed slice E2E-S after the repair stage, on the 4:5 outline: five macro columns of four against the south edge, index-store macros at the spine edge](runs/bpu_slice_final.png)
+
+## Targets and results
+
+Timing figures are sign-off's, with extracted parasitics, 5% derates and propagated clocks, unless the row says otherwise. Figures that rest on the register files' typical-only model are estimates. E2E-S is the slice, E2E-SE the ECO slice, E2E-T the top and E2E-TE the ECO top of the end-to-end run, all on cefe0d0.
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| throughput | at least 1.0 block per non-training cycle | 1.0 | bench `workload` in E2E's sign-off runs, cefe0d0 |
+| latency | 6 cycles from the fetch input register | 6, every prediction compared with the model | bench in E2E's sign-off runs, cefe0d0 |
+| slice setup at SS | 0 ps or better | +22.2 ps on E2E-S, +18.3 ps on E2E-SE (V4c before the repair stage -7.9 ps; V4b routed -39.3 ps; V3 -127.0 ps) | E2E-S, E2E-SE sign-off, cefe0d0 (`runs/top_route.rst`, section "End-to-end run (E2E)"; `runs/slice_reshape.rst`, sections 12 to 14) |
+| slice hold | 0 ps or better at every corner | +9.6 ps at FF, +16.9 ps at TT, +28.5 ps at SS on E2E-S; +9.3 ps at FF on E2E-SE | E2E-S, E2E-SE sign-off, cefe0d0 |
+| slice routing, DRC, LVS | no markers, no class of error beyond a stock block's, clean | router 0 markers; sign-off routing, DRC (39 of 192 windows, as the deck draws them) and LVS pass | E2E-S, E2E-SE sign-off, cefe0d0 |
+| top setup at SS | 0 ps or better | +27.3 ps on E2E-T, +27.2 ps on E2E-TE (flat: +27.2 ps; ECO flat: +23.3 ps); T16-R +42.1 ps; T8: -72.8 ps | E2E-T, E2E-TE sign-off, `make flat-timing` and `make eco-flat-timing` in E2E, cefe0d0; T16-R on 83bc6cb |
+| top hold | 0 ps or better at every corner | +0.4 ps at FF, +8.3 ps at TT, +20.5 ps at SS on E2E-T and E2E-TE (flat and ECO flat: +2.5 ps at FF); T16-R +1.3 ps at FF; T15 base -17.0 ps | E2E-T, E2E-TE sign-off, `make flat-timing` in E2E, cefe0d0 |
+| slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | clock-pin slew 48.5 ps at TT, port skew 38.8 ps at SS (at most 62.5); V3: 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires) | E2E-S sign-off, cefe0d0; V3, `make check-cts-slice`, be16c10 |
+| top clock tree | 60 ps slew, port skew within the budget | clock-pin slew 46.9 ps at TT, port skew 28.5 ps at SS on `clk` (at most 62.5 ps) and 5.9 ps on `hclk` (T16-R: 48.8 ps and 36.7 ps; T14: 70.0 ps slew) | E2E-T sign-off, cefe0d0 |
+| electrical | slew and capacitance limits at every corner | slice: worst output slew 79.6 ps against 80 ps (`psum_value[20]`); top: worst slew 312.6 ps against 320 ps at SS | E2E-S, E2E-T sign-off, cefe0d0 |
+| hold buffers | | slice 1,230 (S6), 899 (V3), 1,152 + 131 after global routing (V4c, E2E-S); top 3,304 (T8), 1,433 (T11), 1,540 (T13), 1,445 + 76 (T16), 1,351 + 45 (E2E-T), none after routing (the repair stage sets two buffers to RVT instead); 89% of the slice's and 12% of the top's on register-file inputs, 47% of the top's on shift paths | flow logs of E2E, `make hold-classes-slice`, `make hold-classes-top` (`runs/hold_buffers.rst`, on V4b and T13) |
+| slice cells | 19,000 planned, 38,000 ceiling | 16,699 synthesized; sign-off's size check counts 16,204 without buffers and ties | E2E-S sign-off |
+| spine cells | 17,000 planned, 34,000 ceiling | 22,703 synthesized; sign-off's size check counts 20,226 without buffers and ties | E2E-T sign-off |
+| slice utilization | 54% | 53.98% at floorplan, 56.9% placed | slice floorplan notes; V2, `make check-floorplan-slice` |
+| slice die | at most 16,800 um2 | 110.7 x 151.2 um, 16,737.8 um2 | E2E-S sign-off (goal `die_area_um2`) |
+| die | at most 92,000 um2, aspect 0.75 to 0.85 | 270 x 338 um, 91,260 um2, 0.80 (T8 was 293 x 310 um, 0.95) | E2E-T sign-off (goals) |
+| channels between slices | at most 12 um | 11.928 um | `make check-layout-top` in E2E |
+| scan chains | within about 10% of each other | 15 `clk` chains of 688 or 689 flops, `hclk` chain 72 | `make scan-shift-top` in E2E |
+| SLVT share | at most 32% per level | slice 13.9% (3,005 of 21,639 cells), spine 6.3% (1,473 of 23,423) | `make check-layout-slice`, `make check-layout-top` in E2E |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | E2E sign-off, cefe0d0 |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | E2E sign-off, cefe0d0 |
+| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 1.25% (VDD), 1.37% (VSS) (T8, first outline and grid: 10.0%, 12.5%) | E2E-S, E2E-T sign-off `ir`, cefe0d0; pictures `runs/bpu_slice_ir.png`, `runs/bpu_ir.png` |
+| sign-off | SIGNOFF PASS at both levels | slice and ECO slice SIGNOFF PASS under the release bars; top and ECO top not signed off (DRC, and for the ECO top the frozen check and one goal, rows of the tool) | E2E, cefe0d0; see Status |
 
 ## Status
 
-The design is closed on its 4:5 outline except where the sign-off command cannot judge it. The slice `bpu_slice` and its aliasing ECO are signed off (SIGNOFF PASS). The top `bpu` run T16-R passes every check of `signoff run` but DRC, which stays a pending row of the tool, so the top is not signed off (the end-to-end run's own top, E2E-T, failed one slew, now mended by the repair stage but not yet run again end to end); its ECO also leaves the frozen check and one goal open, which the tool cannot run on an ECO top that needed no change. No end-to-end `make signoff` on a clean checkout has finished yet, and release 1.0 is not named. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function. Each figure below names its run and the commit of the files that made it; `runs/README.rst` lists the runs.
+Signed off (SIGNOFF PASS under the release bars): the slice `bpu_slice` (E2E-S) and its aliasing ECO (E2E-SE). Not signed off: the top `bpu` (E2E-T) and the ECO top (E2E-TE). Every check of `signoff run` passes on them except the rows of `signoff/pending`, all of the tool: the top's DRC, and the ECO top's DRC, frozen check and cells-added goal. The release bars fail these rows, and without the release bars the top's run gives SIGNOFF OPEN. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function.
 
-The slice run V4c took V4b's tree and repaired after global routing to a 40 ps setup margin and 20% slew margin (files of aa0bbe8). The repair stage on its routed database (two rounds, files of aaf5390) routed to zero markers, and the whole `signoff run signoff/bpu_slice.toml` on the result (V4c-R2) gave SIGNOFF PASS: setup +22.0 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps at TT, port skew 38.7 ps, the worst output slew 79.6 ps against 80 ps, IR drop 0.34% and 0.40%. This was run stage by stage on one build folder, not by one end-to-end `make signoff` on a clean checkout.
+The end-to-end run E2E is `TOP_CORES=8 RELEASE=1 make signoff` on a clean clone with an empty build folder. It started on 83bc6cb at 07:41 UTC on 27 December 2026, stopped with its session in the slice's repair stage, and was resumed in the same clone on e46ad33 at 10:20 UTC and on cefe0d0 at 16:04 UTC; it ended at 21:07 UTC. Each part ran again every stage whose inputs had changed in content and kept the others. On cefe0d0 the slice's and the top's repair stages ran again, as did the ECO of both levels and every sign-off run. The top's placement, tree and routing (2 h 40 min on eight threads) are those of the second part, and their inputs are the same on cefe0d0. No uninterrupted run from an empty folder has been made, because the whole flow takes longer than one working session. `runs/top_route.rst` (section "End-to-end run (E2E)") records each part, and `build/signoff-logs/` holds its logs.
 
-The aliasing ECO ran end to end by `make eco-slice` on that signed-off database (files of 1fdecae): 20 spares, 4 cells added, outline and pins kept, and its LEF equal to the frozen slice's. `make eco-diff` passed 129 changes, and `signoff run eco/bpu_slice.eco.toml` gave SIGNOFF PASS under the frozen limits: setup +18.5 ps at SS, hold +9.3 ps at FF (`runs/eco_slice_db.rst`, section 7). The start was named on the command line, because the committed repair script has changed since V4c-R2 and `make slice-repair` would otherwise have repaired the slice again. The ECO stage now reads its parasitics before its constraints (83bc6cb); the recorded ECO slice predates that change.
+| Level | Run | `signoff run --release`, in `make signoff` | `signoff run --record`, same database |
+|---|---|---|---|
+| slice | E2E-S | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 28 passed |
+| ECO slice | E2E-SE | SIGNOFF PASS: 30 passed, 3 cells added | SIGNOFF PASS: 29 passed |
+| top | E2E-T | SIGNOFF FAIL: 29 passed; failed: drc (row of the tool) | SIGNOFF OPEN: 28 passed; open: drc |
+| ECO top | E2E-TE | SIGNOFF FAIL: 28 passed; failed: frozen, drc, goals (rows of the tool), in the step's run again at 20:19 UTC (the first run lost a routing tile to the out-of-memory killer, see below) | stopped in its DRC check, to leave the machine to the release run; the checks before it passed, and the frozen check was open as a row of the tool |
 
-The top run T16 is T15's placement built again from the tree with the files of 3967117, whose tree stage puts a repeater halfway on each scan-input wire over 60 um (11 of 16). It routed to zero markers in 2 h 39 min on eight threads and missed hold at FF by 2.2 ps on one chain head (`scan_in[11]`), with T15's two scan-input slew misses gone. The repair stage now first sets the cells of a hold path to the next slower threshold-voltage flavour in place, whose ASAP7 layouts differ only in the implant layers, so that nothing is routed again; buffers, which need the top routed again and three times could not be routed, serve only what is left. On T16 it set two scan-input buffers from LVT to RVT (files of 83bc6cb; run T16-R, `runs/top_route.rst`). The whole `signoff run signoff/bpu.toml --record` on T16-R: 28 checks pass, among them setup +42.1 ps at SS, hold +1.3 ps at FF (+12.4 ps at TT, +26.8 ps at SS), electrical (the two scan-input slews are gone), clocks, IR drop 1.25% and 1.37%, routing, LVS, macros, grid, levels and goals, and the figures are recorded in `runs/signoff.csv`. DRC stays open as a pending row of the tool: 4,789 M4.W.3 markers lie on the slices' via4 enclosures over the register files' M4 supply bars, which the top's DRC does not draw inside the slices and the slice's own run draws and passes; `make check-nested-drc` passes on them. The verdict is SIGNOFF OPEN. `make flat-timing` passes all four sessions (setup +26.9 ps at SS, hold +6.2 ps at FF), as do `make scan-shift-top` (16 chains, 10,398 flops) and `make check-layout-top`; `make top-views` wrote the top's hand-off views.
+The `--record` runs are on a second clone of cefe0d0 that reads the same build folder, each with its own `--out`. Those of the slice, the ECO slice and the top wrote their rows of `runs/signoff.csv`; the ECO top's rows are still T16-E's. The record check is not applicable in a run that records, and it passed in each release run, against the figures recorded before.
 
-The ECO top (`make eco-top`: T16-R timed again on the ECO slice's views in the flow variant `eco`) needed no repair (hold +1.2 ps, setup +41.4 ps in the flow's timing, nothing routed). `signoff run eco/bpu.eco.toml --record` on it: 27 checks pass (setup +41.4 ps, hold +1.3 ps); DRC, the frozen check and its cells-added goal failed, each for the tool: the DRC markers are the frozen top's, and the frozen check cannot run on a database that equals the frozen one byte for byte (`frozen.start is the final layout itself`). `make check-eco-top-unchanged` now stands in for the frozen check and the goal and passes; the three stand as rows of the tool in `signoff/pending`, added after that run, so the ECO top is not signed off either. `make eco-flat-timing` passes (setup +23.5 ps, hold +6.2 ps), and `make eco-top-views` wrote its views.
+These of `make signoff`'s own steps passed: the ECO instance diff (124 changes, each allowed), the ECO top equal to E2E-T byte for byte, the nested DRC of both tops, flat timing of the frozen design and the ECO (setup +27.2 and +23.3 ps at SS, hold +2.5 ps at FF, all four sessions each), the ECO's directed bench, scan shift at both levels (16 chains, 10,398 flops at the top), the four-state simulation, the layout targets, bump sources, pin access, the slice's tree, and each own check on its bad inputs but the scan check. `make signoff` ended with 34 steps passed and 3 failed. Two of the failed steps are the top's and the ECO top's release runs, which fail the rows of the tool. The ECO top's first release run, beside the top's release run and the ECO top's `--record` run, also failed routing: the out-of-memory killer stopped one of its routing tiles (`openroad exited with -9`). The `--record` run's routing passed on the same database, and the release run, started again alone at 20:19 UTC with the same command and `--out`, passed routing and ended at 21:25 UTC with only the tool's rows failed. The third is `test-scan`: the scan check's `move` case could not be built on E2E-S's netlist, because a repair buffer sits one flop before the end of chain 0. The case builder now walks through such buffers (bbf0a6c). With it, `make test-scan-shift` on E2E's build folder (a clone of cefe0d0 with that one file changed) passed at 21:20 UTC: the scan check failed every bad case of the slice and of the top.
 
-The end-to-end `make signoff` on a clean clone with an empty build folder (run E2E, `runs/top_route.rst`, last section) started on 83bc6cb at 07:41 UTC on 27 December 2026, stopped with its session, and was resumed on e46ad33 at 10:20 UTC with `RELEASE=1`, which gives each sign-off run the release bars; `make signoff` now runs the top's layout beside the slice's sign-off and ECO. Its slice and ECO slice gave SIGNOFF PASS under the release bars (slice: setup +22.2 ps, hold +9.6 ps; ECO slice: setup +18.3 ps, hold +9.3 ps, 3 cells added). Its top, a new layout on those slice views, routed to zero markers, and its sign-off run under the release bars gave SIGNOFF FAIL with 28 checks passed, failing DRC (the pending row of the tool, 4,705 markers of the same class, which the release bars fail) and electrical on one pin: the inverter that drives `init_row[5]` to the four slices, at 321.4 ps against 320 ps at SS, which the repair stage's `repair_design` had left unchanged. The repair stage now first sets such a driver to a faster flavour in place at the top (83c0db4); on a copy of that top it set the inverter to LVT, routed nothing, and `signoff run --only electrical,slack` then passed (setup +27.3 ps, hold +0.4 ps at FF). The run must resume on 83c0db4 or later, which repeats the slice's repair stage (its script changed) and the top's, and every sign-off run after them; release 1.0 is named only after it. The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 31 minutes on 83c0db4 (and in 25 minutes on 6880d19); the commits after it change records and documents only.
+The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 28 minutes on cefe0d0. The commits after it change records, documents, the reasons of the pending rows and the scan check's case builder (bbf0a6c), which no CI step runs.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
 - reference model, RTL of both levels, self-checking testbench with twelve runs; bench, coverage (100% of lines and branches at both levels) and mutants in CI (`make ci`)
 - the 4:5 outline: slice 110.7 x 151.2 um (16,737.8 um2 against the limit of 16,800), die 270 x 338 um (91,260 um2 against 92,000, aspect 0.80); macro columns against the south edge of the core, index stores against the north edge, pins every third M4 track on the 151.2 um spine-facing edge
-- index-store pin access: the stores stand on the M4 pitch (`make check-pin-access-slice`); V3, V4, V4b and V4c route to zero markers
+- index-store pin access: the stores stand on the M4 pitch (`make check-pin-access-slice`); V3 to V4c and E2E-S route to zero markers
 - slice placement: the column fences are released before legalization, which had moved the fenced cells 116,650 um and added 46% to V3's wire
-- the power grids designed from their current (specification, section 9); slice IR drop at sign-off 0.36% on VDD and 0.40% on VSS against 0.5% (V4b)
-- the slice clock tree of the specification (section 6.5); the one register over 60 ps of clock slew at TT (69.3 ps, a register 26.7 um from its leaf buffer) is moved to a nearer leaf by the repair stage, and the clock checks pass on V4c
-- slice timing: repair after global routing to a margin over the detailed route's longer wires, then the repair stage on the routed database (`make slice-repair`, `make top-repair`), which bars the flow's barred cells, moves or buffers registers over the clock-slew limit, steps up port buffers, sets hold paths to a slower threshold-voltage flavour in place before it adds buffers, and, when the router stops on a pin without access point, runs again in new sessions and last routes every net again on the kept guides
+- the power grids designed from their current (specification, section 9); IR drop at sign-off 0.34% and 0.40% in the slice against 0.5%, 1.25% and 1.37% at the top against 2.0% (E2E-S, E2E-T)
+- the slice clock tree of the specification (section 6.5), and the top's tree, which repeats long scan-input wires and whose stage moves registers over the clock-slew limit; the clock checks pass on E2E-S and E2E-T
+- timing: repair after global routing to a margin over the detailed route's longer wires, then the repair stage on the routed database (`make slice-repair`, `make top-repair`), which bars the flow's barred cells, moves or buffers registers over the clock-slew limit, steps up port buffers, sets hold paths to a slower threshold-voltage flavour and, at the top, slew-limited drivers to a faster one in place before it adds buffers, and, when the router stops on a pin without access point, runs again in new sessions and last routes every net again on the kept guides
+- slack and electrical checks at both levels and in the ECO, at every corner and in both modes (E2E)
 - scan: 15 `clk` chains of 688 or 689 flops and one `hclk` chain of 72, reordered by clock leaf after the tree
 - constraints: `scan_en` gets a buffer tree and is timed in shift, slice outputs carry the top's extracted loads, inputs are held to 10 fF
 - the slice abstract keeps its LEF through repair and ECO (obstructions widened to the outline), so the top's placement and routing stand on a repaired or ECO slice
 - hold buffers counted by the endpoints they serve (`make hold-classes-slice`, `make hold-classes-top`, `runs/hold_buffers.rst`)
 - the aliasing ECO's RTL, model and testbench patches (`eco/`) with its directed bench; bench, coverage and mutants pass on the ECO sources at both levels; the ECO instance diff (`make eco-diff`) with its good case and bad inputs (`make test-eco-diff`)
-- the slice `bpu_slice`: SIGNOFF PASS on V4c with the repair stage (files of aaf5390)
-- the slice's aliasing ECO: SIGNOFF PASS of `eco/bpu_slice.eco.toml` on `make eco-slice`'s layout of the signed-off slice (files of 1fdecae), its views by `make eco-slice-views`
-- the top's clock tree: clock-pin slew 48.8 ps at TT and port skew 36.7 ps at SS on T16-R (T15: 49.1 ps and 34.2 ps; T14: 70.0 ps), whose tree stage moves registers over the clock-slew limit and repeats long scan-input wires
-- top timing and electrical rules: SIGNOFF's slack and electrical checks pass on T16-R (setup +42.1 ps, hold +1.3 ps at FF) and on the ECO top T16-E; `make flat-timing` and `make eco-flat-timing` pass all four sessions
-- the top's hand-off views (`make top-views`) and the ECO top's (`make eco-top-views`) from T16-R and T16-E
+- the slice `bpu_slice` and its aliasing ECO: SIGNOFF PASS under the release bars in E2E (cefe0d0)
+- hand-off views of both levels, frozen and ECO, from `make signoff` in E2E (see Release notes)
 - integration notes with the port budgets of both levels, clocks and resets, scan, supplies and bumps, and the hand-off views (`doc/integration.rst`); the top's LEF leaves the droop-monitor keep-out free
 - the project's own checks with their bad cases: flat timing, scan shift with a chain-balance rule, four-state simulation, layout targets, pin access, clock tree, scan reorder, bump sources, ECO diff, nested DRC, ECO top unchanged
 
 Open (each is a row of `signoff/pending`, all of the tool):
-- top: DRC (4,789 M4.W.3 markers on the register files' supply bars inside the slices, which the top's DRC does not draw there); `make check-nested-drc` stands in and passes on T16-R
-- ECO top: the same DRC row, and the frozen check with its cells-added goal, which cannot run on an ECO top that is the frozen database byte for byte; `make check-nested-drc` and `make check-eco-top-unchanged` stand in and pass on T16-E
+- top: DRC. E2E-T has 4,705 M4.W.3 markers on the register files' M4 supply bars inside the slices, which the top's DRC does not draw there (T16-R: 4,789). The slice's own DRC draws these bars and passes. `make check-nested-drc` stands in: it places each marker on such a bar, and it passed on E2E-T in E2E.
+- ECO top: the same DRC row, and the frozen check with its cells-added goal. Neither can run on an ECO top that is the frozen database byte for byte: E2E-TE needed no repair. `make check-nested-drc` and `make check-eco-top-unchanged` stand in, and both passed in E2E (4,705 markers, each on such a bar; the ECO top's database equal to E2E-T's, 73,198,457 bytes).
 
 Open beyond the pending list:
-- an end-to-end `make signoff` on a clean checkout: run E2E (started on 83bc6cb, resumed on e46ad33) gave SIGNOFF PASS for the slice and the ECO slice under the release bars, and its top failed electrical on one slew (321.4 ps against 320 ps), which the repair stage of 83c0db4 mends in place; it has to resume on that commit, and the top figures above still come from runs built stage by stage (T16-R, T16-E)
-- release 1.0, which waits for that run: its sign-off runs with `RELEASE=1` are the release-bar runs at each level, and the deliverables table below lists what it hands off
-- the ECO slice of record (V4c-E, files of 1fdecae) predates the ECO stage reading its parasitics before its constraints (83bc6cb); the end-to-end run rebuilt it on e46ad33 (E2E-SE, SIGNOFF PASS under the release bars), but that run is not complete
-- the top's hold margin at FF: +1.3 ps on T16-R and +0.4 ps on E2E-T, on a scan chain head whose input buffer is already at the slowest flavour; sign-off read E2E-T's 0.9 ps below the flow's timing, which keeps 1 ps
-
-## Targets and results
-
-Timing figures are sign-off's, with extracted parasitics, 5% derates and propagated clocks, unless the row says otherwise. Figures that rest on the register files' typical-only model are estimates.
-
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| throughput | at least 1.0 block per non-training cycle | 1.0 | bench `workload`, slice sign-off on 15e53dc |
-| latency | 6 cycles from the fetch input register | 6, every prediction compared with the model | bench, 15e53dc |
-| slice setup at SS | 0 ps or better | +22.0 ps (V4c before the repair stage -7.9 ps; V4b routed -39.3 ps; V3 -127.0 ps) | V4c with the repair stage, sign-off, aaf5390 (`runs/slice_reshape.rst`, sections 12 to 14) |
-| slice hold | 0 ps or better | +9.6 ps at FF | V4c with the repair stage, sign-off, aaf5390 |
-| slice routing, DRC, LVS | no markers, no class of error beyond a stock block's, clean | router 0 markers; sign-off routing, DRC (39 of 192 windows, as the deck draws them) and LVS pass | V4c with the repair stage, sign-off, aaf5390 |
-| top setup at SS | 0 ps or better | +42.1 ps on T16-R (flat: +26.9 ps); ECO top T16-E +41.4 ps (flat: +23.5 ps); T15 base +41.9 ps; T8: -72.8 ps | T16-R sign-off, 83bc6cb (`runs/top_route.rst`); T16-E sign-off, 83bc6cb; `make flat-timing`, `make eco-flat-timing` on 83bc6cb |
-| top hold | 0 ps or better at every corner | +1.3 ps at FF, +12.4 ps at TT, +26.8 ps at SS on T16-R and T16-E (flat: +6.2 ps at FF); T16 before the repair stage -2.2 ps at FF on one chain head; T15 base -17.0 ps | T16-R and T16-E sign-off, 83bc6cb; `make flat-timing` on 83bc6cb |
-| slice clock tree | 40 ps skew, 20 ps port spread, 60 ps slew | clock-pin slew 48.5 ps at TT, port skew 38.7 ps at SS (at most 62.5); V3: 38.1 ps, 15.0 ps, 53.6 ps at SS (tree stage, estimated wires) | V4c with the repair stage, sign-off, aaf5390; V3, `make check-cts-slice`, be16c10 |
-| top clock tree | 60 ps slew, port skew within the budget | clock-pin slew 48.8 ps at TT, port skew 36.7 ps at SS on `clk` (at most 62.5 ps) and 6.2 ps on `hclk`, on T16-R (T15: 49.1 ps and 34.2 ps; T14: 70.0 ps slew) | T16-R, `signoff run --only clocks -v`, 83bc6cb; T15 base sign-off, efa3652 |
-| hold buffers | | slice 1,230 (S6), 899 (V3), 1,152 + 131 after global routing (V4b tree, V4c); top 3,304 (T8), 1,433 (T11), 1,540 (T13), 1,443 + 77 (T14), 1,445 + 76 (T16), 0 after routing (T16-R sets two buffers to RVT instead); 89% of the slice's and 12% of the top's on register-file inputs, 47% of the top's on shift paths | flow logs, `make hold-classes-slice`, `make hold-classes-top`, `runs/hold_buffers.rst` |
-| slice cells | 19,000 planned, 38,000 ceiling | 16,698 synthesized, 24,474 routed, taps and fill aside | S6 sign-off |
-| spine cells | 17,000 planned, 34,000 ceiling | 22,707 synthesized, 25,399 routed with 3,505 hold buffers, taps and fill aside | T8 sign-off |
-| slice utilization | 54% | 53.98% at floorplan, 56.9% placed | slice floorplan notes; V2, `make check-floorplan-slice` |
-| slice die | at most 16,800 um2 | 110.7 x 151.2 um, 16,737.8 um2 | slice floorplan notes, V3 |
-| die | at most 92,000 um2, aspect 0.75 to 0.85 | 270 x 338 um, 91,260 um2, 0.80 (T8 was 293 x 310 um, 0.95) | top floorplan, T11 |
-| channels between slices | at most 12 um | 11.928 um | top floorplan, T11 |
-| scan chains | within about 10% of each other | 15 `clk` chains of 688 or 689 flops, `hclk` chain 72 | `scripts/scan_shift.py` on placed databases |
-| SLVT share | at most 32% per level | slice 12.4%, spine 5.8% (S6, T8); slice 15.6% placed (V2) | `make check-layout-slice`, `make check-layout-top`, `make check-floorplan-slice` |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff run --only coverage` |
-| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 17 of 20, slice 30 of 30 and 16 of 20 | `signoff run --only mutants` |
-| static IR drop | 0.5% slice, 2.0% top | slice 0.34% (VDD), 0.40% (VSS) (V3: 0.87%); top 1.25% (VDD), 1.37% (VSS) on T16-R, as on T15 and T14 (T8, first outline and grid: 10.0%, 12.5%) | V4c with the repair stage (aaf5390), T16-R sign-off `ir` (83bc6cb); pictures of V4c-R2 and T16-R (`runs/bpu_slice_ir.png`, `runs/bpu_ir.png`) |
-| sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (28 checks passed, 6 not applicable), slice ECO SIGNOFF PASS (29 passed); top SIGNOFF OPEN on T16-R (28 passed, DRC open as a row of the tool); ECO top SIGNOFF FAIL on T16-E (27 passed; DRC, frozen and goals failed for the tool, rows added after the run) | `signoff run` on V4c with the repair stage, aaf5390; slice ECO on 1fdecae; T16-R and T16-E on 83bc6cb |
+- The end-to-end run ran in three parts across three commits, with the stages kept whose inputs were unchanged; no uninterrupted run from an empty build folder has been made.
+- E2E's `test-scan` step failed on the case builder, which was changed after cefe0d0 (bbf0a6c); `make test-scan-shift` passed with it on E2E's build folder, but no whole `make signoff` has run with it.
+- The top's hold margin at FF is +0.4 ps on E2E-T (T16-R: +1.3 ps). It lies on a scan chain head whose input buffer is already at the slowest flavour, and sign-off reads it 0.9 ps below the flow's timing, whose repair keeps 1 ps.
 
 ## Use
 
@@ -104,9 +109,9 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not committed.
 
-## Deliverables
+## Release notes
 
-`make signoff` builds every deliverable from the committed files into `build/`, which is a link to a folder under `/var/cache`:
+Release 1.0 gives the figures of commit cefe0d0 (run E2E). `make signoff` builds every deliverable from the committed files into `build/`, which is a link to a folder under `/var/cache`:
 
 | Deliverable | Where `make signoff` puts it | Made by |
 |---|---|---|
