@@ -184,7 +184,9 @@ slice-repair: slice-final
 	$(call repair_stage,$(SLICE_ORFS),$(SLICE_RESULTS),$(SLICE_FINAL),$(SLICE_SDC_FLOW),$(SLICE_CONFIG))
 
 # Hand-off views. One session a corner, so that each view keeps its own
-# clock-to-output, from constraints without a driving cell.
+# clock-to-output, from constraints without a driving cell. The delivered
+# SDC of each mode and corner is written from the final database
+# (mk/handoff_sdc.mk).
 SLICE_VIEW_PORTS = VIEW_PORT_INPUTS='stk_* blk_* trn_*' VIEW_PORT_OUTPUTS='psum_*'
 SLICE_VIEW_RUN = $(call SLICE_RUN,write_views,6_views_$(1)) FLOW_VARIANT=repair CORNERS=$(1) $(SLICE_VIEW_PORTS) \
                  VIEW_SDC=$(ROOT)/constraints/bpu_slice.views.sdc VIEW_DIR=$(SLICE_VIEWS)
@@ -196,7 +198,8 @@ slice-views: slice-repair
 	cp $(SLICE_FINAL)/6_final.gds $(SLICE_VIEWS)/bpu_slice.gds
 	cp $(SLICE_FINAL)/6_final.v $(SLICE_VIEWS)/bpu_slice.v
 	cp $(SLICE_FINAL)/6_final.spef $(SLICE_VIEWS)/bpu_slice.spef
-	cp $(SLICE_SDC_FLOW) $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) $(SLICE_VIEWS)/
+	rm -f $(SLICE_VIEWS)/*.sdc $(SLICE_VIEWS)/*.sdc.*
+	$(call handoff_sdc_write,$(SLICE_ORFS) FLOW_VARIANT=repair,$(ROOT)/constraints/bpu_slice,$(SLICE_VIEWS),bpu_slice)
 
 SLICE_VIEWS := $(SLICE_WORK)/views
 
@@ -281,7 +284,9 @@ TOP_CONFIG  := $(ROOT)/flow/bpu/config.mk
 TOP_WORK    := $(ROOT)/build/bpu
 TOP_RESULTS := $(TOP_WORK)/results/asap7/bpu/base
 TOP_FINAL   := $(TOP_WORK)/results/asap7/bpu/repair
-TOP_CORES   ?= 4
+# The release was routed on 8 threads, and a detailed route depends on its
+# thread count, so 8 is the default that make signoff rebuilds it with
+TOP_CORES   ?= 8
 TOP_VIEWS   := $(TOP_WORK)/abstract
 TOP_ORFS     = $(ORFS) NUM_CORES=$(TOP_CORES) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) \
                SLICE_VIEWS=$(TOP_VIEWS)
@@ -330,7 +335,8 @@ TOP_CTS_HOOKS := $(ROOT)/flow/scripts/macro_clock_detach.tcl \
                  $(ROOT)/flow/bpu/macro_clock_buffer.tcl \
                  $(ROOT)/flow/scripts/clock_sinks.tcl \
                  $(ROOT)/flow/scripts/scan_reorder.tcl \
-                 $(ROOT)/flow/bpu/scan_head.tcl
+                 $(ROOT)/flow/bpu/scan_head.tcl \
+                 $(ROOT)/flow/bpu/scan_head_hold.tcl
 
 top-cts: top-place
 	@$(call restart,$(TOP_RESULTS)/4_1_cts.odb,$(TOP_CTS_HOOKS),$(TOP_ORFS) clean_cts)
@@ -354,14 +360,16 @@ top-final: top-route
 # timing, so that a routed top that meets them stands as it is, in one
 # round, since each round costs a detailed route of the whole top, which
 # took 80 minutes a session on T15 and stopped on pins without access point
-# in each. Hold keeps 1 ps over the flow's own timing: sign-off read T15's
-# worst hold path 0.8 ps worse than the flow (-17.0 against -16.2 ps) and
-# T16's 0.1 ps better (-2.2 against -2.4 ps), and flat timing read T15's
-# 1.4 ps better. Cells set to a slower flavour in place for hold, and
-# drivers set to a faster one for slew, come first and need no routing.
+# in each. Hold keeps TOP_REPAIR_HOLD_MARGIN over the flow's own timing:
+# the 5 ps that the top keeps at sign-off at every corner, and 1 ps for
+# sign-off's reading below the flow's (T15's worst hold path 0.8 ps, T16's
+# 0.1 ps above, E2E-T's 0.9 ps below). Cells set to a slower flavour in
+# place for hold, and drivers set to a faster one for slew, come first and
+# need no routing.
+TOP_REPAIR_HOLD_MARGIN ?= 6
 top-repair: REPAIR_SETUP_MARGIN = 0
 top-repair: REPAIR_SLEW_MARGIN  = 0
-top-repair: REPAIR_HOLD_MARGIN  = 1
+top-repair: REPAIR_HOLD_MARGIN  = $(TOP_REPAIR_HOLD_MARGIN)
 top-repair: REPAIR_ROUNDS       = 1
 top-repair: REPAIR_SLEW_VT      = 1
 top-repair: top-final
@@ -372,7 +380,9 @@ TOP_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/bpu/$(1).tcl RUN_LOG_NAME_STEM
 
 # Hand-off views of the top, one session a corner as the slice's, from its
 # sign-off constraints in the functional mode without a driving cell on the
-# clock (constraints/bpu.views.sdc)
+# clock (constraints/bpu.views.sdc). The folder also holds the slice's
+# Liberty views that the top was built on, so that the top's netlist can be
+# timed from it alone, and the delivered SDC of each mode and corner.
 TOP_HANDOFF := $(TOP_WORK)/views
 TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=6_views_$(1) \
                FLOW_VARIANT=repair CORNERS=$(1) VIEW_SDC=$(ROOT)/constraints/bpu.views.sdc VIEW_DIR=$(TOP_HANDOFF)
@@ -385,7 +395,9 @@ top-views: top-repair
 	cp $(TOP_FINAL)/6_final.gds $(TOP_HANDOFF)/bpu.gds
 	cp $(TOP_FINAL)/6_final.v $(TOP_HANDOFF)/bpu.v
 	cp $(TOP_FINAL)/6_final.spef $(TOP_HANDOFF)/bpu.spef
-	cp $(ROOT)/constraints/bpu.func.sdc $(ROOT)/constraints/bpu.shift.sdc $(TOP_HANDOFF)/
+	cp $(addprefix $(TOP_VIEWS)/bpu_slice_,slow.lib typical.lib fast.lib) $(TOP_HANDOFF)/
+	rm -f $(TOP_HANDOFF)/*.sdc $(TOP_HANDOFF)/*.sdc.*
+	$(call handoff_sdc_write,$(TOP_ORFS) FLOW_VARIANT=repair,$(ROOT)/constraints/bpu,$(TOP_HANDOFF),bpu)
 
 # Sign-off modes at SS on the placed top, with ideal clocks
 top-place-timing: top-place

@@ -113,7 +113,8 @@ eco-slice-views: eco-slice slice-views
 	cp $(ECO_SLICE_RESULTS)/6_final.gds $(ECO_SLICE_VIEWS)/bpu_slice.gds
 	cp $(ECO_SLICE_RESULTS)/6_final.v $(ECO_SLICE_VIEWS)/bpu_slice.v
 	cp $(ECO_SLICE_RESULTS)/6_final.spef $(ECO_SLICE_VIEWS)/bpu_slice.spef
-	cp $(SLICE_SDC_FLOW) $(SLICE_SDC_FUNC) $(SLICE_SDC_SHIFT) $(ECO_SLICE_VIEWS)/
+	rm -f $(ECO_SLICE_VIEWS)/*.sdc $(ECO_SLICE_VIEWS)/*.sdc.*
+	$(call handoff_sdc_write,$(ECO_SLICE_ORFS),$(ROOT)/constraints/bpu_slice,$(ECO_SLICE_VIEWS),bpu_slice)
 
 # ============================================================================
 # ECO top
@@ -136,7 +137,7 @@ eco-top: eco-slice-views top-repair
 eco-top-stage: REPAIR_VARIANT      = eco
 eco-top-stage: REPAIR_SETUP_MARGIN = 0
 eco-top-stage: REPAIR_SLEW_MARGIN  = 0
-eco-top-stage: REPAIR_HOLD_MARGIN  = 1
+eco-top-stage: REPAIR_HOLD_MARGIN  = $(TOP_REPAIR_HOLD_MARGIN)
 eco-top-stage: REPAIR_ROUNDS       = 1
 eco-top-stage: REPAIR_SLEW_VT      = 1
 eco-top-stage:
@@ -154,7 +155,9 @@ eco-top-views: eco-top
 	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_VIEWS)/bpu.gds
 	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_VIEWS)/bpu.v
 	cp $(ECO_TOP_RESULTS)/6_final.spef $(ECO_TOP_VIEWS)/bpu.spef
-	cp $(ROOT)/constraints/bpu.func.sdc $(ROOT)/constraints/bpu.shift.sdc $(ECO_TOP_VIEWS)/
+	cp $(addprefix $(ECO_SLICE_VIEWS)/bpu_slice_,slow.lib typical.lib fast.lib) $(ECO_TOP_VIEWS)/
+	rm -f $(ECO_TOP_VIEWS)/*.sdc $(ECO_TOP_VIEWS)/*.sdc.*
+	$(call handoff_sdc_write,$(ECO_TOP_ORFS) FLOW_VARIANT=eco,$(ROOT)/constraints/bpu,$(ECO_TOP_VIEWS),bpu)
 
 # ============================================================================
 # Flat timing of the ECO

@@ -58,15 +58,22 @@ release=${RELEASE:+--release}
 rm -f "$out"/*.status "$out"/branch-*.out
 pids=()
 started=$(date -u +%FT%TZ)
-echo "signoff: started $started on $(git rev-parse --short HEAD 2>/dev/null || echo 'no commit')${release:+, release bars}"
+commit=$(git rev-parse --short HEAD 2>/dev/null || echo 'no commit')
+echo "signoff: started $started on $commit${release:+, release bars}, top on ${TOP_CORES:-8} threads"
+# The delivered SDC files name this run in their headers
+export SIGNOFF_RUN="make signoff started $started on $commit"
 
 # ============================================================================
 # Layouts and sign-off runs
 # ============================================================================
-# The slice first. The top's layout (8 threads) then runs beside the slice's
-# sign-off and ECO (4 cores each); the top's sign-off beside the ECO top and
-# its sign-off. Each later make is told that the views it does not build are
-# made, so that no two makes write the same files.
+# The slice first, on 8 threads. The top's layout (TOP_CORES, 8 by default)
+# then runs beside the slice's branch, whose sign-off, ECO and ECO sign-off
+# take 4 cores each, one after another: 12 of the machine's 15. The top's
+# sign-off (7 cores) then runs beside the ECO top's branch, whose repair
+# stage (TOP_CORES) and sign-off (7 cores) run one after another: 15 at
+# most. The own checks after them run one at a time, on 1 to 4 threads.
+# Each later make is told that the views it does not build are made, so
+# that no two makes write the same files.
 build slice-layout   make slice-views
 
 frozen_top() {
@@ -126,6 +133,7 @@ step bump-sources    make check-bump-sources
 step pin-access      make check-pin-access-slice
 step cts-slice       make check-cts-slice
 step nested-drc      make check-nested-drc
+step handoff-sdc     make check-handoff-sdc
 
 # Each own check on its bad inputs, which it must fail
 step test-flat       make test-flat-timing
@@ -137,6 +145,7 @@ step test-pin-access make test-check-pin-access
 step test-cts        make test-check-cts
 step test-reorder    make test-scan-reorder
 step test-nested-drc make test-check-nested-drc
+step test-handoff-sdc make test-check-handoff-sdc
 step test-eco-diff   make test-eco-diff
 step test-eco-same   make test-check-eco-top-unchanged
 step test-eco-slice  make test-eco-slice

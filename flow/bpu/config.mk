@@ -91,6 +91,13 @@ export SCAN_BLOCK_FLOPS = 580
 # reorder (flow/bpu/scan_head.tcl)
 export SCAN_HEAD_SPAN   = 60
 export SCAN_HEAD_BUFFER = BUFx4f_ASAP7_75t_R
+# Hold at each chain head in the tree stage's estimate, reached with delay
+# cells at the head register after the stage's hold repair
+# (flow/bpu/scan_head_hold.tcl): the flow's 10 ps, the 15 ps that T16's
+# head of chain 11 lost from global routing to extraction, and 5 ps
+export SCAN_HEAD_HOLD_MARGIN = 25
+export SCAN_HEAD_DELAY       = BUFx2_ASAP7_75t_R
+export SCAN_HEAD_DELAY_MAX   = 4
 export SCAN_AVOID_LAST  = *stage1*
 
 # The platform's cell choices are erased after synthesis, so the stitch gets

@@ -43,6 +43,9 @@ report_worst_slack -min
 # stopped an earlier trial (RSZ-0060).
 repair_timing_helper -max_buffer_percent 40
 
+# Chain heads, whose hold the scan-input wire's estimate must not decide
+source $::env(BPU_FLOW)/scan_head_hold.tcl
+
 detailed_placement
 check_placement -verbose
 
