@@ -13,6 +13,12 @@ registers and ordering rules that the core must keep are given in the
 interface document (Totnes-BPU interface), and the structure behind them in
 the specification (Totnes-BPU specification).
 
+The chip must provide: the loads and drives of section 3, the clocks and
+resets of section 4, the tester's control of section 5, the supply at the
+bumps of section 6, and, for a DRC of the top's GDS, the register files'
+layout or their M4 pin shapes, which the kit does not have (section 7.2).
+The delivered SDC files of section 7.1 belong to the layout of their build.
+
 2. Connections
 ==============
 
@@ -306,22 +312,36 @@ The block is handed off as the views in the table below. The slice's LEF and
 Liberty views are the partition abstracts on which the top is placed, routed
 and signed off, and they are delivered with the top's.
 
-=====================  ===============================  ====================
+=====================  ===============================  ==============================
 View                   Slice                            Top
-=====================  ===============================  ====================
+=====================  ===============================  ==============================
 layout (GDS)           ``bpu_slice.gds``                ``bpu.gds``
 abstract (LEF)         ``bpu_slice.lef``                ``bpu.lef``
 Liberty at SS          ``bpu_slice_slow.lib``           ``bpu_slow.lib``
 Liberty at TT          ``bpu_slice_typical.lib``        ``bpu_typical.lib``
 Liberty at FF          ``bpu_slice_fast.lib``           ``bpu_fast.lib``
+slice Liberty                                           ``bpu_slice_slow.lib``,
+                                                        ``bpu_slice_typical.lib``,
+                                                        ``bpu_slice_fast.lib``
 netlist                ``bpu_slice.v``                  ``bpu.v``
 parasitics (SPEF)      ``bpu_slice.spef``               ``bpu.spef``
-SDC, ``func``          ``bpu_slice.func.sdc``           ``bpu.func.sdc``
-SDC, ``shift``         ``bpu_slice.shift.sdc``          ``bpu.shift.sdc``
+SDC, ``func``          ``bpu_slice.func.slow.sdc``,     ``bpu.func.slow.sdc``,
+                       ``bpu_slice.func.typical.sdc``,  ``bpu.func.typical.sdc``,
+                       ``bpu_slice.func.fast.sdc``      ``bpu.func.fast.sdc``
+SDC, ``shift``         ``bpu_slice.shift.slow.sdc``,    ``bpu.shift.slow.sdc``,
+                       ``bpu_slice.shift.typical.sdc``, ``bpu.shift.typical.sdc``,
+                       ``bpu_slice.shift.fast.sdc``     ``bpu.shift.fast.sdc``
+registers of each      ``*.sdc.registers``              ``*.sdc.registers``
+SDC's mean arrival
+port slacks of each    ``*.sdc.slacks``                 ``*.sdc.slacks``
+SDC's layout
 port-register latency  ``bpu_slice_slow.latency``,
                        ``bpu_slice_typical.latency``,
                        ``bpu_slice_fast.latency``
-=====================  ===============================  ====================
+=====================  ===============================  ==============================
+
+The top's folder holds the slice's Liberty views on which the top was built,
+so that the top's netlist can be timed from that folder and the kit alone.
 
 Each build writes these files into a folder of its own under ``build/``, as
 the table below shows.
@@ -358,16 +378,75 @@ The ECO top is the frozen top's routed database timed again on the ECO
 slice's views, repaired only where it misses a limit, with the ECO slice's
 GDS merged in.
 
-The SDC views are copies of the mode files in ``constraints/``. The slice's
-two files set the mode and read ``bpu_slice.sdc``, which is delivered beside
-them.
-The files of both levels take the mean clock arrival at the port registers
-from the sign-off tool's SDC helpers, which they source. The run that
-built each view is recorded in the run table (Totnes-BPU runs): release
-1.0's views come from the end-to-end ``make signoff`` on commit cefe0d0, the
-frozen slice's from E2E-S, the ECO slice's from E2E-SE, the top's from E2E-T
-and the ECO top's from E2E-TE, each built by the make target above. Earlier
-views were built stage by stage (V4c-R2, V4c-E, T16-R, T16-E).
+The run that built each view is recorded in the run table (Totnes-BPU
+runs), and the headers of the SDC files name it with its commit. Release
+1.0's views came from the end-to-end ``make signoff`` on commit cefe0d0
+(E2E-S, E2E-SE, E2E-T and E2E-TE); earlier views were built stage by stage
+(V4c-R2, V4c-E, T16-R, T16-E).
+
+7.1 Delivered SDC
+-----------------
+
+The flow and sign-off read the mode files in ``constraints/``. Those count
+each port budget from the mean clock arrival at the level's registers, and
+take it, as they are read, from the sign-off tool's SDC helper and the
+layout loaded in the session. A chip team has neither, so the delivered SDC
+files are written from the final database instead, one for each mode and
+corner: the mode file is read on the final layout with that corner alone,
+the constraints are written out, and the register nearest the mean, which
+the mode file names as a reference pin, is replaced by its clock arrival.
+The late arrival is added to each ``-max`` delay and the early one to each
+``-min`` delay, as the timer takes them. The files hold SDC commands only,
+in ps and fF, and read no other file.
+
+The mean is taken over every register clock pin of the clock but the
+register files' and the clock gates', at the corner of the file. Each
+file's header gives the clock's mean, the count of registers, the reference
+register and its early and late arrival; ``*.sdc.registers`` lists the
+registers. The arrival values belong to one layout: they change with every
+new layout of the level, a repair or an ECO included, and the files of one
+build must not be mixed with the views of another.
+
+``make check-handoff-sdc`` loads each delivered SDC, at both levels, frozen
+and ECO, in a plain ``sta`` session that reads the netlist, SPEF, Liberty
+views and SDC from the views folder and only the kit's cell and register-file
+Liberty from outside it. It fails on a command that is not an SDC command, a
+reference pin, a Tcl variable, an error or a warning in loading, and on any
+port whose setup or hold slack differs by more than 1 ps from the level's
+own timing on the mode file, which the writer records beside each file
+(``*.sdc.slacks``, with the checksums of the netlist and SPEF it read).
+``make test-check-handoff-sdc`` shows it fail on a file that sources the
+helper and on a file whose ``-min`` input delays were moved by 5 ps.
+
+7.2 Register files without layout
+---------------------------------
+
+The kit's register files ``fakeregfile_128x64`` and ``fakeregfile_64x64``
+have a LEF and a Liberty model but no layout. The slice's GDS therefore holds
+no shapes for its 23 register files, and the top's GDS none for the 92 inside
+its four slices. The slice's vias from M4 to M5 that land on a register
+file's vertical M4 supply bars keep their 96 nm M4 enclosures, which merge
+with the bars once these are drawn.
+
+A DRC of the delivered top GDS on its own, with the kit's deck, therefore
+reports markers of M4.W.3 (an M4 vertical width may not be an even integer
+multiple of the minimum width) on those enclosures: 4,705 on release 1.0's
+top (E2E-T), all on the M4 supply bars of the register files inside the
+slices. The slice's own DRC, which draws the register files' LEF pins,
+reports none. The markers disappear once the register files' layout, or
+their M4 pin shapes from the LEF, are merged into the GDS. The chip must
+provide that layout, or merge the pin shapes, before it takes the top's DRC
+as clean.
+
+``make check-nested-drc`` confirms each marker's place: it reads the top's
+and the slice's final databases and the top DRC's ``violations.txt``
+(``build/signoff/bpu/drc/``), places every register file's M4 supply bars
+through both levels, and passes only when each M4.W.3 marker touches one.
+Its verdict line gives the count of markers, slices, register files and
+bars (release 1.0: ``4705 M4.W.3 markers, each on a M4 supply bar of
+fakeregfile_* inside 4 slices``), and any marker off a bar is named with
+its place. Sign-off's DRC row of the top stays open for this reason
+(``signoff/pending``).
 
 8. Figures on the register-file model
 =====================================

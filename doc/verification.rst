@@ -703,3 +703,51 @@ On T14's base database (sign-off with the files of 47a3707) it passed: 4,789
 markers, each on one of the 1,871 bars of the 23 register files of each of
 the four slices. It says nothing of the bars' own layout, which the slice's
 DRC judges, nor of any other rule.
+
+11. Delivered SDC
+=================
+
+The delivered SDC of each level, mode and corner is written from the final
+database by ``flow/scripts/write_handoff_sdc.tcl`` (Totnes-BPU integration
+notes, section 7.1), which also records the level's own port slacks on the
+mode file and the checksums of the netlist and SPEF that it read.
+``make check-handoff-sdc`` runs ``scripts/check_handoff_sdc.tcl`` in ``sta``
+on each of the 24 files (two levels, frozen and ECO, two modes, three
+corners). Each run prints one line an item and fails on any FAIL.
+
+==========  ===============================================================
+Item        Passes when
+==========  ===============================================================
+files       the SDC, its slacks, the netlist, the SPEF and the Liberty all
+            exist; else the run stops
+text        every command is an SDC command, with no reference pin, Tcl
+            variable, second command or command substitution other than
+            the object getters
+reference   the slacks file parses, and the views folder's netlist and SPEF
+            have the checksums that it records; else the run stops
+load        the kit's and the block's Liberty, the netlist and the SPEF load
+            without an error or a warning (ASAP7's STA-1212 aside); else
+            the run stops
+sdc         ``read_sdc`` gives no error and no warning
+slacks      the session's ports are those of the slacks file, and each
+            port's setup and hold slack is within 1 ps of it
+==========  ===============================================================
+
+A run that stops without a verdict of its own, or gives no ``slacks``
+verdict, is a FAIL. ``make test-check-handoff-sdc`` first requires the
+slice's ``func`` file at FF to pass, then builds two copies of the slice's
+views folder in which only that file differs, and requires each to fail on
+its item.
+
+===============================  ==========================================  ==========
+Case                             Fault                                       Item
+===============================  ==========================================  ==========
+``sources_helper``               ``source /opt/signoff/sdc.tcl`` after the   ``text``
+                                 units
+``arrival_moved``                every ``-min`` input delay 5 ps later       ``slacks``
+                                 (``tests/cases/handoff_sdc_arrival.awk``)
+===============================  ==========================================  ==========
+
+The check compares port slacks only, the worst path through each port; it
+does not compare register-to-register paths, which no port budget touches,
+nor the constraints file by file.
