@@ -105,15 +105,18 @@ foreach line [split $text \n] {
     continue
   }
   incr count
-  set word [lindex [split $line] 0]
+  # Object names in braces are taken as they stand: a register's name
+  # holds '$' and escaped brackets
+  regsub -all {\{[^\}]*\}} $line {{}} bare
+  set word [lindex [split $bare] 0]
   if {$word ni $commands} {
     lappend bad "not an SDC command: $line"
-  } elseif {[string first "-reference_pin" $line] >= 0} {
+  } elseif {[string first "-reference_pin" $bare] >= 0} {
     lappend bad "reference pin: $line"
-  } elseif {[string first "\$" $line] >= 0 || [string first ";" $line] >= 0} {
+  } elseif {[string first "\$" $bare] >= 0 || [string first ";" $bare] >= 0} {
     lappend bad "Tcl variable or second command: $line"
   } else {
-    foreach {-> getter} [regexp -all -inline {(?:^|[^\\])\[\s*([^\s\]\\]+)} $line] {
+    foreach {-> getter} [regexp -all -inline {\[\s*([^\s\]]+)} $bare] {
       if {$getter ni $getters} {
         lappend bad "command substitution $getter: $line"
       }
