@@ -202,8 +202,12 @@ if {[llength $sdc_warnings] > 0} {
 # ============================================================================
 # Port slacks
 # ============================================================================
+# Unconstrained ports read INF on both sides
 proc differs {a b} {
-  if {[string is double -strict $a] && [string is double -strict $b]} {
+  if {$a eq $b} {
+    return 0
+  }
+  if {[string is double -strict $a] && [string is double -strict $b] && ![string match -nocase *inf* "$a$b"]} {
     return [expr {abs($a - $b)}]
   }
   return [expr {$a eq $b ? 0 : inf}]
