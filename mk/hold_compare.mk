@@ -2,44 +2,44 @@
 # hold_compare.mk
 # The flow's hold timing against sign-off's on the same top database
 # ----------------------------------------------------------------------------
-# Sign-off's side times the final top with the SPEF that a sign-off run
-# extracted, one session a mode and corner, and must read the run's hold
-# figures; the flow's side times the same database as the repair stage does.
-# scripts/hold_compare.py then sets them side by side over sign-off's worst
-# COMPARE_COUNT endpoints of each mode and corner. The repair stage's hold
-# margin is set from the table (Makefile, TOP_REPAIR_HOLD_MARGIN).
+# Sign-off's side is a sign-off run's own timing facts: every hold endpoint
+# of each mode and corner with its slack (timing/MODE/CORNER/sta.tsv). The
+# flow's side times the same final database as the top's repair stage does
+# (scripts/hold_compare.tcl): SS and FF in one session, TT in another. The
+# table sets them side by side over sign-off's worst COMPARE_COUNT endpoints
+# of each mode and corner; the repair stage's hold margin is set from it
+# (Makefile, TOP_REPAIR_HOLD_MARGIN). A report, not a check.
 COMPARE_RUN   ?= $(ROOT)/build/signoff/bpu
 COMPARE_ODB   ?= $(TOP_FINAL)/6_final.odb
 COMPARE_SPEF  ?= $(TOP_FINAL)/6_final.spef
 COMPARE_COUNT ?= 200
 COMPARE_LABEL ?= the final top
 COMPARE_WORK  ?= $(ROOT)/build/hold_compare
-COMPARE_ORFS   = $(TOP_ORFS) NUM_CORES=2 WORK_HOME=$(COMPARE_WORK)
-
-# $(1) side, $(2) corners, $(3) SPEF, $(4) SDC, $(5) output, $(6) log stem
-compare_run = $(COMPARE_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/hold_compare.tcl RUN_LOG_NAME_STEM=$(6) \
-                CORNERS='$(2)' COMPARE_SIDE=$(1) COMPARE_ODB=$(COMPARE_ODB) COMPARE_SPEF=$(3) \
-                COMPARE_SDC=$(4) COMPARE_OUT=$(5) COMPARE_COUNT=$(COMPARE_COUNT) > /dev/null 2>&1
+COMPARE_SDC   ?= $(ROOT)/constraints/bpu.func.sdc
+COMPARE_ORFS  ?= $(TOP_ORFS) NUM_CORES=2 WORK_HOME=$(COMPARE_WORK)
 
 COMPARE_MODES   := func shift
 COMPARE_CORNERS := slow typical fast
+compare_tag      = $(patsubst slow,SS,$(patsubst typical,TT,$(patsubst fast,FF,$(1))))
 compare_list     = $(COMPARE_WORK)/signoff_$(1)_$(2).txt
+
+# $(1) corners, $(2) output, $(3) log stem
+compare_flow = $(COMPARE_ORFS) run RUN_SCRIPT=$(ROOT)/scripts/hold_compare.tcl RUN_LOG_NAME_STEM=$(3) \
+                 CORNERS='$(1)' COMPARE_ODB=$(COMPARE_ODB) COMPARE_SPEF=$(COMPARE_SPEF) \
+                 COMPARE_SDC=$(COMPARE_SDC) COMPARE_OUT=$(2) \
+                 COMPARE_ENDPOINTS='$(foreach corner,$(1),$(foreach mode,$(COMPARE_MODES),$(corner)=$(call compare_list,$(mode),$(corner))))' \
+                 > $(COMPARE_WORK)/$(3).out 2>&1
 
 .PHONY: top-hold-compare
 top-hold-compare:
-	@test -f $(COMPARE_RUN)/report.json || { echo "FAIL: hold compare: no sign-off run in $(COMPARE_RUN)"; exit 1; }
 	@mkdir -p $(COMPARE_WORK)
 	@rm -f $(COMPARE_WORK)/*.txt
-	@status=0; pids=; \
 	$(foreach mode,$(COMPARE_MODES),$(foreach corner,$(COMPARE_CORNERS), \
-	  ( $(call compare_run,signoff,$(corner),$(COMPARE_RUN)/parasitics/$(corner).spef,$(ROOT)/constraints/bpu.$(mode).sdc,$(call compare_list,$(mode),$(corner)),signoff_$(mode)_$(corner)) ) & pids="$$pids $$!";)) \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	[ $$status -eq 0 ] || { echo "FAIL: hold compare: a sign-off side session stopped (logs in $(COMPARE_WORK)/logs)"; exit 1; }
-	@( $(call compare_run,flow,slow fast,$(COMPARE_SPEF),$(ROOT)/constraints/bpu.func.sdc,$(COMPARE_WORK)/flow_ss_ff.txt,flow_ss_ff) \
-	    COMPARE_ENDPOINTS='$(foreach mode,$(COMPARE_MODES),slow=$(call compare_list,$(mode),slow) fast=$(call compare_list,$(mode),fast))' ) & p1=$$!; \
-	( $(call compare_run,flow,typical,$(COMPARE_SPEF),$(ROOT)/constraints/bpu.func.sdc,$(COMPARE_WORK)/flow_tt.txt,flow_tt) \
-	    COMPARE_ENDPOINTS='$(foreach mode,$(COMPARE_MODES),typical=$(call compare_list,$(mode),typical))' ) & p2=$$!; \
-	wait $$p1 && wait $$p2 || { echo "FAIL: hold compare: a flow side session stopped (logs in $(COMPARE_WORK)/logs)"; exit 1; }
-	python3 $(ROOT)/scripts/hold_compare.py --report $(COMPARE_RUN)/report.json --label '$(COMPARE_LABEL)' \
+	  python3 $(ROOT)/scripts/hold_compare.py endpoints --count $(COMPARE_COUNT) \
+	    --facts $(COMPARE_RUN)/timing/$(mode)/$(call compare_tag,$(corner))/sta.tsv --out $(call compare_list,$(mode),$(corner)) &&)) true
+	@( $(call compare_flow,slow fast,$(COMPARE_WORK)/flow_ss_ff.txt,flow_ss_ff) ) & first=$$!; \
+	( $(call compare_flow,typical,$(COMPARE_WORK)/flow_tt.txt,flow_tt) ) & second=$$!; \
+	wait $$first && wait $$second || { echo "FAIL: hold compare: a flow session stopped (see $(COMPARE_WORK)/*.out)"; exit 1; }
+	python3 $(ROOT)/scripts/hold_compare.py table --label '$(COMPARE_LABEL)' \
 	  --signoff $(foreach mode,$(COMPARE_MODES),$(foreach corner,$(COMPARE_CORNERS),$(mode):$(corner):$(call compare_list,$(mode),$(corner)))) \
 	  --flow $(COMPARE_WORK)/flow_ss_ff.txt $(COMPARE_WORK)/flow_tt.txt --out $(COMPARE_WORK)/hold_compare.rst
