@@ -312,33 +312,33 @@ The block is handed off as the views in the table below. The slice's LEF and
 Liberty views are the partition abstracts on which the top is placed, routed
 and signed off, and they are delivered with the top's.
 
-=====================  ===============================  ==============================
-View                   Slice                            Top
-=====================  ===============================  ==============================
-layout (GDS)           ``bpu_slice.gds``                ``bpu.gds``
-abstract (LEF)         ``bpu_slice.lef``                ``bpu.lef``
-Liberty at SS          ``bpu_slice_slow.lib``           ``bpu_slow.lib``
-Liberty at TT          ``bpu_slice_typical.lib``        ``bpu_typical.lib``
-Liberty at FF          ``bpu_slice_fast.lib``           ``bpu_fast.lib``
-slice Liberty                                           ``bpu_slice_slow.lib``,
-                                                        ``bpu_slice_typical.lib``,
-                                                        ``bpu_slice_fast.lib``
-netlist                ``bpu_slice.v``                  ``bpu.v``
-parasitics (SPEF)      ``bpu_slice.spef``               ``bpu.spef``
-SDC, ``func``          ``bpu_slice.func.slow.sdc``,     ``bpu.func.slow.sdc``,
-                       ``bpu_slice.func.typical.sdc``,  ``bpu.func.typical.sdc``,
-                       ``bpu_slice.func.fast.sdc``      ``bpu.func.fast.sdc``
-SDC, ``shift``         ``bpu_slice.shift.slow.sdc``,    ``bpu.shift.slow.sdc``,
-                       ``bpu_slice.shift.typical.sdc``, ``bpu.shift.typical.sdc``,
-                       ``bpu_slice.shift.fast.sdc``     ``bpu.shift.fast.sdc``
-registers of each      ``*.sdc.registers``              ``*.sdc.registers``
+=====================  =================================  ==============================
+View                   Slice                              Top
+=====================  =================================  ==============================
+layout (GDS)           ``bpu_slice.gds``                  ``bpu.gds``
+abstract (LEF)         ``bpu_slice.lef``                  ``bpu.lef``
+Liberty at SS          ``bpu_slice_slow.lib``             ``bpu_slow.lib``
+Liberty at TT          ``bpu_slice_typical.lib``          ``bpu_typical.lib``
+Liberty at FF          ``bpu_slice_fast.lib``             ``bpu_fast.lib``
+slice Liberty                                             ``bpu_slice_slow.lib``,
+                                                          ``bpu_slice_typical.lib``,
+                                                          ``bpu_slice_fast.lib``
+netlist                ``bpu_slice.v``                    ``bpu.v``
+parasitics (SPEF)      ``bpu_slice.spef``                 ``bpu.spef``
+SDC, ``func``          ``bpu_slice.func.slow.sdc``,       ``bpu.func.slow.sdc``,
+                       ``bpu_slice.func.typical.sdc``,    ``bpu.func.typical.sdc``,
+                       ``bpu_slice.func.fast.sdc``        ``bpu.func.fast.sdc``
+SDC, ``shift``         ``bpu_slice.shift.slow.sdc``,      ``bpu.shift.slow.sdc``,
+                       ``bpu_slice.shift.typical.sdc``,   ``bpu.shift.typical.sdc``,
+                       ``bpu_slice.shift.fast.sdc``       ``bpu.shift.fast.sdc``
+registers of each      ``*.sdc.registers``                ``*.sdc.registers``
 SDC's mean arrival
-port slacks of each    ``*.sdc.slacks``                 ``*.sdc.slacks``
+port slacks of each    ``*.sdc.slacks``                   ``*.sdc.slacks``
 SDC's layout
 port-register latency  ``bpu_slice_slow.latency``,
                        ``bpu_slice_typical.latency``,
                        ``bpu_slice_fast.latency``
-=====================  ===============================  ==============================
+=====================  =================================  ==============================
 
 The top's folder holds the slice's Liberty views on which the top was built,
 so that the top's netlist can be timed from that folder and the kit alone.

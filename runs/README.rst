@@ -18,53 +18,56 @@ run (``make slice-ir-image``, ``make top-ir-image``). The slice's routed and
 IR pictures show E2E-S and the top's E2E-T (the IR pictures from the
 ``--record`` runs on their databases).
 
-======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
-Run     Level  Stage         WNS (ps)      TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)     Record
-======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
-P16     slice  synthesis                                                           6,717 (16)     ``synthesis_size.rst``
-P20     slice  synthesis                                                           8,500 (20)     ``synthesis_size.rst``
-S1      slice  placement     -206.2        -5,602                                                 ``slice_place.rst``
-S2      slice  placement     -108.2        -4,586.8    +15.6                                      ``slice_place.rst``
-S3      slice  placement     +49.7         0           +15.4                       2,723 cells    ``slice_place.rst``
-T1      top    placement     -1,332.7      -1,030,000                                             ``top_place.rst``
-T2      top    placement     -89.0         -21,000                                                ``top_place.rst``
-T3      top    placement     -43.6         -10,800                                                ``top_place.rst``
-T4      top    placement     -4.1          -73.8       -54                                        ``top_place.rst``
-T5      top    placement     -32.9                                                                ``top_place.rst``
-T6      top    placement     -8.6          -410.1                                                 ``top_place.rst``
-T7      top    placement     -28.1         -2,885.2    -43.2                                      ``top_place.rst``
-S4      slice  det. route    stopped                              0         2,703                 ``slice_route.rst``
-S5      slice  det. route    stopped                              0         2,951                 ``slice_route.rst``
-S6      slice  GDS           -22.5         -22.8       -27.1      0         2,757  3,209.7        ``slice_route.rst``
-T8      top    GDS           -72.8         -9,232      -7.4       0         7,636  3,527.8        ``top_route.rst``
-S7a     slice  placement     -34.5                                                                ``slice_reshape.rst``
-S7b     slice  placement     +35.0                                                                ``slice_reshape.rst``
-S9      slice  global route                                       301                             ``slice_reshape.rst``
-V1      slice  placement                                                                          ``slice_reshape.rst``
-V2      slice  global route                                                                       ``slice_reshape.rst``
-V3      slice  det. route    +4.5 (tree)               +10.0      0         3,769                 ``slice_reshape.rst``
-T9      top    placement     failed                                                               ``slice_reshape.rst``
-T10     top    clock tree    +0.0 (tree)               +10.0                                      ``slice_reshape.rst``
-T11     top    det. route    +3.2 (tree)               +9.6       0         7,322                 ``slice_reshape.rst``
-V4      slice  GDS           -44.8                                0         0                     ``slice_reshape.rst``
-V4b     slice  repair        -6.2          -6.2        -0.5       0         0                     ``slice_reshape.rst``
-T12     top    det. route    -20.8 (tree)              +10.0      0         8,523                 ``top_route.rst``
-T13     top    det. route    +2.6 (tree)               +10.0      0         5                     ``top_route.rst``
-V4b-2   slice  repair        -56.6         -191        +10.1      0         0                     ``slice_reshape.rst``
-V4c     slice  GDS           -7.9          -10.4                  0         0                     ``slice_reshape.rst``
-V4c-R   slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
-V4c-R2  slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
-T14     top    GDS           +2.4          0           +5.1       0         0                     ``top_route.rst``
-T15     top    GDS           +41.9         0           -17.0      0         0      3,412.3        ``top_route.rst``
-V4c-E   slice  ECO           +18.5         0           +9.3       0         0      3,068.7        ``eco_slice_db.rst``
-T16     top    GDS           +42.1 (flow)              -2.2       0         0                     ``top_route.rst``
-T16-R   top    repair        +42.1         0           +1.3       0         0      3,412.1        ``top_route.rst``
-T16-E   top    ECO           +41.4         0           +1.3       0         0      3,412.1        ``top_route.rst``
-E2E-S   slice  repair        +22.2         0           +9.6       0         0      3,066.2        ``top_route.rst``
-E2E-SE  slice  ECO           +18.3         0           +9.3       0         0      3,066.5        ``top_route.rst``
-E2E-T   top    repair        +27.3         0           +0.4       0         0      3,401.7        ``top_route.rst``
-E2E-TE  top    ECO           +27.2         0           +0.4       0         0      3,401.7        ``top_route.rst``
-======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
+=======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
+Run      Level  Stage         WNS (ps)      TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)     Record
+=======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
+P16      slice  synthesis                                                           6,717 (16)     ``synthesis_size.rst``
+P20      slice  synthesis                                                           8,500 (20)     ``synthesis_size.rst``
+S1       slice  placement     -206.2        -5,602                                                 ``slice_place.rst``
+S2       slice  placement     -108.2        -4,586.8    +15.6                                      ``slice_place.rst``
+S3       slice  placement     +49.7         0           +15.4                       2,723 cells    ``slice_place.rst``
+T1       top    placement     -1,332.7      -1,030,000                                             ``top_place.rst``
+T2       top    placement     -89.0         -21,000                                                ``top_place.rst``
+T3       top    placement     -43.6         -10,800                                                ``top_place.rst``
+T4       top    placement     -4.1          -73.8       -54                                        ``top_place.rst``
+T5       top    placement     -32.9                                                                ``top_place.rst``
+T6       top    placement     -8.6          -410.1                                                 ``top_place.rst``
+T7       top    placement     -28.1         -2,885.2    -43.2                                      ``top_place.rst``
+S4       slice  det. route    stopped                              0         2,703                 ``slice_route.rst``
+S5       slice  det. route    stopped                              0         2,951                 ``slice_route.rst``
+S6       slice  GDS           -22.5         -22.8       -27.1      0         2,757  3,209.7        ``slice_route.rst``
+T8       top    GDS           -72.8         -9,232      -7.4       0         7,636  3,527.8        ``top_route.rst``
+S7a      slice  placement     -34.5                                                                ``slice_reshape.rst``
+S7b      slice  placement     +35.0                                                                ``slice_reshape.rst``
+S9       slice  global route                                       301                             ``slice_reshape.rst``
+V1       slice  placement                                                                          ``slice_reshape.rst``
+V2       slice  global route                                                                       ``slice_reshape.rst``
+V3       slice  det. route    +4.5 (tree)               +10.0      0         3,769                 ``slice_reshape.rst``
+T9       top    placement     failed                                                               ``slice_reshape.rst``
+T10      top    clock tree    +0.0 (tree)               +10.0                                      ``slice_reshape.rst``
+T11      top    det. route    +3.2 (tree)               +9.6       0         7,322                 ``slice_reshape.rst``
+V4       slice  GDS           -44.8                                0         0                     ``slice_reshape.rst``
+V4b      slice  repair        -6.2          -6.2        -0.5       0         0                     ``slice_reshape.rst``
+T12      top    det. route    -20.8 (tree)              +10.0      0         8,523                 ``top_route.rst``
+T13      top    det. route    +2.6 (tree)               +10.0      0         5                     ``top_route.rst``
+V4b-2    slice  repair        -56.6         -191        +10.1      0         0                     ``slice_reshape.rst``
+V4c      slice  GDS           -7.9          -10.4                  0         0                     ``slice_reshape.rst``
+V4c-R    slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
+V4c-R2   slice  repair        +22.0         0           +9.6       0         0      3,068.3        ``slice_reshape.rst``
+T14      top    GDS           +2.4          0           +5.1       0         0                     ``top_route.rst``
+T15      top    GDS           +41.9         0           -17.0      0         0      3,412.3        ``top_route.rst``
+V4c-E    slice  ECO           +18.5         0           +9.3       0         0      3,068.7        ``eco_slice_db.rst``
+T16      top    GDS           +42.1 (flow)              -2.2       0         0                     ``top_route.rst``
+T16-R    top    repair        +42.1         0           +1.3       0         0      3,412.1        ``top_route.rst``
+T16-E    top    ECO           +41.4         0           +1.3       0         0      3,412.1        ``top_route.rst``
+E2E-S    slice  repair        +22.2         0           +9.6       0         0      3,066.2        ``top_route.rst``
+E2E-SE   slice  ECO           +18.3         0           +9.3       0         0      3,066.5        ``top_route.rst``
+E2E-T    top    repair        +27.3         0           +0.4       0         0      3,401.7        ``top_route.rst``
+E2E-TE   top    ECO           +27.2         0           +0.4       0         0      3,401.7        ``top_route.rst``
+R101-S   slice  repair        +22.2         0           +9.6       0         0      3,066.2        ``top_route.rst``
+R101-SE  slice  ECO           +18.3         0           +9.3       0         0      3,066.5        ``top_route.rst``
+R101-T   top    repair        +18.7         0           +4.8       0         0      3,401.6        ``top_route.rst``
+=======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
 the flow's own figures after the repair that follows the clock tree, with
@@ -103,3 +106,9 @@ of the tool under the release bars, and the top's run without them gave
 SIGNOFF OPEN. In the second part, on e46ad33, the top's sign-off had failed
 electrical on one slew (321.4 ps against 320 ps), which the repair stage of
 83c0db4 set right in the third part by an in-place flavour change.
+R101-S, R101-SE and R101-T are ``RELEASE=1 make signoff`` on a clean clone,
+started on 5be44cb and resumed on 538aaf1 (release 1.0.1's changes: the
+delivered SDC files, delay cells at the chain heads and a 6 ps hold margin
+in the top's repair stage); each row is the level's release sign-off run.
+The slices signed off as in E2E; the top failed only the tool's DRC row,
+with its hold at FF 0.2 ps under the 5 ps target.

@@ -2,7 +2,9 @@
 
 Totnes-BPU is a bias-free perceptron branch predictor for one performance core, in ASAP7 at 800 MHz. Each cycle it takes one 32-byte fetch block and, six cycles after the fetch input register, returns the block's tag with a one-hot vector of the first predicted-taken slot. A bias detector predicts the branches that have only gone one way; the others are predicted by the sign of a perceptron sum over an 80-deep deduplicated recency stack. The design is a top level (the spine) around four identical hardened slices, each holding the weight tables of 20 stack positions.
 
-This is release 1.0. Its figures come from the end-to-end `make signoff` on a clean clone of commit cefe0d0 (run E2E) unless a row names another run. The commits after cefe0d0, up to the one that names the release here, change records, documents, the reasons of the pending rows and the scan check's bad-case builder (bbf0a6c) only. The slice and its aliasing ECO are signed off; the top and the ECO top are not, because of the rows of the tool listed under Status.
+This is release 1.0. Its figures come from the end-to-end `make signoff` on a clean clone of commit cefe0d0 (run E2E) unless a row names another run. The commits after cefe0d0, up to 410bc4e, change records, documents, the reasons of the pending rows and the scan check's bad-case builder (bbf0a6c) only. The slice and its aliasing ECO are signed off; the top and the ECO top are not, because of the rows of the tool listed under Status.
+
+Release 1.0.1 is under way and not yet named: its changes are in, and its run R101 (`RELEASE=1 make signoff` on a clean clone, started on 5be44cb and resumed on 538aaf1) has signed off the slice and the ECO slice again and brought the top's hold at FF from +0.4 ps to +4.8 ps, short of its 5 ps target; see "Release 1.0.1, under way" below.
 
 ![Routed slice E2E-S after the repair stage, on the 4:5 outline: five macro columns of four against the south edge, index-store macros at the spine edge](runs/bpu_slice_final.png)
 
@@ -80,9 +82,33 @@ Open (each is a row of `signoff/pending`, all of the tool):
 - ECO top: the same DRC row, and the frozen check with its cells-added goal. Neither can run on an ECO top that is the frozen database byte for byte: E2E-TE needed no repair. `make check-nested-drc` and `make check-eco-top-unchanged` stand in, and both passed in E2E (4,705 markers, each on such a bar; the ECO top's database equal to E2E-T's, 73,198,457 bytes).
 
 Open beyond the pending list:
-- The end-to-end run ran in three parts across three commits, with the stages kept whose inputs were unchanged; no uninterrupted run from an empty build folder has been made.
-- E2E's `test-scan` step failed on the case builder, which was changed after cefe0d0 (bbf0a6c); `make test-scan-shift` passed with it on E2E's build folder, but no whole `make signoff` has run with it.
-- The top's hold margin at FF is +0.4 ps on E2E-T (T16-R: +1.3 ps). It lies on a scan chain head whose input buffer is already at the slowest flavour, and sign-off reads it 0.9 ps below the flow's timing, whose repair keeps 1 ps.
+- The end-to-end run E2E ran in three parts across three commits, with the stages kept whose inputs were unchanged. R101 ran in two parts (the second kept the slice's stages up to its repair stage) and had not ended when this README was written.
+- E2E's `test-scan` step failed on the case builder, which was changed after cefe0d0 (bbf0a6c); `make test-scan-shift` passed with it on E2E's build folder; R101's own checks run it again.
+- The top's hold at FF: +0.4 ps on E2E-T, +4.8 ps on R101-T, against the target of at least 5 ps. The flow reads the worst FF endpoints up to 1.3 ps above sign-off, where sign-off's own copies of the sequential libraries drop the clock gates' `when` conditions; a second attempt with a 7 ps margin was running (see Release 1.0.1).
+- The ECO top's rows of `runs/signoff.csv` are still T16-E's.
+- The delivered SDC of the top and the ECO top have been written by R101 but their check had not run when this README was written.
+
+## Release 1.0.1, under way
+
+Changes since release 1.0, all on commits after 410bc4e:
+- delivered SDC that stands alone: each level's views folder holds one SDC file a mode and corner, written from the final database, with every clock arrival resolved to its value in ps and a header naming the run, the commit and the registers of the mean (`flow/scripts/write_handoff_sdc.tcl`); `make check-handoff-sdc` loads each in a plain `sta` session from its views folder and compares its port slacks with the level's own timing within 1 ps, and `make test-check-handoff-sdc` shows it fail on a file that sources the helper and on one whose arrivals moved (integration notes, section 7.1)
+- integration notes: what the chip must provide, and the register files without layout, whose slice vias give the top's GDS the 4,705 M4.W.3 markers of E2E-T when it is checked alone (section 7.2)
+- chain heads: the top's tree stage puts delay cells at each chain head whose hold its estimate reads under 25 ps (`flow/bpu/scan_head_hold.tcl`), because the scan-input wire's estimate was optimistic for hold by up to 15 ps
+- the top's and the ECO top's repair stages keep 6 ps of hold over the flow's timing (`TOP_REPAIR_HOLD_MARGIN`), in place of 1 ps
+- `make top-hold-compare`: the flow's hold timing against sign-off's on sign-off's 200 worst endpoints of each mode and corner
+- `TOP_CORES` defaults to 8, the thread count of both releases' top routing, so that `RELEASE=1 make signoff` with no other variable rebuilds the release; `scripts/signoff.sh` keeps each pair of branches within the 15 cores
+
+Run R101, `RELEASE=1 make signoff` on a clean clone with an empty build folder (`runs/top_route.rst`, section "Release run (R101)"):
+
+| Level | Run | `signoff run --release`, in `make signoff` | Figures |
+|---|---|---|---|
+| slice | R101-S | SIGNOFF PASS: 29 passed | as E2E-S: setup +22.2 ps, hold +9.6 ps, IR 0.40% |
+| ECO slice | R101-SE | SIGNOFF PASS: 30 passed, 3 cells added | as E2E-SE: setup +18.3 ps, hold +9.3 ps |
+| top | R101-T | SIGNOFF FAIL: 29 passed; failed: drc (row of the tool, 4,705 M4.W.3 markers) | setup +18.7 ps at SS; hold +4.8 ps at FF, +17.1 ps at TT, +26.5 ps at SS in both modes; clock-pin slew 48.1 ps; worst slew 313.4 ps; IR 1.25% / 1.37% |
+
+The first part started from an empty folder on 5be44cb at 05:25 UTC on 28 December 2026 and stopped at 06:35 UTC in the slice's new SDC writer. The second part, on 538aaf1 from 06:37 UTC, kept the slice's stages up to its repair stage, whose inputs had the same content, and wrote its views again; the clone moved to c24ff28 (the SDC check alone) at 06:45 UTC. The top's layout took 1 h 44 min on eight threads. The delivered SDC files of both slices pass `make check-handoff-sdc`; the top's, the ECO top's sign-off and the own checks of R101 had not ended when this README was written, and no figure of them is given here.
+
+Hold at the top (target: at least +5 ps at every corner and in both modes). E2E-T had +0.4 ps at FF on the head of chain 8. In R101-T no chain head is among the worst endpoints; the worst, +4.8 ps at FF, is `u_fetch.f0_mask[7]` behind `fetch_mask[7]`, with both its reference register and its own register behind clock gates. `make top-hold-compare` on R101-T shows the flow reading sign-off's worst FF endpoints up to 1.3 ps higher (17 of 200; at TT and SS at most 0.2 ps, and at most 0.1 ps on the slice), which the 6 ps margin did not cover. A second attempt with a 7 ps margin adds 7 hold buffers on R101-T's routed database and routes their 14 nets again; it was running when this README was written.
 
 ## Use
 
@@ -91,7 +117,9 @@ The project needs these installed tools: the `signoff` command (the project's si
 | Command | What it does |
 |---|---|
 | `make ci` | the test command (about 25 minutes): elaboration at 12, 16 and 20 positions, lock, design, bench, coverage and mutants at both levels, the four-state simulation, the slice through global placement with its checks and the pin check, the top's synthesis and the early sign-off runs |
-| `make signoff` | both levels from their sources to GDS and their hand-off views, `signoff run` on each, the ECO of both levels with its sign-off, diff and flat timing, then the project's own checks and their bad cases (`scripts/signoff.sh`) |
+| `make signoff` | both levels from their sources to GDS and their hand-off views, `signoff run` on each, the ECO of both levels with its sign-off, diff and flat timing, then the project's own checks and their bad cases (`scripts/signoff.sh`); `RELEASE=1 make signoff`, with no other variable, is the release run, each sign-off run under the release bars |
+| `make check-handoff-sdc`, `make test-check-handoff-sdc` | each delivered SDC of both levels, frozen and ECO, in a plain `sta` session from its views folder, and the check on its two bad cases |
+| `make top-hold-compare` | the flow's hold timing against sign-off's on the final top, over sign-off's worst endpoints of each mode and corner (`COMPARE_RUN` names the sign-off run) |
 | `make slice-views`, `make top-repair` | one level to GDS under `build/`, through the repair stage on the routed database (`make slice-repair`, `make top-repair`, final files in the flow variant `repair`); the slice's hand-off views in `build/bpu_slice/views` |
 | `make flat-timing`, `make scan-shift-slice`, `make scan-shift-top`, `make xcheck`, `make check-layout-slice`, `make check-layout-top` | the project's own checks |
 | `make test-flat-timing`, `make test-scan-shift`, `make test-xcheck`, `make test-check-layout` | each own check on its bad inputs in `tests/cases/`, which it must fail |
@@ -102,7 +130,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `make eco-diff`, `make test-eco-diff` | the ECO instance diff of the frozen and the ECO slice database, and its good case and bad inputs |
 | `make eco-slice`, `make test-eco-slice` | the aliasing ECO on the repaired slice database (flow variant `eco`: fold round on the spares, hold round, report, GDS), and the stage on a database with a spare short, which it must refuse |
 | `make slice-ir-image`, `make top-ir-image` | a picture of sign-off's static drop per rail (`scripts/ir_map.py`) |
-| `make top-views` | the top's hand-off views under `build/bpu/views`: LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF and both modes' SDC |
+| `make top-views` | the top's hand-off views under `build/bpu/views`: LEF, Liberty at SS, TT and FF, GDS, netlist, SPEF, the slice's Liberty views, and the delivered SDC of each mode and corner |
 | `make eco-slice-views`, `make eco-top`, `make eco-top-views`, `make eco-flat-timing` | the ECO slice's views under `build/bpu_slice/views_eco` (its LEF must equal the frozen one), the ECO top (the frozen top timed again on them in the flow variant `eco`, repaired only where it misses a limit, with the ECO slice's GDS), its views under `build/bpu/views_eco`, and flat timing of the ECO |
 | `make check-eco-top-unchanged`, `make test-check-eco-top-unchanged` | the ECO top's database against the frozen top's, equal byte for byte when the ECO top needed no repair (stands in for sign-off's frozen check, which cannot run then), and the check on two bad cases |
 | `make hold-classes-slice`, `make hold-classes-top` | the hold buffers of a level's tree-stage database counted by the endpoint they serve |
