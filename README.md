@@ -4,7 +4,7 @@ Totnes-BPU is a bias-free perceptron branch predictor for one performance core, 
 
 This is release 1.0. Its figures come from the end-to-end `make signoff` on a clean clone of commit cefe0d0 (run E2E) unless a row names another run. The commits after cefe0d0, up to 410bc4e, change records, documents, the reasons of the pending rows and the scan check's bad-case builder (bbf0a6c) only. The slice and its aliasing ECO are signed off; the top and the ECO top are not, because of the rows of the tool listed under Status.
 
-Release 1.0.1 is under way and not yet named: its changes are in, and its run R101 (`RELEASE=1 make signoff` on a clean clone, started on 5be44cb and resumed on 538aaf1) has signed off the slice and the ECO slice again and brought the top's hold at FF from +0.4 ps to +4.8 ps, short of its 5 ps target; see "Release 1.0.1, under way" below.
+Release 1.0.1 is under way and not yet named: its changes are in, and its run R101 (`RELEASE=1 make signoff` on a clean clone, started on 5be44cb and resumed on 538aaf1) signed off the slice and the ECO slice again, failed the top and the ECO top only on the rows of the tool, and brought the top's hold at FF from +0.4 ps to +4.8 ps, short of its 5 ps target; see "Release 1.0.1, under way" below.
 
 ![Routed slice E2E-S after the repair stage, on the 4:5 outline: five macro columns of four against the south edge, index-store macros at the spine edge](runs/bpu_slice_final.png)
 
@@ -82,11 +82,9 @@ Open (each is a row of `signoff/pending`, all of the tool):
 - ECO top: the same DRC row, and the frozen check with its cells-added goal. Neither can run on an ECO top that is the frozen database byte for byte: E2E-TE needed no repair. `make check-nested-drc` and `make check-eco-top-unchanged` stand in, and both passed in E2E (4,705 markers, each on such a bar; the ECO top's database equal to E2E-T's, 73,198,457 bytes).
 
 Open beyond the pending list:
-- The end-to-end run E2E ran in three parts across three commits, with the stages kept whose inputs were unchanged. R101 ran in two parts (the second kept the slice's stages up to its repair stage) and had not ended when this README was written.
-- E2E's `test-scan` step failed on the case builder, which was changed after cefe0d0 (bbf0a6c); `make test-scan-shift` passed with it on E2E's build folder; R101's own checks run it again.
-- The top's hold at FF: +0.4 ps on E2E-T, +4.8 ps on R101-T, against the target of at least 5 ps. The flow reads the worst FF endpoints up to 1.3 ps above sign-off, where sign-off's own copies of the sequential libraries drop the clock gates' `when` conditions; a second attempt with a 7 ps margin was running (see Release 1.0.1).
-- The ECO top's rows of `runs/signoff.csv` are still T16-E's.
-- The delivered SDC of the top and the ECO top have been written by R101 but their check had not run when this README was written.
+- The end-to-end run E2E ran in three parts across three commits, and R101 in two (the second kept the slice's stages up to its repair stage, whose inputs had not changed), so no run of the whole flow from an empty folder has ended in one part.
+- The top's hold at FF: +0.4 ps on E2E-T, +4.8 ps on R101-T, against the target of at least 5 ps. The flow reads the worst FF endpoints up to 1.3 ps above sign-off, where sign-off's own copies of the sequential libraries drop the clock gates' `when` conditions; a second attempt with a 7 ps margin had not finished routing when this README was written (see Release 1.0.1).
+- Release 1.0.1 is not named: its top misses the hold target, and the `--record` runs of R101's databases had not ended, so `runs/signoff.csv` still holds E2E's rows and T16-E's rows for the ECO top.
 
 ## Release 1.0.1, under way
 
@@ -105,8 +103,9 @@ Run R101, `RELEASE=1 make signoff` on a clean clone with an empty build folder (
 | slice | R101-S | SIGNOFF PASS: 29 passed | as E2E-S: setup +22.2 ps, hold +9.6 ps, IR 0.40% |
 | ECO slice | R101-SE | SIGNOFF PASS: 30 passed, 3 cells added | as E2E-SE: setup +18.3 ps, hold +9.3 ps |
 | top | R101-T | SIGNOFF FAIL: 29 passed; failed: drc (row of the tool, 4,705 M4.W.3 markers) | setup +18.7 ps at SS; hold +4.8 ps at FF, +17.1 ps at TT, +26.5 ps at SS in both modes; clock-pin slew 48.1 ps; worst slew 313.4 ps; IR 1.25% / 1.37% |
+| ECO top | R101-TE | SIGNOFF FAIL: 28 passed; failed: frozen, drc, goals (rows of the tool) | R101-T's database byte for byte (no repair needed) |
 
-The first part started from an empty folder on 5be44cb at 05:25 UTC on 28 December 2026 and stopped at 06:35 UTC in the slice's new SDC writer. The second part, on 538aaf1 from 06:37 UTC, kept the slice's stages up to its repair stage, whose inputs had the same content, and wrote its views again; the clone moved to c24ff28 (the SDC check alone) at 06:45 UTC. The top's layout took 1 h 44 min on eight threads. The delivered SDC files of both slices pass `make check-handoff-sdc`; the top's, the ECO top's sign-off and the own checks of R101 had not ended when this README was written, and no figure of them is given here.
+The first part started from an empty folder on 5be44cb at 05:25 UTC on 28 December 2026 and stopped at 06:35 UTC in the slice's new SDC writer. The second part, on 538aaf1 from 06:37 UTC, kept the slice's stages up to its repair stage, whose inputs had the same content, and wrote its views again; the clone moved to c24ff28 (the SDC check alone) at 06:45 UTC. The top's layout took 1 h 44 min on eight threads. `make signoff` ended at 09:43 UTC with 37 steps passed and 2 failed, the release runs of the top and the ECO top. Every own step passed, `test-scan` with the case builder of bbf0a6c among them, as did flat timing (setup +27.2 ps, hold +6.3 ps at FF; ECO +23.3 ps, +6.3 ps), the nested DRC (4,705 markers, each on a register file's bar) and `make check-handoff-sdc` on all 24 delivered SDC files (every port within 0.001 ps of the mode file's timing).
 
 Hold at the top (target: at least +5 ps at every corner and in both modes). E2E-T had +0.4 ps at FF on the head of chain 8. In R101-T no chain head is among the worst endpoints; the worst, +4.8 ps at FF, is `u_fetch.f0_mask[7]` behind `fetch_mask[7]`, with both its reference register and its own register behind clock gates. `make top-hold-compare` on R101-T shows the flow reading sign-off's worst FF endpoints up to 1.3 ps higher (17 of 200; at TT and SS at most 0.2 ps, and at most 0.1 ps on the slice), which the 6 ps margin did not cover. A second attempt with a 7 ps margin adds 7 hold buffers on R101-T's routed database and routes their 14 nets again; it was running when this README was written.
 
