@@ -114,11 +114,19 @@ inverted                                    bank during reset, whose sums are ne
   scan-input buffers set to RVT on T16 and E2E-T, and the inverter of
   ``init_row[5]`` set to LVT on a copy of E2E-T. Neither direction has a bad
   case of its own; sign-off's slack and electrical checks judge the result.
-* The top's hold margin at FF is small: +1.3 ps on T16-R and +0.4 ps on
-  E2E-T, on the head of a scan chain whose input buffer is already at the
-  slowest flavour. Sign-off read E2E-T's margin 0.9 ps below the flow's own
-  timing, whose repair keeps 1 ps, so a layout that the flow passes could fail
-  sign-off's hold by less than a picosecond.
+* The top's hold margin at FF is small: +1.3 ps on T16-R, +0.4 ps on E2E-T
+  (a chain head) and +4.8 ps on R101-T (``u_fetch.f0_mask[7]``, with the
+  chain heads given delay cells), against a target of 5 ps. On R101-T the
+  flow read sign-off's worst FF endpoints up to 1.3 ps higher, on
+  registers behind clock gates, whose arcs sign-off times from its own
+  copies of the sequential libraries; the repair stage's 6 ps margin did not
+  cover that. A 7 ps margin needs hold buffers and a detailed route of the
+  top, which stopped on a pin without access point in its first session.
+* The delivered-SDC check compares port slacks against a table that the
+  writer itself records in the same session; it ties the table to the
+  netlist and SPEF by checksum, but a fault shared by the writer's session
+  and the mode file (both read through the sign-off tool's helper) would not
+  show.
 
 5. Layout checks
 ================

@@ -83,7 +83,7 @@ Open (each is a row of `signoff/pending`, all of the tool):
 
 Open beyond the pending list:
 - The end-to-end run E2E ran in three parts across three commits, and R101 in two (the second kept the slice's stages up to its repair stage, whose inputs had not changed), so no run of the whole flow from an empty folder has ended in one part.
-- The top's hold at FF: +0.4 ps on E2E-T, +4.8 ps on R101-T, against the target of at least 5 ps. The flow reads the worst FF endpoints up to 1.3 ps above sign-off, where sign-off's own copies of the sequential libraries drop the clock gates' `when` conditions; a second attempt with a 7 ps margin had not finished routing when this README was written (see Release 1.0.1).
+- The top's hold at FF: +0.4 ps on E2E-T, +4.8 ps on R101-T, against the target of at least 5 ps. The flow reads the worst FF endpoints up to 1.3 ps above sign-off, where sign-off's own copies of the sequential libraries drop the clock gates' `when` conditions; a second attempt with a 7 ps margin adds 7 hold buffers, and its detailed route of the whole top stopped on a pin without access point in its first session; its second session had not ended when this README was written (see Release 1.0.1).
 - Release 1.0.1 is not named: its top misses the hold target, and the `--record` runs of R101's databases had not ended, so `runs/signoff.csv` still holds E2E's rows and T16-E's rows for the ECO top.
 
 ## Release 1.0.1, under way
@@ -107,7 +107,7 @@ Run R101, `RELEASE=1 make signoff` on a clean clone with an empty build folder (
 
 The first part started from an empty folder on 5be44cb at 05:25 UTC on 28 December 2026 and stopped at 06:35 UTC in the slice's new SDC writer. The second part, on 538aaf1 from 06:37 UTC, kept the slice's stages up to its repair stage, whose inputs had the same content, and wrote its views again; the clone moved to c24ff28 (the SDC check alone) at 06:45 UTC. The top's layout took 1 h 44 min on eight threads. `make signoff` ended at 09:43 UTC with 37 steps passed and 2 failed, the release runs of the top and the ECO top. Every own step passed, `test-scan` with the case builder of bbf0a6c among them, as did flat timing (setup +27.2 ps, hold +6.3 ps at FF; ECO +23.3 ps, +6.3 ps), the nested DRC (4,705 markers, each on a register file's bar) and `make check-handoff-sdc` on all 24 delivered SDC files (every port within 0.001 ps of the mode file's timing).
 
-Hold at the top (target: at least +5 ps at every corner and in both modes). E2E-T had +0.4 ps at FF on the head of chain 8. In R101-T no chain head is among the worst endpoints; the worst, +4.8 ps at FF, is `u_fetch.f0_mask[7]` behind `fetch_mask[7]`, with both its reference register and its own register behind clock gates. `make top-hold-compare` on R101-T shows the flow reading sign-off's worst FF endpoints up to 1.3 ps higher (17 of 200; at TT and SS at most 0.2 ps, and at most 0.1 ps on the slice), which the 6 ps margin did not cover. A second attempt with a 7 ps margin adds 7 hold buffers on R101-T's routed database and routes their 14 nets again; it was running when this README was written.
+Hold at the top (target: at least +5 ps at every corner and in both modes). E2E-T had +0.4 ps at FF on the head of chain 8. In R101-T no chain head is among the worst endpoints; the worst, +4.8 ps at FF, is `u_fetch.f0_mask[7]` behind `fetch_mask[7]`, with both its reference register and its own register behind clock gates. `make top-hold-compare` on R101-T shows the flow reading sign-off's worst FF endpoints up to 1.3 ps higher (17 of 200; at TT and SS at most 0.2 ps, and at most 0.1 ps on the slice), which the 6 ps margin did not cover. A second attempt with a 7 ps margin adds 7 hold buffers on R101-T's routed database and routes their 14 nets again; the router swept the whole top three times (649 and 635 markers after the first two passes) and then stopped on a pin without access point that the repair had not touched, as on T14 and T15, and the stage's second session had not ended when this README was written. No sign-off figure of it is given.
 
 ## Use
 
