@@ -17,20 +17,20 @@ bpu,timed_endpoints,20773
 bpu,wire_length_um,158859
 bpu.eco,bench_block_rate,1
 bpu.eco,bench_cycles,4404
-bpu.eco,cell_area_um2,3412.06
+bpu.eco,cell_area_um2,3401.57
 bpu.eco,core_area_um2,91015.7
 bpu.eco,die_area_um2,91260
 bpu.eco,die_aspect,0.798817
 bpu.eco,excepted_endpoints,13132
 bpu.eco,exceptions,17
-bpu.eco,hold_slack_ns,0.001332
+bpu.eco,hold_slack_ns,0.004751
 bpu.eco,max_delays_ns,11.25
 bpu.eco,period_ns,1.25
-bpu.eco,power_mw,596.203
-bpu.eco,setup_slack_ns,0.041422
+bpu.eco,power_mw,596.153
+bpu.eco,setup_slack_ns,0.019159
 bpu.eco,synth_cells,22703
 bpu.eco,timed_endpoints,20773
-bpu.eco,wire_length_um,158916
+bpu.eco,wire_length_um,158805
 bpu_slice,bench_block_rate,1
 bpu_slice,bench_cycles,4404
 bpu_slice,cell_area_um2,3066.22

@@ -55,7 +55,7 @@ The `--record` runs are on a second clone of cefe0d0 that reads the same build f
 
 These of `make signoff`'s own steps passed: the ECO instance diff (124 changes, each allowed), the ECO top equal to E2E-T byte for byte, the nested DRC of both tops, flat timing of the frozen design and the ECO (setup +27.2 and +23.3 ps at SS, hold +2.5 ps at FF, all four sessions each), the ECO's directed bench, scan shift at both levels (16 chains, 10,398 flops at the top), the four-state simulation, the layout targets, bump sources, pin access, the slice's tree, and each own check on its bad inputs but the scan check. `make signoff` ended with 34 steps passed and 3 failed. Two of the failed steps are the top's and the ECO top's release runs, which fail the rows of the tool. The ECO top's first release run, beside the top's release run and the ECO top's `--record` run, also failed routing: the out-of-memory killer stopped one of its routing tiles (`openroad exited with -9`). The `--record` run's routing passed on the same database, and the release run, started again alone at 20:19 UTC with the same command and `--out`, passed routing and ended at 21:25 UTC with only the tool's rows failed. The third is `test-scan`: the scan check's `move` case could not be built on E2E-S's netlist, because a repair buffer sits one flop before the end of chain 0. The case builder now walks through such buffers (bbf0a6c). With it, `make test-scan-shift` on E2E's build folder (a clone of cefe0d0 with that one file changed) passed at 21:20 UTC: the scan check failed every bad case of the slice and of the top.
 
-The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 28 minutes on cefe0d0, and in 25 minutes on 5771e03. The commits after cefe0d0 change records, documents, the reasons of the pending rows and the scan check's case builder (bbf0a6c), which no CI step runs.
+The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 28 minutes on cefe0d0, in 25 minutes on 5771e03, and in 16 minutes each on 5be44cb and efc00b8; the commits after efc00b8 change records and documents only. The commits after cefe0d0 change records, documents, the reasons of the pending rows and the scan check's case builder (bbf0a6c), which no CI step runs.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
@@ -84,7 +84,7 @@ Open (each is a row of `signoff/pending`, all of the tool):
 Open beyond the pending list:
 - The end-to-end run E2E ran in three parts across three commits, and R101 in two (the second kept the slice's stages up to its repair stage, whose inputs had not changed), so no run of the whole flow from an empty folder has ended in one part.
 - The top's hold at FF: +0.4 ps on E2E-T, +4.8 ps on R101-T, against the target of at least 5 ps. The flow reads the worst FF endpoints up to 1.3 ps above sign-off, where sign-off's own copies of the sequential libraries drop the clock gates' `when` conditions; a second attempt with a 7 ps margin adds 7 hold buffers, and its detailed route of the whole top stopped on a pin without access point in its first session; its second session had not ended when this README was written (see Release 1.0.1).
-- Release 1.0.1 is not named: its top misses the hold target, and the `--record` runs of R101's databases had not ended, so `runs/signoff.csv` still holds E2E's rows and T16-E's rows for the ECO top.
+- Release 1.0.1 is not named: its top misses the hold target. `runs/signoff.csv` holds the rows of R101's `--record` runs of the slice (SIGNOFF PASS, 28 passed) and of the ECO top (SIGNOFF OPEN, 27 passed; open: frozen, drc, goals, the tool's rows), which replace T16-E's; the top's and the ECO slice's rows are still E2E's, as no `--record` run was made of R101-T and R101-SE.
 
 ## Release 1.0.1, under way
 
