@@ -169,3 +169,13 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# hresetn is asserted asynchronously to hclk and released synchronously, as
+# AHB-Lite defines HRESETn. Its release keeps the AHB input budget above.
+# Its fall is asynchronous: it is bounded like a crossing, at one hclk
+# period from the pin, so that every register that samples it sees it low
+# at the edge after the one where it falls, and it has no hold check. At
+# the edge where it falls each of those registers may take its reset or its
+# next value, which the design tolerates (interface, section 5.2).
+set_max_delay 2500 -ignore_clock_latency -fall_from [get_ports hresetn]
+set_false_path -hold -fall_from [get_ports hresetn]

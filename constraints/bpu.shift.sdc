@@ -122,3 +122,9 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 set_input_delay 0 -clock clk [get_ports rst_n]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# hresetn is asserted asynchronously to hclk and released synchronously, as
+# in functional mode. Its release keeps the shift budget above; its fall
+# is bounded at one shift period from the pin and has no hold check.
+set_max_delay 10000 -ignore_clock_latency -fall_from [get_ports hresetn]
+set_false_path -hold -fall_from [get_ports hresetn]

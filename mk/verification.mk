@@ -6,7 +6,7 @@ VER_WORK     := $(ROOT)/build/ver
 XCHECK       := $(ROOT)/scripts/xcheck.sh
 XCHECK_CASES := $(sort $(wildcard $(ROOT)/tests/cases/xcheck_*.sv))
 
-.PHONY: coverage xcheck test-xcheck
+.PHONY: coverage xcheck test-xcheck reset-split test-reset-split
 
 # ============================================================================
 # Coverage
@@ -32,6 +32,24 @@ test-xcheck: xcheck
 	  grep -m 1 "is unknown" $(VER_WORK)/$$name.log | sed "s/^XCHECK FAIL /pass: $$name fails at /" | grep . || \
 	    { echo "FAIL: $$name failed, but not on an unknown output, see $(VER_WORK)/$$name.log"; exit 1; }; \
 	done
+
+# ============================================================================
+# hresetn falling at an hclk edge
+# ============================================================================
+RESET_SPLIT := $(ROOT)/scripts/reset_split.sh
+
+reset-split:
+	$(RESET_SPLIT) --out $(VER_WORK)/reset_split
+
+# The design must pass, and the slave whose hold gate follows the state
+# register must fail on a wrong THRESHOLD, not on a build error
+test-reset-split: reset-split
+	@if $(RESET_SPLIT) --slave $(ROOT)/tests/cases/reset_split_state_gate.sv \
+	     --out $(VER_WORK)/reset_split_state_gate > $(VER_WORK)/reset_split_state_gate.log 2>&1; then \
+	  echo "FAIL: reset-split passed reset_split_state_gate"; exit 1; fi
+	@grep -m 1 "^SPLIT FAIL: edge" $(VER_WORK)/reset_split_state_gate.log \
+	  | sed "s/^SPLIT FAIL: /pass: reset_split_state_gate fails at /" | grep . || \
+	  { echo "FAIL: reset_split_state_gate failed, but not on THRESHOLD, see $(VER_WORK)/reset_split_state_gate.log"; exit 1; }
 
 # ============================================================================
 # Hold buffers by class

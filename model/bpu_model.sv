@@ -204,7 +204,8 @@ module bpu_model #(
   // edge at which the synchronizer output rises, m accepts a block and u
   // accepts an update.
   //
-  //   e + 1         core reset asserted or released
+  //   e + 1         core reset asserted or released, fetch_ready and
+  //                 upd_ready 0 from here while it is asserted
   //   e + 2         registers cleared, outputs 0
   //   r + 1 + n     init row n written (n = 0 to 127)
   //   r + 128       fetch_ready, upd_ready and ready rise
@@ -235,6 +236,14 @@ module bpu_model #(
   // An unknown synchronizer output is taken as reset.
   assign core_reset = (sync_second !== 1'b1);
 
+  // No transfer is accepted while the core reset is asserted, its first
+  // cycle included
+  logic fetch_ready_q;
+  logic upd_ready_q;
+
+  assign fetch_ready = fetch_ready_q && !core_reset;
+  assign upd_ready   = upd_ready_q && !core_reset;
+
   always_ff @(posedge clk) begin
     logic                  accept_fetch;
     logic                  accept_update;
@@ -260,8 +269,8 @@ module bpu_model #(
     if (core_reset) begin
 
       // Core reset
-      fetch_ready <= 1'b0;
-      upd_ready   <= 1'b0;
+      fetch_ready_q <= 1'b0;
+      upd_ready_q   <= 1'b0;
       ready       <= 1'b0;
       pred_valid  <= 1'b0;
       pred_tag    <= '0;
@@ -332,8 +341,8 @@ module bpu_model #(
       end
 
       // Ready outputs
-      fetch_ready <= initialized && !train_decision;
-      upd_ready   <= initialized;
+      fetch_ready_q <= initialized && !train_decision;
+      upd_ready_q   <= initialized;
       ready       <= initialized;
 
       // Update shift

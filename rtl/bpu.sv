@@ -48,15 +48,17 @@ module bpu
   // Reset and registers
   // --------------------------------------------------------------------------
   logic                      rst;
+  logic                      rst_n_sync;
   logic                      init_done;
   logic                      train_event;
   logic [THRESHOLD_BITS-1:0] threshold;
 
   bpu_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .test_mode (test_mode),
-    .rst       (rst)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .test_mode  (test_mode),
+    .rst        (rst),
+    .rst_n_sync (rst_n_sync)
   );
 
   bpu_registers u_registers (
@@ -117,6 +119,7 @@ module bpu
   bpu_fetch u_fetch (
     .clk            (clk),
     .rst            (rst),
+    .rst_n_sync     (rst_n_sync),
     .test_mode      (test_mode),
     .ready_next     (ready_next),
     .train_next     (train_next),
@@ -170,6 +173,7 @@ module bpu
   bpu_update u_update (
     .clk            (clk),
     .rst            (rst),
+    .rst_n_sync     (rst_n_sync),
     .ready_next     (ready_next),
     .upd_valid      (upd_valid),
     .upd_ready      (upd_ready),

@@ -90,11 +90,20 @@ module bpu_ahb_slave
   // --------------------------------------------------------------------------
   // Hold registers
   // --------------------------------------------------------------------------
+  // hresetn falls at any moment, so at the edge where it falls each register
+  // below that samples it may take its reset value or its next value. A mix
+  // of IDLE and WAIT in the state bits reads as CAPTURE, so the hold
+  // registers' clock gate is enabled by a register of its own, which is 1
+  // only after an accepted address phase in IDLE. Its next value is 0 in
+  // every other state, so no mix opens the gate while a request is, or may
+  // be, raised. A mix in any other register lasts until the next edge, which
+  // samples hresetn low and resets it.
+  logic capture;
   logic hold_clk;
 
   bpu_clock_gate u_hold_gate (
     .clk         (hclk),
-    .enable      (state == CAPTURE),
+    .enable      (capture),
     .test_enable (test_mode),
     .gated_clk   (hold_clk)
   );
@@ -166,6 +175,7 @@ module bpu_ahb_slave
   always_ff @(posedge hclk) begin
     if (~hresetn) begin
       state        <= IDLE;
+      capture      <= 1'b0;
       request      <= 1'b0;
       settle_count <= SETTLE_CYCLES;
       hreadyout    <= 1'b1;
@@ -173,6 +183,7 @@ module bpu_ahb_slave
       read_valid   <= 1'b0;
     end else begin
       state      <= state_next;
+      capture    <= (state == IDLE) & (state_next == CAPTURE);
       request    <= (state_next == WAIT);
       hreadyout  <= (state_next == IDLE);
       hresp      <= (state_next == ERROR) | (state == ERROR);

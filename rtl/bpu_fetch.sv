@@ -7,6 +7,7 @@ module bpu_fetch
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                rst_n_sync,
   input  logic                                test_mode,
   input  logic                                ready_next,
   input  logic                                train_next,
@@ -43,7 +44,13 @@ module bpu_fetch
   logic [37:0]             f0_block;
   logic [SLOTS-1:0]        f0_mask;
   logic [$clog2(TAGS)-1:0] f0_tag;
+  logic                    ready_q;
 
+  // rst rises one edge after the synchronizer output falls, and the ready
+  // register sees it one edge later still. The synchronizer output therefore
+  // holds fetch_ready at 0 from the edge at which rst rises, so that no block
+  // is accepted while the logic behind the port is in reset.
+  assign fetch_ready  = ready_q & rst_n_sync;
   assign fetch_accept = fetch_valid & fetch_ready;
 
   bpu_clock_gate u_f0_gate (
@@ -57,11 +64,11 @@ module bpu_fetch
   // the empty slot that the training travels in
   always_ff @(posedge clk) begin
     if (rst) begin
-      fetch_ready <= 1'b0;
-      f0_valid    <= 1'b0;
+      ready_q  <= 1'b0;
+      f0_valid <= 1'b0;
     end else begin
-      fetch_ready <= ready_next & ~train_next;
-      f0_valid    <= fetch_accept;
+      ready_q  <= ready_next & ~train_next;
+      f0_valid <= fetch_accept;
     end
   end
 

@@ -7,6 +7,7 @@ module bpu_update
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    rst_n_sync,
   input  logic                    ready_next,
 
   input  logic                    upd_valid,
@@ -23,13 +24,19 @@ module bpu_update
   output logic                    u0_mispredict
 );
 
+  logic ready_q;
+
+  // As fetch_ready: the synchronizer output holds upd_ready at 0 from the
+  // edge at which rst rises, one edge before the ready register sees rst
+  assign upd_ready = ready_q & rst_n_sync;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      upd_ready <= 1'b0;
-      u0_valid  <= 1'b0;
+      ready_q  <= 1'b0;
+      u0_valid <= 1'b0;
     end else begin
-      upd_ready <= ready_next;
-      u0_valid  <= upd_valid & upd_ready;
+      ready_q  <= ready_next;
+      u0_valid <= upd_valid & upd_ready;
     end
   end
 

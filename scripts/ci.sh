@@ -37,6 +37,9 @@ step top-bench    signoff run signoff/bpu.toml --only lock,design,bench,coverage
 # Four-state simulation of the top, and its bad case
 step xcheck       make test-xcheck
 
+# Every mix of reset and next values where hresetn falls, and its bad case
+step reset-split  make test-reset-split
+
 # Slice through global placement, its own checks and the early sign-off run
 step slice-place  make ci-slice-place
 step slice-floorplan make check-floorplan-slice STAGE=3_3_place_gp

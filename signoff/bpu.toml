@@ -100,6 +100,11 @@ modes  = ["shift"]
 reason = "test_mode bypasses the reset synchronizer, so rst_n drives the resets of the clk domain straight from the tester, which holds it inactive while the chains shift"
 
 [[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+reason = "hresetn is asserted asynchronously to hclk and released synchronously, as AHB-Lite defines HRESETn; its release is timed with the AHB input budget, so the hclk registers sample it directly. At the edge where it falls each may take its reset or its next value: the hold registers' clock gate has a register of its own, set only from IDLE, so no mix loads them while a request is raised, and every other mix lasts one cycle, until the next edge resets it. The reset-split bench forces every mix at every edge of a THRESHOLD write"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_registers.u_ahb_slave.hold_data", "u_registers.u_ahb_slave.hold_write", "u_registers.u_ahb_slave.hold_address"]
 reason = "captured on hclk before the request toggles and held until the acknowledge returns, so the clk side loads them only after the synchronized request"
