@@ -73,40 +73,49 @@ check-handoff-sdc:
 # Bad cases
 # ============================================================================
 # Each case is a copy of the slice's views folder (links to its files) with
-# one delivered SDC changed: one that sources the sign-off tool's helper, and
-# one whose first clock arrival is 5 ps later. The check must fail each on
-# its item, and pass the unchanged file.
+# one delivered SDC changed: one that sources the sign-off tool's helper,
+# one whose first clock arrival is 5 ps later, and a shift file without the
+# case analysis that holds the clock gates' SE at 0, which leaves the gated
+# registers and the ports that reach them untimed. The check must fail each
+# on its item, and pass the unchanged files.
 HANDOFF_CASE_VIEWS  ?= $(SLICE_VIEWS)
-HANDOFF_CASE_MODE   := func
 HANDOFF_CASE_CORNER := fast
-HANDOFF_CASE_SDC     = bpu_slice.$(HANDOFF_CASE_MODE).$(HANDOFF_CASE_CORNER).sdc
+handoff_case_sdc     = bpu_slice.$(1).$(HANDOFF_CASE_CORNER).sdc
 
-# $(1) case, $(2) edit of the SDC (a command reading the file on stdin)
+# $(1) case, $(2) edit of the SDC (a command reading the file on stdin), $(3) mode
 define handoff_case
 	@rm -rf $(HANDOFF_WORK)/cases/$(1) && mkdir -p $(HANDOFF_WORK)/cases/$(1)
 	@for file in $(HANDOFF_CASE_VIEWS)/*; do ln -s $$file $(HANDOFF_WORK)/cases/$(1)/; done
-	@rm $(HANDOFF_WORK)/cases/$(1)/$(HANDOFF_CASE_SDC)
-	@$(2) < $(HANDOFF_CASE_VIEWS)/$(HANDOFF_CASE_SDC) > $(HANDOFF_WORK)/cases/$(1)/$(HANDOFF_CASE_SDC)
-	@! cmp -s $(HANDOFF_CASE_VIEWS)/$(HANDOFF_CASE_SDC) $(HANDOFF_WORK)/cases/$(1)/$(HANDOFF_CASE_SDC) || \
+	@rm $(HANDOFF_WORK)/cases/$(1)/$(call handoff_case_sdc,$(3))
+	@$(2) < $(HANDOFF_CASE_VIEWS)/$(call handoff_case_sdc,$(3)) > $(HANDOFF_WORK)/cases/$(1)/$(call handoff_case_sdc,$(3))
+	@! cmp -s $(HANDOFF_CASE_VIEWS)/$(call handoff_case_sdc,$(3)) $(HANDOFF_WORK)/cases/$(1)/$(call handoff_case_sdc,$(3)) || \
 	  { echo "FAIL: the case $(1) left the SDC as it was"; exit 1; }
 endef
 
-# $(1) case, $(2) item that must fail
+# $(1) case, $(2) item that must fail, $(3) mode
 define handoff_case_fails
-	@$(call handoff_check,bpu_slice,$(HANDOFF_WORK)/cases/$(1),$(HANDOFF_CASE_MODE),$(HANDOFF_CASE_CORNER),$(HANDOFF_WORK)/cases/$(1).log); \
+	@$(call handoff_check,bpu_slice,$(HANDOFF_WORK)/cases/$(1),$(3),$(HANDOFF_CASE_CORNER),$(HANDOFF_WORK)/cases/$(1).log); \
 	if [ $$status -eq 0 ]; then echo "FAIL: the check passed $(1)"; exit 1; fi
 	@grep -m 1 "^FAIL  handoff-sdc .* $(2):" $(HANDOFF_WORK)/cases/$(1).log | sed 's/^FAIL  /pass: $(1) fails, /' | grep . || \
 	  { cat $(HANDOFF_WORK)/cases/$(1).log; echo "FAIL: $(1) failed, but not on $(2)"; exit 1; }
 endef
 
+# $(1) mode
+define handoff_unchanged
+	@$(call handoff_check,bpu_slice,$(HANDOFF_CASE_VIEWS),$(1),$(HANDOFF_CASE_CORNER),$(HANDOFF_WORK)/cases/unchanged_$(1).log); \
+	if [ $$status -ne 0 ]; then cat $(HANDOFF_WORK)/cases/unchanged_$(1).log; \
+	  echo "FAIL: the unchanged $(call handoff_case_sdc,$(1)) does not pass, so the cases prove nothing"; exit 1; fi
+	@grep '^PASS  handoff-sdc .* slacks:' $(HANDOFF_WORK)/cases/unchanged_$(1).log | sed 's/^PASS  /pass: unchanged file passes, /'
+endef
+
 test-check-handoff-sdc:
 	@mkdir -p $(HANDOFF_WORK)/cases
-	@$(call handoff_check,bpu_slice,$(HANDOFF_CASE_VIEWS),$(HANDOFF_CASE_MODE),$(HANDOFF_CASE_CORNER),$(HANDOFF_WORK)/cases/unchanged.log); \
-	if [ $$status -ne 0 ]; then cat $(HANDOFF_WORK)/cases/unchanged.log; \
-	  echo "FAIL: the unchanged $(HANDOFF_CASE_SDC) does not pass, so the cases prove nothing"; exit 1; fi
-	$(call handoff_case,sources_helper,sed '/^set_units/a source /opt/signoff/sdc.tcl')
-	$(call handoff_case_fails,sources_helper,text)
-	$(call handoff_case,arrival_moved,awk -f $(ROOT)/tests/cases/handoff_sdc_arrival.awk)
-	$(call handoff_case_fails,arrival_moved,slacks)
-	@grep '^PASS  handoff-sdc .* slacks:' $(HANDOFF_WORK)/cases/unchanged.log | sed 's/^PASS  /pass: unchanged file passes, /'
-	@echo "pass: the delivered-SDC check failed both bad cases"
+	$(call handoff_unchanged,func)
+	$(call handoff_unchanged,shift)
+	$(call handoff_case,sources_helper,sed '/^set_units/a source /opt/signoff/sdc.tcl',func)
+	$(call handoff_case_fails,sources_helper,text,func)
+	$(call handoff_case,arrival_moved,awk -f $(ROOT)/tests/cases/handoff_sdc_arrival.awk,func)
+	$(call handoff_case_fails,arrival_moved,slacks,func)
+	$(call handoff_case,gates_closed,sed '/^set_case_analysis 0 .*\/SE[}]*\]/d',shift)
+	$(call handoff_case_fails,gates_closed,unconstrained,shift)
+	@echo "pass: the delivered-SDC check failed the three bad cases"

@@ -202,15 +202,32 @@ if {[llength $sdc_warnings] > 0} {
 # ============================================================================
 # Port slacks
 # ============================================================================
-# Unconstrained ports read INF on both sides
+# A slack that is not a finite number is an unconstrained check. Sign-off's
+# constrained check leaves no port unconstrained but the clock sources and
+# the ports that the mode holds constant, so any other port must be timed
+# in this session, whatever the reference says: INF counts as a difference
+# even when the reference reads INF too.
+proc finite {value} {
+  return [expr {[string is double -strict $value] && ![string match -nocase *inf* $value]}]
+}
+
 proc differs {a b} {
-  if {$a eq $b} {
-    return 0
-  }
-  if {[string is double -strict $a] && [string is double -strict $b] && ![string match -nocase *inf* "$a$b"]} {
+  if {[finite $a] && [finite $b]} {
     return [expr {abs($a - $b)}]
   }
-  return [expr {$a eq $b ? 0 : inf}]
+  return inf
+}
+
+set exempt {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend exempt [get_full_name $source]
+  }
+}
+foreach line [split $text \n] {
+  if {[regexp {^\s*set_case_analysis\s+\S+\s+\[get_ports\s+\{?([^\]\}]+)\}?\]} $line -> names]} {
+    lappend exempt {*}$names
+  }
 }
 
 set ports [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]]
@@ -220,11 +237,18 @@ if {$ports ne [lsort [dict keys $reference]]} {
 set worst 0.0
 set worst_text "none"
 set outside 0
+set unconstrained {}
 foreach port $ports {
+  if {$port in $exempt} {
+    continue
+  }
   lassign [dict get $reference $port] reference_setup reference_hold
   set setup [get_property [get_ports $port] slack_max]
   set hold  [get_property [get_ports $port] slack_min]
   foreach {kind value expected} [list setup $setup $reference_setup hold $hold $reference_hold] {
+    if {![finite $value]} {
+      lappend unconstrained "$port $kind"
+    }
     set difference [differs $value $expected]
     if {$difference > $tolerance} {
       incr outside
@@ -234,6 +258,11 @@ foreach port $ports {
       set worst_text "$port $kind $value against $expected"
     }
   }
+}
+if {[llength $unconstrained] > 0} {
+  verdict unconstrained 0 "[llength $unconstrained] port checks left unconstrained, first [lindex $unconstrained 0] ([llength $exempt] clock and constant ports exempt)"
+} else {
+  verdict unconstrained 1 "every port but [llength $exempt] clock and constant ports is timed for setup and hold"
 }
 verdict slacks [expr {$outside == 0}] \
   [format "%d ports, %d slacks more than %s ps from the level's own timing; largest difference %s (%s)" \

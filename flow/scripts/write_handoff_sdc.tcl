@@ -39,6 +39,23 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_MODE_SDC)
+
+# The shift mode holds test_mode at 1, which holds every clock gate's SE at
+# 1. In OpenSTA an ASAP7 clock gate whose SE is a constant 1 passes no rising
+# edge, so the registers behind it would be left untimed in a chip team's
+# session, while sign-off times them. The shift files therefore hold each
+# gate's SE at 0, under which the gate passes the clock as its ENA allows;
+# since ENA is not constant, every gated register is timed with the gate's
+# clock arrival, as when test_mode opens it.
+set gate_count 0
+if {$::env(HANDOFF_MODE) eq "shift"} {
+  set gates [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
+  set gate_count [llength $gates]
+  if {$gate_count == 0} {
+    utl::error FLW 988 "no clock gate in [file tail $::env(HANDOFF_MODE_SDC)]'s design"
+  }
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
+}
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
 
@@ -141,6 +158,12 @@ puts $channel "# corner is added to each input delay and taken from each output 
 puts $channel "# the late arrival for a -max delay, the early one for a -min delay. The"
 puts $channel "# values change with every new layout of the level. The registers are"
 puts $channel "# listed in [file tail $::env(HANDOFF_SDC)].registers."
+if {$gate_count > 0} {
+  puts $channel "#"
+  puts $channel "# test_mode holds every clock gate's SE at 1, under which OpenSTA passes no"
+  puts $channel "# rising edge through the gate. The SE pins of all $gate_count clock gates are"
+  puts $channel "# therefore held at 0 below, so that the registers behind them are timed."
+}
 puts $channel "#"
 puts $channel [join $header \n]
 puts $channel ""
