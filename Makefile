@@ -361,12 +361,12 @@ top-final: top-route
 # round, since each round costs a detailed route of the whole top, which
 # took 80 minutes a session on T15 and stopped on pins without access point
 # in each. Hold keeps TOP_REPAIR_HOLD_MARGIN over the flow's own timing:
-# the 5 ps that the top keeps at sign-off at every corner, and 1 ps for
-# sign-off's reading below the flow's (T15's worst hold path 0.8 ps, T16's
-# 0.1 ps above, E2E-T's 0.9 ps below). Cells set to a slower flavour in
-# place for hold, and drivers set to a faster one for slew, come first and
-# need no routing.
-TOP_REPAIR_HOLD_MARGIN ?= 6
+# the 5 ps that the top keeps at sign-off at every corner, and 2 ps for
+# sign-off's reading below the flow's (up to 1.3 ps at FF on registers
+# behind clock gates on R101-T, make top-hold-compare). Cells set to a
+# slower flavour in place for hold, and drivers set to a faster one for
+# slew, come first and need no routing.
+TOP_REPAIR_HOLD_MARGIN ?= 7
 top-repair: REPAIR_SETUP_MARGIN = 0
 top-repair: REPAIR_SLEW_MARGIN  = 0
 top-repair: REPAIR_HOLD_MARGIN  = $(TOP_REPAIR_HOLD_MARGIN)

@@ -151,7 +151,14 @@ export MACRO_CLOCK_BUFFER     = BUFx12f_ASAP7_75t_L
 export SLICE_TRUNK_CORNER     = slow
 export SLICE_TRUNK_LATENCY    = $(SLICE_VIEWS)/bpu_slice_slow.latency
 export BPU_SDC_FILE           = $(SDC_FILE)
-export HOLD_SLACK_MARGIN      = 10
+# Hold margin of the tree stage's and the global route's repair. Sign-off
+# reads hold at FF up to 1.3 ps below the flow on registers behind clock
+# gates (make top-hold-compare on R101-T), and R101-T, repaired to 10 ps
+# here, kept +4.8 ps at sign-off against the 5 ps that the top keeps. Each
+# buffer that the repair after routing adds costs a detailed route of the
+# whole top, so the margin is raised here, where the buffers are routed
+# with the rest.
+export HOLD_SLACK_MARGIN      = 12
 # Repair after global routing to the slice's margins over the detailed
 # route's longer wires (flow/scripts/grt_margins.tcl). T14 repaired there to
 # no margin and left 4 scan inputs at 0.363 ns against 0.32 ns after routing.
