@@ -3,12 +3,14 @@
 // Bad bpu_update: upd_ready without its reset
 // ----------------------------------------------------------------------------
 // Stands in for rtl/bpu_update.sv in the four-state check, which must fail on
-// it. upd_ready keeps its unknown start value through the core reset.
+// it. The ready register keeps its unknown start value through the core
+// reset, which holds upd_ready at 0 until the synchronizer output rises.
 module bpu_update
   import bpu_pkg::*;
 (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    rst_n_sync,
   input  logic                    ready_next,
 
   input  logic                    upd_valid,
@@ -25,12 +27,16 @@ module bpu_update
   output logic                    u0_mispredict
 );
 
+  logic ready_q;
+
+  assign upd_ready = ready_q & rst_n_sync;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      u0_valid  <= 1'b0;
+      u0_valid <= 1'b0;
     end else begin
-      upd_ready <= ready_next;
-      u0_valid  <= upd_valid & upd_ready;
+      ready_q  <= ready_next;
+      u0_valid <= upd_valid & upd_ready;
     end
   end
 
