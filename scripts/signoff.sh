@@ -127,6 +127,7 @@ step flat-timing     make flat-timing
 step scan-slice      make scan-shift-slice
 step scan-top        make scan-shift-top
 step xcheck          make xcheck
+step reset-split     make reset-split
 step layout-slice    make check-layout-slice
 step layout-top      make check-layout-top
 step bump-sources    make check-bump-sources
@@ -139,6 +140,7 @@ step handoff-sdc     make check-handoff-sdc
 step test-flat       make test-flat-timing
 step test-scan       make test-scan-shift
 step test-xcheck     make test-xcheck
+step test-reset-split make test-reset-split
 step test-layout     make test-check-layout
 step test-bumps      make test-bump-sources
 step test-pin-access make test-check-pin-access
