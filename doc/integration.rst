@@ -180,8 +180,9 @@ Reset        Domain  Entry                                         Minimum lengt
 ===========  ======  ============================================  ==================
 ``rst_n``    clk     two-stage synchronizer ``bpu_sync``,          16 ``clk`` cycles
                      bypassed when ``test_mode`` is 1
-``hresetn``  hclk    used directly, with the AHB-Lite input        8 ``hclk`` cycles
-                     budget
+``hresetn``  hclk    used directly; release timed with the         8 ``hclk`` cycles
+                     AHB-Lite input budget, fall bounded at one
+                     ``hclk`` period
 ===========  ======  ============================================  ==================
 
 ``rst_n`` may be asserted and released at any time, asynchronously to both
@@ -194,10 +195,7 @@ section 5.2). The slices take the registered core reset on their ``rst``
 pins.
 
 The minimum lengths are derived from the worst return of the register
-handshake to idle (Totnes-BPU specification, section 6.3). It takes three
-``hclk`` edges for a synchronizer, one for the request to fall, three ``clk``
-edges for its synchronizer and one for the acknowledge to fall, about 14 ns
-in all.
+handshake to idle, 15 ns (Totnes-BPU specification, section 6.3).
 
 5. Scan
 =======

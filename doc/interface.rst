@@ -63,7 +63,9 @@ Port                          Dir   Width  Clock   Function
 ============================  ====  =====  ======  ===========================================
 
 Every output is driven from a register, except the scan outputs, which come
-from the last flip-flop of each chain.
+from the last flip-flop of each chain, and ``fetch_ready`` and ``upd_ready``,
+each the AND of its ready register and the core reset synchronizer's output
+register (section 5.1).
 
 2.2 Fetch port
 --------------
@@ -71,11 +73,12 @@ from the last flip-flop of each chain.
 A block is accepted at a rising edge of ``clk`` where ``fetch_valid`` and
 ``fetch_ready`` are both 1. The fetch unit must hold ``fetch_addr``,
 ``fetch_mask`` and ``fetch_tag`` stable while ``fetch_valid`` is 1 and
-``fetch_ready`` is 0. Bits 4 to 0 of ``fetch_addr`` are ignored. Slot k covers
+``fetch_ready`` is 0. ``fetch_valid`` may fall before the block is accepted.
+Bits 4 to 0 of ``fetch_addr`` are ignored. Slot k covers
 bytes 4k to 4k+3 of the block, and bit k of ``fetch_mask`` marks a
 conditional branch in slot k.
 
-``fetch_ready`` is a registered output. It is 0 during reset and during the
+``fetch_ready`` is 0 during reset and during the
 table initialization that follows a core reset, and for one cycle for each
 training update (section 4.3). It is 1 in every other cycle, whatever
 ``fetch_valid`` does, so the predictor accepts one block in every cycle that
@@ -98,7 +101,8 @@ and slots 2 and 5 both predicted taken, ``pred_taken`` is 0x04.
 ---------------
 
 An outcome is accepted at a rising edge of ``clk`` where ``upd_valid`` and
-``upd_ready`` are both 1. ``upd_ready`` is a registered output. It is 0 during
+``upd_ready`` are both 1. ``upd_valid`` may fall before the outcome is
+accepted. ``upd_ready`` is 0 during
 reset and table initialization, and 1 otherwise. Trainings are pipelined at
 one per cycle, so the update port never applies backpressure outside reset
 and initialization.
@@ -129,7 +133,8 @@ HMASTLOCK, which are not ports. A transfer starts in an address phase at a
 rising edge of ``hclk`` where ``hsel``, ``htrans[1]`` and ``hready`` are 1.
 IDLE and BUSY transfers, and cycles with ``hsel`` at 0, get a zero-wait OKAY
 response. Every bit of ``haddr`` and ``hsize`` is decoded. A transfer gets a
-two-cycle ERROR response when any of these holds:
+two-cycle ERROR response, with no wait state before it, when any of these
+holds:
 
 * ``haddr`` is not the offset of a register in section 3,
 * ``hsize`` is not 3'b010 (word),
@@ -137,7 +142,9 @@ two-cycle ERROR response when any of these holds:
 * the core reset is active, as seen in the ``hclk`` domain.
 
 Every other transfer is carried to the register block in the ``clk`` domain
-and back (section 5.3), with ``hreadyout`` at 0 until it completes with OKAY.
+and back (section 5.3), with ``hreadyout`` at 0 until it completes with OKAY,
+or with ERROR after its wait states when the core reset is seen meanwhile
+(section 5.1).
 A read completes with the register's value on ``hrdata``. ``hrdata`` is 0 in
 every cycle except the one that completes a read with OKAY.
 
@@ -203,6 +210,13 @@ A slot is executed when it is in ``fetch_mask`` and no earlier masked slot is
 predicted taken. The perceptron mask of a block marks its executed slots in
 state 11. The low-margin mask marks the slots whose sum lies between
 -``THRESHOLD`` and +``THRESHOLD``, both included.
+
+The bias index, and the row of each weight that enters a sum, follow from the
+block's address and the recency stack through the hashes and row index of the
+Totnes-BPU specification: section 3.2 for the frozen design, and section 10
+for the ECO, which folds each stack entry's taken bit into bit 6 of its row
+index. Both layouts are handed off, so predictions at the ports depend on
+which of the two the chip takes.
 
 4.2 Recency stack
 -----------------
@@ -283,7 +297,9 @@ push whose hash is already in the stack         the matching entry is removed, t
 training against a stalled fetch unit           the training takes cycle 1 of section 4.4 even
                                                 when ``fetch_valid`` is 0
 AHB access during a core reset                  ERROR response
-AHB access in the first cycle after a reset     accepted and completed normally
+AHB access in the first cycle after a fabric    accepted and completed normally
+reset, or after the ``hclk`` side stops seeing
+the core reset (section 5.1)
 AHB transfer cut by a core or fabric reset      the register is written with the data sent, or
                                                 not at all
 ==============================================  ===============================================
@@ -299,18 +315,30 @@ clocks. It passes a two-stage synchronizer into the ``clk`` domain, so the
 core reset begins and ends two to three ``clk`` edges after ``rst_n``. It must
 stay low for at least 16 ``clk`` cycles with both clocks running, which covers
 the synchronizers of both domains and the return of the register handshake to
-idle. A core reset alone does the following.
+idle. A core reset alone does the following. Edges are counted from the first
+``clk`` edge at which ``rst_n`` is sampled low, edge 1; each is one edge later
+when the synchronizer resolves late.
 
-* Every ``clk``-domain register returns to its reset value, the recency stack
-  and the per-tag table are cleared, and ``fetch_ready``, ``upd_ready`` and
-  ``pred_valid`` are 0. Blocks and updates in flight are lost.
-* The AHB slave answers every transfer with ERROR while the core reset, as
-  seen through a synchronizer in the ``hclk`` domain, is active. A transfer
-  that is waiting for the ``clk`` domain ends with ERROR.
+* ``fetch_ready`` and ``upd_ready`` are 0 from edge 2, at which the core reset
+  begins, so no block or outcome is accepted at edge 3 or later. A block or
+  outcome accepted at edge 2 or earlier is lost, with the others in flight.
+* Every ``clk``-domain register returns to its reset value, the recency
+  stack and the per-tag table are cleared, and ``pred_valid`` is 0 from
+  edge 3.
+* The AHB slave answers transfers with ERROR while the core reset, as seen
+  through a synchronizer in the ``hclk`` domain, is active. Address phases
+  from the third ``hclk`` edge after ``clk`` edge 3 get ERROR at once, and a
+  transfer that started earlier and is still waiting for the ``clk`` domain
+  ends with ERROR. After ``rst_n`` rises, address phases up to the second
+  ``hclk`` edge after the third ``clk`` edge that samples ``rst_n`` high still
+  get ERROR, and from the third they are accepted normally. Each ``hclk``
+  count is one edge later when that synchronizer resolves late, and the end
+  waits while a request cut by the reset is still raised.
 * After the core reset ends, every row of every table is written to 0 in 128
-  cycles. ``fetch_ready`` and ``upd_ready`` then rise at the same edge and
-  ``STATUS.READY`` becomes 1. Registers can be read and written during
-  initialization.
+  cycles. ``fetch_ready`` and ``upd_ready`` then rise, with ``STATUS.READY``,
+  at the 129th ``clk`` edge after the first edge that samples ``rst_n`` high,
+  one edge later when the synchronizer resolves late. Registers can be read
+  and written during initialization.
 
 5.2 Fabric reset
 ----------------
@@ -319,7 +347,10 @@ idle. A core reset alone does the following.
 synchronously to ``hclk``, as AHB-Lite defines HRESETn. It must stay low for at
 least 8 ``hclk`` cycles. A fabric reset alone returns the AHB slave to idle.
 Prediction and training go on, and the registers keep their values. An address
-phase at the first ``hclk`` edge after ``hresetn`` rises is accepted.
+phase at the first ``hclk`` edge after ``hresetn`` rises is accepted. At the
+``hclk`` edge where ``hresetn`` falls, the slave's registers may each take
+their reset or their next value; no such mix changes the outcome of a
+transfer cut by the reset (section 4.5), and the next edge resets them all.
 
 5.3 Register crossing
 ---------------------
@@ -337,3 +368,7 @@ that leaves reset waits for the other side's handshake signal to be low before
 it takes part in a new transfer, so a transfer cut by a reset is neither
 repeated nor completed by a stale acknowledge. An access takes about eight
 ``hclk`` cycles.
+
+``hclk`` may stop at any time. While ``clk`` is stopped, a register access
+waits with ``hreadyout`` at 0 until ``clk`` runs again, with no time-out, so the
+fabric must not access the block then.

@@ -111,7 +111,8 @@ value left by n places.
 * row index of local position p: address part ^ fold7(hash of the stack entry
   at position s x ``POSITIONS`` + p)
 
-A stack entry's taken bit does not enter its row index.
+In the frozen design a stack entry's taken bit does not enter its row
+index. The ECO folds it into bit 6 of the row index (section 10).
 
 3.3 Slice ports
 ---------------
@@ -257,12 +258,26 @@ section 6.7.
 Every register has a synchronous reset or none, because no ASAP7 scan flop has
 an asynchronous reset. ``rst_n`` passes the two-stage synchronizer wrapper
 ``bpu_sync`` in the ``clk`` domain, and ``test_mode`` selects the port in place
-of its output. The slices take the registered core reset on ``rst``. ``hresetn``
-is used directly in the ``hclk`` domain with the AHB input budget. The minimum
-lengths, 16 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles for ``hresetn``,
-are derived from the worst return of the handshake to idle: three ``hclk``
-edges for a synchronizer, one for the request to fall, three ``clk`` edges for
-its synchronizer and one for the acknowledge to fall, about 14 ns in all.
+of its output. The slices take the registered core reset on ``rst``.
+``fetch_ready`` and ``upd_ready`` are each their ready register ANDed with the
+synchronizer's output, so that they fall at the edge at which ``rst`` rises.
+
+``hresetn`` is asserted asynchronously and released synchronously to ``hclk``.
+Its release is sampled directly in the ``hclk`` domain with the AHB input
+budget, so that an address phase at the first edge after it is accepted. At
+the edge where it falls, each register that samples it may take its reset
+value or its next value. The hold registers' clock gate is therefore enabled
+by a register of its own, set only in IDLE after an accepted address phase,
+so that no mix loads them while a request is, or may be, raised. Every
+other mix lasts until the next edge, which samples ``hresetn`` low and
+resets it. The constraints bound the fall at one ``hclk`` period from the pin,
+with no hold check.
+
+The minimum lengths, 16 ``clk`` cycles for ``rst_n`` and 8 ``hclk`` cycles for
+``hresetn``, are derived from the worst return of the handshake to idle:
+three ``hclk`` edges for a synchronizer (7.5 ns), one for the request to fall
+(2.5 ns), three ``clk`` edges for its synchronizer (3.75 ns) and one for the
+acknowledge to fall (1.25 ns), 15 ns in all.
 
 6.4 Clock gating
 ----------------

@@ -578,7 +578,7 @@ than 300 s.
 with each file ``tests/cases/xcheck_*.sv`` in place of the RTL file that
 defines the same module, and passes only when the check fails on an unknown
 output. The one case, ``xcheck_upd_ready.sv``, is ``bpu_update`` without the
-reset of ``upd_ready``.
+reset of its ready register.
 
 The results are given in the table below.
 
@@ -588,7 +588,7 @@ Item                Result
 Icarus compile      every RTL file of the top and the reference model
 traffic             192 blocks and 141 trainings
 samples             621 ``clk`` and 311 ``hclk``, no unknown output
-bad case            ``upd_ready`` unknown from ``clk`` cycle 16, check fails
+bad case            ``upd_ready`` unknown from ``clk`` cycle 34, check fails
 run time            about 3 s for the design, 9 s for ``make test-xcheck``
 ==================  ==========================================================
 
@@ -723,29 +723,34 @@ mode file and the checksums of the netlist and SPEF that it read.
 on each of the 24 files (two levels, frozen and ECO, two modes, three
 corners). Each run prints one line an item and fails on any FAIL.
 
-==========  ===============================================================
-Item        Passes when
-==========  ===============================================================
-files       the SDC, its slacks, the netlist, the SPEF and the Liberty all
-            exist; else the run stops
-text        every command is an SDC command, with no reference pin, Tcl
-            variable, second command or command substitution other than
-            the object getters
-reference   the slacks file parses, and the views folder's netlist and SPEF
-            have the checksums that it records; else the run stops
-load        the kit's and the block's Liberty, the netlist and the SPEF load
-            without an error or a warning (ASAP7's STA-1212 aside); else
-            the run stops
-sdc         ``read_sdc`` gives no error and no warning
-slacks      the session's ports are those of the slacks file, and each
-            port's setup and hold slack is within 1 ps of it
-==========  ===============================================================
+=============  ================================================================
+Item           Passes when
+=============  ================================================================
+files          the SDC, its slacks, the netlist, the SPEF and the Liberty all
+               exist; else the run stops
+text           every command is an SDC command, with no reference pin, Tcl
+               variable, second command or command substitution other than
+               the object getters
+reference      the slacks file parses, and the views folder's netlist and SPEF
+               have the checksums that it records; else the run stops
+load           the kit's and the block's Liberty, the netlist and the SPEF load
+               without an error or a warning (ASAP7's STA-1212 aside); else
+               the run stops
+sdc            ``read_sdc`` gives no error and no warning
+unconstrained  every setup and hold check of every port is timed (a finite
+               slack) in this session, whatever the slacks file says, except
+               the clock sources and the ports that the file holds by case
+               analysis
+slacks         the session's ports are those of the slacks file, and each
+               port's setup and hold slack is within 1 ps of it; a slack that
+               is not finite on either side counts as outside
+=============  ================================================================
 
 A run that stops without a verdict of its own, or gives no ``slacks``
 verdict, is a FAIL. ``make test-check-handoff-sdc`` first requires the
-slice's ``func`` file at FF to pass, then builds two copies of the slice's
-views folder in which only that file differs, and requires each to fail on
-its item.
+slice's ``func`` and ``shift`` files at FF to pass, then builds three copies of
+the slice's views folder in which only one of those files differs, and
+requires each to fail on its item.
 
 ===============================  ==========================================  ==========
 Case                             Fault                                       Item
@@ -754,8 +759,53 @@ Case                             Fault                                       Ite
                                  units
 ``arrival_moved``                every ``-min`` input delay 5 ps later       ``slacks``
                                  (``tests/cases/handoff_sdc_arrival.awk``)
+``gates_closed``                 the ``shift`` file without the case         ``unconstrained``
+                                 analysis that holds the clock gates' SE
+                                 at 0, so the gated registers stop the
+                                 clock in OpenSTA
 ===============================  ==========================================  ==========
 
 The check compares port slacks only, the worst path through each port; it
 does not compare register-to-register paths, which no port budget touches,
 nor the constraints file by file.
+
+12. Fabric reset at an hclk edge
+================================
+
+``hresetn`` falls asynchronously, so at the ``hclk`` edge where it falls each
+register of the AHB slave that samples it may take its reset value or its
+next value (Totnes-BPU interface, section 5.2). A two-state simulation never
+splits them, so ``tb/bpu_reset_split_tb.sv`` makes each split by hand. It runs
+``bpu_registers`` alone in Icarus Verilog 13, with ``clk`` at 1.25 ns and
+``hclk`` at 2.5 ns, 0.3 ns apart. A THRESHOLD write of a new value is started,
+and at one edge of its transfer ``hresetn`` is still sampled high, so every
+register takes its next value. Just after that edge ``hresetn`` falls, the
+write data on the bus is inverted, and the registers of the mix are forced to
+their reset values and released. ``hresetn`` is released just after the
+eighth ``hclk`` edge. THRESHOLD, read on the bus and at the port, must then
+hold the value written or the old one (Totnes-BPU interface, section 4.5),
+and a new write and read must complete with OKAY.
+
+The mix covers the eleven register bits that sample ``hresetn``: the three
+state bits, ``capture``, ``request``, the two bits of ``settle_count``,
+``hreadyout``, ``hresp``, ``read_valid`` and ``fabric_reset``. All 2,048 mixes
+are run at each edge of the write, from its address phase to its
+completion. ``hrdata`` is not in the mix: its reset value and its next value
+are both 0 in a write. ``make reset-split`` runs ``scripts/reset_split.sh``,
+which fails on a wrong THRESHOLD, a transfer that does not complete, fewer
+than four edges cut, a build error, a missing tool or a run longer than 300 s.
+``make test-reset-split`` requires the design to pass and
+``tests/cases/reset_split_state_gate.sv``, the slave whose hold registers'
+clock gate follows the state register's CAPTURE code, to fail on THRESHOLD.
+
+=====================  =========================================================
+Item                   Result
+=====================  =========================================================
+design                 8 edges, 2,048 mixes each, 16,384 runs, all pass, 26 s
+bad case               128 runs fail, all at edge 2 (ARM to WAIT), the first
+                       with THRESHOLD 0x813 after a write of 0x37ec
+=====================  =========================================================
+
+The bench forces registers that the RTL names, so it follows the RTL and not
+the specification alone. It cuts writes only; a read cut by the reset can
+only change ``hrdata`` in a cycle that the reset itself ends.

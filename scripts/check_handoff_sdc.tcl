@@ -203,10 +203,10 @@ if {[llength $sdc_warnings] > 0} {
 # Port slacks
 # ============================================================================
 # A slack that is not a finite number is an unconstrained check. Sign-off's
-# constrained check leaves no port unconstrained but the clock sources and
-# the ports that the mode holds constant, so any other port must be timed
-# in this session, whatever the reference says: INF counts as a difference
-# even when the reference reads INF too.
+# constrained check requires that nothing is unconstrained, so every port
+# but the clock sources and the ports that the file holds by case analysis
+# must be timed in this session, whatever the reference says: INF counts as
+# a difference even when the reference reads INF too.
 proc finite {value} {
   return [expr {[string is double -strict $value] && ![string match -nocase *inf* $value]}]
 }

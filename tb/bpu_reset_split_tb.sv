@@ -95,9 +95,12 @@ module bpu_reset_split_tb;
   // ==========================================================================
   int failures = 0;
   int runs     = 0;
+  int edge_now = 0;
+  int edge_failures [64];
 
   task automatic fail(input string message);
     failures++;
+    edge_failures[edge_now % 64]++;
     if (failures <= 20)
       $display("SPLIT FAIL: %s", message);
   endtask
@@ -256,6 +259,11 @@ module bpu_reset_split_tb;
   // Runs
   // ==========================================================================
   initial begin
+    for (int index = 0; index < 64; index++)
+      edge_failures[index] = 0;
+  end
+
+  initial begin
     logic [THRESHOLD_BITS-1:0] old_value;
     logic [THRESHOLD_BITS-1:0] new_value;
     logic [THRESHOLD_BITS-1:0] seen;
@@ -284,7 +292,8 @@ module bpu_reset_split_tb;
     target      = 0;
     cut_targets = 0;
     forever begin
-      cut = 1'b0;
+      cut      = 1'b0;
+      edge_now = target;
       for (int mix = 0; mix < (1 << MIX_BITS); mix++) begin
         new_value = 14'($urandom) | 14'h2000;
         if (new_value == old_value)
@@ -318,6 +327,9 @@ module bpu_reset_split_tb;
              cut_targets, 1 << MIX_BITS, runs);
     if (cut_targets < 4)
       fail($sformatf("only %0d edges of the write were cut", cut_targets));
+    for (int index = 0; index < 64; index++)
+      if (edge_failures[index] > 0)
+        $display("bpu_reset_split_tb: edge %0d: %0d failed runs", index, edge_failures[index]);
     if (failures == 0)
       $display("SPLIT PASS");
     else
