@@ -37,7 +37,9 @@ AHB-Lite, ``hclk``, ``hresetn``    east    fabric
 =================================  ======  ==============================
 
 Every output is driven from a register, except the scan outputs, which come
-from the last flip-flop of each chain. The core must keep these rules:
+from the last flip-flop of each chain, and ``fetch_ready`` and ``upd_ready``,
+each the AND of its ready register and the core reset synchronizer's output
+register (Totnes-BPU interface, section 2.1). The core must keep these rules:
 
 * A tag is not presented again before its prediction has returned, and every
   outcome of a block is sent before its tag is reused (Totnes-BPU interface,
@@ -405,16 +407,28 @@ registers. The arrival values belong to one layout: they change with every
 new layout of the level, a repair or an ECO included, and the files of one
 build must not be mixed with the views of another.
 
+In ``shift``, ``test_mode`` holds the SE pin of every ASAP7 clock gate at 1,
+and OpenSTA then passes no rising edge through the gate, which would leave
+every register behind it untimed. The ``shift`` files therefore hold the SE
+pin of each clock gate at 0 by case analysis on its leaf pin, as the header
+says. The gate then passes the clock as its enable allows, and since the
+enable is not constant, every gated register is timed with the gate's clock
+arrival, as it is when ``test_mode`` opens the gate. The ``func`` files need
+no such line, since ``test_mode`` is 0 there.
+
 ``make check-handoff-sdc`` loads each delivered SDC, at both levels, frozen
 and ECO, in a plain ``sta`` session that reads the netlist, SPEF, Liberty
 views and SDC from the views folder and only the kit's cell and register-file
 Liberty from outside it. It fails on a command that is not an SDC command, a
-reference pin, a Tcl variable, an error or a warning in loading, and on any
-port whose setup or hold slack differs by more than 1 ps from the level's
-own timing on the mode file, which the writer records beside each file
-(``*.sdc.slacks``, with the checksums of the netlist and SPEF it read).
-``make test-check-handoff-sdc`` shows it fail on a file that sources the
-helper and on a file whose ``-min`` input delays were moved by 5 ps.
+reference pin, a Tcl variable, an error or a warning in loading, on any
+port check that the session leaves unconstrained, the clock sources and the
+ports held by case analysis aside, and on any port whose setup or hold slack
+differs by more than 1 ps from the level's own timing on the mode file,
+which the writer records beside each file (``*.sdc.slacks``, with the
+checksums of the netlist and SPEF it read). ``make test-check-handoff-sdc``
+shows it fail on a file that sources the helper, on a file whose ``-min``
+input delays were moved by 5 ps, and on a ``shift`` file without the clock
+gates' case analysis.
 
 7.2 Register files without layout
 ---------------------------------
