@@ -526,8 +526,9 @@ files' clock pins had 109.4 and 163.3 ps on T13.
 8.3 RTL freeze
 --------------
 
-The RTL is frozen at commit 9196916. Later changes to the logic are ECOs on
-the frozen layout. At that commit the slice synthesizes to 16,698 cells,
+The RTL is frozen at commit e35f5fb, and both levels are laid out from it.
+Later changes to the logic are ECOs on the frozen layout. The slice's RTL is
+the same as at commit 9196916, at which the slice synthesizes to 16,698 cells,
 within 0.1% of the 16,684 from which its outline was derived, so the core area
 of section 8.1 stands: 54% utilization of 8,731.6 um2 of cells and macros.
 The first full layout used a 119.826 x 135.0 um core, which made the die
@@ -535,7 +536,8 @@ The first full layout used a 119.826 x 135.0 um core, which made the die
 at the same area, so that the die meets about 4 wide by 5 high. At the reshape the slice's scan ports grew from two chains to three and the
 top's RTL ties the slices' scan inputs for the stitch (section 6.7), which
 changes no function. The spine
-synthesizes to 22,707 cells after the F5 margin change. On the first outline
+synthesized to 22,707 cells after the F5 margin change, and synthesizes to
+22,444 at commit e35f5fb (run R102). On the first outline
 the top placed and routed without global-routing overflow in its 48 um spine,
 which the reshaped die keeps.
 
