@@ -2,9 +2,7 @@
 
 Totnes-BPU is a bias-free perceptron branch predictor for one performance core, in ASAP7 at 800 MHz. Each cycle it takes one 32-byte fetch block and, six cycles after the fetch input register, returns the block's tag with a one-hot vector of the first predicted-taken slot. A bias detector predicts the branches that have only gone one way; the others are predicted by the sign of a perceptron sum over an 80-deep deduplicated recency stack. The design is a top level (the spine) around four identical hardened slices, each holding the weight tables of 20 stack positions.
 
-This is release 1.0. Its figures come from the end-to-end `make signoff` on a clean clone of commit cefe0d0 (run E2E) unless a row names another run. The commits after cefe0d0, up to 410bc4e, change records, documents, the reasons of the pending rows and the scan check's bad-case builder (bbf0a6c) only. The slice and its aliasing ECO are signed off; the top and the ECO top are not, because of the rows of the tool listed under Status.
-
-Release 1.0.1 is under way and not yet named: its changes are in, and its run R101 (`RELEASE=1 make signoff` on a clean clone, started on 5be44cb and resumed on 538aaf1) signed off the slice and the ECO slice again, failed the top and the ECO top only on the rows of the tool, and brought the top's hold at FF from +0.4 ps to +4.8 ps, short of its 5 ps target; see "Release 1.0.1, under way" below.
+This is release 1.0, and release 1.0.1 is under way and not yet named. The RTL changed at commit e35f5fb (release 1.0.1): `fetch_ready` and `upd_ready` fall in the first cycle of a core reset, and the AHB slave's hold registers have a clock-gate enable of their own, so that no split of its registers where `hresetn` falls asynchronously can load them. Both levels were laid out again from it in run R102, `RELEASE=1 make signoff` on a clean clone of commit c0758cf with an empty build folder, started at 19:58 UTC on 28 December 2026. The slice's figures below are R102-S's, which equal E2E-S's figure for figure (the slice's RTL and flow are unchanged). The top's figures are those of release 1.0's run E2E on commit cefe0d0, on the RTL before e35f5fb, unless a row names R102; see "Release 1.0.1, under way" below for what R102 had reached when this README was written. The commits after c0758cf change documents, records and the specification's freeze note only.
 
 ![Routed slice E2E-S after the repair stage, on the 4:5 outline: five macro columns of four against the south edge, index-store macros at the spine edge](runs/bpu_slice_final.png)
 
@@ -40,6 +38,8 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 
 ## Status
 
+Release 1.0.1's run R102 signed off the slice again on the RTL of e35f5fb (R102-S, SIGNOFF PASS under the release bars, figure for figure as E2E-S); the rest of this section is release 1.0's, on the RTL before e35f5fb.
+
 Signed off (SIGNOFF PASS under the release bars): the slice `bpu_slice` (E2E-S) and its aliasing ECO (E2E-SE). Not signed off: the top `bpu` (E2E-T) and the ECO top (E2E-TE). Every check of `signoff run` passes on them except the rows of `signoff/pending`, all of the tool: the top's DRC, and the ECO top's DRC, frozen check and cells-added goal. The release bars fail these rows, and without the release bars the top's run gives SIGNOFF OPEN. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function.
 
 The end-to-end run E2E is `TOP_CORES=8 RELEASE=1 make signoff` on a clean clone with an empty build folder. It started on 83bc6cb at 07:41 UTC on 27 December 2026, stopped with its session in the slice's repair stage, and was resumed in the same clone on e46ad33 at 10:20 UTC and on cefe0d0 at 16:04 UTC; it ended at 21:07 UTC. Each part ran again every stage whose inputs had changed in content and kept the others. On cefe0d0 the slice's and the top's repair stages ran again, as did the ECO of both levels and every sign-off run. The top's placement, tree and routing (2 h 40 min on eight threads) are those of the second part, and their inputs are the same on cefe0d0. No uninterrupted run from an empty folder has been made, because the whole flow takes longer than one working session. `runs/top_route.rst` (section "End-to-end run (E2E)") records each part, and `build/signoff-logs/` holds its logs.
@@ -55,7 +55,7 @@ The `--record` runs are on a second clone of cefe0d0 that reads the same build f
 
 These of `make signoff`'s own steps passed: the ECO instance diff (124 changes, each allowed), the ECO top equal to E2E-T byte for byte, the nested DRC of both tops, flat timing of the frozen design and the ECO (setup +27.2 and +23.3 ps at SS, hold +2.5 ps at FF, all four sessions each), the ECO's directed bench, scan shift at both levels (16 chains, 10,398 flops at the top), the four-state simulation, the layout targets, bump sources, pin access, the slice's tree, and each own check on its bad inputs but the scan check. `make signoff` ended with 34 steps passed and 3 failed. Two of the failed steps are the top's and the ECO top's release runs, which fail the rows of the tool. The ECO top's first release run, beside the top's release run and the ECO top's `--record` run, also failed routing: the out-of-memory killer stopped one of its routing tiles (`openroad exited with -9`). The `--record` run's routing passed on the same database, and the release run, started again alone at 20:19 UTC with the same command and `--out`, passed routing and ended at 21:25 UTC with only the tool's rows failed. The third is `test-scan`: the scan check's `move` case could not be built on E2E-S's netlist, because a repair buffer sits one flop before the end of chain 0. The case builder now walks through such buffers (bbf0a6c). With it, `make test-scan-shift` on E2E's build folder (a clone of cefe0d0 with that one file changed) passed at 21:20 UTC: the scan check failed every bad case of the slice and of the top.
 
-The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 11 of 11 steps in 28 minutes on cefe0d0, in 25 minutes on 5771e03, and in 16 minutes each on 5be44cb and efc00b8; the commits after efc00b8 change records and documents only. The commits after cefe0d0 change records, documents, the reasons of the pending rows and the scan check's case builder (bbf0a6c), which no CI step runs.
+The local CI run (`./.ci/run` in a clean clone with an empty HOME) passed 12 of 12 steps in 35 minutes on a63c46b, with run R102 beside it; earlier it passed 11 of 11 on cefe0d0, 5771e03, 5be44cb and efc00b8. The commits after a63c46b change documents, records and the specification's freeze note only.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
@@ -82,32 +82,34 @@ Open (each is a row of `signoff/pending`, all of the tool):
 - ECO top: the same DRC row, and the frozen check with its cells-added goal. Neither can run on an ECO top that is the frozen database byte for byte: E2E-TE needed no repair. `make check-nested-drc` and `make check-eco-top-unchanged` stand in, and both passed in E2E (4,705 markers, each on such a bar; the ECO top's database equal to E2E-T's, 73,198,457 bytes).
 
 Open beyond the pending list:
-- The end-to-end run E2E ran in three parts across three commits, and R101 in two (the second kept the slice's stages up to its repair stage, whose inputs had not changed), so no run of the whole flow from an empty folder has ended in one part.
-- The top's hold at FF: +0.4 ps on E2E-T, +4.8 ps on R101-T, against the target of at least 5 ps. The flow reads the worst FF endpoints up to 1.3 ps above sign-off, where sign-off's own copies of the sequential libraries drop the clock gates' `when` conditions; a second attempt with a 7 ps margin adds 7 hold buffers, and its detailed route of the whole top stopped on a pin without access point in its first session; its second session had not ended when this README was written (see Release 1.0.1).
-- Release 1.0.1 is not named: its top misses the hold target. `runs/signoff.csv` holds the rows of R101's `--record` runs of the slice (SIGNOFF PASS, 28 passed) and of the ECO top (SIGNOFF OPEN, 27 passed; open: frozen, drc, goals, the tool's rows), which replace T16-E's; the top's and the ECO slice's rows are still E2E's, as no `--record` run was made of R101-T and R101-SE.
+- Release 1.0.1 is not named. Its run R102 had not ended when this README was written (see Release 1.0.1), so the top's and the ECO top's figures on the RTL of e35f5fb, and the own checks on R102's layouts but the slice's delivered SDC, are open.
+- The top's hold at FF: +0.4 ps on E2E-T and +4.8 ps on R101-T, against the target of at least 5 ps; R102-T's is given under Release 1.0.1 where its sign-off had ended.
+- No run of the whole flow from an empty folder has ended in one part: E2E ran in three parts and R101 in two; R102 is in one so far.
+- `runs/signoff.csv`: the slice's rows are R101-S's, which R102-S's `--record` run left unchanged; the ECO top's are R101-TE's, and the top's and the ECO slice's are E2E's.
 
 ## Release 1.0.1, under way
 
 Changes since release 1.0, all on commits after 410bc4e:
-- delivered SDC that stands alone: each level's views folder holds one SDC file a mode and corner, written from the final database, with every clock arrival resolved to its value in ps and a header naming the run, the commit and the registers of the mean (`flow/scripts/write_handoff_sdc.tcl`); `make check-handoff-sdc` loads each in a plain `sta` session from its views folder and compares its port slacks with the level's own timing within 1 ps, and `make test-check-handoff-sdc` shows it fail on a file that sources the helper and on one whose arrivals moved (integration notes, section 7.1)
-- integration notes: what the chip must provide, and the register files without layout, whose slice vias give the top's GDS the 4,705 M4.W.3 markers of E2E-T when it is checked alone (section 7.2)
-- chain heads: the top's tree stage puts delay cells at each chain head whose hold its estimate reads under 25 ps (`flow/bpu/scan_head_hold.tcl`), because the scan-input wire's estimate was optimistic for hold by up to 15 ps
-- the top's and the ECO top's repair stages keep 6 ps of hold over the flow's timing (`TOP_REPAIR_HOLD_MARGIN`), in place of 1 ps
-- `make top-hold-compare`: the flow's hold timing against sign-off's on sign-off's 200 worst endpoints of each mode and corner
-- `TOP_CORES` defaults to 8, the thread count of both releases' top routing, so that `RELEASE=1 make signoff` with no other variable rebuilds the release; `scripts/signoff.sh` keeps each pair of branches within the 15 cores
+- core reset entry: `fetch_ready` and `upd_ready` are each their ready register ANDed with the core reset synchronizer's output, so both are 0 from the edge at which the core reset begins and nothing is accepted while the logic behind the ports is in reset (interface, sections 2.1 and 5.1); the model states the same, and the bench's model comparison fails the RTL before e35f5fb in three runs
+- `hresetn` asserted asynchronously: the hold registers' clock gate is enabled by a register of its own, set only from IDLE, so no mix of reset and next values at the edge where `hresetn` falls loads them while a request is raised (specification, section 6.3; interface, section 5.2). `make test-reset-split` forces all 2,048 mixes of the slave's eleven register bits at each of the 8 edges of a THRESHOLD write: the design passes all 16,384 runs, and the slave whose gate follows the state register fails 128 (verification notes, section 12). `designs/bpu.json` declares the assertion asynchronous, the crossing list names `hresetn` (scheme other, with its reason), and both top mode files bound its fall at one period with no hold check
+- delivered SDC that stands alone: each level's views folder holds one SDC file a mode and corner, written from the final database, with every clock arrival resolved to its value in ps (`flow/scripts/write_handoff_sdc.tcl`); the `shift` files hold each clock gate's SE pin at 0, since OpenSTA passes no rising edge through an ASAP7 clock gate whose SE is 1 (integration notes, section 7.1). `make check-handoff-sdc` loads each file in a plain `sta` session and fails any port check left unconstrained, the clock sources and constant ports aside, and any port slack more than 1 ps from the level's own timing; `make test-check-handoff-sdc` shows it fail on three bad files, one of them a `shift` file without the clock gates' case analysis
+- integration notes: what the chip must provide, and the register files without layout, whose slice vias give the top's GDS the M4.W.3 markers when it is checked alone (section 7.2)
+- documents: the `hclk` view of the core reset and readiness after it (interface, section 5.1), ERROR with no wait state before it (2.6), valid that falls before acceptance (2.2, 2.4), clocks that stop (5.3), the row index of the frozen design and of the ECO (4.1; specification, section 3.2), and the 15 ns return of the handshake (specification, section 6.3)
+- top hold: delay cells at each chain head whose hold the tree stage reads under 25 ps (`flow/bpu/scan_head_hold.tcl`); hold repair to 12 ps in the tree stage and after global routing (was 10), and to 7 ps in the top's and the ECO top's repair stages (was 1 in release 1.0, 6 in R101), to cover sign-off reading up to 1.3 ps below the flow at FF on registers behind clock gates (`make top-hold-compare` on R101-T)
+- `TOP_CORES` defaults to 8, so that `RELEASE=1 make signoff` with no other variable rebuilds the release; `scripts/signoff.sh` keeps each pair of branches within the 15 cores
 
-Run R101, `RELEASE=1 make signoff` on a clean clone with an empty build folder (`runs/top_route.rst`, section "Release run (R101)"):
+Run R102, `RELEASE=1 make signoff` on a clean clone of c0758cf with an empty build folder, from 19:58 UTC on 28 December 2026 (`runs/top_route.rst`, section "Release run (R102)"):
 
 | Level | Run | `signoff run --release`, in `make signoff` | Figures |
 |---|---|---|---|
-| slice | R101-S | SIGNOFF PASS: 29 passed | as E2E-S: setup +22.2 ps, hold +9.6 ps, IR 0.40% |
-| ECO slice | R101-SE | SIGNOFF PASS: 30 passed, 3 cells added | as E2E-SE: setup +18.3 ps, hold +9.3 ps |
-| top | R101-T | SIGNOFF FAIL: 29 passed; failed: drc (row of the tool, 4,705 M4.W.3 markers) | setup +18.7 ps at SS; hold +4.8 ps at FF, +17.1 ps at TT, +26.5 ps at SS in both modes; clock-pin slew 48.1 ps; worst slew 313.4 ps; IR 1.25% / 1.37% |
-| ECO top | R101-TE | SIGNOFF FAIL: 28 passed; failed: frozen, drc, goals (rows of the tool) | R101-T's database byte for byte (no repair needed) |
+| slice | R102-S | SIGNOFF PASS: 29 passed | as E2E-S, figure for figure: setup +22.2 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps, IR 0.40%; the `--record` run on the same database gave SIGNOFF PASS, 28 passed, and changed no row of `runs/signoff.csv` |
+R102_ROWS
 
-The first part started from an empty folder on 5be44cb at 05:25 UTC on 28 December 2026 and stopped at 06:35 UTC in the slice's new SDC writer. The second part, on 538aaf1 from 06:37 UTC, kept the slice's stages up to its repair stage, whose inputs had the same content, and wrote its views again; the clone moved to c24ff28 (the SDC check alone) at 06:45 UTC. The top's layout took 1 h 44 min on eight threads. `make signoff` ended at 09:43 UTC with 37 steps passed and 2 failed, the release runs of the top and the ECO top. Every own step passed, `test-scan` with the case builder of bbf0a6c among them, as did flat timing (setup +27.2 ps, hold +6.3 ps at FF; ECO +23.3 ps, +6.3 ps), the nested DRC (4,705 markers, each on a register file's bar) and `make check-handoff-sdc` on all 24 delivered SDC files (every port within 0.001 ps of the mode file's timing).
+The slice's layout took 2 h 22 min on eight threads (to 22:20 UTC), with CI and other runs beside it for its first hour; its repair stage gave E2E-S's figures. `make check-handoff-sdc` on the slice's six delivered files of R102, run by hand on the run's build folder, passed: every port timed and within 0.001 ps of the mode file's timing, the `shift` files included (2 clock and constant ports exempt). `make test-check-handoff-sdc` there passed its three bad cases; `gates_closed` fails with 236 port checks unconstrained. The writer of 55c518c, run on R102-S's database for the `shift` file at FF, gives a file that the check fails: 236 port checks (118 ports) left unconstrained, INF against INF.
 
-Hold at the top (target: at least +5 ps at every corner and in both modes). E2E-T had +0.4 ps at FF on the head of chain 8. In R101-T no chain head is among the worst endpoints; the worst, +4.8 ps at FF, is `u_fetch.f0_mask[7]` behind `fetch_mask[7]`, with both its reference register and its own register behind clock gates. `make top-hold-compare` on R101-T shows the flow reading sign-off's worst FF endpoints up to 1.3 ps higher (17 of 200; at TT and SS at most 0.2 ps, and at most 0.1 ps on the slice), which the 6 ps margin did not cover. A second attempt with a 7 ps margin adds 7 hold buffers on R101-T's routed database and routes their 14 nets again; the router swept the whole top three times (649 and 635 markers after the first two passes) and then stopped on a pin without access point that the repair had not touched, as on T14 and T15, and the stage's second session had not ended when this README was written. No sign-off figure of it is given.
+R102_TOP
+
+Run R101 (`RELEASE=1 make signoff` started on 5be44cb and resumed on 538aaf1, on the RTL before e35f5fb) signed off its slice and ECO slice as E2E, and its top failed only the tool's DRC row, with hold +4.8 ps at FF, +17.1 ps at TT and +26.5 ps at SS and setup +18.7 ps at SS (`runs/top_route.rst`, section "Release run (R101)"). A second attempt at the hold target on R101-T, a 7 ps margin in the repair stage alone, added 7 hold buffers, and its detailed route of the whole top stopped on a pin without access point; it ended with its session and gave no figure.
 
 ## Use
 
@@ -115,9 +117,10 @@ The project needs these installed tools: the `signoff` command (the project's si
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 25 minutes): elaboration at 12, 16 and 20 positions, lock, design, bench, coverage and mutants at both levels, the four-state simulation, the slice through global placement with its checks and the pin check, the top's synthesis and the early sign-off runs |
+| `make ci` | the test command (about 25 to 35 minutes): elaboration at 12, 16 and 20 positions, lock, design, bench, coverage and mutants at both levels, the four-state simulation, the reset-split bench, the slice through global placement with its checks and the pin check, the top's synthesis and the early sign-off runs |
 | `make signoff` | both levels from their sources to GDS and their hand-off views, `signoff run` on each, the ECO of both levels with its sign-off, diff and flat timing, then the project's own checks and their bad cases (`scripts/signoff.sh`); `RELEASE=1 make signoff`, with no other variable, is the release run, each sign-off run under the release bars |
-| `make check-handoff-sdc`, `make test-check-handoff-sdc` | each delivered SDC of both levels, frozen and ECO, in a plain `sta` session from its views folder, and the check on its two bad cases |
+| `make check-handoff-sdc`, `make test-check-handoff-sdc` | each delivered SDC of both levels, frozen and ECO, in a plain `sta` session from its views folder, and the check on its three bad cases |
+| `make reset-split`, `make test-reset-split` | the AHB slave under every mix of reset and next values at the `hclk` edge where `hresetn` falls, in Icarus, and the bench on its bad case |
 | `make top-hold-compare` | the flow's hold timing against sign-off's on the final top, over sign-off's worst endpoints of each mode and corner (`COMPARE_RUN` names the sign-off run) |
 | `make slice-views`, `make top-repair` | one level to GDS under `build/`, through the repair stage on the routed database (`make slice-repair`, `make top-repair`, final files in the flow variant `repair`); the slice's hand-off views in `build/bpu_slice/views` |
 | `make flat-timing`, `make scan-shift-slice`, `make scan-shift-top`, `make xcheck`, `make check-layout-slice`, `make check-layout-top` | the project's own checks |
