@@ -103,11 +103,13 @@ Run R102, `RELEASE=1 make signoff` on a clean clone of c0758cf with an empty bui
 | Level | Run | `signoff run --release`, in `make signoff` | Figures |
 |---|---|---|---|
 | slice | R102-S | SIGNOFF PASS: 29 passed | as E2E-S, figure for figure: setup +22.2 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps, IR 0.40%; the `--record` run on the same database gave SIGNOFF PASS, 28 passed, and changed no row of `runs/signoff.csv` |
-R102_ROWS
+| ECO slice | R102-SE | not ended when this README was written | |
+| top | R102-T | not ended when this README was written | |
+| ECO top | R102-TE | not ended when this README was written | |
 
 The slice's layout took 2 h 22 min on eight threads (to 22:20 UTC), with CI and other runs beside it for its first hour; its repair stage gave E2E-S's figures. `make check-handoff-sdc` on the slice's six delivered files of R102, run by hand on the run's build folder, passed: every port timed and within 0.001 ps of the mode file's timing, the `shift` files included (2 clock and constant ports exempt). `make test-check-handoff-sdc` there passed its three bad cases; `gates_closed` fails with 236 port checks unconstrained. The writer of 55c518c, run on R102-S's database for the `shift` file at FF, gives a file that the check fails: 236 port checks (118 ports) left unconstrained, INF against INF.
 
-R102_TOP
+The top's layout on R102-S's views, with the RTL of e35f5fb and the hold margins above, was in detailed routing when this README was written.
 
 Run R101 (`RELEASE=1 make signoff` started on 5be44cb and resumed on 538aaf1, on the RTL before e35f5fb) signed off its slice and ECO slice as E2E, and its top failed only the tool's DRC row, with hold +4.8 ps at FF, +17.1 ps at TT and +26.5 ps at SS and setup +18.7 ps at SS (`runs/top_route.rst`, section "Release run (R101)"). A second attempt at the hold target on R101-T, a 7 ps margin in the repair stage alone, added 7 hold buffers, and its detailed route of the whole top stopped on a pin without access point; it ended with its session and gave no figure.
 
