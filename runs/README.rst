@@ -68,6 +68,7 @@ R101-S   slice  repair        +22.2         0           +9.6       0         0  
 R101-SE  slice  ECO           +18.3         0           +9.3       0         0      3,066.5        ``top_route.rst``
 R101-T   top    repair        +18.7         0           +4.8       0         0      3,401.6        ``top_route.rst``
 R102-S   slice  repair        +22.2         0           +9.6       0         0      3,066.2        ``top_route.rst``
+R102-SE  slice  ECO           +18.3         0           +9.3       0         0      3,066.5        ``top_route.rst``
 =======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 
 Runs S7a to T13 are on the 4:5 outline. Their WNS and hold marked (tree) are
@@ -114,4 +115,5 @@ in the top's repair stage); each row is the level's release sign-off run.
 The slices signed off as in E2E; the top failed only the tool's DRC row,
 with its hold at FF 0.2 ps under the 5 ps target.
 R102-S is ``RELEASE=1 make signoff`` on a clean clone of c0758cf, the first
-layout of the RTL frozen at e35f5fb; the slice signed off as in E2E.
+layout of the RTL frozen at e35f5fb; R102-S and R102-SE are the slice's and
+the ECO slice's release sign-off runs, which passed as in E2E.

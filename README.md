@@ -38,7 +38,7 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 
 ## Status
 
-Release 1.0.1's run R102 signed off the slice again on the RTL of e35f5fb (R102-S, SIGNOFF PASS under the release bars, figure for figure as E2E-S); the rest of this section is release 1.0's, on the RTL before e35f5fb.
+Release 1.0.1's run R102 signed off the slice and the ECO slice again on the RTL of e35f5fb (R102-S and R102-SE, SIGNOFF PASS under the release bars, figure for figure as E2E-S and E2E-SE); the rest of this section is release 1.0's, on the RTL before e35f5fb.
 
 Signed off (SIGNOFF PASS under the release bars): the slice `bpu_slice` (E2E-S) and its aliasing ECO (E2E-SE). Not signed off: the top `bpu` (E2E-T) and the ECO top (E2E-TE). Every check of `signoff run` passes on them except the rows of `signoff/pending`, all of the tool: the top's DRC, and the ECO top's DRC, frozen check and cells-added goal. The release bars fail these rows, and without the release bars the top's run gives SIGNOFF OPEN. The RTL is frozen at commit 9196916 (see the specification, section 8.3), apart from the scan ports, which grew to three chains a slice for the chain balance and change no function.
 
@@ -103,11 +103,11 @@ Run R102, `RELEASE=1 make signoff` on a clean clone of c0758cf with an empty bui
 | Level | Run | `signoff run --release`, in `make signoff` | Figures |
 |---|---|---|---|
 | slice | R102-S | SIGNOFF PASS: 29 passed | as E2E-S, figure for figure: setup +22.2 ps at SS, hold +9.6 ps at FF, clock-pin slew 48.5 ps, IR 0.40%; the `--record` run on the same database gave SIGNOFF PASS, 28 passed, and changed no row of `runs/signoff.csv` |
-| ECO slice | R102-SE | not ended when this README was written | |
+| ECO slice | R102-SE | SIGNOFF PASS: 30 passed, 3 cells added | as E2E-SE: setup +18.3 ps, hold +9.3 ps, IR 0.40% |
 | top | R102-T | not ended when this README was written | |
 | ECO top | R102-TE | not ended when this README was written | |
 
-The slice's layout took 2 h 22 min on eight threads (to 22:20 UTC), with CI and other runs beside it for its first hour; its repair stage gave E2E-S's figures. `make check-handoff-sdc` on the slice's six delivered files of R102, run by hand on the run's build folder, passed: every port timed and within 0.001 ps of the mode file's timing, the `shift` files included (2 clock and constant ports exempt). `make test-check-handoff-sdc` there passed its three bad cases; `gates_closed` fails with 236 port checks unconstrained. The writer of 55c518c, run on R102-S's database for the `shift` file at FF, gives a file that the check fails: 236 port checks (118 ports) left unconstrained, INF against INF.
+The slice's layout took 2 h 22 min on eight threads (to 22:20 UTC), with CI and other runs beside it for its first hour; its repair stage gave E2E-S's figures. `make check-handoff-sdc` on the twelve delivered files of R102's slice and ECO slice, run by hand on the run's build folder, passed: every port timed and within 0.001 ps of the mode file's timing, the `shift` files included (2 clock and constant ports exempt). `make test-check-handoff-sdc` there passed its three bad cases; `gates_closed` fails with 236 port checks unconstrained. The writer of 55c518c, run on R102-S's database for the `shift` file at FF, gives a file that the check fails: 236 port checks (118 ports) left unconstrained, INF against INF.
 
 The top's layout on R102-S's views, with the RTL of e35f5fb and the hold margins above, was in detailed routing when this README was written.
 
