@@ -114,6 +114,6 @@ delivered SDC files, delay cells at the chain heads and a 6 ps hold margin
 in the top's repair stage); each row is the level's release sign-off run.
 The slices signed off as in E2E; the top failed only the tool's DRC row,
 with its hold at FF 0.2 ps under the 5 ps target.
-R102-S is ``RELEASE=1 make signoff`` on a clean clone of c0758cf, the first
-layout of the RTL frozen at e35f5fb; R102-S and R102-SE are the slice's and
-the ECO slice's release sign-off runs, which passed as in E2E.
+R102-S and R102-SE are ``RELEASE=1 make signoff`` on a clean clone of
+c0758cf, the first layout of the RTL frozen at e35f5fb; each row is the
+level's release sign-off run, which passed as in E2E.
