@@ -83,7 +83,7 @@ Open (each is a row of `signoff/pending`, all of the tool):
 
 Open beyond the pending list:
 - Release 1.0.1 is not named. Its run R102 had not ended when this README was written (see Release 1.0.1), so the top's and the ECO top's figures on the RTL of e35f5fb, and the own checks on R102's layouts but the slice's delivered SDC, are open.
-- The top's hold at FF: +0.4 ps on E2E-T and +4.8 ps on R101-T, against the target of at least 5 ps; R102-T's is given under Release 1.0.1 where its sign-off had ended.
+- The top's hold at FF: +0.4 ps on E2E-T and +4.8 ps on R101-T, against the target of at least 5 ps. R102-T had not reached sign-off; its routed layout read +2.3 ps of hold in the flow's timing before the repair stage, whose 9 hold buffers were being routed.
 - No run of the whole flow from an empty folder has ended in one part: E2E ran in three parts and R101 in two; R102 is in one so far.
 - `runs/signoff.csv`: the slice's rows are R101-S's, which R102-S's `--record` run left unchanged; the ECO top's are R101-TE's, and the top's and the ECO slice's are E2E's.
 
@@ -109,7 +109,7 @@ Run R102, `RELEASE=1 make signoff` on a clean clone of c0758cf with an empty bui
 
 The slice's layout took 2 h 22 min on eight threads (to 22:20 UTC), with CI and other runs beside it for its first hour; its repair stage gave E2E-S's figures. `make check-handoff-sdc` on the twelve delivered files of R102's slice and ECO slice, run by hand on the run's build folder, passed: every port timed and within 0.001 ps of the mode file's timing, the `shift` files included (2 clock and constant ports exempt). `make test-check-handoff-sdc` there passed its three bad cases; `gates_closed` fails with 236 port checks unconstrained. The writer of 55c518c, run on R102-S's database for the `shift` file at FF, gives a file that the check fails: 236 port checks (118 ports) left unconstrained, INF against INF.
 
-The top's layout on R102-S's views, with the RTL of e35f5fb and the hold margins above, was in detailed routing when this README was written.
+The top's layout on R102-S's views, with the RTL of e35f5fb and the hold margins above: the spine synthesized to 22,444 cells, the tree stage added 1,544 hold buffers and 7 delay cells at the 16 chain heads, global routing 46 more, and detailed routing took 2 h 06 min on eight threads (to 00:55 UTC). In the repair stage's own timing the routed top had setup +13.5 ps and hold +2.3 ps, so the 12 ps margin before routing did not carry through the detailed route. The stage added 9 hold buffers (hold +7.0 ps before routing) and was routing their 18 nets, which costs a detailed route of the whole top, when this README was written at 01:15 UTC. No sign-off figure of R102-T or R102-TE exists yet, and the own checks of `make signoff` have not run on R102's layouts but the delivered-SDC check of both slices.
 
 Run R101 (`RELEASE=1 make signoff` started on 5be44cb and resumed on 538aaf1, on the RTL before e35f5fb) signed off its slice and ECO slice as E2E, and its top failed only the tool's DRC row, with hold +4.8 ps at FF, +17.1 ps at TT and +26.5 ps at SS and setup +18.7 ps at SS (`runs/top_route.rst`, section "Release run (R101)"). A second attempt at the hold target on R101-T, a 7 ps margin in the repair stage alone, added 7 hold buffers, and its detailed route of the whole top stopped on a pin without access point; it ended with its session and gave no figure.
 
