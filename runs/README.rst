@@ -15,8 +15,8 @@ slice-final-image`` and ``make top-final-image`` (all with
 figures of the last recorded sign-off run of each level, and
 ``bpu_slice_ir.png`` and ``bpu_ir.png`` the static drop of a level's sign-off
 run (``make slice-ir-image``, ``make top-ir-image``). The slice's routed and
-IR pictures show E2E-S and the top's E2E-T (the IR pictures from the
-``--record`` runs on their databases).
+IR pictures show R102-S and the top's R102-T (the IR pictures from their
+release sign-off runs).
 
 =======  =====  ============  ============  ==========  =========  ========  =====  =============  ========================
 Run      Level  Stage         WNS (ps)      TNS (ps)    Hold (ps)  Overflow  DRC    Area (um2)     Record
@@ -117,3 +117,6 @@ with its hold at FF 0.2 ps under the 5 ps target.
 R102-S and R102-SE are ``RELEASE=1 make signoff`` on a clean clone of
 c0758cf, the first layout of the RTL frozen at e35f5fb; each row is the
 level's release sign-off run, which passed as in E2E.
+R102-T and R102-TE, from the second part of the same run, failed only the
+tool's DRC row and the record check, whose rows were then recorded; the
+ECO top was repaired (5 cells), and its frozen check and goals passed.

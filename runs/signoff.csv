@@ -1,36 +1,36 @@
 name,figure,value
 bpu,bench_block_rate,1
 bpu,bench_cycles,4404
-bpu,cell_area_um2,3401.66
+bpu,cell_area_um2,3398.53
 bpu,core_area_um2,91015.7
 bpu,die_area_um2,91260
 bpu,die_aspect,0.798817
-bpu,excepted_endpoints,13132
-bpu,exceptions,17
-bpu,hold_slack_ns,0.000401
-bpu,max_delays_ns,11.25
+bpu,excepted_endpoints,13327
+bpu,exceptions,21
+bpu,hold_slack_ns,0.003412
+bpu,max_delays_ns,13.75
 bpu,period_ns,1.25
-bpu,power_mw,596.154
-bpu,setup_slack_ns,0.027261
-bpu,synth_cells,22703
-bpu,timed_endpoints,20773
-bpu,wire_length_um,158859
+bpu,power_mw,596.148
+bpu,setup_slack_ns,0.015835
+bpu,synth_cells,22437
+bpu,timed_endpoints,20778
+bpu,wire_length_um,159239
 bpu.eco,bench_block_rate,1
 bpu.eco,bench_cycles,4404
-bpu.eco,cell_area_um2,3401.57
+bpu.eco,cell_area_um2,3398.89
 bpu.eco,core_area_um2,91015.7
 bpu.eco,die_area_um2,91260
 bpu.eco,die_aspect,0.798817
-bpu.eco,excepted_endpoints,13132
-bpu.eco,exceptions,17
-bpu.eco,hold_slack_ns,0.004751
-bpu.eco,max_delays_ns,11.25
+bpu.eco,excepted_endpoints,13327
+bpu.eco,exceptions,21
+bpu.eco,hold_slack_ns,0.008862
+bpu.eco,max_delays_ns,13.75
 bpu.eco,period_ns,1.25
 bpu.eco,power_mw,596.153
-bpu.eco,setup_slack_ns,0.019159
-bpu.eco,synth_cells,22703
-bpu.eco,timed_endpoints,20773
-bpu.eco,wire_length_um,158805
+bpu.eco,setup_slack_ns,0.015873
+bpu.eco,synth_cells,22437
+bpu.eco,timed_endpoints,20778
+bpu.eco,wire_length_um,159235
 bpu_slice,bench_block_rate,1
 bpu_slice,bench_cycles,4404
 bpu_slice,cell_area_um2,3066.22

@@ -114,8 +114,17 @@ join
 # ============================================================================
 step eco-diff        make eco-diff
 # Stands in for sign-off's frozen check and cells_added goal of the ECO top
-# while the ECO top repairs nothing (signoff/pending, tool rows)
+# while signoff/pending lists the frozen check as a row of the tool: an ECO
+# top that repairs nothing is the frozen database byte for byte, on which
+# the frozen check stops. With the row gone, the frozen check judges the
+# ECO top, and this step is not applicable; its status says so.
+if grep -q '^bpu\.eco:frozen ' signoff/pending; then
 step eco-top-same    make check-eco-top-unchanged
+else
+  echo "=== eco-top-same"
+  echo "not applicable: signoff/pending has no row bpu.eco:frozen, so sign-off's frozen check judges the ECO top"
+  echo n/a > "$out/eco-top-same.status"
+fi
 step eco-nested-drc  make check-nested-drc NESTED_DRC_RUN=build/signoff/bpu_eco NESTED_DRC_TOP_ODB=build/bpu/results/asap7/bpu/eco/6_final.odb NESTED_DRC_SLICE_ODB=build/bpu_slice/results/asap7/bpu_slice/eco/6_final.odb
 step eco-flat        make eco-flat-timing
 step eco-directed    make eco-directed
@@ -161,17 +170,21 @@ step test-eco-dir    make test-eco-directed
 passed=0
 failed=0
 failures=()
+skipped=()
 for name in slice-layout top-layout signoff-slice eco-slice signoff-eco-slice signoff-top eco-top \
             signoff-eco-top $(sed -n 's/^step \([a-z-]*\) .*/\1/p' "$0"); do
   case " ${counted:-} " in *" $name "*) continue ;; esac
   counted="${counted:-} $name"
-  if [ "$(cat "$out/$name.status" 2>/dev/null)" = pass ]; then
+  status=$(cat "$out/$name.status" 2>/dev/null)
+  if [ "$status" = pass ]; then
     passed=$((passed + 1))
+  elif [ "$status" = n/a ]; then
+    skipped+=("$name")
   else
     failed=$((failed + 1))
     failures+=("$name")
   fi
 done
 echo "signoff: started $started, ended $(date -u +%FT%TZ)"
-echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}"
+echo "signoff: $passed passed, $failed failed${failures:+ (${failures[*]})}${skipped:+, not applicable: ${skipped[*]}}"
 [ "$failed" -eq 0 ]
