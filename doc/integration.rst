@@ -413,22 +413,29 @@ every register behind it untimed. The ``shift`` files therefore hold the SE
 pin of each clock gate at 0 by case analysis on its leaf pin, as the header
 says. The gate then passes the clock as its enable allows, and since the
 enable is not constant, every gated register is timed with the gate's clock
-arrival, as it is when ``test_mode`` opens the gate. The ``func`` files need
-no such line, since ``test_mode`` is 0 there.
+arrival, as it is when ``test_mode`` opens the gate. The case is set before
+the mode file is read, so that the mean and the reference register of a
+``shift`` file are taken over the gated registers too, as sign-off takes
+them; the writer stops if the reference register that the mode file took is
+not the one nearest the mean in the session that writes the file. The
+``func`` files need no such line, since ``test_mode`` is 0 there.
 
 ``make check-handoff-sdc`` loads each delivered SDC, at both levels, frozen
 and ECO, in a plain ``sta`` session that reads the netlist, SPEF, Liberty
 views and SDC from the views folder and only the kit's cell and register-file
 Liberty from outside it. It fails on a command that is not an SDC command, a
 reference pin, a Tcl variable, an error or a warning in loading, on any
-port check that the session leaves unconstrained, the clock sources and the
-ports held by case analysis aside, and on any port whose setup or hold slack
+port check that the session leaves unconstrained, the clock sources, the
+ports held by case analysis and a port check that the file and the level's
+own timing both cut by a false path on that port alone (the hold check of
+``rst_n``) aside, and on any port whose setup or hold slack
 differs by more than 1 ps from the level's own timing on the mode file,
 which the writer records beside each file (``*.sdc.slacks``, with the
 checksums of the netlist and SPEF it read). ``make test-check-handoff-sdc``
 shows it fail on a file that sources the helper, on a file whose ``-min``
-input delays were moved by 5 ps, and on a ``shift`` file without the clock
-gates' case analysis.
+input delays were moved by 5 ps, on a ``shift`` file without the clock
+gates' case analysis, and on a ``func`` file that cuts the hold check of an
+input that the level's own timing times.
 
 7.2 Register files without layout
 ---------------------------------

@@ -125,8 +125,17 @@ inverted                                    bank during reset, whose sums are ne
 * The delivered-SDC check compares port slacks against a table that the
   writer itself records in the same session; it ties the table to the
   netlist and SPEF by checksum, but a fault shared by the writer's session
-  and the mode file (both read through the sign-off tool's helper) would not
-  show.
+  and the mode file (both read through the sign-off tool's helper) does not
+  show in it. One such fault was found by comparing R102-T's delivered
+  ``shift`` file at FF with sign-off's own timing, not by the check: the
+  writer held the clock gates' SE at 0 only after the mode file had taken
+  its reference register, which it therefore took over the ungated registers
+  alone (``u_tag_table.valid[3]``, 3.5 ps earlier than sign-off's
+  ``u_tag_table.g_entry[24].entry_data[23]``), and the file read the hold of
+  ``upd_tag[5]`` at -0.06 ps where sign-off reads +3.4 ps. The writer now
+  sets the case first and stops (FLW-989) when the mode file's reference
+  register is not the one nearest the mean in its session; the writer in
+  the old order stopped so on that file.
 
 5. Layout checks
 ================
@@ -739,16 +748,21 @@ load           the kit's and the block's Liberty, the netlist and the SPEF load
 sdc            ``read_sdc`` gives no error and no warning
 unconstrained  every setup and hold check of every port is timed (a finite
                slack) in this session, whatever the slacks file says, except
-               the clock sources and the ports that the file holds by case
-               analysis
+               the clock sources, the ports that the file holds by case
+               analysis, and a check that the file cuts by a false path from
+               or to that port alone (``set_false_path`` with ``-setup``,
+               ``-hold`` or neither and one ``-from`` or ``-to`` port) and
+               that the slacks file also reads as not finite, as the mode
+               files cut the hold check of ``rst_n``
 slacks         the session's ports are those of the slacks file, and each
                port's setup and hold slack is within 1 ps of it; a slack that
-               is not finite on either side counts as outside
+               is not finite on either side counts as outside, but for a check
+               cut as above
 =============  ================================================================
 
 A run that stops without a verdict of its own, or gives no ``slacks``
 verdict, is a FAIL. ``make test-check-handoff-sdc`` first requires the
-slice's ``func`` and ``shift`` files at FF to pass, then builds three copies of
+slice's ``func`` and ``shift`` files at FF to pass, then builds four copies of
 the slice's views folder in which only one of those files differs, and
 requires each to fail on its item.
 
@@ -763,6 +777,10 @@ Case                             Fault                                       Ite
                                  analysis that holds the clock gates' SE
                                  at 0, so the gated registers stop the
                                  clock in OpenSTA
+``hold_cut``                     the ``func`` file with                      ``unconstrained``
+                                 ``set_false_path -hold -from`` the input
+                                 ``blk_hash[0]``, whose hold the level's own
+                                 timing times
 ===============================  ==========================================  ==========
 
 The check compares port slacks only, the worst path through each port; it

@@ -76,8 +76,10 @@ check-handoff-sdc:
 # one delivered SDC changed: one that sources the sign-off tool's helper,
 # one whose first clock arrival is 5 ps later, and a shift file without the
 # case analysis that holds the clock gates' SE at 0, which leaves the gated
-# registers and the ports that reach them untimed. The check must fail each
-# on its item, and pass the unchanged files.
+# registers and the ports that reach them untimed, and a func file that
+# cuts the hold check of one input port that the level's own timing times,
+# which the exemption of a cut that the mode file makes must not pass. The
+# check must fail each on its item, and pass the unchanged files.
 HANDOFF_CASE_VIEWS  ?= $(SLICE_VIEWS)
 HANDOFF_CASE_CORNER := fast
 handoff_case_sdc     = bpu_slice.$(1).$(HANDOFF_CASE_CORNER).sdc
@@ -118,4 +120,6 @@ test-check-handoff-sdc:
 	$(call handoff_case_fails,arrival_moved,slacks,func)
 	$(call handoff_case,gates_closed,sed '/^set_case_analysis 0 .*\/SE[}]*\]/d',shift)
 	$(call handoff_case_fails,gates_closed,unconstrained,shift)
-	@echo "pass: the delivered-SDC check failed the three bad cases"
+	$(call handoff_case,hold_cut,sed '$$a set_false_path -hold -from [get_ports {blk_hash[0]}]',func)
+	$(call handoff_case_fails,hold_cut,unconstrained,func)
+	@echo "pass: the delivered-SDC check failed the four bad cases"

@@ -9,7 +9,9 @@
 # without an error or a warning, and give each port the setup and hold slack
 # that the level's own timing gave on the mode file (the .slacks file that
 # flow/scripts/write_handoff_sdc.tcl wrote from the same netlist and SPEF)
-# within the tolerance.
+# within the tolerance. A port check that the file cuts by a false path
+# on that port alone, and that the level's own timing also reads as cut,
+# is the mode file's exception and not an unconstrained check.
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -206,7 +208,12 @@ if {[llength $sdc_warnings] > 0} {
 # constrained check requires that nothing is unconstrained, so every port
 # but the clock sources and the ports that the file holds by case analysis
 # must be timed in this session, whatever the reference says: INF counts as
-# a difference even when the reference reads INF too.
+# a difference even when the reference reads INF too. The one exception is
+# a check that the file cuts by a false path from or to that port alone
+# (set_false_path, with -setup, -hold or neither, and one -from or -to
+# [get_ports {name}]), as the mode files cut rst_n's hold: it is counted as
+# cut when this session and the reference both read it as INF. A cut that
+# the reference does not share stays a failure.
 proc finite {value} {
   return [expr {[string is double -strict $value] && ![string match -nocase *inf* $value]}]
 }
@@ -230,6 +237,21 @@ foreach line [split $text \n] {
   }
 }
 
+set cut [dict create]
+foreach line [split $text \n] {
+  set words [string trim $line]
+  if {![regexp {^set_false_path\s} $words]} {
+    continue
+  }
+  if {[regexp {^set_false_path((?:\s+-(?:setup|hold))?)\s+-(?:from|to)\s+\[get_ports\s+\{?([^\s\]\}]+)\}?\]\s*$} \
+         $words -> kind port]} {
+    set kind [string trim [string trimleft [string trim $kind] -]]
+    foreach each [expr {$kind eq "" ? {setup hold} : [list $kind]}] {
+      dict set cut "$port $each" 1
+    }
+  }
+}
+
 set ports [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]]
 if {$ports ne [lsort [dict keys $reference]]} {
   stop slacks "the netlist's ports differ from the reference's"
@@ -238,6 +260,7 @@ set worst 0.0
 set worst_text "none"
 set outside 0
 set unconstrained {}
+set cut_checks {}
 foreach port $ports {
   if {$port in $exempt} {
     continue
@@ -246,6 +269,10 @@ foreach port $ports {
   set setup [get_property [get_ports $port] slack_max]
   set hold  [get_property [get_ports $port] slack_min]
   foreach {kind value expected} [list setup $setup $reference_setup hold $hold $reference_hold] {
+    if {[dict exists $cut "$port $kind"] && ![finite $value] && ![finite $expected]} {
+      lappend cut_checks "$port $kind"
+      continue
+    }
     if {![finite $value]} {
       lappend unconstrained "$port $kind"
     }
@@ -259,10 +286,12 @@ foreach port $ports {
     }
   }
 }
+set cut_text [expr {[llength $cut_checks] == 0 ? "no port check cut by a false path" :
+                    "[llength $cut_checks] port checks cut by a false path here and in the level's own timing ([join $cut_checks {, }])"}]
 if {[llength $unconstrained] > 0} {
-  verdict unconstrained 0 "[llength $unconstrained] port checks left unconstrained, first [lindex $unconstrained 0] ([llength $exempt] clock and constant ports exempt)"
+  verdict unconstrained 0 "[llength $unconstrained] port checks left unconstrained, first [lindex $unconstrained 0] ([llength $exempt] clock and constant ports exempt; $cut_text)"
 } else {
-  verdict unconstrained 1 "every port but [llength $exempt] clock and constant ports is timed for setup and hold"
+  verdict unconstrained 1 "every port but [llength $exempt] clock and constant ports is timed for setup and hold; $cut_text"
 }
 verdict slacks [expr {$outside == 0}] \
   [format "%d ports, %d slacks more than %s ps from the level's own timing; largest difference %s (%s)" \

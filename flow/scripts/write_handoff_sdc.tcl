@@ -37,8 +37,6 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 # The flow's configuration exports FLOW_TEST_PINS_FREE, under which the top's
 # mode file gives the flow's own constraints. Sign-off reads it without.
 unset -nocomplain ::env(FLOW_TEST_PINS_FREE)
-set ::clock_tree_built 1
-read_sdc $::env(HANDOFF_MODE_SDC)
 
 # The shift mode holds test_mode at 1, which holds every clock gate's SE at
 # 1. In OpenSTA an ASAP7 clock gate whose SE is a constant 1 passes no rising
@@ -46,7 +44,10 @@ read_sdc $::env(HANDOFF_MODE_SDC)
 # session, while sign-off times them. The shift files therefore hold each
 # gate's SE at 0, under which the gate passes the clock as its ENA allows;
 # since ENA is not constant, every gated register is timed with the gate's
-# clock arrival, as when test_mode opens it.
+# clock arrival, as when test_mode opens it. The case is set before the mode
+# file is read, so that the mean arrival and the register nearest it are
+# taken over the gated registers too, as sign-off takes them; set after it,
+# the mode file would take them over the ungated registers alone.
 set gate_count 0
 if {$::env(HANDOFF_MODE) eq "shift"} {
   set gates [get_cells -hierarchical * -filter "ref_name =~ ICG*"]
@@ -56,8 +57,24 @@ if {$::env(HANDOFF_MODE) eq "shift"} {
   }
   set_case_analysis 0 [get_pins -of_objects $gates -filter "name == SE"]
 }
+set ::clock_tree_built 1
+read_sdc $::env(HANDOFF_MODE_SDC)
 set_propagated_clock [all_clocks]
 sta::worst_slack_cmd max
+
+# The reference register that the mode file took must be the one nearest the
+# mean in the session that the file is written from
+foreach key [array names ::clock_arrival::chosen] {
+  lassign [split $key ,] clock pin
+  set taken($clock) $pin
+}
+foreach clock [array names taken] {
+  set words [at_mean_arrival $clock]
+  set now [expr {[set at [lsearch -exact $words -reference_pin]] < 0 ? "none" : [get_full_name [lindex $words $at+1]]}]
+  if {$now ne $taken($clock)} {
+    utl::error FLW 989 "$clock: the mode file took the reference register $taken($clock), but the register nearest the mean in this session is $now"
+  }
+}
 
 # ============================================================================
 # Registers the means were taken over
