@@ -119,4 +119,6 @@ c0758cf, the first layout of the RTL frozen at e35f5fb; each row is the
 level's release sign-off run, which passed as in E2E.
 R102-T and R102-TE, from the second part of the same run, failed only the
 tool's DRC row and the record check, whose rows were then recorded; the
-ECO top was repaired (5 cells), and its frozen check and goals passed.
+ECO top was repaired (5 cells), and its frozen check and goals passed. Their
+release runs, repeated on the same databases with the rows recorded, failed
+only the tool's DRC row (``top_route.rst``, section "After R102").
