@@ -121,4 +121,6 @@ R102-T and R102-TE, from the second part of the same run, failed only the
 tool's DRC row and the record check, whose rows were then recorded; the
 ECO top was repaired (5 cells), and its frozen check and goals passed. Their
 release runs, repeated on the same databases with the rows recorded, failed
-only the tool's DRC row (``top_route.rst``, section "After R102").
+only the tool's DRC row (``top_route.rst``, section "After R102"), and so
+did those of the run's third part, on 38fdd84 (section "Third part of
+R102"), whose figures equal the second part's.

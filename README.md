@@ -2,13 +2,13 @@
 
 Totnes-BPU is a bias-free perceptron branch predictor for one performance core, in ASAP7 at 800 MHz. Each cycle it takes one 32-byte fetch block and, six cycles after the fetch input register, returns the block's tag with a one-hot vector of the first predicted-taken slot. A bias detector predicts the branches that have only gone one way; the others are predicted by the sign of a perceptron sum over an 80-deep deduplicated recency stack. The design is a top level (the spine) around four identical hardened slices, each holding the weight tables of 20 stack positions.
 
-This is release 1.0, and release 1.0.1 is under way and not yet named. The RTL changed at commit e35f5fb (release 1.0.1): `fetch_ready` and `upd_ready` fall in the first cycle of a core reset, and the AHB slave's hold registers have a clock-gate enable of their own, so that no split of its registers where `hresetn` falls asynchronously can load them. Both levels were laid out again from that RTL in run R102, `RELEASE=1 make signoff` on a clean clone of commit c0758cf with an empty build folder: started at 19:58 UTC on 28 December 2026, stopped with its session in the top's repair stage, and resumed in the same clone on the same commit at 01:59 UTC on 29 December, keeping every stage whose inputs had not changed in content. The figures below are R102's, on c0758cf, unless a row names another run. The commits after c0758cf change documents, records, `runs/signoff.csv`, `signoff/pending`, `scripts/signoff.sh` (the stand-in for the ECO top's frozen check runs only while that check is a pending row), and at 145e794 the delivered-SDC check and the writer of the `shift` files, whose files in R102's build were written again with it (see Status).
+This is release 1.0, and release 1.0.1 is under way and not yet named. The RTL changed at commit e35f5fb (release 1.0.1): `fetch_ready` and `upd_ready` fall in the first cycle of a core reset, and the AHB slave's hold registers have a clock-gate enable of their own, so that no split of its registers where `hresetn` falls asynchronously can load them. Both levels were laid out again from that RTL in run R102, `RELEASE=1 make signoff` on a clean clone of commit c0758cf with an empty build folder: started at 19:58 UTC on 28 December 2026, stopped with its session in the top's repair stage, resumed in the same clone on the same commit at 01:59 UTC on 29 December, and resumed again in that clone on commit 38fdd84 at 15:27 UTC, each part keeping every stage whose inputs had not changed in content. The layouts are those of c0758cf; the third part wrote the hand-off views and ran every sign-off run and own check again on 38fdd84, with the same figures as the second part. The figures below are R102's unless a row names another run. The commits after c0758cf change documents, records, `runs/signoff.csv`, `signoff/pending`, `scripts/signoff.sh` (the stand-in for the ECO top's frozen check runs only while that check is a pending row), and at 145e794 the delivered-SDC check and the writer of the `shift` files (see Status); those after 38fdd84 change documents and records only.
 
 ![Routed slice R102-S after the repair stage, on the 4:5 outline: five macro columns of four against the south edge, index-store macros at the spine edge](runs/bpu_slice_final.png)
 
 ## Targets and results
 
-Timing figures are sign-off's, with extracted parasitics, 5% derates and propagated clocks, unless the row says otherwise. Figures that rest on the register files' typical-only model are estimates. R102-S is the slice, R102-SE the ECO slice, R102-T the top and R102-TE the ECO top of run R102, all on c0758cf (RTL of e35f5fb). E2E is release 1.0's run, on cefe0d0, with the RTL before e35f5fb.
+Timing figures are sign-off's, with extracted parasitics, 5% derates and propagated clocks, unless the row says otherwise. Figures that rest on the register files' typical-only model are estimates. R102-S is the slice, R102-SE the ECO slice, R102-T the top and R102-TE the ECO top of run R102, all laid out on c0758cf (RTL of e35f5fb); a row that names c0758cf gives the second part's figure, which the third part, on 38fdd84, gave again. E2E is release 1.0's run, on cefe0d0, with the RTL before e35f5fb.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -38,31 +38,31 @@ Timing figures are sign-off's, with extracted parasitics, 5% derates and propaga
 
 ## Status
 
-Signed off (SIGNOFF PASS under the release bars): the slice `bpu_slice` (R102-S, 29 passed) and its aliasing ECO (R102-SE, 30 passed, 3 cells added). Not signed off: the top `bpu` (R102-T) and the ECO top (R102-TE). Their release runs, repeated on the same databases with the top's rows of `runs/signoff.csv` recorded, fail one check each, DRC, a row of the tool in `signoff/pending` (4,674 M4.W.3 markers on the register files' bars inside the slices; `make check-nested-drc` stands in and passed on both). The RTL is frozen at commit e35f5fb (see the specification, section 8.3).
+Signed off (SIGNOFF PASS under the release bars): the slice `bpu_slice` (R102-S, 29 passed) and its aliasing ECO (R102-SE, 30 passed, 3 cells added). Not signed off: the top `bpu` (R102-T) and the ECO top (R102-TE). Their release runs in R102's third part (38fdd84) fail one check each, DRC, a row of the tool in `signoff/pending` (4,674 M4.W.3 markers on the register files' bars inside the slices; `make check-nested-drc` stands in and passed on both). The RTL is frozen at commit e35f5fb (see the specification, section 8.3).
 
-Run R102 (`RELEASE=1 make signoff` on a clean clone of c0758cf; `runs/top_route.rst`, section "Release run (R102)"): the first part started at 19:58 UTC on 28 December 2026 and ended with its session in the top's repair stage. The second part, in the same clone on the same commit, started at 01:59 UTC on 29 December. It kept the slice's layout and the top's stages up to its detailed route, whose inputs had not changed in content, ran the top's repair stage again (9 hold buffers; a detailed route of the whole top in 1 h 18 min), the ECO top's (5 hold buffers) and every sign-off run and own check, and ended at 06:30 UTC with 37 steps passed and 4 failed. The runs after it, on the same build folder, are in `runs/top_route.rst`, section "After R102".
+Run R102 (`RELEASE=1 make signoff` on a clean clone of c0758cf; `runs/top_route.rst`, section "Release run (R102)"): the first part started at 19:58 UTC on 28 December 2026 and ended with its session in the top's repair stage. The second part, in the same clone on the same commit, started at 01:59 UTC on 29 December. It kept the slice's layout and the top's stages up to its detailed route, whose inputs had not changed in content, ran the top's repair stage again (9 hold buffers; a detailed route of the whole top in 1 h 18 min), the ECO top's (5 hold buffers) and every sign-off run and own check, and ended at 06:30 UTC with 37 steps passed and 4 failed. The third part, in the same clone on 38fdd84, started at 15:27 UTC. It kept every layout stage, wrote the hand-off views of both levels again (the delivered SDC files with the writer of 145e794), ran every sign-off run and own check, and ended at 17:30 UTC with 38 steps passed and 2 failed, `signoff-top` and `signoff-eco-top`, each on the tool's DRC row alone; `eco-top-same` was not applicable. The runs between the second and third parts, on the same build folder, are in `runs/top_route.rst`, section "After R102", and the third part in its section "Third part of R102".
 
-| Level | Run | `signoff run --release`, in `make signoff` | `signoff run --record`, same database | `signoff run --release` again, with the rows recorded |
+| Level | Run | `signoff run --release`, second part (c0758cf) | `signoff run --record`, same database | `signoff run --release`, third part (38fdd84) |
 |---|---|---|---|---|
-| slice | R102-S | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 28 passed (first part); no row of `runs/signoff.csv` changed | not needed |
-| ECO slice | R102-SE | SIGNOFF PASS: 30 passed, 3 cells added | not run; its rows are E2E-SE's, whose figures are the same | not needed |
-| top | R102-T | SIGNOFF FAIL: 28 passed; failed: drc (row of the tool), record | SIGNOFF OPEN: 28 passed; open: drc | SIGNOFF FAIL: 29 passed, record 18 of 18; failed: drc (row of the tool) |
-| ECO top | R102-TE | SIGNOFF FAIL: 29 passed; failed: drc (row of the tool), record; frozen and goals passed (5 cells added) | SIGNOFF OPEN: 29 passed; open: drc | SIGNOFF FAIL: 30 passed; failed: drc (row of the tool) |
+| slice | R102-S | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 28 passed (first part); no row of `runs/signoff.csv` changed | SIGNOFF PASS: 29 passed |
+| ECO slice | R102-SE | SIGNOFF PASS: 30 passed, 3 cells added | not run; its rows are E2E-SE's, whose figures are the same | SIGNOFF PASS: 30 passed |
+| top | R102-T | SIGNOFF FAIL: 28 passed; failed: drc (row of the tool), record | SIGNOFF OPEN: 28 passed; open: drc | SIGNOFF FAIL: 29 passed; failed: drc (row of the tool) |
+| ECO top | R102-TE | SIGNOFF FAIL: 29 passed; failed: drc (row of the tool), record; frozen and goals passed (5 cells added) | SIGNOFF OPEN: 29 passed; open: drc | SIGNOFF FAIL: 30 passed; failed: drc (row of the tool); frozen and goals passed |
 
-The record check failed in the first top release runs because the constraints of e35f5fb were not yet recorded (the `hresetn` fall bound and its hold cut: 21 exceptions against 17, a largest max delay of 13.75 ns against 11.25 ns, 13,327 excepted endpoints against 13,132). The `--record` runs wrote the top's and the ECO top's rows, and the repeated release runs, from 14:43 UTC on 29 December in a second clone of c0758cf holding those rows and reading R102's build folder with their own `--out`, passed the record check.
+The record check failed in the first top release runs because the constraints of e35f5fb were not yet recorded (the `hresetn` fall bound and its hold cut: 21 exceptions against 17, a largest max delay of 13.75 ns against 11.25 ns, 13,327 excepted endpoints against 13,132). The `--record` runs wrote the top's and the ECO top's rows. With them, the top's two release runs passed the record check, first when repeated by hand on the second part's databases (from 14:43 UTC on 29 December, in a second clone of c0758cf holding the rows, with their own `--out`), then in the third part. The figures of every sign-off run of the third part equal the second part's, but for the bench's simulation time.
 
-The ECO top was repaired this time (hold +1.7 ps in the flow's timing on the ECO slice's views, against the 7 ps margin), so its database is not the frozen top's. Sign-off's frozen check and cells-added goal ran on it and passed, and the rows `bpu.eco:frozen` and `bpu.eco:goals` are removed from `signoff/pending`. `scripts/signoff.sh` runs `make check-eco-top-unchanged`, the stand-in for those rows, only while the row `bpu.eco:frozen` stands; in R102 it still ran and failed, as it must on unequal databases.
+The ECO top was repaired this time (hold +1.7 ps in the flow's timing on the ECO slice's views, against the 7 ps margin), so its database is not the frozen top's. Sign-off's frozen check and cells-added goal ran on it and passed, and the rows `bpu.eco:frozen` and `bpu.eco:goals` are removed from `signoff/pending`. `scripts/signoff.sh` runs `make check-eco-top-unchanged`, the stand-in for those rows, only while the row `bpu.eco:frozen` stands; in R102's second part it still ran and failed, as it must on unequal databases, and in the third part it was not applicable.
 
-Delivered SDC: in R102 the step `handoff-sdc` failed on all twelve files of the top and the ECO top, on the hold check of `rst_n`, which the mode files cut and which the check did not exempt. The check now exempts a port check that the file and the level's own timing both cut by a false path on that port alone, and fails a file that cuts a check that the level's own timing times (bad case `hold_cut`). Comparing R102-T's `shift` file at FF with sign-off's timing showed a fault that the check cannot see: the writer took each `shift` file's reference register while `test_mode` still stopped the clock at every gate, so over the ungated registers alone, and the top's file read the hold of `upd_tag[5]` at -0.06 ps where sign-off reads +3.4 ps. The writer of 145e794 holds the gates' SE at 0 before the mode file is read and stops when the reference register is not the one nearest the mean. It wrote the twelve `shift` files of R102's four views folders again: each of the 24 files now takes sign-off's reference register for each clock at its corner, the top's worst `shift` hold reads +3.4 ps at FF, +13.6 ps at TT and +32.0 ps at SS, as sign-off's, and `make check-handoff-sdc` passes all 24 files, with `make test-check-handoff-sdc` failing its four bad cases. The `func` files are R102's own.
+Delivered SDC: in R102 the step `handoff-sdc` failed on all twelve files of the top and the ECO top, on the hold check of `rst_n`, which the mode files cut and which the check did not exempt. The check now exempts a port check that the file and the level's own timing both cut by a false path on that port alone, and fails a file that cuts a check that the level's own timing times (bad case `hold_cut`). Comparing R102-T's `shift` file at FF with sign-off's timing showed a fault that the check cannot see: the writer took each `shift` file's reference register while `test_mode` still stopped the clock at every gate, so over the ungated registers alone, and the top's file read the hold of `upd_tag[5]` at -0.06 ps where sign-off reads +3.4 ps. The writer of 145e794 holds the gates' SE at 0 before the mode file is read and stops when the reference register is not the one nearest the mean. Each of the 24 files of R102's third part takes sign-off's reference register for each clock at its corner (compared with sign-off's effective SDC of the same part, 36 of 36 reference registers, by a script outside the repository), the top's worst `shift` hold reads +3.4 ps at FF, +13.6 ps at TT and +32.0 ps at SS, as sign-off's, and in the third part `make check-handoff-sdc` passed all 24 files and `make test-check-handoff-sdc` failed its four bad cases.
 
-These own steps passed in R102: the ECO instance diff, the nested DRC of both tops (4,674 markers, each on such a bar), flat timing of the frozen design (setup +27.2 ps at SS, hold +5.8 ps at FF) and of the ECO (+23.2 ps, +4.6 ps), the ECO's directed bench, scan shift at both levels (16 chains, 10,399 flops at the top), the four-state simulation, the reset-split bench, the layout targets, bump sources, pin access, the slice's tree, and every own check on its bad inputs.
+These own steps passed in R102's second and third parts, with the same figures: the ECO instance diff, the nested DRC of both tops (4,674 markers, each on such a bar), flat timing of the frozen design (setup +27.2 ps at SS, hold +5.8 ps at FF) and of the ECO (+23.2 ps, +4.6 ps), the ECO's directed bench, scan shift at both levels (16 chains, 10,399 flops at the top), the four-state simulation, the reset-split bench, the layout targets, bump sources, pin access, the slice's tree, and every own check on its bad inputs.
 
 Closed:
 - specification, interface, integration notes and the design review table (`doc/`), with the review of the reshaped outline (cases O1 to O6)
 - reference model, RTL of both levels, self-checking testbench with twelve runs; bench, coverage (100% of lines and branches at both levels) and mutants in CI (`make ci`)
 - core reset entry: `fetch_ready` and `upd_ready` are 0 from the edge at which the core reset begins (interface, sections 2.1 and 5.1)
 - `hresetn` asserted asynchronously: no split of the AHB slave's registers at its fall loads the hold registers (`make test-reset-split`, all 16,384 runs pass); the crossing list and both top mode files describe the assertion as asynchronous, and sign-off's crossings check passes with it on R102-T and R102-TE
-- delivered SDC: the `shift` files hold every clock gate's SE at 0, so a plain `sta` session times the gated registers, and take their reference registers as sign-off does; `make check-handoff-sdc` passes all 24 files of R102's views (the `shift` files written by 145e794's writer), counts INF as a difference except where the file and the level's own timing cut the check by a false path on the port, and fails its four bad cases
+- delivered SDC: the `shift` files hold every clock gate's SE at 0, so a plain `sta` session times the gated registers, and take their reference registers as sign-off does; `make check-handoff-sdc` passes all 24 files of R102's third part, counts INF as a difference except where the file and the level's own timing cut the check by a false path on the port, and fails its four bad cases
 - the 4:5 outline: slice 110.7 x 151.2 um (16,737.8 um2 against the limit of 16,800), die 270 x 338 um (91,260 um2 against 92,000, aspect 0.80)
 - timing at both levels and in the ECO, at every corner and in both modes (R102); the power grids (IR drop 0.34% and 0.40% in the slice, 1.25% and 1.37% at the top)
 - scan: 15 `clk` chains of 688 or 689 flops and one `hclk` chain of 73
@@ -74,11 +74,10 @@ Open (rows of `signoff/pending`, of the tool):
 - top and ECO top: DRC. R102-T and R102-TE have 4,674 M4.W.3 markers on the register files' M4 supply bars inside the slices, which the top's DRC does not draw there. The slice's own DRC draws these bars and passes. `make check-nested-drc` stands in and passed on both in R102. Tried again under signoff 1.6d in the repeated release runs: unchanged.
 
 Open beyond the pending list:
-- The delivered files in R102's build are not all of one run: the `shift` files were written after the run by 145e794's writer, on R102's final databases. A release run from an empty folder on 145e794 or later writes all 24 together; none has been made.
-- The delivered-SDC check compares against the writer's own session, so a fault that the writer and the mode file share does not show in it (verification notes, section 4); the reference registers of R102's 24 files were compared with sign-off's once, by a script outside the repository.
+- The delivered-SDC check compares against the writer's own session, so a fault that the writer and the mode file share does not show in it (verification notes, section 4); the reference registers of the delivered files were compared with sign-off's by a script outside the repository, between the second and third parts and after the third, and that comparison is not a check of the project.
 - Release 1.0.1 is not named.
 - The top's hold at FF is +3.4 ps on R102-T (`upd_tag[5]` to `u_update.u0_tag[5]`), under the 5 ps that the repair margin aims at, where the flow's extracted timing read +7.0 ps. The gap is not explained by the reference register: the flow's session, with SS and FF loaded together, takes `u_tag_table.g_entry[21].entry_data[10]`, whose FF arrival in sign-off's timing is 2.6 ps earlier than sign-off's own reference register's, which would lower the flow's figure, not raise it. The 3.6 ps stays untraced. Flat timing gives +5.8 ps.
-- No run of the whole flow from an empty folder has ended in one part: E2E ran in three parts, R101 and R102 in two.
+- No run of the whole flow from an empty folder has ended in one part: E2E and R102 ran in three parts, R101 in two.
 
 Release 1.0's run E2E (cefe0d0, RTL before e35f5fb) signed off the slice and the ECO slice; its top and ECO top failed only the tool's rows (`runs/top_route.rst`, section "End-to-end run (E2E)").
 
