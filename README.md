@@ -53,7 +53,7 @@ The record check failed in the first top release runs because the constraints of
 
 The ECO top was repaired this time (hold +1.7 ps in the flow's timing on the ECO slice's views, against the 7 ps margin), so its database is not the frozen top's. Sign-off's frozen check and cells-added goal ran on it and passed, and the rows `bpu.eco:frozen` and `bpu.eco:goals` are removed from `signoff/pending`. `scripts/signoff.sh` runs `make check-eco-top-unchanged`, the stand-in for those rows, only while the row `bpu.eco:frozen` stands; in R102's second part it still ran and failed, as it must on unequal databases, and in the third part it was not applicable.
 
-Delivered SDC: in R102 the step `handoff-sdc` failed on all twelve files of the top and the ECO top, on the hold check of `rst_n`, which the mode files cut and which the check did not exempt. The check now exempts a port check that the file and the level's own timing both cut by a false path on that port alone, and fails a file that cuts a check that the level's own timing times (bad case `hold_cut`). Comparing R102-T's `shift` file at FF with sign-off's timing showed a fault that the check cannot see: the writer took each `shift` file's reference register while `test_mode` still stopped the clock at every gate, so over the ungated registers alone, and the top's file read the hold of `upd_tag[5]` at -0.06 ps where sign-off reads +3.4 ps. The writer of 145e794 holds the gates' SE at 0 before the mode file is read and stops when the reference register is not the one nearest the mean. Each of the 24 files of R102's third part takes sign-off's reference register for each clock at its corner (compared with sign-off's effective SDC of the same part, 36 of 36 reference registers, by a script outside the repository), the top's worst `shift` hold reads +3.4 ps at FF, +13.6 ps at TT and +32.0 ps at SS, as sign-off's, and in the third part `make check-handoff-sdc` passed all 24 files and `make test-check-handoff-sdc` failed its four bad cases.
+Delivered SDC: in R102's second part the step `handoff-sdc` failed on all twelve files of the top and the ECO top, on the hold check of `rst_n`, which the mode files cut and which the check did not exempt. The check now exempts a port check that the file and the level's own timing both cut by a false path on that port alone, and fails a file that cuts a check that the level's own timing times (bad case `hold_cut`). Comparing R102-T's `shift` file at FF with sign-off's timing showed a fault that the check cannot see: the writer took each `shift` file's reference register while `test_mode` still stopped the clock at every gate, so over the ungated registers alone, and the top's file read the hold of `upd_tag[5]` at -0.06 ps where sign-off reads +3.4 ps. The writer of 145e794 holds the gates' SE at 0 before the mode file is read and stops when the reference register is not the one nearest the mean. Each of the 24 files of R102's third part takes sign-off's reference register for each clock at its corner (compared with sign-off's effective SDC of the same part, 36 of 36 reference registers, by a script outside the repository), the top's worst `shift` hold reads +3.4 ps at FF, +13.6 ps at TT and +32.0 ps at SS, as sign-off's, and in the third part `make check-handoff-sdc` passed all 24 files and `make test-check-handoff-sdc` failed its four bad cases.
 
 These own steps passed in R102's second and third parts, with the same figures: the ECO instance diff, the nested DRC of both tops (4,674 markers, each on such a bar), flat timing of the frozen design (setup +27.2 ps at SS, hold +5.8 ps at FF) and of the ECO (+23.2 ps, +4.6 ps), the ECO's directed bench, scan shift at both levels (16 chains, 10,399 flops at the top), the four-state simulation, the reset-split bench, the layout targets, bump sources, pin access, the slice's tree, and every own check on its bad inputs.
 
@@ -71,7 +71,7 @@ Closed:
 - the project's own checks with their bad cases: flat timing, scan shift, four-state simulation, reset split, layout targets, pin access, clock tree, scan reorder, bump sources, ECO diff, nested DRC, ECO top unchanged, and the delivered-SDC check
 
 Open (rows of `signoff/pending`, of the tool):
-- top and ECO top: DRC. R102-T and R102-TE have 4,674 M4.W.3 markers on the register files' M4 supply bars inside the slices, which the top's DRC does not draw there. The slice's own DRC draws these bars and passes. `make check-nested-drc` stands in and passed on both in R102. Tried again under signoff 1.6d in the repeated release runs: unchanged.
+- top and ECO top: DRC. R102-T and R102-TE have 4,674 M4.W.3 markers on the register files' M4 supply bars inside the slices, which the top's DRC does not draw there. The slice's own DRC draws these bars and passes. `make check-nested-drc` stands in and passed on both in R102. Tried again under signoff 1.6d in the repeated release runs and in the third part: unchanged.
 
 Open beyond the pending list:
 - The delivered-SDC check compares against the writer's own session, so a fault that the writer and the mode file share does not show in it (verification notes, section 4); the reference registers of the delivered files were compared with sign-off's by a script outside the repository, between the second and third parts and after the third, and that comparison is not a check of the project.
