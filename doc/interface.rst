@@ -320,8 +320,9 @@ idle. A core reset alone does the following. Edges are counted from the first
 when the synchronizer resolves late.
 
 * ``fetch_ready`` and ``upd_ready`` are 0 from edge 2, at which the core reset
-  begins, so no block or outcome is accepted at edge 3 or later. A block or
-  outcome accepted at edge 2 or earlier is lost, with the others in flight.
+  begins, so no block or outcome is accepted at edge 3 or later. Every block
+  and outcome still in flight at edge 3 is lost, so the last prediction comes
+  out at edge 2.
 * Every ``clk``-domain register returns to its reset value, the recency
   stack and the per-tag table are cleared, and ``pred_valid`` is 0 from
   edge 3.

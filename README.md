@@ -88,7 +88,7 @@ Changes since release 1.0, all on commits after 410bc4e:
 - `hresetn` asserted asynchronously: the hold registers' clock gate is enabled by a register of its own, set only from IDLE, so no mix of reset and next values at the edge where `hresetn` falls loads them while a request is raised (specification, section 6.3; interface, section 5.2). `make test-reset-split` forces all 2,048 mixes of the slave's eleven register bits at each of the 8 edges of a THRESHOLD write: the design passes all 16,384 runs, and the slave whose gate follows the state register fails 128 (verification notes, section 12). `designs/bpu.json` declares the assertion asynchronous, the crossing list names `hresetn` (scheme other, with its reason), and both top mode files bound its fall at one period with no hold check
 - delivered SDC that stands alone: each level's views folder holds one SDC file a mode and corner, written from the final database, with every clock arrival resolved to its value in ps (`flow/scripts/write_handoff_sdc.tcl`); the `shift` files hold each clock gate's SE pin at 0, since OpenSTA passes no rising edge through an ASAP7 clock gate whose SE is 1 (integration notes, section 7.1). `make check-handoff-sdc` loads each file in a plain `sta` session and fails any port check left unconstrained, the clock sources and constant ports aside, and any port slack more than 1 ps from the level's own timing; `make test-check-handoff-sdc` shows it fail on four bad files, one of them a `shift` file without the clock gates' case analysis and one that cuts a port's timed hold check; the mode file's reference registers are taken with the gates' SE already at 0, as sign-off takes them (145e794)
 - integration notes: what the chip must provide, and the register files without layout, whose slice vias give the top's GDS the M4.W.3 markers when it is checked alone (section 7.2)
-- documents: the `hclk` view of the core reset and readiness after it (interface, section 5.1), ERROR with no wait state before it (2.6), valid that falls before acceptance (2.2, 2.4), clocks that stop (5.3), the row index of the frozen design and of the ECO (4.1; specification, section 3.2), and the 15 ns return of the handshake (specification, section 6.3)
+- documents: the blocks and outcomes that a core reset loses, and the `hclk` view of the core reset and readiness after it (interface, section 5.1), ERROR with no wait state before it (2.6), valid that falls before acceptance (2.2, 2.4), clocks that stop (5.3), the row index of the frozen design and of the ECO (4.1; specification, section 3.2), and the 15 ns return of the handshake (specification, section 6.3)
 - top hold: delay cells at each chain head whose hold the tree stage reads under 25 ps (`flow/bpu/scan_head_hold.tcl`); hold repair to 12 ps in the tree stage and after global routing (was 10), and to 7 ps in the top's and the ECO top's repair stages (was 1 in release 1.0, 6 in R101), to cover sign-off reading up to 1.3 ps below the flow at FF on registers behind clock gates (`make top-hold-compare` on R101-T)
 - `TOP_CORES` defaults to 8, so that `RELEASE=1 make signoff` with no other variable rebuilds the release; `scripts/signoff.sh` keeps each pair of branches within the 15 cores
 
