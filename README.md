@@ -71,7 +71,7 @@ Closed:
 - the project's own checks with their bad cases: flat timing, scan shift, four-state simulation, reset split, layout targets, pin access, clock tree, scan reorder, bump sources, ECO diff, nested DRC, ECO top unchanged, and the delivered-SDC check
 
 Open (rows of `signoff/pending`, of the tool):
-- top and ECO top: DRC. R102-T and R102-TE have 4,674 M4.W.3 markers on the register files' M4 supply bars inside the slices, which the top's DRC does not draw there. The slice's own DRC draws these bars and passes. `make check-nested-drc` stands in and passed on both in R102. Tried again under signoff 1.6d in the repeated release runs and in the third part: unchanged.
+- top and ECO top: DRC. R102-T and R102-TE have 4,674 M4.W.3 markers on the register files' M4 supply bars inside the slices, which the top's DRC does not draw there. The slice's own DRC draws these bars and passes. `make check-nested-drc` stands in and passed on both in R102. Tried again under signoff 1.6d in the repeated release runs and in the third part, and once more after the third part with `signoff run --only drc` on R102-T alone (4,674 markers): unchanged. The ECO top's row was not tried after the third part.
 
 Open beyond the pending list:
 - The delivered-SDC check compares against the writer's own session, so a fault that the writer and the mode file share does not show in it (verification notes, section 4); the reference registers of the delivered files were compared with sign-off's by a script outside the repository, between the second and third parts and after the third, and that comparison is not a check of the project.
